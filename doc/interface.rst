@@ -1,0 +1,698 @@
+BRAGA-IRC interface
+===================
+
+BRAGA-IRC (module ``braga_irc``) is the interference-rejection combiner of the
+802.16e uplink. It takes post-FFT tiles of four receive antennas on the sample
+port, returns soft symbols for the two users of each tile on the symbol port,
+and is configured through a request/acknowledge register port on its own clock.
+This document gives everything that can be seen at the ports and in the
+registers. The arithmetic that turns samples into soft symbols is given in the
+BRAGA-IRC specification, Arithmetic, and its reference model is the
+definition of every output value.
+
+Ports
+-----
+
+Every output comes straight from a flip-flop. Input and output delays are the
+budgets that the block is timed to, against the named clock, in the func and
+bist modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 5 10 10 55
+
+   * - port
+     - width
+     - dir
+     - clock
+     - edge, delay
+     - meaning
+   * - ``clk_core``
+     - 1
+     - in
+     -
+     - north
+     - 133 MHz (7.518 ns), datapath, registers, macros and BIST
+   * - ``rst_core_n``
+     - 1
+     - in
+     -
+     - north
+     - reset of the clk_core domain, active low, asserted asynchronously
+   * - ``clk_cfg``
+     - 1
+     - in
+     -
+     - west
+     - 40 MHz (25 ns), asynchronous to clk_core, register port front end
+   * - ``rst_cfg_n``
+     - 1
+     - in
+     -
+     - west
+     - reset of the clk_cfg domain, active low, asserted asynchronously
+   * - ``smp_valid``
+     - 1
+     - in
+     - clk_core
+     - north, 3.0 ns
+     - a sample beat is offered
+   * - ``smp_ready``
+     - 1
+     - out
+     - clk_core
+     - north, 3.0 ns
+     - the block takes a beat in this cycle if one is offered
+   * - ``smp_data``
+     - 96
+     - in
+     - clk_core
+     - north, 3.0 ns
+     - antenna a at [24a+23:24a], I in [24a+11:24a], Q in [24a+23:24a+12],
+       two's complement
+   * - ``smp_tag``
+     - 12
+     - in
+     - clk_core
+     - north, 3.0 ns
+     - [7:0] tile index, [8] sector, [11:9] pass, carried to ``sym_tag``
+   * - ``sym_valid``
+     - 1
+     - out
+     - clk_core
+     - south, 3.4 ns
+     - a soft symbol beat is offered
+   * - ``sym_ready``
+     - 1
+     - in
+     - clk_core
+     - south, 3.4 ns
+     - the consumer takes the beat in this cycle
+   * - ``sym_data``
+     - 64
+     - out
+     - clk_core
+     - south, 3.4 ns
+     - user u at [32u+31:32u] as reliability [31:24], Q [23:12], I [11:0]
+   * - ``sym_tag``
+     - 12
+     - out
+     - clk_core
+     - south, 3.4 ns
+     - the tile's ``smp_tag``
+   * - ``cfg_req``
+     - 1
+     - in
+     - clk_cfg
+     - west, 12.5 ns
+     - request
+   * - ``cfg_we``
+     - 1
+     - in
+     - clk_cfg
+     - west, 12.5 ns
+     - 1 for a write, 0 for a read
+   * - ``cfg_addr``
+     - 16
+     - in
+     - clk_cfg
+     - west, 12.5 ns
+     - byte address
+   * - ``cfg_wdata``
+     - 32
+     - in
+     - clk_cfg
+     - west, 12.5 ns
+     - write data
+   * - ``cfg_ack``
+     - 1
+     - out
+     - clk_cfg
+     - west, 12.5 ns
+     - acknowledge, high for one cycle
+   * - ``cfg_rdata``
+     - 32
+     - out
+     - clk_cfg
+     - west, 12.5 ns
+     - read data, valid while ``cfg_ack`` is high
+   * - ``scan_en``
+     - 1
+     - in
+     -
+     - west
+     - scan shift enable, also the test enable of every clock gate
+   * - ``test_mode``
+     - 1
+     - in
+     -
+     - west
+     - bypasses both reset synchronizers, so the reset pins act directly
+   * - ``scan_in``
+     - 8
+     - in
+     -
+     - west
+     - chains 0 to 6 on clk_core, chain 7 on clk_cfg
+   * - ``scan_out``
+     - 8
+     - out
+     -
+     - west
+     - as ``scan_in``
+
+In functional and BIST operation ``scan_en`` and ``test_mode`` are 0. The
+scan chains are stitched in the layout flow, so in the RTL ``scan_out`` is 0
+and ``scan_in`` is not read.
+
+Sample port
+-----------
+
+Handshake
+~~~~~~~~~
+
+A beat is transferred at a rising edge of ``clk_core`` at which ``smp_valid``
+and ``smp_ready`` are both high. The block samples ``smp_data`` and
+``smp_tag`` only at such an edge, so the source may hold, change or withdraw
+a beat that has not been taken. Whether ``smp_ready`` is high in a cycle does
+not depend on ``smp_valid`` in that cycle.
+
+``smp_ready`` is low:
+
+* while ``rst_core_n`` is low (it falls at once, with the reset) and until
+  ``CTRL.enable`` has been written 1 after the reset,
+* from the next tile boundary after ``CTRL.enable`` is written 0,
+* from the next tile boundary after a BIST start until BIST has finished,
+* when the block has no room for another beat (back-pressure from the symbol
+  port, or all 16 tile buffer slots or all 32 output ring slots in use).
+
+A tile boundary is any cycle in which no tile is open (see below). The block
+never discards a complete tile because of back-pressure. ``STATUS.input_blocked``
+shows ``smp_ready`` low for any reason other than the reset itself.
+
+Tile format
+~~~~~~~~~~~
+
+A tile is 4 subcarriers by 3 symbols, sent as 12 beats with one tag. Beat n
+carries subcarrier n mod 4 of symbol n div 4 for all four antennas. The four
+corners are pilots and the other 8 beats are data resource elements (REs),
+numbered data RE 0 to 7 in beat order.
+
+.. list-table:: beat, and what it carries, by position in the tile
+   :header-rows: 1
+   :stub-columns: 1
+
+   * -
+     - subcarrier 0
+     - subcarrier 1
+     - subcarrier 2
+     - subcarrier 3
+   * - symbol 0
+     - beat 0, pilot A
+     - beat 1, data RE 0
+     - beat 2, data RE 1
+     - beat 3, pilot B
+   * - symbol 1
+     - beat 4, data RE 2
+     - beat 5, data RE 3
+     - beat 6, data RE 4
+     - beat 7, data RE 5
+   * - symbol 2
+     - beat 8, pilot B
+     - beat 9, data RE 6
+     - beat 10, data RE 7
+     - beat 11, pilot A
+
+In a paired tile user 0 sends pattern A pilots (beats 0 and 11) and is silent
+on beats 3 and 8, and user 1 sends pattern B pilots (beats 3 and 8) and is
+silent on beats 0 and 11. Both users are superposed on the data REs. In an
+unpaired tile user 0 alone is present, with pilots on all four corners. Pilot
+polarity is removed upstream, so every pilot is +1 at its nominal amplitude.
+Whether a tile is paired, and each user's constellation, come from the tile
+configuration table, not from the samples.
+
+Framing
+~~~~~~~
+
+A tile is opened by the first beat accepted after a reset, after a completed
+tile or after a drop. That beat is beat 0 of the tile, and its tag becomes the
+tile's tag. At that beat the block samples the tile's configuration: the table
+entry for (sector, index) of the tag, ``CTRL.k``, ``CTRL.fb_en`` and ``LOAD``.
+A value written in the same ``clk_core`` cycle as beat 0 is accepted is not
+seen by that tile. Each later beat with the same tag (all 12 bits compared)
+is the tile's next beat, and the 12th completes the tile.
+
+.. list-table:: drops and counters
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - event
+     - outcome
+     - counter
+   * - a beat whose tag differs from the open tile's tag
+     - the partial tile is discarded, and the beat opens a new tile as its
+       beat 0 with a new configuration sample
+     - ``ERRORS.tag_drops``
+   * - a tile index of 210 or more
+     - the tile is framed by tag and count like any other, then discarded,
+       and produces no output
+     - ``ERRORS.index_drops``, at its beat 0
+   * - a 13th beat with the tile's tag
+     - none, because the tile completed at its 12th beat and this beat opens
+       the next tile
+     -
+   * - a tile open, a BIST start pending, and no beat accepted for 256
+       consecutive cycles
+     - the partial tile is discarded and BIST goes ahead
+     - ``ERRORS.timeout_drops``
+
+The counters are 8-bit and saturate at 255. Each event adds one to its own
+counter, so a partial tile with an index of 210 or more that is cut short by
+a tag change counts once in each of ``index_drops`` and ``tag_drops``. A
+discarded tile never reaches the covariance store, so it leaves the history
+of its (sector, index) unchanged.
+
+Symbol port
+-----------
+
+Handshake and order
+~~~~~~~~~~~~~~~~~~~
+
+A beat is transferred at a rising edge of ``clk_core`` at which ``sym_valid``
+and ``sym_ready`` are both high. Once ``sym_valid`` is high, it stays high and
+``sym_data`` and ``sym_tag`` stay unchanged until the beat is transferred.
+``sym_valid``, ``sym_data`` and ``sym_tag`` come straight from flip-flops.
+The consumer may hold ``sym_ready`` low for any time. Nothing is lost, and the
+sample port is back-pressured once the block is full.
+
+Each tile that is not discarded gives exactly 8 beats, data RE 0 to 7 in that
+order, each with the tile's 12-bit tag on ``sym_tag``. Tiles leave in the
+order in which they completed at the sample port, so beats of two tiles never
+interleave.
+
+Format
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - [11:0], [43:32]
+     - I of user 0, user 1
+     - 12-bit two's complement soft symbol
+   * - [23:12], [55:44]
+     - Q of user 0, user 1
+     - 12-bit two's complement soft symbol
+   * - [31:24], [63:56]
+     - reliability of user 0, user 1
+     - 8-bit unsigned
+
+The soft symbols have unit gain with feedback on or off, so a constellation
+point lands at its nominal level. Levels, scaling and reliability are defined
+in the BRAGA-IRC specification, Arithmetic. In an unpaired tile
+``sym_data[63:32]`` is 0, which is user 1 with zero I and Q and reliability 0.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+With 3 combining lanes (``LANES`` = 3) the block sustains one tile per 96
+``clk_core`` cycles when the symbol port is never held. The latency from a
+tile's 12th accepted beat to the transfer of its 8th output beat is at most
+400 cycles when no earlier tile is still in the block and ``sym_ready`` is
+high.
+
+Register port
+-------------
+
+Handshake
+~~~~~~~~~
+
+The register port works on ``clk_cfg``. The master raises ``cfg_req`` with
+``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and holds all four unchanged until
+it has sampled ``cfg_ack`` high. The block answers each request with
+``cfg_ack`` high for exactly one ``clk_cfg`` cycle, and ``cfg_rdata`` holds
+the read data in that cycle (0 for a write). The transfer completes in that
+cycle. In the cycle after the acknowledge the master either lowers
+``cfg_req`` or keeps it high and changes the other three fields to start the
+next transfer.
+
+The block starts a request at a rising edge of ``clk_cfg`` at which
+``cfg_req`` is high, no transfer is in progress, the acknowledge level
+returned from ``clk_core`` has been seen low (so the previous transfer has
+fully ended in both domains), the clk_cfg domain is out of reset and the
+clk_core domain is not seen in reset. At that edge the block copies
+``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` into holding registers, which have
+no reset, and passes the request to clk_core as a level through a two-flop
+synchronizer. clk_core performs the access and returns an acknowledge level
+through a two-flop synchronizer on clk_cfg, and the block then raises
+``cfg_ack``.
+
+When both clocks run and neither domain is in reset, ``cfg_ack`` is high no
+later than the eighth ``clk_cfg`` cycle after the start (typically the fourth),
+and the next request can start no earlier than the third cycle after the
+acknowledge. ``cfg_rdata`` changes only in an acknowledge cycle and is 0 after
+``rst_cfg_n``. The master must read it only while ``cfg_ack`` is high.
+
+The master's rules are these:
+
+* ``cfg_req`` is never lowered before the acknowledge.
+* ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` do not change from the cycle in
+  which ``cfg_req`` rises, or in which a kept ``cfg_req`` follows an
+  acknowledge, until the next acknowledge.
+* The master takes ``cfg_rdata`` in the acknowledge cycle.
+* After a core reset the master writes the configuration again, because every
+  register is reset.
+
+Register map
+------------
+
+Registers are 32 bits at byte addresses and live in the clk_core domain,
+reset by ``rst_core_n``. A read returns 0 in every bit that the table does
+not name. Writes to read-only registers and fields are ignored. Addresses
+that are not listed, including addresses that are not a multiple of 4 and the
+table addresses of tiles 210 to 255, read 0 and ignore writes. No register
+changes on a read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 10 14 42
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x0000
+     - ID
+     - RO
+     - 0x49524301
+     - block identifier
+   * - 0x0004
+     - CTRL
+     - RW
+     - 0x00000022
+     - enable, feedback enable, smoothing shift, history clear
+   * - 0x0008
+     - STATUS
+     - RO
+     - 0x00040000
+     - output tile count, busy, BIST active, input blocked
+   * - 0x000C
+     - ERRORS
+     - RW1C
+     - 0x00000000
+     - drop counters
+   * - 0x0010
+     - BIST_CTRL
+     - WO
+     - 0x00000000
+     - BIST start
+   * - 0x0014
+     - BIST_STATUS
+     - RO
+     - 0x00000000
+     - BIST result
+   * - 0x0018
+     - LOAD
+     - RW
+     - 0x00000008
+     - diagonal load
+   * - 0x1000 + 4 (256 s + t)
+     - TABLE
+     - RW
+     - 0x00000000
+     - configuration of tile t (0 to 209) of sector s (0 or 1)
+
+The STATUS reset value is the value read after a reset, in which
+``input_blocked`` is 1 because ``CTRL.enable`` is 0.
+
+.. list-table:: fields
+   :header-rows: 1
+   :widths: 16 10 10 64
+
+   * - register
+     - bits
+     - reset
+     - field
+   * - CTRL
+     - [0]
+     - 0
+     - ``enable``. While 0, ``smp_ready`` is held low from the next tile
+       boundary. A tile that is open when it is cleared is accepted in full.
+   * -
+     - [1]
+     - 1
+     - ``fb_en``, feedback (slice, cancel and recombine) on. Sampled at a
+       tile's beat 0.
+   * -
+     - [6:4]
+     - 2
+     - ``k``, smoothing shift 0 to 7. The smoothed covariance is
+       R_old + (R_new - R_old) / 2^k, so 0 takes R_new alone. Sampled at a
+       tile's beat 0.
+   * -
+     - [8]
+     - 0
+     - ``hist_clear``. Writing 1 requests a history clear (all 420 valid bits
+       of the covariance store). Reads 0.
+   * - STATUS
+     - [15:0]
+     - 0
+     - ``tiles_out``, tiles whose 8th beat has left the symbol port, wraps at
+       65536
+   * -
+     - [16]
+     - 0
+     - ``busy``, a tile is open at the sample port or a tile has completed
+       there and not yet left the symbol port
+   * -
+     - [17]
+     - 0
+     - ``bist_active``, a BIST start is pending or BIST is running
+   * -
+     - [18]
+     - 1
+     - ``input_blocked``, ``smp_ready`` is low and ``rst_core_n`` is not the
+       reason
+   * - ERRORS
+     - [7:0]
+     - 0
+     - ``tag_drops``, saturating
+   * -
+     - [15:8]
+     - 0
+     - ``index_drops``, saturating
+   * -
+     - [23:16]
+     - 0
+     - ``timeout_drops``, saturating
+   * - BIST_CTRL
+     - [0]
+     - 0
+     - ``start``. Writing 1 starts BIST unless ``bist_active`` is 1, in which
+       case the write is ignored. Reads 0.
+   * - BIST_STATUS
+     - [0]
+     - 0
+     - ``done``, BIST has finished
+   * -
+     - [1]
+     - 0
+     - ``pass``, done with no fail bit set
+   * -
+     - [15:2]
+     - 0
+     - ``fail``, one bit a macro, bit 2 + i for macro i: 0 to 3 are the tile
+       buffer macros tbuf0 to tbuf3, 4 to 11 the covariance banks cov0 to cov7,
+       12 and 13 the symbol buffer macros sbuf0 and sbuf1
+   * - LOAD
+     - [15:0]
+     - 8
+     - diagonal load delta in covariance code units, added to the covariance
+       diagonal on its way into the solver (the stored history is unchanged).
+       Sampled at a tile's beat 0.
+   * - TABLE
+     - [0]
+     - 0
+     - ``paired``, two users share the tile
+   * -
+     - [2:1]
+     - 0
+     - ``con0``, constellation of user 0
+   * -
+     - [4:3]
+     - 0
+     - ``con1``, constellation of user 1, not used in an unpaired tile
+
+Constellation codes are 0 for QPSK, 1 for 16-QAM and 2 for 64-QAM. Code 3 is
+sliced as 64-QAM. In ERRORS, writing 1 to any bit of a field clears the whole
+field. Writing CTRL writes all its fields, so a history clear is requested
+with the current ``enable``, ``fb_en`` and ``k`` in the same word.
+
+BIST
+----
+
+A write of 1 to ``BIST_CTRL.start`` sets ``bist_active`` and clears ``done``,
+``pass`` and every fail bit. The sample port accepts the rest of the open
+tile and holds ``smp_ready`` low from the next tile boundary. When every
+accepted tile has left the symbol port, BIST runs March C- on each of the 14
+macros in turn through its BIST port at 133 MHz. It then sets ``done``, sets
+``pass`` if no fail bit is set, clears ``bist_active`` and clears all
+covariance valid bits, so that the first tile of each (sector, index) after
+BIST takes R_new alone. ``smp_ready`` then returns if ``CTRL.enable`` is 1.
+Register accesses are served normally during BIST. A core reset during BIST
+ends it with BIST_STATUS at 0.
+
+Resets
+------
+
+Each domain has its own reset pin. Its assertion acts at once (asynchronously)
+on every flip-flop of the domain, and its release reaches the domain through a
+two-flop reset synchronizer on the domain's clock, so the domain leaves reset
+at the second rising edge of its clock after the pin rises. With ``test_mode``
+at 1 the synchronizers are bypassed. Both clocks must run during a reset.
+
+Each reset must be held low for at least 4 ``clk_cfg`` cycles (100 ns), alone
+or together with the other. That is long enough for the assertion of
+``rst_core_n`` to pass the two-flop synchronizer that shows it to the clk_cfg
+domain, which then clears its acknowledge synchronizer, and long enough for
+clk_core to see the request level fall after ``rst_cfg_n`` and drop its
+acknowledge level (3 ``clk_core`` cycles) before the clk_cfg side can start
+again. 100 ns is also 13 ``clk_core`` cycles, well beyond the two that the
+core's own reset synchronizer needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - reset
+     - what it does alone
+   * - ``rst_core_n``
+     - Empties the pipeline, so every open or completed tile that has not left
+       is lost. Clears all covariance valid bits, the error counters, every
+       register including the tile configuration table, and the BIST state.
+       Holds ``smp_ready`` and ``sym_valid`` low from the moment it falls.
+       Macro contents are not cleared, and no stale content is ever read.
+       On the register port, the clk_cfg side sees the reset through its own
+       two-flop synchronizer. From then until the reset has ended it keeps
+       ``cfg_ack`` low and starts no request. A request that was started and
+       not yet acknowledged keeps its level and fields and is carried out
+       after the reset. An acknowledge already on its way may still complete
+       in the first two ``clk_cfg`` cycles after the clk_cfg side samples
+       ``rst_core_n`` low, with the data read before the reset. No transfer
+       completes later in the reset.
+   * - ``rst_cfg_n``
+     - Holds ``cfg_ack`` low, sets ``cfg_rdata`` to 0, lowers the request
+       level and returns the clk_cfg side to idle. clk_core, its registers and
+       the sample and symbol ports go on unaffected. A request that clk_core
+       has already seen is carried out once with its own held fields, and is
+       not acknowledged. A request held on ``cfg_req`` when the reset ends is
+       started at the earliest at the second ``clk_cfg`` edge after
+       ``rst_cfg_n`` rises.
+
+When both resets are asserted together, both domains are reset as above and
+either may be released first. The register port starts no request until both
+have ended.
+
+After ``rst_core_n`` ends, ``smp_ready`` stays low until ``CTRL.enable`` is
+written 1, so a beat offered in the first cycle after the reset is not taken.
+``sym_valid`` stays low until a tile completes. A register request held from
+the first ``clk_cfg`` cycle after either reset is started once that domain
+and the clk_core domain are both seen out of reset, and is then served
+normally.
+
+Concurrent requests
+-------------------
+
+The table gives the outcome wherever two requests meet on one address or
+resource, or says that their order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - case
+     - outcome
+   * - two tiles with the same sector and index
+     - The covariance store handles tiles one at a time in input order and
+       writes a tile's smoothed covariance before it reads the next tile's
+       history. The later tile therefore smooths against the earlier one's
+       result, whether or not both are in flight at once. Both give output in
+       input order, each with its own configuration sample.
+   * - a table entry, ``CTRL.k``, ``CTRL.fb_en`` or ``LOAD`` written while a
+       tile that uses it is in flight
+     - The tile keeps the values sampled at its beat 0. Every tile whose beat
+       0 is accepted before ``cfg_req`` rises uses the old value, and every
+       tile whose beat 0 is accepted after ``cfg_ack`` uses the new one. For a
+       tile in between either is possible, but in input order, once one tile
+       has the new value every later tile has it.
+   * - a CTRL write in the middle of a tile
+     - The open tile completes with the ``k`` and ``fb_en`` sampled at its
+       beat 0, and an ``enable`` of 0 takes effect at the boundary after it.
+       A tag change while ``enable`` is 0 or a BIST start is pending still
+       opens a new tile, which must complete (or time out, under BIST) before
+       ``smp_ready`` falls.
+   * - a history clear against the covariance store's read-modify-write
+     - The clear is applied between one tile's write and the next tile's read,
+       never inside a tile's read-modify-write. In input order the tiles
+       therefore split at one point, chosen among the tiles in flight when the
+       write is performed. Tiles before it use the history as it was, and
+       tiles after it see the history cleared at that point (the first tile of
+       each (sector, index) takes R_new alone, and later ones smooth against
+       it). Every tile whose beat 0 is accepted after ``cfg_ack`` lies after
+       the point. Clears requested before one is applied merge into one.
+   * - a BIST start under traffic
+     - The open tile is accepted in full and processed normally, then
+       ``smp_ready`` falls. BIST starts after the last accepted tile has left
+       the symbol port.
+   * - a BIST start with a partial tile left and the input idle
+     - After 256 consecutive ``clk_core`` cycles in which a tile is open, the
+       start is pending and no beat is accepted, the partial tile is
+       discarded, ``ERRORS.timeout_drops`` is incremented and BIST goes ahead.
+       Idle cycles before the start is written do not count. ``smp_ready`` is
+       low from the cycle after the drop.
+   * - a BIST start under back-pressure on the symbol port
+     - BIST waits, with ``bist_active`` at 1, until every accepted tile has
+       left. There is no time-out on this wait and nothing is discarded.
+   * - a BIST start while ``bist_active`` is 1
+     - ignored
+   * - ERRORS cleared in the cycle in which the same field counts an event
+     - The field becomes 1, so the event is not lost.
+   * - a read of STATUS or ERRORS while a field changes
+     - The read returns the value either before or after the change. The
+       order is free.
+   * - a register access during a core reset
+     - A transfer the core had acknowledged before the reset may complete in
+       the first two ``clk_cfg`` cycles after clk_cfg samples ``rst_core_n``
+       low. A read then returns the value read before the reset, and a write
+       was performed before the reset and is then cleared by it. Any other
+       request waits without an acknowledge and is carried out after the
+       reset, so its read returns the post-reset value and its write holds.
+   * - a write repeated after a core reset
+     - A write that the core performed but could not acknowledge before the
+       reset is performed again after it. It has the same effect as a single
+       write made after the reset, because every register was reset in
+       between and no register clears on a read.
+   * - ``rst_cfg_n`` before a request starts
+     - Nothing happens. A ``cfg_req`` still high after the reset starts the
+       request then.
+   * - ``rst_cfg_n`` after the start and before clk_core sees the request
+     - clk_core may or may not catch the short request level. If it does, it
+       performs the access once with the held fields. No acknowledge is given.
+   * - ``rst_cfg_n`` while clk_core performs the access or returns the
+       acknowledge level
+     - The access is performed once and no acknowledge is given.
+   * - ``rst_cfg_n`` in the acknowledge cycle
+     - ``cfg_ack`` falls at once, so the master may or may not see it. The
+       access has been performed.
+   * - ``rst_cfg_n`` after the acknowledge, while the acknowledge level falls
+     - The transfer is complete and nothing is lost.
+
+In every case of a clk_cfg reset during a transfer, at most one access is
+made, only at the request's own address and with its own data. A master that
+did not see the acknowledge can repeat the transfer after the reset. A repeated
+read or table, CTRL, LOAD or BIST_CTRL write has the same effect as one, while
+a repeated ERRORS clear or history clear also clears what was counted or
+stored in between.
