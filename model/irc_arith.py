@@ -1,0 +1,363 @@
+"""Bit-exact arithmetic of BRAGA-IRC.
+
+Every value is a Python integer holding the hardware code. Complex values are (re, im) pairs.
+rnd() and sat() are the only rounding and limiting steps; everything between them is exact,
+so any order of summation in the RTL gives the same result.
+"""
+
+
+def rnd(x, n):
+    if n <= 0:
+        return x << (-n)
+    return (x + (1 << (n - 1))) >> n
+
+
+def sat(x, width):
+    low = -(1 << (width - 1))
+    high = (1 << (width - 1)) - 1
+    return max(low, min(high, x))
+
+
+def usat(x, width):
+    return max(0, min((1 << width) - 1, x))
+
+
+def csat(z, width):
+    return (sat(z[0], width), sat(z[1], width))
+
+
+def crnd(z, n):
+    return (rnd(z[0], n), rnd(z[1], n))
+
+
+def cadd(a, b):
+    return (a[0] + b[0], a[1] + b[1])
+
+
+def csub(a, b):
+    return (a[0] - b[0], a[1] - b[1])
+
+
+def cmul(a, b):
+    return (a[0] * b[0] - a[1] * b[1], a[0] * b[1] + a[1] * b[0])
+
+
+def cconj(a):
+    return (a[0], -a[1])
+
+
+def cscale(a, s):
+    return (a[0] * s, a[1] * s)
+
+
+def cshl(a, n):
+    return (a[0] << n, a[1] << n)
+
+
+def bitlength(x):
+    return abs(x).bit_length()
+
+
+# rsqrt
+
+RSQRT_WIDTH = 48
+
+
+def rsqrt_seed(index):
+    # round(2^14 / sqrt((index + 0.5) / 64)) for index 16..63, in integer arithmetic
+    target = (1 << 28) * 64 * 2
+    value = 1 << 15
+    low, high = 1 << 13, 1 << 16
+    while high - low > 1:
+        middle = (low + high) // 2
+        if middle * middle * (2 * index + 1) <= target:
+            low = middle
+        else:
+            high = middle
+    value = low
+    # low = floor(2^14 * sqrt(128 / (2i+1))); pick the nearer of low and low+1
+    if (2 * value + 1) * (2 * value + 1) * (2 * index + 1) <= 4 * target:
+        value += 1
+    return value
+
+
+RSQRT_TABLE = {index: rsqrt_seed(index) for index in range(16, 64)}
+
+
+def rsqrt(x):
+    """Returns (y, k) with 1/sqrt(x) ~= y * 2^(k - 38); x is clamped to [1, 2^48 - 1]."""
+    x = max(1, min(x, (1 << RSQRT_WIDTH) - 1))
+    leading = RSQRT_WIDTH - x.bit_length()
+    k = leading // 2
+    normal = x << (2 * k)
+    u = normal >> 32
+    y0 = RSQRT_TABLE[u >> 10]
+    p = rnd(y0 * y0, 14)
+    q = rnd(p * u, 16)
+    w = 3 * (1 << 14) - q
+    y1 = rnd(y0 * w, 15)
+    return usat(y1, 16), k
+
+
+# estimator
+
+UNPAIRED_GAIN = 43691
+
+
+def estimate(pilots, paired):
+    """pilots[b][a]: complex 12-bit samples of pilot beats b = 0, 3, 8, 11 (keys) and antennas a.
+
+    Returns (cov, h0, h1): cov is the 16-value covariance record (see COV_ORDER), h0, h1 are lists
+    of 4 complex 14-bit channel estimates (4 x the true channel).
+    """
+    y0, y3, y8, y11 = pilots[0], pilots[3], pilots[8], pilots[11]
+    h0, h1, r0, r1, d = [], [], [], [], []
+    for a in range(4):
+        sum_a = cadd(y0[a], y11[a])
+        sum_b = cadd(y3[a], y8[a])
+        if paired:
+            h0.append(cshl(sum_a, 1))
+            h1.append(cshl(sum_b, 1))
+        else:
+            h0.append(cadd(sum_a, sum_b))
+            h1.append((0, 0))
+        r0.append(csub(y0[a], y11[a]))
+        r1.append(csub(y3[a], y8[a]))
+        d.append(csub(sum_a, sum_b))
+    # residuals leave 2 degrees of freedom paired and 3 unpaired: 16 R = 4 (r0 r0' + r1 r1') or
+    # 4/3 (2 (r0 r0' + r1 r1') + d d'), with 4/3 as 43691 / 2^15; the code is R / 64
+    if paired:
+        vectors = [(r0, 4), (r1, 4)]
+        shift = 10
+        factor = 1
+    else:
+        vectors = [(r0, 2), (r1, 2), (d, 1)]
+        shift = 25
+        factor = UNPAIRED_GAIN
+    cov = {}
+    for i in range(4):
+        for j in range(i + 1):
+            total = (0, 0)
+            for vector, weight in vectors:
+                total = cadd(total, cscale(cmul(vector[i], cconj(vector[j])), weight))
+            cov[(i, j)] = csat(crnd(cscale(total, factor), shift), 16)
+    return cov, h0, h1
+
+
+# covariance record: bank b of a sector holds the 4 16-bit values COV_ORDER[b], value e at bits 16e
+COV_ORDER = [
+    [("re", 0, 0), ("re", 1, 1), ("re", 2, 2), ("re", 3, 3)],
+    [("re", 1, 0), ("im", 1, 0), ("re", 2, 0), ("im", 2, 0)],
+    [("re", 3, 0), ("im", 3, 0), ("re", 2, 1), ("im", 2, 1)],
+    [("re", 3, 1), ("im", 3, 1), ("re", 3, 2), ("im", 3, 2)],
+]
+
+
+def cov_to_words(cov):
+    words = []
+    for bank in COV_ORDER:
+        word = 0
+        for position, (part, i, j) in enumerate(bank):
+            value = cov[(i, j)][0 if part == "re" else 1]
+            word |= (value & 0xFFFF) << (16 * position)
+        words.append(word)
+    return words
+
+
+def words_to_cov(words):
+    cov = {}
+    for bank, word in zip(COV_ORDER, words):
+        for position, (part, i, j) in enumerate(bank):
+            value = (word >> (16 * position)) & 0xFFFF
+            if value & 0x8000:
+                value -= 0x10000
+            re, im = cov.get((i, j), (0, 0))
+            cov[(i, j)] = (value, im) if part == "re" else (re, value)
+    return cov
+
+
+def smooth(old, new, k, valid):
+    """Exponential smoothing of one covariance record, value by value."""
+    if not valid:
+        return dict(new)
+    out = {}
+    for key in new:
+        out[key] = tuple(o + ((n - o) >> k) for o, n in zip(old[key], new[key]))
+    return out
+
+
+# solver
+
+def scale(acc, y, k, width):
+    """acc * y * 2^(k - 38), via a 24-bit operand; the multiply-and-shift of the factor and whitening."""
+    operand = sat(rnd(acc, 6), 24)
+    return sat(rnd(operand * y, 32 - k), width)
+
+
+def cscale_r(acc, y, k, width):
+    return (scale(acc[0], y, k, width), scale(acc[1], y, k, width))
+
+
+def whiten(vector, factor, recip, shift_in):
+    """Forward substitution: returns w with w_j = (v_j << shift_in - sum L_jk w_k) * r_j, 18-bit."""
+    w = []
+    for j in range(4):
+        acc = cshl(vector[j], shift_in)
+        for k in range(j):
+            acc = csub(acc, cmul(factor[(j, k)], w[k]))
+        y, e = recip[j]
+        w.append(cscale_r(acc, y, e, 18))
+    return w
+
+
+def cholesky(cov, load):
+    """Returns (factor, recip): factor[(i, j)] complex 16-bit Q.6 for i > j, recip[j] = (y, k)."""
+    factor = {}
+    recip = []
+    for j in range(4):
+        pivot = (cov[(j, j)][0] + load) << 12
+        for k in range(j):
+            re, im = factor[(j, k)]
+            pivot -= re * re + im * im
+        y, e = rsqrt(max(pivot, 1))
+        recip.append((y, e))
+        for i in range(j + 1, 4):
+            acc = cshl(cov[(i, j)], 12)
+            for k in range(j):
+                acc = csub(acc, cmul(factor[(i, k)], cconj(factor[(j, k)])))
+            factor[(i, j)] = cscale_r(acc, y, e, 16)
+    return factor, recip
+
+
+def gram(w0, w1):
+    g00 = sum(a[0] * a[0] + a[1] * a[1] for a in w0)
+    g11 = sum(a[0] * a[0] + a[1] * a[1] for a in w1)
+    g01 = (0, 0)
+    for a, b in zip(w0, w1):
+        g01 = cadd(g01, cmul(cconj(a), b))
+    return usat(rnd(g00, 8), 24), usat(rnd(g11, 8), 24), csat(crnd(g01, 8), 25)
+
+
+def normalize_row(values, q, k):
+    """Mantissas (16-bit) and right shift t of a combining row: value * q * 2^(2k - 68)."""
+    products = [v * q for v in values]
+    largest = max(abs(p) for p in products)
+    n = max(0, bitlength(largest) - 15)
+    mantissas = [sat(rnd(p, n), 16) for p in products]
+    t = max(0, min(63, 68 - 2 * k - n))
+    return mantissas, t
+
+
+def reliability_off(den, q, k):
+    e = max(0, den.bit_length() - 16)
+    mantissa = den >> e
+    shift = 63 - 2 * k - e
+    return usat(rnd(mantissa * q, shift), 8)
+
+
+def solve(cov, h0, h1, load):
+    """Coefficient set of one tile."""
+    factor, recip = cholesky(cov, load)
+    w0 = whiten(h0, factor, recip, 7)
+    w1 = whiten(h1, factor, recip, 7)
+    g00, g11, g01 = gram(w0, w1)
+    g01_power = g01[0] * g01[0] + g01[1] * g01[1]
+    den0 = g00 * (g11 + 16) - g01_power
+    den1 = g11 * (g00 + 16) - g01_power
+    operands = [den0, den1, g00, g11, g11 + 16, g00 + 16]
+    roots = [rsqrt(max(1, min(x, (1 << RSQRT_WIDTH) - 1))) for x in operands]
+    (yd0, kd0), (yd1, kd1), (yn0, kn0), (yn1, kn1), (yp1, kp1), (yp0, kp0) = roots
+    q0 = yd0 * yd0
+    q1 = yd1 * yd1
+    row0, t0 = normalize_row([g11 + 16, -g01[0], -g01[1]], q0, kd0)
+    row1, t1 = normalize_row([g00 + 16, -g01[0], g01[1]], q1, kd1)
+    norm0 = rnd(yn0 * yn0, 15)
+    norm1 = rnd(yn1 * yn1, 15)
+    p0 = rnd(yp0 * yp0, 15)
+    p1 = rnd(yp1 * yp1, 15)
+    return {
+        "factor": factor,
+        "recip": recip,
+        "w0": w0,
+        "w1": w1,
+        "m00": row0[0],
+        "m01": (row0[1], row0[2]),
+        "t0": t0,
+        "m11": row1[0],
+        "m10": (row1[1], row1[2]),
+        "t1": t1,
+        "norm": [(norm0, 53 - 2 * kn0), (norm1, 53 - 2 * kn1)],
+        "rel_on": [usat(g00 >> 2, 8), usat(g11 >> 2, 8)],
+        "rel_off": [reliability_off(max(den0, 0), p1, kp1), reliability_off(max(den1, 0), p0, kp0)],
+        "gram": (g00, g11, g01),
+    }
+
+
+# lane
+
+def matched(w, y):
+    total = (0, 0)
+    for a, b in zip(w, y):
+        total = cadd(total, cmul(cconj(a), b))
+    return csat(crnd(total, 8), 24)
+
+
+def lane(coef, sample):
+    """sample: 4 complex 12-bit inputs of one data RE. Returns (whitened, s0, s1)."""
+    whitened = whiten(sample, coef["factor"], coef["recip"], 9)
+    z0 = matched(coef["w0"], whitened)
+    z1 = matched(coef["w1"], whitened)
+    s0 = cadd(cscale(z0, coef["m00"]), cmul(coef["m01"], z1))
+    s1 = cadd(cmul(coef["m10"], z0), cscale(z1, coef["m11"]))
+    s0 = csat(crnd(s0, coef["t0"]), 16)
+    s1 = csat(crnd(s1, coef["t1"]), 16)
+    return whitened, s0, s1
+
+
+# feedback
+
+SLICER = {
+    0: ([0], [-181, 181]),
+    1: ([-162, 0, 162], [-243, -81, 81, 243]),
+    2: ([-237, -158, -79, 0, 79, 158, 237], [-277, -198, -119, -40, 40, 119, 198, 277]),
+    3: ([-237, -158, -79, 0, 79, 158, 237], [-277, -198, -119, -40, 40, 119, 198, 277]),
+}
+
+
+def slice_axis(x, constellation):
+    thresholds, levels = SLICER[constellation]
+    index = sum(1 for t in thresholds if x >= t)
+    return levels[index]
+
+
+def slice_symbol(s, constellation):
+    return (slice_axis(s[0], constellation), slice_axis(s[1], constellation))
+
+
+def feedback(coef, whitened, s0, s1, con0, con1, paired, fb_en):
+    """Returns the two 32-bit output words {reliability, Q, I} of one data RE."""
+    if fb_en:
+        decisions = [slice_symbol(s0, con0), slice_symbol(s1, con1)]
+        w = [coef["w0"], coef["w1"]]
+        out = []
+        for user in range(2):
+            other = 1 - user
+            cancelled = []
+            for j in range(4):
+                regenerated = crnd(cmul(w[other][j], decisions[other]), 8)
+                cancelled.append(csat(csub(whitened[j], regenerated), 18))
+            z = matched(w[user], cancelled)
+            n, v = coef["norm"][user]
+            out.append(csat(crnd(cscale(z, n), v), 16))
+        rel = coef["rel_on"]
+    else:
+        out = [s0, s1]
+        rel = coef["rel_off"]
+    words = []
+    for user in range(2):
+        if user == 1 and not paired:
+            words.append(0)
+            continue
+        i, q = csat(out[user], 12)
+        words.append(((rel[user] & 0xFF) << 24) | ((q & 0xFFF) << 12) | (i & 0xFFF))
+    return words
