@@ -1,0 +1,213 @@
+BRAGA-IRC design review
+=======================
+
+Before design work started, the plan was read against the BRAGA-IRC
+requirements by readers who had no part in writing it, with the aim of
+breaking it. Only faults that could be shown with a concrete failing case were
+kept, and the plan was changed to fix each one. A second reading of the
+revised plan gave DR-17 to DR-21.
+
+Severity S marks a fault that breaks function or a sign-off target, and minor
+marks one that costs margin or leaves a gap in a budget. Bench runs are named
+by their test case in tests/cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 6 30 24
+
+   * - id
+     - failing case
+     - sev
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - The residual covariance of a single tile has rank 2 (rank 3 when
+       unpaired), because the two pilot residuals of a user are opposite.
+       The first slot after a reset, a history clear or BIST, every tile at
+       k = 0 and any noise-free tile give a zero or negative pivot, which the
+       reciprocal square root cannot take.
+     - S
+     - A diagonal load (register LOAD) is added on the way into the solver
+       and leaves the stored history alone. Every reciprocal square root
+       operand is clamped at the smallest positive code.
+     - Bench run ``noisefree`` after reset and after a history clear, bit
+       exact against the model. The model asserts that no operand falls below
+       the floor.
+   * - DR-2
+     - The solver's 90 cycles counted only its arithmetic. Loading about 460
+       bits of covariance and channel estimates and then unloading a 608-bit
+       coefficient set in series takes 5 + 88 + 10 = 103 cycles, more than
+       the 96 available.
+     - S
+     - The solver has an input register set, filled while the previous tile
+       computes, and an output register set that a lane copies from. Channel
+       estimates travel with the covariance. Both transfers fit inside the
+       90-cycle interval.
+     - Bench run ``workload`` (tile interval of 96 or less) and a bench
+       assertion on the solver's start interval in steady state.
+   * - DR-3
+     - With the symbol ring full and the output held, the feedback unit
+       stalls on lane 0's last RE. On release, lane 0 loads its next
+       coefficient set and overwrites the feedback unit's copy of its
+       whitened channels before that RE is cancelled.
+     - S
+     - A lane takes its next tile only after the feedback unit has retired
+       the lane's last RE.
+     - Back-pressure run holding ``sym_ready`` low until the ring fills with
+       every lane busy, then releasing it, matched to the model.
+   * - DR-4
+     - A BIST start written in the middle of a tile lowers ``smp_ready``
+       at once. The tile never completes, the pipeline never drains, and the
+       sample port stays blocked until a core reset.
+     - S
+     - The open tile is accepted in full, and ``smp_ready`` falls at the next
+       tile boundary.
+     - BIST run with the start written at every beat position of a tile under
+       traffic. The tile's output matches, BIST passes and traffic resumes.
+   * - DR-5
+     - With framing by count alone, one lost beat (or one extra beat) shifts
+       every later tile by one beat, and every tile is lost until a core
+       reset.
+     - S
+     - A beat whose tag differs from the open tile's drops the partial tile,
+       is counted, and opens a new tile with its own configuration sample.
+     - Bench run ``errors``, checking ``ERRORS`` and every later tile.
+   * - DR-6
+     - A read that the core acknowledges just before ``rst_core_n`` falls is
+       still completed on clk_cfg well into the reset, with reset-value
+       data. A write completes the same way and is then cleared by the reset.
+     - S
+     - The first fix, an asynchronous clear of the clk_cfg acknowledge path
+       by ``rst_core_n``, was replaced by the synchronized scheme of DR-17.
+     - Reset run asserting ``rst_core_n`` in each cycle of a register read
+       and of a write, checked against the rules of DR-17.
+   * - DR-7
+     - ``rst_cfg_n`` falls just before the clk_core edge that captures a
+       table write. Address and data registers with a reset change inside
+       the capture window, so the core can write another register such as
+       CTRL. A zero-delay simulation shows only a harmless read of 0x0000.
+     - S
+     - Write enable, address and write data are held in registers with no
+       reset that load only when a request starts. The clk_cfg reset lowers
+       only the request level.
+     - Clock-domain crossing check of the fields as a qualified crossing, and
+       a reset run asserting ``rst_cfg_n`` in each cycle of a table write,
+       after which only that entry may differ, holding its old or new value.
+   * - DR-8
+     - Hold into the covariance banks at the slow corner: a scan flop (0.34
+       ns) and one delay cell (0.61 ns, less the derate) give 0.91 ns against
+       the 1.05 ns required. The 900 repaired inputs left out about 1,100
+       timed BIST inputs.
+     - S
+     - Two delay cells on each data and address input and one on each control
+       input, in func and bist at both corners. Each collar builds BIST write
+       data from two pattern bits and ties the BIST masks high, so one repair
+       serves a whole net. About 2,200 delay cells are counted in the area.
+     - Hold slack at slow and fast in func and bist in the first full
+       sign-off run, with the delay cell count in its run record.
+   * - DR-9
+     - The 24-cycle 2x2 stage left out both users' inverse norms, and an
+       iterative reciprocal square root needs 24 cycles for the three
+       reciprocals alone. An unpaired tile's inverse norm has a zero operand.
+     - minor
+     - A pipelined reciprocal square root taking one operand a cycle. 1/det
+       and both inverse norms are issued together, and the operand floor
+       applies to them.
+     - Solver unit test and the tile interval of bench run ``workload``.
+   * - DR-10
+     - The latency sum of 362 cycles left out the two bank-gap stages and the
+       coefficient load, about 14 cycles.
+     - minor
+     - The sum is itemized as 376 cycles in the specification.
+     - Latency run, compared with the itemized sum.
+   * - DR-11
+     - The 2x2 MMSE estimate is biased, about 0.8 of the symbol at a whitened
+       gain of 4. An outer 16-QAM point then lands at 2.4 against a threshold
+       of 2, and wrong decisions are cancelled.
+     - minor
+     - Each user's MMSE bias was to be carried in the coefficient set to
+       scale the slicer thresholds. DR-20 replaces this with unit-gain
+       combining.
+     - Symbol error rate in the model at the workload's SNR, before and
+       after, in the specification.
+   * - DR-12
+     - The clk_cfg domain holds about 90 flops, a quarter of a clk_core
+       chain, so eight chains balanced within 10% are impossible.
+     - minor
+     - Seven clk_core chains balanced within 10%, and one clk_cfg chain
+       holding that domain's flops.
+     - Floorplan and scan check in CI.
+   * - DR-13
+     - BIST enables held at 0 in func and at 1 in bist leave the enable
+       registers' own paths to the collars and clock gates untimed, although
+       they switch at 133 MHz.
+     - minor
+     - func leaves the BIST enables free, and only bist holds them.
+     - Sign-off timing in func reports those paths.
+   * - DR-14
+     - A history clear that lands between a tile's covariance read and write
+       lets the write set the valid bit again with pre-clear history. A CTRL
+       write in the middle of a tile changes k or the feedback enable
+       partway through it.
+     - minor
+     - The clear is applied between one tile's write and the next tile's
+       read. k, the feedback enable and the load are sampled with the tile's
+       configuration at its first beat.
+     - Bench run ``fbwindow`` with CTRL writes and history clears under
+       traffic, matched to the model.
+   * - DR-15
+     - A 40 um bank gap has about 99 usable north-south tracks, too few for a
+       96-bit bus with its controls and a clock branch.
+     - minor
+     - Each gap crossing is at most 48 bits, registered at both ends, and a
+       data RE crosses in two beats.
+     - Global route of the first placement with no overflow in the gaps.
+   * - DR-16
+     - The centre of the north edge lies over tbuf1, which blocks Metal1 to
+       Metal4, so clk_core and rst_core_n cannot enter there.
+     - minor
+     - clk_core and rst_core_n sit in the middle of the sample pin gap, where
+       the clock trunk starts.
+     - Pin side check in CI.
+   * - DR-17
+     - Clearing the clk_cfg acknowledge path asynchronously from
+       ``rst_core_n`` can drop ``cfg_ack`` inside the master's setup window,
+       or leave it high with zero data.
+     - S
+     - ``rst_core_n`` is synchronized into clk_cfg and the handshake is
+       cleared synchronously. An acknowledge already on its way may complete
+       in the first two clk_cfg cycles with data read before the reset. The
+       core's read-data holding register has no reset.
+     - Reset run asserting ``rst_core_n`` in each cycle of a register read
+       and of a write, at the minimum reset length.
+   * - DR-18
+     - The order of the 12 beats of a tile was not defined, so the pilots
+       and data REs could not be located.
+     - S
+     - Beat n carries subcarrier n mod 4 of symbol n div 4, and the data REs
+       leave the symbol port in the same order.
+     - Every bench run against the model's framing.
+   * - DR-19
+     - A BIST start with a partial tile left and the input idle never starts
+       BIST, because the tile never completes.
+     - S
+     - While a BIST start is pending, a partial tile with no beat for 256
+       cycles is dropped and counted in ``ERRORS.timeout_drops``.
+     - BIST run that stops the input inside a tile after the start.
+   * - DR-20
+     - With feedback off the soft symbols had an unknown gain, since only the
+       slicer thresholds carried the MMSE bias.
+     - S
+     - Both feedback settings give unit gain. The solver folds the MMSE bias
+       correction into the combining coefficients, so the slicer uses
+       nominal thresholds and the lane output is already unbiased.
+     - Bench run ``fbwindow``, whose two expected outputs come from the model
+       at the same scale.
+   * - DR-21
+     - The diagonal load of DR-1 had no register, so its value could be
+       neither set nor verified.
+     - minor
+     - LOAD at 0x0018, 16 bits in covariance code units, reset 8, sampled
+       with k at a tile's first beat.
+     - Register run reading LOAD's reset value, and bench runs ``noisefree``
+       and ``workload`` with the load applied.
