@@ -177,18 +177,22 @@ and ``smp_ready`` are both high. The block samples ``smp_data`` and
 a beat that has not been taken. Whether ``smp_ready`` is high in a cycle does
 not depend on ``smp_valid`` in that cycle.
 
-``smp_ready`` is low:
+Once a tile is open, ``smp_ready`` stays high until the tile completes or is
+dropped, so an open tile is never stalled. Apart from a core reset,
+``smp_ready`` falls only at a tile boundary (a cycle in which no tile is open,
+see Framing), and it is held low there:
 
 * while ``rst_core_n`` is low (it falls at once, with the reset) and until
   ``CTRL.enable`` has been written 1 after the reset,
-* from the next tile boundary after ``CTRL.enable`` is written 0,
-* from the next tile boundary after a BIST start until BIST has finished,
-* when the block has no room for another beat (back-pressure from the symbol
-  port, or all 16 tile buffer slots or all 32 output ring slots in use).
+* while ``CTRL.enable`` is 0,
+* from a BIST start until BIST has finished,
+* while the block has no room for another tile (all 16 tile buffer slots in
+  use, 32 tiles between completion at the sample port and their last output
+  beat, or a later unit not yet ready for the tile).
 
-A tile boundary is any cycle in which no tile is open (see below). The block
-never discards a complete tile because of back-pressure. ``STATUS.input_blocked``
-shows ``smp_ready`` low for any reason other than the reset itself.
+The block never discards a complete tile because of back-pressure.
+``STATUS.input_blocked`` shows ``smp_ready`` low for any reason other than the
+reset itself.
 
 Tile format
 ~~~~~~~~~~~
