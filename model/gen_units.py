@@ -23,6 +23,8 @@ low bits, arrays with element 0 in the lowest bits, covariance in COV_ORDER bank
 The bit ranges are those of the whole line word. solver_steps.hex holds intermediate values of
 the solver vectors for debugging: the four pivots before the floor (40-bit signed each, pivot j at
 [40j+39:40j] of the field), the Gram values and both determinants before the floor (51-bit signed).
+solver_fullscale.hex has the layout of solver.hex, with the covariance and channels of pilots at
+the 12-bit rails; some of its pivots fall below -2^32, so they need a 34-bit signed register.
 In rsqrt.hex 1/sqrt(operand) ~= y * 2^(k - 38), and operand 0 is taken as 1. lane.hex and
 feedback.hex carry the whole coefficient set of their tile, coef_desc included (paired, con0, con1
 and fb_en of the feedback come from it).
@@ -255,6 +257,14 @@ def main():
         fields, coef = solver_fields(cov, h0, h1, load)
         writer.add("solver", fields)
         writer.add("solver_steps", solver_step_fields(cov, h0, h1, load, coef))
+
+    # full-scale pilots, whose pivots need 34 bits
+    for number in range(100):
+        pilots = {beat: random_sample(rng, False) for beat in model.PILOT_BEATS}
+        cov, h0, h1 = arith.estimate(pilots, number % 4 == 3)
+        load = rng.choice((0, 8, 65535))
+        fields, coef = solver_fields(cov, h0, h1, load)
+        writer.add("solver_fullscale", fields)
 
     # lane and feedback on the tiles' own data
     for coef, desc, result in coefs:
