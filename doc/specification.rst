@@ -1,0 +1,1104 @@
+BRAGA-IRC specification
+=======================
+
+BRAGA-IRC is the interference-rejection combiner of the base-station uplink.
+It serves two 10 MHz 802.16e sectors with four receive antennas each, in which
+collaborative spatial multiplexing lets two single-antenna users share every
+PUSC subchannel. For each tile the block estimates both users' channels from
+their pilots and the residual interference covariance from the pilot
+residuals, smooths the covariance with the same tile's value from the previous
+slot, whitens with the covariance's Cholesky factor, applies unbiased 2x2 MMSE
+combining and one pass of successive cancellation, and returns soft symbols
+with reliabilities for both users.
+
+The block is one hardened partition, ``braga_irc``, in IHP SG13G2 at 133 MHz,
+with about 31,000 standard cells and 14 SRAM macros. What is seen at its ports
+and registers is specified in the BRAGA-IRC interface. This document gives the
+units, the arithmetic, the memories, clocks, resets, modes and test, and the
+physical plan. No synthesis or layout run has been made yet, so every size,
+cell count, power and timing figure here is a planning estimate until a run
+record replaces it.
+
+Workload
+--------
+
+A sector has 210 tiles in each slot of three OFDMA symbols (102.86 us each, so
+308.6 us a slot). Both sectors together give 420 tiles in 308.6 us, which is
+one tile every 97.7 ``clk_core`` cycles at 133 MHz. The block is therefore
+built to sustain one tile every 96 cycles. The peak workload has both sectors
+loaded, every tile paired, 16-QAM for both users and feedback on. It is the
+testbench's sustained run, and its activity sets the power for the grid.
+
+Tile format and pilots
+----------------------
+
+A tile is 4 subcarriers by 3 symbols for each of the four antennas. The order
+of its 12 beats, the data RE numbering and the framing by tag are given in the
+BRAGA-IRC interface, Sample port. The corners carry the pilots, and pilot
+polarity is removed upstream, so a pilot is +1 at its nominal amplitude.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile
+     - user 0 pilots
+     - user 1 pilots
+     - silent
+   * - paired
+     - pattern A, beats 0 and 11
+     - pattern B, beats 3 and 8
+     - each user on the other's pilots
+   * - unpaired
+     - beats 0, 3, 8 and 11
+     - none
+     -
+
+The channel of a user does not change across a tile, so the difference of its
+two pilots holds noise and interference alone. These differences are the
+residuals from which the covariance is formed (see Arithmetic). The 8 data
+REs carry both users superposed.
+
+Units and pipeline
+------------------
+
+Every unit runs on ``clk_core``. Tile-level transfers between units use
+valid and ready, with the payload held while valid is high and ready is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 46 20
+
+   * - unit
+     - module
+     - job
+     - budget, clk_core cycles
+   * - input
+     - ``irc_input``
+     - skid buffer, framing by tag and count, configuration sample, tile buffer
+       writes, slot allocation, sequence numbers, pilot capture, in-flight
+       count, BIST drain and the partial-tile time-out
+     - 12 beats a tile
+   * - tile buffer
+     - ``irc_tile_buffer``
+     - four two-port macros, 16 slots with a free list, round-robin read
+       arbitration among the lanes, one read a cycle
+     - one 48-bit half RE a cycle
+   * - estimator
+     - ``irc_estimator``
+     - channel estimates of both users and the residual covariance of the tile
+     - 16 after the tile's last beat
+   * - covariance store
+     - ``irc_cov_store``
+     - eight single-port banks, 420 valid bits, read, smooth and write back one
+       tile at a time, history clear between tiles
+     - 12 a tile, and 2 for each bank-gap crossing
+   * - solver
+     - ``irc_solver``, ``irc_rsqrt``
+     - diagonal load, Cholesky factor, whitened channels, Gram matrix, unbiased
+       combining rows, inverse norms and reliabilities
+     - 90 latency, 90 interval
+   * - lanes
+     - ``irc_lane``, ``LANES`` copies
+     - whitening of each data RE and unbiased 2x2 MMSE combining
+     - 10 to load a coefficient set, 224 a tile
+   * - feedback
+     - ``irc_feedback``
+     - slicing, regeneration, cancellation and recombination of both users,
+       reliability, symbol buffer writes
+     - 10 an RE, 12 latency
+   * - symbol buffer
+     - ``irc_symbol_buffer``
+     - two two-port macros holding a ring of 32 tiles, tag store, in-order
+       output through a skid buffer
+     - 8 beats a tile
+   * - registers
+     - ``irc_regs``
+     - register port and handshake, registers, configuration table, error
+       counters
+     -
+   * - memory BIST
+     - ``irc_mbist``
+     - March C- sequencer driving the collar of every macro
+     -
+
+Tile descriptor
+~~~~~~~~~~~~~~~
+
+A descriptor of 46 bits travels with each tile from the input to the symbol
+buffer. Fields are packed from the least significant bit in the order of the
+table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - slot
+     - [3:0]
+     - tile buffer slot
+   * - index
+     - [11:4]
+     - tile index
+   * - sector
+     - [12]
+     - sector
+   * - pass
+     - [15:13]
+     - ``smp_tag[11:9]``
+   * - paired
+     - [16]
+     - from the configuration table
+   * - con0, con1
+     - [18:17], [20:19]
+     - constellations
+   * - fb_en
+     - [21]
+     - ``CTRL.fb_en`` at beat 0
+   * - k
+     - [24:22]
+     - ``CTRL.k`` at beat 0
+   * - load
+     - [40:25]
+     - ``LOAD`` at beat 0
+   * - seq
+     - [45:41]
+     - sequence number mod 32, given at completion in input order
+
+Input and tile buffer
+~~~~~~~~~~~~~~~~~~~~~
+
+The input writes beat n of the tile in slot s to word 16s + n of each
+antenna's tile buffer macro, and copies the four pilot beats (4 x 96 bits)
+into registers, which it hands to the estimator with the descriptor. A slot is
+taken from the free list at a tile's beat 0 and returned by the lane after its
+last read, or at once if the tile is dropped. At most 32 tiles may be between
+completion at the input and their last output beat, which is the size of the
+output ring. A lane asks the tile buffer for (slot, beat) and gets the 96-bit
+data RE back as two 48-bit beats, antennas 0 and 1 first, with a fixed
+latency and tagged with the lane number.
+
+Covariance store
+~~~~~~~~~~~~~~~~
+
+The store handles one tile at a time. It reads the tile's four words from the
+sector's banks, smooths them against the new covariance when the valid bit is
+set (or takes the new covariance when it is not), writes the result back, sets
+the valid bit and forwards the smoothed record and the channel estimates to the
+solver. The next tile's read starts only after this write, so two tiles with
+the same sector and index see each other's update. A pending history clear is
+applied in the gap between one tile's write and the next tile's read.
+
+The store is split by sector. The half for sector 0 sits in band A beside
+banks 0 to 3 and the half for sector 1 in band B beside banks 4 to 7. The
+link from band A to band B is 48 bits a beat, registered at both ends, and
+crosses a bank gap. A tile's covariance record and channel estimates (256 + 224
+bits) cross in 10 beats, from the estimator to the sector 1 half or from the
+sector 0 half to the solver, and stream inside the store's 12 cycles. Each
+crossing adds 2 cycles of latency. Data REs reach the lanes over a second
+48-bit link in two beats each. The lanes read 8 REs a tile, about 0.09 a
+cycle, so the links are far from full.
+
+Solver
+~~~~~~
+
+The solver is one serial loop, and it sets the block's interval. Column j of
+the factor needs the reciprocal square root of its updated diagonal before
+its other entries can be scaled. Row j of both whitened channels needs only
+that value and the rows above, so the two forward substitutions run inside
+the column loop, and the Gram matrix accumulates as the rows appear. The
+reciprocal square root unit is pipelined (at most 8 cycles, one operand a
+cycle), so the six operands of the 2x2 stage are issued together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - 4 columns of about 16 (diagonal update, reciprocal square root, scaling,
+       whitening rows, Gram terms)
+     - 64
+   * - 2x2 stage (determinant terms, six reciprocal square roots, combining
+       rows, inverse norms, reliabilities)
+     - 24
+   * - total, against an interval of 90
+     - 88
+
+The solver has an input register set that the store fills while the previous
+tile computes, and an output register set from which a lane copies its
+coefficient set in one cycle, so neither transfer adds to the interval. If a
+run measures more than 90 cycles, the next tile's diagonal update is first
+overlapped with the current tile's 2x2 stage.
+
+Lanes and feedback
+~~~~~~~~~~~~~~~~~~
+
+Lanes take tiles in round-robin order. A lane loads the coefficient set (10
+cycles including the handover), reads the tile's 8 data REs, computes the
+whitened data and both users' unbiased estimates (28 cycles an RE, 224 a
+tile) and passes them to the feedback unit with its lane number and data RE
+index. The feedback unit is shared. It holds a copy of each lane's whitened
+channels, inverse norms, reliabilities and tile settings, loaded with the
+lane's coefficient set, and needs 10 cycles an RE (80 a tile) with a latency
+of 12. A lane is free for its next tile only when the feedback unit has
+retired the lane's last RE, so a lane is held for 10 + 224 + 12 = 246 cycles
+a tile. No unit but the store reads the covariance banks.
+
+.. list-table:: tile interval by lane count
+   :header-rows: 1
+
+   * - ``LANES``
+     - lane limit (246 / LANES)
+     - solver limit
+     - interval
+     - requirement
+   * - 2
+     - 123
+     - 90
+     - 123
+     - 144, one sector
+   * - 3
+     - 82
+     - 90
+     - 90
+     - 96, both sectors
+   * - 4
+     - 62
+     - 90
+     - 90
+     - the solver is the limit
+
+``LANES`` is 3. After the first synthesis it is set within 2 to 4 to come
+nearest 31,000 cells, provided the workload run still holds 96 cycles a tile.
+Should 2 lanes be nearest, 3 are kept and the planned cell count is corrected
+here.
+
+Latency
+~~~~~~~
+
+The latency from a tile's last accepted beat to its last output beat,
+without contention, is the sum of the stage budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - estimator
+     - 16
+   * - bank-gap crossing to the store
+     - 2
+   * - covariance store
+     - 12
+   * - bank-gap crossing to the solver
+     - 2
+   * - solver
+     - 90
+   * - coefficient load into a lane
+     - 10
+   * - lane, 8 data REs
+     - 224
+   * - feedback, last RE
+     - 12
+   * - output, 8 beats
+     - 8
+   * - total, against 400
+     - 376
+
+The latency run's figure is compared with this sum.
+
+Arithmetic
+----------
+
+The bit-exact arithmetic is defined by the reference model
+(``model/irc_arith.py``). This section states the same formats and steps.
+Every value is an integer code, complex values are pairs of codes, and the
+RTL must give the same integers. Formulas are written as in the model, with
+``>>`` an arithmetic shift right, ``conj`` the complex conjugate and ``|z|^2``
+the exact squared magnitude.
+
+Conventions
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - operation
+     - definition
+   * - ``rnd(x, n)``
+     - ``(x + 2^(n-1)) >> n`` for n of 1 or more, so halves round toward plus
+       infinity, and ``x << -n`` for n of 0 or less
+   * - ``sat(x, w)``
+     - x limited to the signed w-bit range
+   * - ``usat(x, w)``
+     - x limited to 0 to 2^w - 1
+   * - complex ``rnd`` and ``sat``
+     - applied to each part
+
+Apart from these, four steps truncate on purpose, by a shift right without
+rounding: the smoothing step, the normalized mantissa and table index of the
+reciprocal square root, the feedback-on reliability and the denominator
+mantissa of the feedback-off reliability. Every other sum and product is
+exact, so the RTL may add in any order.
+
+Scales
+~~~~~~
+
+Let P be the pilot's nominal amplitude in sample codes and x a symbol relative
+to it, so that a point of a unit-power constellation has x of magnitude near 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - quantity
+     - bits
+     - code
+   * - sample I, Q
+     - 12
+     - two's complement input
+   * - channel estimate h0, h1
+     - 14, complex
+     - 4 P times the channel
+   * - covariance entry
+     - 16
+     - R / 64, with R the residual covariance in sample codes squared
+   * - diagonal load (LOAD)
+     - 16
+     - covariance code, so the reset value 8 adds 512 codes squared on each
+       antenna
+   * - factor L, below the diagonal
+     - 16, complex
+     - Q.6 in covariance codes
+   * - reciprocal of a pivot
+     - 16 + 5
+     - mantissa y and exponent k, value ``y 2^(k-38)``
+   * - whitened channel w0, w1
+     - 18, complex
+     - ``2 L^-1 h``, which is 64 P times the channel whitened in sample units
+   * - whitened data Y
+     - 18, complex
+     - ``8 L^-1 y``, on the same scale, so ``Y = w0 x0 + w1 x1 + noise``
+   * - Gram g00, g11
+     - 24, unsigned
+     - sum of ``|w|^2`` over 2^8
+   * - Gram g01
+     - 25, complex
+     - sum of ``conj(w0) w1`` over 2^8
+   * - combining mantissas
+     - 16, complex
+     - with a right shift t of 0 to 63 for each user
+   * - matched output z
+     - 24, complex
+     - sum of ``conj(w) Y`` over 2^8
+   * - estimate s0, s1
+     - 16, complex
+     - Q.8, 256 x
+   * - inverse norm
+     - 16 + 6
+     - mantissa and right shift, 256 / g
+   * - cancelled data
+     - 18, complex
+     - as Y
+   * - soft symbol I, Q
+     - 12
+     - Q.8, 256 x, so -8 to +8
+   * - reliability
+     - 8, unsigned
+     - 4 times the SINR of the estimate, saturating at 255
+
+The whitened noise in Y has a complex variance of 4096 on each antenna, so the
+noise in z has covariance 16 G, with G the Gram matrix. With symbols of unit
+power, 16 is therefore the constant of the MMSE and reliability steps below.
+
+Reciprocal square root
+~~~~~~~~~~~~~~~~~~~~~~
+
+The operand x is first limited to 1 to 2^48 - 1, which is the floor of every
+pivot and 2x2 operand. With k half the count of leading zeros of x in 48 bits,
+rounded down (0 to 23), the normalized value ``x << 2k`` has its top bit at
+bit 47 or 46. Its bits 47 to 32 form u, which stands for m = u / 2^16 in 0.25
+to 1. A table of 48 entries indexed by ``i = u >> 10`` (16 to 63) gives the
+seed ``y0 = round(2^14 sqrt(128 / (2i + 1)))``, which is 2^14 / sqrt(m) at the
+middle of the entry's interval (16448 to 32268). One Newton step follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - formula
+   * - square of the seed
+     - ``p = rnd(y0 y0, 14)``
+   * - times the mantissa
+     - ``q = rnd(p u, 16)``
+   * - correction
+     - ``w = 3 2^14 - q``
+   * - result
+     - ``y = usat(rnd(y0 w, 15), 16)``
+
+The result is ``1 / sqrt(x) = y 2^(k-38)``. The seed's relative error is at
+most about 1.5% (at m = 0.25), so after the Newton step the error is about
+1.5 x 0.015^2, or 4 x 10^-4, plus rounding. The unit is pipelined and takes at
+most 8 cycles for the normalization, the table and the three products.
+
+Estimator
+~~~~~~~~~
+
+With y_b the four antennas' samples of pilot beat b, the estimator forms on
+each antenna the pilot sums ``a = y0 + y11`` and ``b = y3 + y8``, the
+residuals ``r0 = y0 - y11`` and ``r1 = y3 - y8``, and ``d = a - b``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 44
+
+   * -
+     - paired
+     - unpaired
+   * - h0
+     - ``2 a``
+     - ``a + b``
+   * - h1
+     - ``2 b``
+     - 0
+   * - entry (i, j), i >= j
+     - ``sat(rnd(S, 10), 16)``, with ``S = 4 (r0_i conj(r0_j) + r1_i conj(r1_j))``
+     - ``sat(rnd(43691 S, 25), 16)``, with ``S = 2 (r0_i conj(r0_j) + r1_i conj(r1_j)) + d_i conj(d_j)``
+
+The residuals of a paired tile keep two degrees of freedom and those of an
+unpaired tile three, so both sums S are 16 R (the unpaired one after the factor
+4/3, which is 43691 / 2^15), and the shift of 10 gives the code R / 64. The
+ten entries with i >= j are computed. The imaginary part of a diagonal entry
+is exactly 0 and is not stored.
+
+Covariance record and smoothing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A record is 16 values of 16 bits in four 64-bit words, one word in each bank
+of the sector, with value e of a word at bits [16e+15:16e].
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank of sector s
+     - value 0
+     - value 1
+     - value 2
+     - value 3
+   * - 4s
+     - R00
+     - R11
+     - R22
+     - R33
+   * - 4s + 1
+     - Re R10
+     - Im R10
+     - Re R20
+     - Im R20
+   * - 4s + 2
+     - Re R30
+     - Im R30
+     - Re R21
+     - Im R21
+   * - 4s + 3
+     - Re R31
+     - Im R31
+     - Re R32
+     - Im R32
+
+When the tile's valid bit is set, each value is smoothed as
+``R = R_old + ((R_new - R_old) >> k)``, with k the tile's sampled ``CTRL.k``.
+The result lies between R_old and R_new, so it needs no saturation. When the
+valid bit is clear the record is R_new.
+
+Cholesky factor with clamped pivots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The multiply by a reciprocal is one shared operation,
+``scale(a, y, k, w) = sat(rnd(sat(rnd(a, 6), 24) y, 32 - k), w)``, which
+multiplies a by ``1 / sqrt(D)`` through a 24-bit operand. For column
+j = 0 to 3, with load the tile's sampled ``LOAD``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - value
+     - formula
+   * - pivot
+     - ``D_j = (R_jj + load) 2^12 - sum over m < j of |L_jm|^2``
+   * - reciprocal
+     - ``(y_j, k_j) = rsqrt(max(D_j, 1))``
+   * - entry i > j
+     - ``L_ij = scale(R_ij 2^12 - sum over m < j of L_im conj(L_jm), y_j, k_j, 16)``, on each part
+
+The diagonal of the factor itself is never formed. The load and the operand
+floor keep every pivot positive although the covariance of one tile is rank
+deficient.
+
+Whitening
+~~~~~~~~~
+
+Forward substitution with an input shift s gives, for j = 0 to 3,
+``w_j = scale((v_j << s) - sum over m < j of L_jm w_m, y_j, k_j, 18)`` on each
+part. The solver whitens h0 and h1 with s = 7, and a lane whitens a data RE
+with s = 9, which puts both on the same scale.
+
+Gram matrix and unbiased combining
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - value
+     - formula
+   * - g00, g11
+     - ``usat(rnd(sum |w0|^2, 8), 24)``, ``usat(rnd(sum |w1|^2, 8), 24)``
+   * - g01
+     - ``sat(rnd(sum conj(w0) w1, 8), 25)`` on each part
+   * - den0, den1
+     - ``g00 (g11 + 16) - |g01|^2``, ``g11 (g00 + 16) - |g01|^2``, exact
+
+The MMSE estimate ``(G + 16 I)^-1 z`` of user 0 has the gain den0 / det, with
+det the determinant of G + 16 I. Dividing by that gain gives the unbiased
+estimate ``s0 = ((g11 + 16) z0 - g01 z1) / den0``, and likewise
+``s1 = ((g00 + 16) z1 - conj(g01) z0) / den1``. The bias correction is thus
+folded into the combining coefficients, the lane output has unit gain, and
+the slicer uses the nominal levels.
+
+Six operands go to the reciprocal square root together: den0, den1, g00, g11,
+g11 + 16 and g00 + 16, each limited as above. For user 0 the row values
+g11 + 16, -Re g01 and -Im g01 are multiplied by ``q0 = y^2`` of den0. With n
+the bit length of the largest of the three products less 15 (at least 0), each
+mantissa is ``sat(rnd(product, n), 16)`` and the shift is
+``t0 = 68 - 2k - n``, limited to 0 to 63, with k the exponent of den0. User 1
+uses den1 with g00 + 16, -Re g01 and +Im g01, giving t1. A row scaled this way
+is 2^8 / den, so the estimates come out in Q.8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - value, user 0
+     - formula (user 1 swaps the indexes)
+   * - inverse norm
+     - mantissa ``rnd(y^2, 15)`` of g00 and shift ``53 - 2k``, which is 256 / g00
+   * - reliability, feedback on
+     - ``usat(g00 >> 2, 8)``
+   * - reliability, feedback off
+     - ``usat(rnd((den >> e) p, 63 - 2k - e), 8)``, with den = max(den0, 0),
+       ``e = max(0, bit length of den - 16)``, and p = ``rnd(y^2, 15)`` and k
+       of g11 + 16
+
+The feedback-off reliability is den0 / (4 (g11 + 16)) and the feedback-on one
+g00 / 4, both 4 times the SINR of the estimate that they go with. A
+coefficient set holds the factor, the reciprocals, w0 and w1, the combining
+mantissas and shifts, the inverse norms and both pairs of reliabilities.
+
+Lane
+~~~~
+
+For each data RE a lane whitens the four antennas' samples (s = 9) into Y and
+forms
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - value
+     - formula
+   * - z0, z1
+     - ``sat(rnd(sum conj(w0) Y, 8), 24)``, ``sat(rnd(sum conj(w1) Y, 8), 24)``
+   * - s0
+     - ``sat(rnd(m00 z0 + m01 z1, t0), 16)``
+   * - s1
+     - ``sat(rnd(m10 z0 + m11 z1, t1), 16)``
+
+with m00 and m11 the real mantissas and m01 and m10 the complex ones of user
+0's and user 1's row.
+
+Feedback
+~~~~~~~~
+
+With feedback on, each user's estimate is sliced on each axis to the level of
+the band that it falls in, and a value exactly on a threshold goes to the
+upper band. Constellation code 3 is sliced as 64-QAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - constellation
+     - thresholds (Q.8)
+     - levels (Q.8)
+   * - QPSK
+     - 0
+     - -181, 181
+   * - 16-QAM
+     - -162, 0, 162
+     - -243, -81, 81, 243
+   * - 64-QAM
+     - -237, -158, -79, 0, 79, 158, 237
+     - -277, -198, -119, -40, 40, 119, 198, 277
+
+The levels are 256 times 1/sqrt(2), {1, 3}/sqrt(10) and {1, 3, 5, 7}/sqrt(42),
+rounded, with the thresholds midway. For user u, with d the other user's
+decision:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - value
+     - formula
+   * - cancelled data
+     - ``c_j = sat(Y_j - rnd(w_other,j d, 8), 18)``
+   * - recombined
+     - ``z = sat(rnd(sum conj(w_u) c, 8), 24)``
+   * - output
+     - ``out_u = sat(rnd(z n_u, v_u), 16)``, with (n_u, v_u) the inverse norm
+
+Both cancellations use the decisions made from s0 and s1, so they are
+independent. With feedback off, out_u is s_u. The output word of a user is
+{reliability, ``sat(Q, 12)``, ``sat(I, 12)``} with the reliability that goes
+with the setting. An unpaired tile has w1 = 0, so nothing is cancelled from
+user 0, and user 1's word is 0.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 8 52
+
+   * - instance
+     - macro
+     - count
+     - use and address
+   * - tbuf0 to tbuf3
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 4
+     - antenna a in tbuf a. Port A written by the input, port B read by the
+       lanes. Word 16 slot + beat holds {8'b0, Q, I}. Words 12 to 15 of a slot
+       are not used.
+   * - cov0 to cov7
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 8
+     - bank 4 sector + b holds word b of the covariance record at address
+       equal to the tile index (0 to 209)
+   * - sbuf0, sbuf1
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 2
+     - user u in sbuf u. Port A written by the feedback unit, port B read by
+       the output. Word 8 seq + data RE holds the output word.
+
+Every macro sits behind a wrapper (``irc_sram_2p``, ``irc_sram_1p``) that ties
+A_DLY and B_DLY to 1 and the byte masks high, carries the macro's BIST collar,
+and registers the read data in flip-flops placed at the macro's pins. Read
+data is valid in the second cycle after the read is sampled. At the slow
+corner the macros give read data 5.15 to 5.40 ns after the clock, so the read
+data goes straight into that register without logic in front.
+
+The macros ask for up to 1.00 ns of hold on write data and 0.85 ns on address
+at the slow corner (1.05 and 0.90 ns with the hold uncertainty) and 0.34 to
+0.40 ns at the fast corner. A scan flop (0.34 ns clock to output) with one
+sg13g2_dlygate4sd3_1 (0.61 ns, less 5% derate) falls short, so two delay cells
+are planned on each data and address input and one on each control input, in
+func and bist and at both corners, placed in the band in front of the pins.
+With the BIST inputs this is about 2,200 delay cells (36,000 um2), included in
+the area below.
+
+No macro is cleared by a reset. A tile buffer slot is read only after it is
+written, a covariance word only when its valid bit is set, and a symbol buffer
+word only after the feedback unit has written it.
+
+Registers and configuration table
+---------------------------------
+
+The registers, the table of 420 entries of 5 bits (flip-flops) and the error
+counters are in the clk_core domain. Only the register port's front end, about
+90 flip-flops, is in the clk_cfg domain. The map, the handshake and the
+outcome of colliding requests are given in the BRAGA-IRC interface.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - drives
+   * - ``clk_core``
+     - 7.518 ns (133 MHz)
+     - datapath, macros, registers, configuration table, BIST
+   * - ``clk_cfg``
+     - 25 ns (40 MHz)
+     - register port front end
+   * - both, in shift
+     - 40 ns (25 MHz)
+     - scan shift
+
+The two functional clocks are asynchronous. Setup uncertainty is 225 ps and
+hold uncertainty 50 ps in every mode. Only the register port crosses between
+them, through ``irc_sync`` (two flip-flops):
+
+* the request level into clk_core,
+* the acknowledge level into clk_cfg,
+* ``rst_core_n`` into clk_cfg, assertion and release both synchronized.
+
+The held write enable, address and write data, and the core's read-data
+holding register, are qualified crossings. Each is loaded before the level
+that announces it changes and holds until that level has returned, so it is
+stable whenever the other side samples it.
+
+Resets
+------
+
+What each reset does alone, as seen at the ports, and the minimum length of
+4 ``clk_cfg`` cycles are given in the BRAGA-IRC interface, Resets. Each
+domain's reset passes through ``irc_reset_sync``, which asserts at once and
+releases after two edges of the domain's clock, and which ``test_mode``
+bypasses so that scan controls the reset pins directly. Flip-flops that hold
+control state are reset. Three groups take no reset by design: the register
+port's holding registers (so a clk_cfg reset cannot change a request that
+clk_core is carrying out), the core's read-data holding register (so an
+acknowledge completing just after a core reset returns the pre-reset data),
+and data registers that a reset valid flag qualifies.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - held
+   * - func
+     - clk_core 7.518 ns, clk_cfg 25 ns
+     - ``scan_en`` 0, ``test_mode`` 0. The BIST enables are left free, so the
+       paths from the BIST registers to the collars and clock gates are timed
+       at 133 MHz too.
+   * - bist
+     - as func
+     - ``scan_en`` 0, ``test_mode`` 0, BIST enables 1
+   * - shift
+     - both 40 ns
+     - ``scan_en`` 1, ``test_mode`` 1
+
+Test
+----
+
+Memory BIST
+~~~~~~~~~~~
+
+BIST is started from the register port (see the BRAGA-IRC interface, BIST).
+Once the pipeline has drained, ``irc_mbist`` runs March C- on one macro at a
+time, in the order tbuf0 to tbuf3, cov0 to cov7, sbuf0, sbuf1, so that BIST
+power stays below the peak workload's.
+
+.. list-table:: March C-, N = 256 words
+   :header-rows: 1
+
+   * - element
+     - order
+     - operations
+   * - 1
+     - up
+     - w0
+   * - 2
+     - up
+     - r0, w1
+   * - 3
+     - up
+     - r1, w0
+   * - 4
+     - down
+     - r0, w1
+   * - 5
+     - down
+     - r1, w0
+   * - 6
+     - up
+     - r0
+
+That is 10N = 2,560 operations a macro. On a two-port macro port A writes and
+port B reads, so a read and write pair takes two cycles. Each collar builds
+the 32-bit or 64-bit background from two pattern bits (even and odd columns),
+ties the BIST masks high and compares the read data with the expected pattern
+bits two cycles after the read. A macro's fail flag is sticky until the next
+start. The 14 macros take about 36,000 cycles (270 us), followed by the
+clearing of the covariance valid bits.
+
+Scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+The design is fully scanned. The flow replaces every flip-flop with a scan
+flip-flop after the floorplan and stitches the chains by location after a
+first global placement. There are 7 chains on clk_core, balanced within 10%
+of each other, and 1 chain on clk_cfg holding that domain's flip-flops
+(about 90, a quarter of a clk_core chain, which is why it is kept apart). No
+chain ends on the first stage of a synchronizer. Shift runs at 25 MHz with
+``scan_en`` and ``test_mode`` at 1, and ``scan_en`` gets its own buffer tree.
+
+Every register group of 8 or more flip-flops that loads on an enable is
+clocked through ``irc_clock_gate`` (sg13g2_slgcp_1), whose test enable is
+``scan_en``. Smaller groups use a plain enable.
+
+Floorplan
+---------
+
+The outline is a 4:1 strip, east to west, between the FFT to the north and the
+channel decoder to the south. Sample pins are on the north edge, symbol pins
+on the south edge, and the register port and test pins on the west edge.
+
+Area
+~~~~
+
+The cells after scan are planned at 0.66 mm2, with the hold delay cells
+included. The macros are 6 x 702.83 x 136.97 um (96,267 um2 each) and
+8 x 784.48 x 118.78 um (93,181 um2 each), 1.323 mm2 together. At 52%
+utilization the core is (0.66 + 1.323) / 0.52 = 3.81 mm2, and at 4:1 that is
+3,904 by 976 um. Utilization here is the cell area of the scan netlist before
+clock tree and repair, plus the macro area, over the core area. The clock tree
+and repair add about 0.1 mm2 later. The outline is set from the figure
+measured at RTL freeze.
+
+Rows
+~~~~
+
+Macro pins are all on one long edge, on Metal2, with the data bits spread
+over the whole width and address and control at the centre. The macros block
+Metal1 to Metal4, so only Metal5 crosses them, and every macro faces its pins
+to a logic band.
+
+.. list-table:: rows, north to south
+   :header-rows: 1
+   :widths: 24 46 14 16
+
+   * - row
+     - contents
+     - orientation
+     - height, um
+   * - north macro row
+     - tbuf0, tbuf1, a gap of about 380 um for the sample pins, clk_core,
+       rst_core_n and the input stage, tbuf2, tbuf3
+     - R0, pins south
+     - 136.97
+   * - band A
+     - input, tile buffer control, estimator, sector 0 half of the store
+     -
+     - 150 + 2 x 20
+   * - upper bank row
+     - cov0 to cov3
+     - MX, pins north
+     - 118.78
+   * - hard blockage
+     - back to back gap
+     -
+     - 20
+   * - lower bank row
+     - cov4 to cov7
+     - R0, pins south
+     - 118.78
+   * - band B
+     - sector 1 half of the store, solver, lanes, feedback, output stage
+     -
+     - 214 + 2 x 20
+   * - south macro row
+     - sbuf0, a gap of about 400 um for the symbol pins and output stage,
+       sbuf1
+     - MX, pins north
+     - 136.97
+
+The macro rows and the blockage take 2 x 136.97 + 2 x 118.78 + 20 = 531.5 um
+of the 976 um, which leaves 444.5 um for the two bands. With a 20 um halo on
+each macro edge that faces a band, band A keeps about 150 um and band B about
+214 um of placeable height. Band B is the larger because it holds the solver,
+the lanes and the feedback unit. The rows are 3.78 um high, so the core has
+258 rows.
+
+The west 560 um is open from edge to edge and holds the register port, the
+configuration table, the BIST controller and the reset and scan logic, beside
+the west pins. East of it the north row needs 4 x 702.83 + 380 + 2 x 40 =
+3,271 um, the bank rows 4 x 784.48 + 3 x 40 = 3,258 um and the south row
+2 x 702.83 + 400 = 1,806 um, all within the 3,344 um that remain.
+
+Gaps and pins
+~~~~~~~~~~~~~
+
+Bank gaps are 40 um, with 20 um halos and soft blockages at the channel
+mouths. A gap has about 99 usable north to south tracks on Metal2 and Metal4
+together, so each crossing is at most 48 bits
+with a register stage at each end, and a 96-bit data RE crosses in two beats.
+clk_core and rst_core_n enter in the middle of the sample pin gap, not at the
+centre of the north edge, which lies over tbuf1. The north gap holds 112
+pins (with clk_core and rst_core_n), the south gap 78 and the west edge 103. The first and second runs judge
+the plan at global placement and global route, and the floorplan is redrawn
+if a channel overflows. Signals use Metal1 to Metal5.
+
+Power grid
+----------
+
+The rails are VDD and VSS, and each macro's VDDARRAY is on VDD. Metal1
+follow-pins feed the cells. TopMetal1 straps run north to south and TopMetal2
+straps east to west over the whole strip, macros included. Metal5 straps cross
+each macro's Metal4 supply pins and stop there, leaving the rest of Metal5 to
+signals. Supply enters only at five taps per rail on TopMetal2, at
+x = (i + 0.5) W / 5 for i = 0 to 4 on the rail's strap nearest the centre
+line, and these points are the sources for the IR analysis.
+
+Budget
+~~~~~~
+
+The static drop must stay within 2% of the supply at 1.25 times the peak
+workload's power. Drop scales with current, so at the workload's own power,
+at which the analysis runs, the limit is 2% / 1.25 = 1.6%, or 19 mV at
+1.2 V. It is split as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the grid
+     - drop, mV
+   * - TopMetal2, from the taps along the strip
+     - 6
+   * - TopMetal1, north and south to the rows
+     - 6
+   * - Metal5 and the vias down to the Metal1 rails and macro pins
+     - 7
+   * - total, at the workload's power
+     - 19
+
+The planned peak power is 120 mW at the typical corner (to be measured), which
+is 100 mA a rail, or 20 mA a tap. The chip grid's drop above the taps is the
+top level's share and adds to this one.
+
+First-order sizing
+~~~~~~~~~~~~~~~~~~
+
+Each tap feeds a section of W / 5 = 781 um by 976 um. If the tapped TopMetal2
+strap alone spreads the current east and west, each side carries 10 mA over
+390 um with a uniform draw, so its drop is 10 mA x 0.0145 ohm/sq x 390 um /
+(2 w). 6 mV needs a tapped width w of about 4.7 um, made up of one or more
+straps along the centre line. A TopMetal1 strap at pitch p carries
+20 mA x p / 1,562 um to each side over 488 um, and 0.021 ohm/sq then gives
+6 mV for p / w up to about 90. The Metal1 rails carry only the current
+between two via stacks, of the order of 10 uA, so most of the last 7 mV is left
+for the via stacks and the macros' Metal5 straps. These are planning figures,
+and the grid is judged by the IR analysis on the routed design.
+
+Current density
+~~~~~~~~~~~~~~~
+
+At 1.25 times the workload's power (125 mA a rail, 25 mA a tap) the current
+density must stay within 70% of the technology LEF's DCCURRENTDENSITY on every
+strap and via.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - DCCURRENTDENSITY
+     - 70% limit
+     - consequence
+   * - TopMetal2
+     - 16 mA/um
+     - 11.2 mA/um
+     - tapped strap at least 1.12 um for 12.5 mA each side
+   * - TopMetal1
+     - 15 mA/um
+     - 10.5 mA/um
+     -
+   * - Metal1 to Metal5
+     - 1 to 2 mA/um
+     - 0.7 to 1.4 mA/um
+     -
+   * - TopVia2
+     - 10 mA a cut
+     - 7 mA a cut
+     - at least 4 cuts under each tap
+   * - TopVia1
+     - 1.4 mA a cut
+     - 0.98 mA a cut
+     -
+   * - Via1 to Via4
+     - 0.4 mA a cut
+     - 0.28 mA a cut
+     -
+
+A project script reads the analysis' current files and checks every strap and
+via against these limits.
+
+Clock tree
+----------
+
+clk_core enters in the sample pin gap on the north edge and feeds a trunk
+along band B and band A, with one branch through each bank gap. Leaves hold at
+most 8 sinks, the library's fanout limit. The macros' clock pins are balanced
+with the registers. clk_cfg enters on the west edge and has a small tree of
+its own in the west region. The targets are 150 ps of skew in each domain at
+the slow corner and 2.5 ns of insertion delay, measured by a project script on
+the routed design.
+
+Verification
+------------
+
+The specification and the reference model (``model/``) come before the RTL.
+The self-checking testbench is written from this specification and the
+BRAGA-IRC interface by someone other than the RTL's author, and compares every
+output beat with the model's expected output for each test case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - checks
+   * - ``workload``
+     - sustained peak workload, bit exact, prints the figure
+       ``tile_interval_cycles`` (at most 96) and gives the activity for power
+   * - latency
+     - tiles spaced so that none waits, prints ``latency_cycles`` (at most 400,
+       compared with the 376 of the budget)
+   * - ``short``
+     - each reset alone and both together, in mid-traffic, at the minimum
+       length, from a random start state, and with an access in the first cycle
+       after each reset, then the case again from a clean state. BIST restarts.
+   * - ``mixed``
+     - unpaired tiles, mixed constellations, feedback off
+   * - ``errors``
+     - a lost beat, an extra beat and an index of 210 or more, with the error
+       counters
+   * - ``noisefree``
+     - noise-free and interference-free tiles after a reset and a history
+       clear, with repeated indexes so that history is used
+   * - ``fbwindow``
+     - CTRL and history clear writes under traffic, accepting either setting
+       per tile but never a return to the old one
+   * - back-pressure
+     - ``sym_ready`` held until the output ring is full with every lane busy
+   * - BIST
+     - a start at every beat position of a tile, a partial tile left idle,
+       and a start under back-pressure
+   * - register port
+     - both resets asserted in each cycle of a read and of a write
+
+The following cannot be shown by the testbench and are covered elsewhere:
+
+* Metastability. A zero-delay simulation resolves each synchronizer in a fixed
+  number of cycles, so the one-cycle uncertainty of every crossing and the
+  capture window of a request are not exercised. The crossing check of the
+  sign-off covers the synchronizers and qualified crossings, and the testbench
+  varies the phase between the clocks.
+* Timing, hold into the macros, IR drop, current density, DRC and LVS, which
+  the sign-off judges on the layout.
+* A macro fault. The macro models have none, so BIST is shown passing, and a
+  fail bit only by forcing a wrong read in the testbench.
+* Scan, which the RTL does not contain. A project script simulates shift
+  through every chain on the final netlist.
+* Lane counts other than the one built.
+* The symbol error rate at the workload's SNR with and without the bias
+  correction, which is a model figure. It has not been run yet.
