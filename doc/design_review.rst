@@ -8,8 +8,8 @@ kept, and the plan was changed to fix each one. A second reading of the
 revised plan gave DR-17 to DR-21.
 
 Severity S marks a fault that breaks function or a sign-off target, and minor
-marks one that costs margin or leaves a gap in a budget. Bench runs are named
-by their test case in tests/cases.
+marks one that costs margin or leaves a gap in a budget. Testbench runs are
+named as selected with ``+test``.
 
 .. list-table::
    :header-rows: 1
@@ -30,9 +30,9 @@ by their test case in tests/cases.
      - A diagonal load (register LOAD) is added on the way into the solver
        and leaves the stored history alone. Every reciprocal square root
        operand is clamped at the smallest positive code.
-     - Bench run ``noisefree`` after reset and after a history clear, bit
-       exact against the model. The model asserts that no operand falls below
-       the floor.
+     - Run ``noisefree`` (tiles with no noise or interference, each index
+       twice), bit exact against the model. The model asserts that no operand
+       falls below the floor.
    * - DR-2
      - The solver's 90 cycles counted only its arithmetic. Loading about 460
        bits of covariance and channel estimates and then unloading a 608-bit
@@ -43,7 +43,7 @@ by their test case in tests/cases.
        computes, and an output register set that a lane copies from. Channel
        estimates travel with the covariance. Both transfers fit inside the
        90-cycle interval.
-     - Bench run ``workload`` (tile interval of 96 or less) and a bench
+     - Run ``workload`` (tile interval of 96 or less) and a testbench
        assertion on the solver's start interval in steady state.
    * - DR-3
      - With the symbol ring full and the output held, the feedback unit
@@ -53,8 +53,8 @@ by their test case in tests/cases.
      - S
      - A lane takes its next tile only after the feedback unit has retired
        the lane's last RE.
-     - Back-pressure run holding ``sym_ready`` low until the ring fills with
-       every lane busy, then releasing it, matched to the model.
+     - Run ``backpressure``, holding ``sym_ready`` low until the ring fills
+       with every lane busy, then releasing it, matched to the model.
    * - DR-4
      - A BIST start written in the middle of a tile lowers ``smp_ready``
        at once. The tile never completes, the pipeline never drains, and the
@@ -62,8 +62,9 @@ by their test case in tests/cases.
      - S
      - The open tile is accepted in full, and ``smp_ready`` falls at the next
        tile boundary.
-     - BIST run with the start written at every beat position of a tile under
-       traffic. The tile's output matches, BIST passes and traffic resumes.
+     - Run ``bist``, with the start written at every beat position of a tile
+       under traffic. The tile's output matches, BIST passes and traffic
+       resumes.
    * - DR-5
      - With framing by count alone, one lost beat (or one extra beat) shifts
        every later tile by one beat, and every tile is lost until a core
@@ -71,7 +72,7 @@ by their test case in tests/cases.
      - S
      - A beat whose tag differs from the open tile's drops the partial tile,
        is counted, and opens a new tile with its own configuration sample.
-     - Bench run ``errors``, checking ``ERRORS`` and every later tile.
+     - Run ``errors``, checking ``ERRORS`` and every later tile.
    * - DR-6
      - A read that the core acknowledges just before ``rst_core_n`` falls is
        still completed on clk_cfg well into the reset, with reset-value
@@ -79,8 +80,8 @@ by their test case in tests/cases.
      - S
      - The first fix, an asynchronous clear of the clk_cfg acknowledge path
        by ``rst_core_n``, was replaced by the synchronized scheme of DR-17.
-     - Reset run asserting ``rst_core_n`` in each cycle of a register read
-       and of a write, checked against the rules of DR-17.
+     - Run ``resets``, asserting ``rst_core_n`` in each cycle of a register
+       read and of a write, checked against the rules of DR-17.
    * - DR-7
      - ``rst_cfg_n`` falls just before the clk_core edge that captures a
        table write. Address and data registers with a reset change inside
@@ -91,8 +92,9 @@ by their test case in tests/cases.
        reset that load only when a request starts. The clk_cfg reset lowers
        only the request level.
      - Clock-domain crossing check of the fields as a qualified crossing, and
-       a reset run asserting ``rst_cfg_n`` in each cycle of a table write,
-       after which only that entry may differ, holding its old or new value.
+       run ``resets`` asserting ``rst_cfg_n`` in each cycle of a write, after
+       which only the written register may differ, holding its old or new
+       value.
    * - DR-8
      - Hold into the covariance banks at the slow corner: a scan flop (0.34
        ns) and one delay cell (0.61 ns, less the derate) give 0.91 ns against
@@ -113,13 +115,14 @@ by their test case in tests/cases.
      - A pipelined reciprocal square root taking one operand a cycle. 1/det
        and both inverse norms are issued together, and the operand floor
        applies to them.
-     - Solver unit test and the tile interval of bench run ``workload``.
+     - Solver unit vectors from the model and the tile interval of run
+       ``workload``.
    * - DR-10
      - The latency sum of 362 cycles left out the two bank-gap stages and the
        coefficient load, about 14 cycles.
      - minor
      - The sum is itemized as 376 cycles in the specification.
-     - Latency run, compared with the itemized sum.
+     - Run ``latency``, compared with the itemized sum.
    * - DR-11
      - The 2x2 MMSE estimate is biased, about 0.8 of the symbol at a whitened
        gain of 4. An outer 16-QAM point then lands at 2.4 against a threshold
@@ -153,8 +156,8 @@ by their test case in tests/cases.
      - The clear is applied between one tile's write and the next tile's
        read. k, the feedback enable and the load are sampled with the tile's
        configuration at its first beat.
-     - Bench run ``fbwindow`` with CTRL writes and history clears under
-       traffic, matched to the model.
+     - Run ``regs``, with CTRL writes and history clears under traffic,
+       matched to the model.
    * - DR-15
      - A 40 um bank gap has about 99 usable north-south tracks, too few for a
        96-bit bus with its controls and a clock branch.
@@ -178,22 +181,22 @@ by their test case in tests/cases.
        cleared synchronously. An acknowledge already on its way may complete
        in the first two clk_cfg cycles with data read before the reset. The
        core's read-data holding register has no reset.
-     - Reset run asserting ``rst_core_n`` in each cycle of a register read
-       and of a write, at the minimum reset length.
+     - Run ``resets``, asserting ``rst_core_n`` in each cycle of a register
+       read and of a write, at the minimum reset length.
    * - DR-18
      - The order of the 12 beats of a tile was not defined, so the pilots
        and data REs could not be located.
      - S
      - Beat n carries subcarrier n mod 4 of symbol n div 4, and the data REs
        leave the symbol port in the same order.
-     - Every bench run against the model's framing.
+     - Every run, against the model's framing.
    * - DR-19
      - A BIST start with a partial tile left and the input idle never starts
        BIST, because the tile never completes.
      - S
      - While a BIST start is pending, a partial tile with no beat for 256
        cycles is dropped and counted in ``ERRORS.timeout_drops``.
-     - BIST run that stops the input inside a tile after the start.
+     - Run ``bist``, which stops the input inside a tile after the start.
    * - DR-20
      - With feedback off the soft symbols had an unknown gain, since only the
        slicer thresholds carried the MMSE bias.
@@ -201,13 +204,13 @@ by their test case in tests/cases.
      - Both feedback settings give unit gain. The solver folds the MMSE bias
        correction into the combining coefficients, so the slicer uses
        nominal thresholds and the lane output is already unbiased.
-     - Bench run ``fbwindow``, whose two expected outputs come from the model
-       at the same scale.
+     - Run ``regs`` on the fbwindow case, whose two expected outputs come from
+       the model at the same scale.
    * - DR-21
      - The diagonal load of DR-1 had no register, so its value could be
        neither set nor verified.
      - minor
      - LOAD at 0x0018, 16 bits in covariance code units, reset 8, sampled
        with k at a tile's first beat.
-     - Register run reading LOAD's reset value, and bench runs ``noisefree``
-       and ``workload`` with the load applied.
+     - Run ``regs``, reading LOAD's reset value, and runs ``noisefree`` and
+       ``workload`` with the load applied.

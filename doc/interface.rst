@@ -262,9 +262,10 @@ is the tile's next beat, and the 12th completes the tile.
        and produces no output
      - ``ERRORS.index_drops``, at its beat 0
    * - a 13th beat with the tile's tag
-     - none, because the tile completed at its 12th beat and this beat opens
-       the next tile
-     -
+     - the tile completed at its 12th beat, so this beat opens a new tile, which
+       the next beat with another tag drops unless 11 more beats with this tag
+       follow
+     - ``ERRORS.tag_drops``, at that drop
    * - a tile open, a BIST start pending, and no beat accepted for 256
        consecutive cycles
      - the partial tile is discarded and BIST goes ahead

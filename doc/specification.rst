@@ -1048,51 +1048,62 @@ Verification
 
 The specification and the reference model (``model/``) come before the RTL.
 The self-checking testbench is written from this specification and the
-BRAGA-IRC interface by someone other than the RTL's author, and compares every
-output beat with the model's expected output for each test case.
+BRAGA-IRC interface by someone other than the RTL's author. It compares every
+output beat with the model's expected output for the test case that it sends
+(tests/cases), and each run is chosen with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 18 18 64
 
    * - run
+     - cases
      - checks
    * - ``workload``
-     - sustained peak workload, bit exact, prints the figure
-       ``tile_interval_cycles`` (at most 96) and gives the activity for power
-   * - latency
-     - tiles spaced so that none waits, prints ``latency_cycles`` (at most 400,
-       compared with the 376 of the budget)
-   * - ``short``
-     - each reset alone and both together, in mid-traffic, at the minimum
-       length, from a random start state, and with an access in the first cycle
-       after each reset, then the case again from a clean state. BIST restarts.
+     - workload
+     - sustained peak workload, bit exact. Prints ``FIGURE
+       tile_interval_cycles`` (at most 96) and gives the activity for power.
+   * - ``latency``
+     - short, workload
+     - tiles spaced so that none waits. Prints ``FIGURE latency_cycles`` (at
+       most 400), which is compared with the 376 of the budget.
    * - ``mixed``
+     - mixed
      - unpaired tiles, mixed constellations, feedback off
+   * - ``backpressure``
+     - workload
+     - ``sym_ready`` held until the output ring is full with every lane busy,
+       then released
    * - ``errors``
-     - a lost beat, an extra beat and an index of 210 or more, with the error
+     - errors
+     - a lost beat, a 13th beat and indexes of 210 or more, with the error
        counters
    * - ``noisefree``
-     - noise-free and interference-free tiles after a reset and a history
-       clear, with repeated indexes so that history is used
-   * - ``fbwindow``
-     - CTRL and history clear writes under traffic, accepting either setting
-       per tile but never a return to the old one
-   * - back-pressure
-     - ``sym_ready`` held until the output ring is full with every lane busy
-   * - BIST
-     - a start at every beat position of a tile, a partial tile left idle,
-       and a start under back-pressure
-   * - register port
-     - both resets asserted in each cycle of a read and of a write
+     - noisefree
+     - tiles without noise or interference, so the factor rests on the load
+       alone, each (sector, index) twice
+   * - ``regs``
+     - short, fbwindow, workload
+     - register map and reset values, error counters, ``CTRL.enable``, CTRL
+       writes under traffic (either setting per tile, never a return to the
+       old one) and history clears
+   * - ``resets``
+     - short
+     - each reset alone and both together, in mid-traffic, at the minimum
+       length, from a random start state, in each cycle of a register read and
+       write, and an access in the first cycle after each reset
+   * - ``bist``
+     - short, noisefree
+     - a start at every beat position of a tile, a partial tile left idle, a
+       start under back-pressure and a second start while active
 
 The following cannot be shown by the testbench and are covered elsewhere:
 
 * Metastability. A zero-delay simulation resolves each synchronizer in a fixed
-  number of cycles, so the one-cycle uncertainty of every crossing and the
-  capture window of a request are not exercised. The crossing check of the
-  sign-off covers the synchronizers and qualified crossings, and the testbench
-  varies the phase between the clocks.
+  number of cycles, so the one-cycle uncertainty of a crossing and the capture
+  window of a request are not exercised. The sign-off's clock-domain crossing
+  check covers the synchronizers and the qualified crossings, and the
+  testbench varies the phase between the clocks.
 * Timing, hold into the macros, IR drop, current density, DRC and LVS, which
   the sign-off judges on the layout.
 * A macro fault. The macro models have none, so BIST is shown passing, and a
@@ -1100,5 +1111,5 @@ The following cannot be shown by the testbench and are covered elsewhere:
 * Scan, which the RTL does not contain. A project script simulates shift
   through every chain on the final netlist.
 * Lane counts other than the one built.
-* The symbol error rate at the workload's SNR with and without the bias
-  correction, which is a model figure. It has not been run yet.
+* The symbol error rate at the workload's SNR, which is a figure of the model
+  and not of the testbench.
