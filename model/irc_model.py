@@ -1,3 +1,6 @@
+import argparse
+import os
+
 import irc_arith as arith
 
 TILE_BEATS = 12
@@ -379,9 +382,56 @@ class Block:
 
 
 def coef_dump(result):
-    """Readable coefficient set of one tile, one field a line."""
-    lines = ["tile seq %d tag %03x sector %d index %d" % (
-        result.seq, result.tag, result.sector, result.index)]
+    """Readable coefficient set of one tile and the lane and feedback values of its REs."""
+    lines = ["tile %d seq %d tag %03x sector %d index %d paired %d con %d %d fb_en %d k %d load %d "
+             "history %d" % (result.input_position // TILE_BEATS, result.seq, result.tag,
+                             result.sector, result.index, result.paired, result.con0, result.con1,
+                             result.fb_en, result.k, result.load, result.history_valid)]
+    lines.append("  cs_cov %064x" % pack_cov(result.cov))
+    lines.append("  cs_h0 %028x" % pack_complex_list(result.h0, 14))
+    lines.append("  cs_h1 %028x" % pack_complex_list(result.h1, 14))
     for name, width, value in coef_fields(result.coef):
-        lines.append("%s %0*x" % (name, (width + 3) // 4, value))
+        lines.append("  %s %0*x" % (name, (width + 3) // 4, value))
+    for res in result.res:
+        lines.append("  re %d lf_y %036x lf_s0 %08x lf_s1 %08x sb_word0 %08x sb_word1 %08x" % (
+            res["re"], pack_complex_list(res["whitened"], 18), pack_complex(res["s0"], 16),
+            pack_complex(res["s1"], 16), res["words"][0], res["words"][1]))
     return "\n".join(lines)
+
+
+def read_case(directory):
+    """Events of a case folder: its register writes, then its beats with any history clear."""
+    meta = {}
+    with open(os.path.join(directory, "meta.txt")) as handle:
+        for line in handle:
+            key, _, value = line.strip().partition(" ")
+            meta[key] = value
+    events = []
+    with open(os.path.join(directory, "cfg.hex")) as handle:
+        for line in handle:
+            address, data = line.split()
+            events.append(("write", int(address, 16), int(data, 16)))
+    clear_beat = int(meta.get("clear_before_beat", -1))
+    with open(os.path.join(directory, "in.hex")) as handle:
+        for number, line in enumerate(handle):
+            if number == clear_beat:
+                events.append(("clear",))
+            word = int(line, 16)
+            events.append(("beat", word >> 96, word & ((1 << 96) - 1)))
+    return events
+
+
+def main():
+    parser = argparse.ArgumentParser(description="coefficient sets and RE values of a case")
+    parser.add_argument("case", help="case folder, such as tests/cases/short")
+    parser.add_argument("--tiles", type=int, default=0, help="dump only the first N tiles")
+    args = parser.parse_args()
+    results = Block().run(read_case(args.case))
+    if args.tiles:
+        results = results[:args.tiles]
+    for result in results:
+        print(coef_dump(result))
+
+
+if __name__ == "__main__":
+    main()
