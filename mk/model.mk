@@ -1,0 +1,18 @@
+PYTHON ?= python3
+MODEL_UNITS_DIR ?= build/model_units
+
+.PHONY: model model-cases model-units model-check model-study
+
+model: model-check model-units
+
+model-cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+model-units:
+	$(PYTHON) model/gen_units.py --out $(MODEL_UNITS_DIR)
+
+model-check:
+	$(PYTHON) model/check_model.py --cases tests/cases
+
+model-study:
+	$(PYTHON) model/ser_study.py --out model/ser_study.txt
