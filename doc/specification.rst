@@ -13,9 +13,7 @@ with reliabilities for both users.
 
 The block is one hardened partition, ``braga_irc``, in IHP SG13G2 at 133 MHz,
 with about 31,000 standard cells and 14 SRAM macros. What is seen at its ports
-and registers is specified in the BRAGA-IRC interface. This document gives the
-units, the arithmetic, the memories, clocks, resets, modes and test, and the
-physical plan. No synthesis or layout run has been made yet, so every size,
+and registers is specified in the BRAGA-IRC interface. No synthesis or layout run has been made yet, so every size,
 cell count, power and timing figure here is a planning estimate until a run
 record replaces it.
 
@@ -117,8 +115,8 @@ valid and ready, with the payload held while valid is high and ready is low.
        counters
      -
    * - memory BIST
-     - ``irc_mbist``
-     - March C- sequencer driving the collar of every macro
+     - ``irc_mbist``, ``irc_mbist_collar``
+     - March C- sequencer, and the collar in each macro wrapper
      -
 
 Tile descriptor
