@@ -31,8 +31,8 @@ named as selected with ``+test``.
        and leaves the stored history alone. Every reciprocal square root
        operand is clamped at the smallest positive code.
      - Run ``noisefree`` (tiles with no noise or interference, each index
-       twice), bit exact against the model. The model asserts that no operand
-       falls below the floor.
+       twice), bit exact against the model. The model check fails on any pivot
+       below the floor in any case.
    * - DR-2
      - The solver's 90 cycles counted only its arithmetic. Loading about 460
        bits of covariance and channel estimates and then unloading a 608-bit
@@ -131,8 +131,9 @@ named as selected with ``+test``.
      - Each user's MMSE bias was to be carried in the coefficient set to
        scale the slicer thresholds. DR-20 replaces this with unit-gain
        combining.
-     - Symbol error rate in the model at the workload's SNR, before and
-       after, in the specification.
+     - The model's symbol error rate study at the workload's SNR, with
+       feedback off and on (specification, Verification). The threshold
+       scheme was not run, since DR-20 replaced it.
    * - DR-12
      - The clk_cfg domain holds about 90 flops, a quarter of a clk_core
        chain, so eight chains balanced within 10% are impossible.

@@ -314,8 +314,9 @@ Format
      - reliability of user 0, user 1
      - 8-bit unsigned
 
-The soft symbols have unit gain with feedback on or off, so a constellation
-point lands at its nominal level. Levels, scaling and reliability are defined
+The combining is unbiased for the estimated channel with feedback on or off,
+so a constellation point lands at its nominal level apart from estimation
+error. Levels, scaling and reliability are defined
 in the BRAGA-IRC specification, Arithmetic. In an unpaired tile
 ``sym_data[63:32]`` is 0, which is user 1 with zero I and Q and reliability 0.
 

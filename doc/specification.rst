@@ -1095,6 +1095,53 @@ output beat with the model's expected output for the test case that it sends
      - a start at every beat position of a tile, a partial tile left idle, a
        start under back-pressure and a second start while active
 
+Model figures
+~~~~~~~~~~~~~
+
+The model's symbol error rate study (``make model-study``, which runs
+``model/ser_study.py --slots 12``) uses the workload case's channel and seed
+over 12 slots of both sectors, every tile paired, 16-QAM, k of 2 and a LOAD
+of 39. Each user arrives at 300 LSB RMS per antenna, a QPSK interferer at 250
+and noise at 50. Feedback off and on are the two output words of the same
+tiles, and the gain is the mean projection of the soft symbol on the sent
+point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slots
+     - error rate, feedback off
+     - error rate, feedback on
+     - gain off
+     - gain on
+   * - first (no history)
+     - 0.1690
+     - 0.1554
+     - 0.947
+     - 0.945
+   * - second
+     - 0.1195
+     - 0.0966
+     - 0.969
+     - 0.964
+   * - third
+     - 0.1183
+     - 0.0984
+     - 0.960
+     - 0.956
+   * - 8 to 11, settled
+     - 0.0973
+     - 0.0789
+     - 0.960
+     - 0.956
+
+Both settings keep the gain within 6% of unity, so the bias correction holds
+with and without feedback. The shortfall comes from the estimated channel and
+covariance, not from the combining. Smoothing lowers the error rate after the
+first slot, and feedback lowers it by about a fifth once settled. The earlier
+scheme, which scaled the slicer thresholds instead of the estimates, was not
+run.
+
 The following cannot be shown by the testbench and are covered elsewhere:
 
 * Metastability. A zero-delay simulation resolves each synchronizer in a fixed
@@ -1110,4 +1157,4 @@ The following cannot be shown by the testbench and are covered elsewhere:
   through every chain on the final netlist.
 * Lane counts other than the one built.
 * The symbol error rate at the workload's SNR, which is a figure of the model
-  and not of the testbench.
+  (see Model figures) and not of the testbench.
