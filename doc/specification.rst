@@ -404,7 +404,7 @@ to it, so that a point of a unit-power constellation has x of magnitude near 1.
      - Q.8, 256 x, so -8 to +8
    * - reliability
      - 8, unsigned
-     - 4 times the SINR of the estimate, saturating at 255
+     - the SINR of the estimate, saturating at 255
 
 The whitened noise in Y has a complex variance of 4096 on each antenna, so the
 noise in z has covariance 16 G, with G the Gram matrix. With symbols of unit
@@ -584,14 +584,14 @@ is 2^8 / den, so the estimates come out in Q.8.
    * - inverse norm
      - mantissa ``rnd(y^2, 15)`` of g00 and shift ``53 - 2k``, which is 256 / g00
    * - reliability, feedback on
-     - ``usat(g00 >> 2, 8)``
+     - ``usat(g00 >> 4, 8)``
    * - reliability, feedback off
-     - ``usat(rnd((den >> e) p, 63 - 2k - e), 8)``, with den = max(den0, 0),
+     - ``usat(rnd((den >> e) p, 65 - 2k - e), 8)``, with den = max(den0, 0),
        ``e = max(0, bit length of den - 16)``, and p = ``rnd(y^2, 15)`` and k
        of g11 + 16
 
-The feedback-off reliability is den0 / (4 (g11 + 16)) and the feedback-on one
-g00 / 4, both 4 times the SINR of the estimate that they go with. A
+The feedback-off reliability is den0 / (16 (g11 + 16)) and the feedback-on one
+g00 / 16, both the SINR of the estimate that they go with, saturating at 24 dB. A
 coefficient set holds the factor, the reciprocals, w0 and w1, the combining
 mantissas and shifts, the inverse norms and both pairs of reliabilities.
 

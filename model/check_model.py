@@ -218,7 +218,7 @@ def check_float(check, results):
         g01 = sum(a.conjugate() * b for a, b in zip(w0, w1)) / 256
         den0 = g00 * (g11 + 16) - abs(g01) ** 2
         den1 = g11 * (g00 + 16) - abs(g01) ** 2
-        rel = [g00 / 4, g11 / 4] if result.fb_en else [den0 / (4 * (g11 + 16)), den1 / (4 * (g00 + 16))]
+        rel = [g00 / 16, g11 / 16] if result.fb_en else [den0 / (16 * (g11 + 16)), den1 / (16 * (g00 + 16))]
         fixed_rel = coef["rel_on"] if result.fb_en else coef["rel_off"]
         for user in range(1 + result.paired):
             error = max(0, abs(fixed_rel[user] - min(rel[user], 255)) - 1) / max(rel[user], 1)

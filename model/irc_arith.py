@@ -251,7 +251,7 @@ def normalize_row(values, q, k):
 def reliability_off(den, q, k):
     e = max(0, den.bit_length() - 16)
     mantissa = den >> e
-    shift = 63 - 2 * k - e
+    shift = 65 - 2 * k - e
     return usat(rnd(mantissa * q, shift), 8)
 
 
@@ -287,7 +287,7 @@ def solve(cov, h0, h1, load):
         "m10": (row1[1], row1[2]),
         "t1": t1,
         "norm": [(norm0, 53 - 2 * kn0), (norm1, 53 - 2 * kn1)],
-        "rel_on": [usat(g00 >> 2, 8), usat(g11 >> 2, 8)],
+        "rel_on": [usat(g00 >> 4, 8), usat(g11 >> 4, 8)],
         "rel_off": [reliability_off(max(den0, 0), p1, kp1), reliability_off(max(den1, 0), p0, kp0)],
         "gram": (g00, g11, g01),
     }
