@@ -1,0 +1,58 @@
+comma := ,
+space := $(subst ,, )
+
+SYNTHESIS := gatesyn
+LAYOUT := laypnr
+EQUIVALENCE := eqcheck
+SIMULATOR := poppy
+VIEWER := openroad
+
+# synthesis, with the stages that guide the equivalence check
+$(NETLIST): tools/synth.tcl $(RTL_FILES) $(SDC_func) constraints/interfaces.sdc flow/settings.mk
+	mkdir -p $(@D)
+	SYNTH_OUT=$(@D) SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDE="$(RTL_INC)" \
+	SYNTH_LIBS="$(LIBS_SLOW)" SYNTH_LEFS="$(LEFS)" SYNTH_SDC=$(SDC_func) SYNTH_DONT_USE="$(DONT_USE)" \
+	CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) THREADS=$(THREADS) \
+	/usr/bin/time -f "synthesis %e s %M kB" -o $(@D)/time.txt \
+	$(SYNTHESIS) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep "FLOW-040\|PROOF-001" $(@D)/synth.log; cat $(@D)/time.txt
+
+# one layout stage: flow/STAGE.tcl reads the previous checkpoint and writes its own
+layout_stage = mkdir -p $(BUILD)/logs && /usr/bin/time -f "$(1) %e s %M kB" -a -o $(BUILD)/logs/times.txt \
+	$(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) -log $(BUILD)/logs/$(1).log flow/$(1).tcl > /dev/null \
+	|| { tail -30 $(BUILD)/logs/$(1).log; exit 1; }
+
+# layout picture; the layout tool draws none, so the open viewer renders the DEF
+layout_image = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_init -no_splash -log $(BUILD)/logs/image.log flow/image.tcl > /dev/null
+
+# equivalence of a layout netlist with the RTL, scan held off and scan outputs left out;
+# the checker refuses inputs in its own folder and paths through links, so it runs in the
+# real folder with its inputs one level below; where the reference holds an x, that x
+# may take any value
+$(BUILD)/eqcheck_%/pass: $(BUILD)/%.v $(NETLIST) tools/remove_port.py
+	rm -rf $(@D) && mkdir -p $(@D)/in
+	$(SYNTHESIS) ref --top $(TOP) $(addprefix -I ,$(RTL_INC)) $(addprefix --lib ,$(LIBS_SLOW)) \
+		--remove-port scan_out --findings $(@D)/in/ref.found -o $(@D)/in/ref.v $(RTL_FILES) > $(@D)/ref.log 2>&1
+	python3 tools/remove_port.py $< $(@D)/in/net.v scan_out
+	cp -r $(dir $(NETLIST))stages $(@D)/in/stages
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/ref.v', 'in/ref.v.boxes']" \
+		"  - ['in/net.v', 'in/ref.v.boxes']" \
+		"verilog_design1_top: $(TOP)" \
+		"verilog_design2_top: $(TOP)" \
+		"liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(LIBS_SLOW),'$(lib)'))]" \
+		"mode: replace" \
+		"golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(@D)/in/ref.found && echo dont_care || echo free)" \
+		"coarse_cells: true" \
+		"clock: [clk_core, clk_cfg]" \
+		"control_rule: off" \
+		"constants: {scan_en: 0}" \
+		"hints: ['in/stages']" \
+		"threads: $(THREADS)" \
+		"budget_wall_s: 1200" \
+		"report_json: report.json" \
+		"log_file: eqcheck.log" > $(@D)/job.yaml
+	cd "$$(realpath $(@D))" && /usr/bin/time -f "eqcheck %e s %M kB" -o time.txt \
+		$(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; cat time.txt; \
+		test $$status -eq 0 && touch pass
