@@ -1,0 +1,9 @@
+create_clock -name clk_core -period 7.518 [get_ports clk_core]
+create_clock -name clk_cfg -period 25.0 [get_ports clk_cfg]
+
+source [file join [file dirname [info script]] interfaces.sdc]
+
+# test controls, free in layout so that shift and bypass paths are repaired with the functional ones
+set test_controls [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_clock -max [expr {0.4 * $core_period}] $test_controls
+set_input_delay {*}$core_clock -min 0.0 $test_controls
