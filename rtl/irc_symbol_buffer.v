@@ -1,0 +1,230 @@
+module irc_symbol_buffer (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+
+    input  wire         sb_valid,
+    output wire         sb_ready,
+    input  wire [4:0]   sb_seq,
+    input  wire [2:0]   sb_re,
+    input  wire [31:0]  sb_word0,
+    input  wire [31:0]  sb_word1,
+
+    input  wire         tag_write,
+    input  wire [4:0]   tag_seq,
+    input  wire [11:0]  tag_value,
+
+    output reg          sym_valid,
+    input  wire         sym_ready,
+    output reg  [63:0]  sym_data,
+    output reg  [11:0]  sym_tag,
+    output reg          tile_out,
+
+    input  wire [1:0]           bist_sel,
+    input  wire [7:0]           bist_addr,
+    input  wire                 bist_we,
+    input  wire                 bist_re,
+    input  wire [1:0]           bist_pattern,
+    input  wire [1:0]           bist_compare,
+    input  wire                 bist_check,
+    output wire [1:0]           bist_fail
+);
+
+    // the input keeps at most 32 tiles in flight, so a tile's ring slot is always free
+    assign sb_ready = 1'b1;
+
+    // written beats of each ring slot
+    reg [3:0] written [0:31];
+    reg [4:0] head;
+    reg [2:0] read_re;
+    wire      head_done;
+    wire      pop;
+    integer   ring;
+
+    wire write = sb_valid;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (ring = 0; ring < 32; ring = ring + 1)
+                written[ring] <= 4'd0;
+        end else begin
+            for (ring = 0; ring < 32; ring = ring + 1) begin
+                if (head_done && head == ring)
+                    written[ring] <= 4'd0;
+                else if (write && sb_seq == ring)
+                    written[ring] <= written[ring] + 4'd1;
+            end
+        end
+    end
+
+    // tag store
+    genvar entry;
+    wire [11:0] tag_of_head;
+    wire [12*32-1:0] tags;
+
+    generate
+        for (entry = 0; entry < 32; entry = entry + 1) begin : g_tag
+            reg [11:0] value;
+            wire tag_clk;
+
+            irc_clock_gate u_gate (
+                .clk(clk),
+                .enable(tag_write & (tag_seq == entry)),
+                .test_enable(scan_en),
+                .gated_clk(tag_clk)
+            );
+
+            always @(posedge tag_clk) begin
+                value <= tag_value;
+            end
+
+            assign tags[12*entry +: 12] = value;
+        end
+    endgenerate
+
+    assign tag_of_head = tags[12*head +: 12];
+
+    // output reads: at most four reads in flight or queued ahead of the output register
+    reg  [2:0] queued;
+    reg        read_stage1;
+    reg        read_stage2;
+    reg        last_stage1;
+    reg        last_stage2;
+    reg        reading_done;
+    wire [2:0] pending_reads = queued + {2'd0, read_stage1} + {2'd0, read_stage2};
+    wire       issue = (written[head] == 4'd8) & ~reading_done & (pending_reads < 3'd4);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head <= 5'd0;
+            read_re <= 3'd0;
+            reading_done <= 1'b0;
+        end else if (head_done) begin
+            head <= head + 5'd1;
+            read_re <= 3'd0;
+            reading_done <= 1'b0;
+        end else if (issue) begin
+            read_re <= read_re + 3'd1;
+            if (read_re == 3'd7)
+                reading_done <= 1'b1;
+        end
+    end
+
+    wire [63:0] read_word;
+    wire [7:0]  write_address = {sb_seq, sb_re};
+    wire [7:0]  read_address = {head, read_re};
+
+    irc_sram_2p u_sbuf0 (
+        .clk(clk),
+        .rst_n(rst_n),
+        .scan_en(scan_en),
+        .wr_en(write),
+        .wr_addr(write_address),
+        .wr_data(sb_word0),
+        .rd_en(issue),
+        .rd_addr(read_address),
+        .rd_data(read_word[31:0]),
+        .bist_en(bist_sel[0]),
+        .bist_addr(bist_addr),
+        .bist_we(bist_we),
+        .bist_re(bist_re),
+        .bist_pattern(bist_pattern),
+        .bist_compare(bist_compare),
+        .bist_check(bist_check),
+        .bist_fail(bist_fail[0])
+    );
+
+    irc_sram_2p u_sbuf1 (
+        .clk(clk),
+        .rst_n(rst_n),
+        .scan_en(scan_en),
+        .wr_en(write),
+        .wr_addr(write_address),
+        .wr_data(sb_word1),
+        .rd_en(issue),
+        .rd_addr(read_address),
+        .rd_data(read_word[63:32]),
+        .bist_en(bist_sel[1]),
+        .bist_addr(bist_addr),
+        .bist_we(bist_we),
+        .bist_re(bist_re),
+        .bist_pattern(bist_pattern),
+        .bist_compare(bist_compare),
+        .bist_check(bist_check),
+        .bist_fail(bist_fail[1])
+    );
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_stage1 <= 1'b0;
+            read_stage2 <= 1'b0;
+            last_stage1 <= 1'b0;
+            last_stage2 <= 1'b0;
+        end else begin
+            read_stage1 <= issue;
+            read_stage2 <= read_stage1;
+            last_stage1 <= issue & (read_re == 3'd7);
+            last_stage2 <= last_stage1;
+        end
+    end
+
+    // queue of four beats ahead of the output register
+    reg [76:0] queue [0:3];
+    reg [1:0]  queue_head;
+    reg [1:0]  queue_tail;
+    wire       push = read_stage2;
+    wire [76:0] push_value = {last_stage2, tag_of_head, read_word};
+    wire [76:0] queue_front = queue[queue_head];
+    wire       queue_last = queue_front[76];
+    wire       load_output = (queued != 3'd0) & (~sym_valid | sym_ready);
+
+    reg        tile_done_pending;
+
+    assign pop = load_output;
+    assign head_done = tile_done_pending;
+
+    always @(posedge clk) begin
+        if (push)
+            queue[queue_tail] <= push_value;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queue_head <= 2'd0;
+            queue_tail <= 2'd0;
+            queued <= 3'd0;
+        end else begin
+            if (push)
+                queue_tail <= queue_tail + 2'd1;
+            if (pop)
+                queue_head <= queue_head + 2'd1;
+            queued <= queued + {2'd0, push} - {2'd0, pop};
+        end
+    end
+
+    // output register and tile completion
+    reg output_last;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sym_valid <= 1'b0;
+            sym_data <= 64'd0;
+            sym_tag <= 12'd0;
+            output_last <= 1'b0;
+            tile_out <= 1'b0;
+            tile_done_pending <= 1'b0;
+        end else begin
+            if (load_output) begin
+                sym_valid <= 1'b1;
+                sym_data <= queue_front[63:0];
+                sym_tag <= queue_front[75:64];
+                output_last <= queue_last;
+            end else if (sym_ready) begin
+                sym_valid <= 1'b0;
+            end
+            tile_out <= sym_valid & sym_ready & output_last;
+            tile_done_pending <= read_stage2 & last_stage2;
+        end
+    end
+
+endmodule
