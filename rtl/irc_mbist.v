@@ -6,6 +6,7 @@ module irc_mbist (
     input  wire        drain_done,
     input  wire [13:0] macro_fail,
     output wire        active,
+    output wire        running,
     output wire        done,
     output wire        pass,
     output wire [13:0] status_fail,
@@ -32,10 +33,11 @@ module irc_mbist (
 
     reg  [2:0]  state;
     reg         active_q;
+    reg         running_q;
     reg  [2:0]  element;
     reg  [7:0]  address;
     reg         phase;
-    reg  [1:0]  tail_count;
+    reg  [2:0]  tail_count;
     reg  [13:0] select;
     reg         write_q;
     reg         read_q;
@@ -129,10 +131,11 @@ module irc_mbist (
         if (!rst_n) begin
             state <= STATE_IDLE;
             active_q <= 1'b0;
+            running_q <= 1'b0;
             element <= ELEMENT_W0;
             address <= 8'd0;
             phase <= 1'b0;
-            tail_count <= 2'd0;
+            tail_count <= 3'd0;
             select <= 14'd0;
             write_q <= 1'b0;
             read_q <= 1'b0;
@@ -161,6 +164,7 @@ module irc_mbist (
                 STATE_PENDING: begin
                     if (drain_done) begin
                         state <= STATE_LEAD;
+                        running_q <= 1'b1;
                         select <= 14'd1;
                     end
                 end
@@ -175,7 +179,7 @@ module irc_mbist (
                 STATE_RUN: begin
                     if (last_op) begin
                         state <= STATE_TAIL;
-                        tail_count <= 2'd0;
+                        tail_count <= 3'd0;
                     end else begin
                         element <= next_element;
                         address <= next_address;
@@ -186,9 +190,10 @@ module irc_mbist (
                     end
                 end
                 STATE_TAIL: begin
-                    tail_count <= tail_count + 2'd1;
-                    // the last read's compare lands in the collar in the third tail cycle
-                    if (tail_count == 2'd3) begin
+                    tail_count <= tail_count + 3'd1;
+                    // the last compare reaches the collar flag in the fourth tail cycle; the other
+                    // four leave room for added register stages on the bus and the fail lines
+                    if (tail_count == 3'd7) begin
                         fail_q <= fail_q | (macro_fail & select);
                         if (select[13]) begin
                             state <= STATE_FINISH;
@@ -203,6 +208,7 @@ module irc_mbist (
                 STATE_FINISH: begin
                     state <= STATE_IDLE;
                     active_q <= 1'b0;
+                    running_q <= 1'b0;
                     history_clear_q <= 1'b0;
                     done_q <= 1'b1;
                     pass_q <= ~|fail_q;
@@ -210,6 +216,7 @@ module irc_mbist (
                 default: begin
                     state <= STATE_IDLE;
                     active_q <= 1'b0;
+                    running_q <= 1'b0;
                     select <= 14'd0;
                 end
             endcase
@@ -217,6 +224,7 @@ module irc_mbist (
     end
 
     assign active = active_q;
+    assign running = running_q;
     assign done = done_q;
     assign pass = pass_q;
     assign status_fail = fail_q;
