@@ -6,6 +6,7 @@ LAYOUT := laypnr
 EQUIVALENCE := eqcheck
 SIMULATOR := poppy
 VIEWER := openroad
+SIGNOFF := signoff
 
 # synthesis, with the stages that guide the equivalence check
 $(NETLIST): tools/synth.tcl $(RTL_FILES) $(SDC_func) constraints/interfaces.sdc flow/settings.mk
@@ -17,10 +18,10 @@ $(NETLIST): tools/synth.tcl $(RTL_FILES) $(SDC_func) constraints/interfaces.sdc 
 	$(SYNTHESIS) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep "FLOW-040\|PROOF-001" $(@D)/synth.log; cat $(@D)/time.txt
 
-# one layout stage: flow/STAGE.tcl reads the previous checkpoint and writes its own
-layout_stage = mkdir -p $(BUILD)/logs && /usr/bin/time -f "$(1) %e s %M kB" -a -o $(BUILD)/logs/times.txt \
-	$(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) -log $(BUILD)/logs/$(1).log flow/$(1).tcl > /dev/null \
-	|| { tail -30 $(BUILD)/logs/$(1).log; exit 1; }
+# a layout script, flow/SCRIPT.tcl, with its log; a stage reads the previous checkpoint and writes its own
+layout_run = $(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) -log $(BUILD)/logs/$(2).log flow/$(1).tcl > /dev/null \
+	|| { tail -30 $(BUILD)/logs/$(2).log; exit 1; }
+layout_stage = mkdir -p $(BUILD)/logs && /usr/bin/time -f "$(1) %e s %M kB" -a -o $(BUILD)/logs/times.txt $(call layout_run,$(1),$(1))
 
 # layout picture; the layout tool draws none, so the open viewer renders the DEF
 layout_image = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_init -no_splash -log $(BUILD)/logs/image.log flow/image.tcl > /dev/null
