@@ -1,0 +1,100 @@
+DESIGN_JSON ?= design.json
+SIGNOFF_CONFIG ?= signoff/braga_irc.toml
+BUILD ?= build/flow
+THREADS ?= 8
+
+design_field = $(shell python3 -c 'import json; value = json.load(open("$(DESIGN_JSON)"))$(1); print(" ".join(value) if isinstance(value, list) else value)')
+TOP := $(call design_field,["top"])
+RTL_FILES := $(call design_field,["files"])
+RTL_INC := $(call design_field,["inc"])
+
+NETLIST := $(BUILD)/synth/$(TOP).v
+
+include flow/settings.mk
+include tools/tools.mk
+
+.PHONY: help
+help:
+	@echo "synth floorplan scan_replace pdn place stitch detail   flow stages, each with its checkpoint in $(BUILD)"
+	@echo "eqcheck      the last layout netlist against the RTL"
+	@echo "check        floorplan and scan check on the placed layout; check-fails shows it failing"
+	@echo "report       slow-corner setup and fast-corner hold by mode, before the clock tree"
+	@echo "image        layout picture"
+	@echo "early        sign-off's constraint and tap checks on the placed DEF"
+	@echo "function     sign-off's lock, design and bench checks"
+	@echo "ci           all of the above that CI runs, with a count of passes and failures"
+
+.PHONY: synth
+synth: $(NETLIST)
+
+# layout stages; each reads the previous checkpoint, and also writes its DEF and netlist
+export TOP BUILD NETLIST LEFS LIBS_SLOW LIBS_FAST THREADS
+export FLOW_SDC := constraints/flow.sdc
+FLOW_SCRIPTS := flow/common.tcl flow/settings.tcl $(FLOW_SDC) constraints/interfaces.sdc
+STAGES := floorplan scan_replace pdn place stitch detail
+
+.PHONY: $(STAGES)
+$(STAGES): %: $(BUILD)/%.odb
+
+$(BUILD)/floorplan.odb: $(NETLIST)
+$(BUILD)/scan_replace.odb: $(BUILD)/floorplan.odb
+$(BUILD)/pdn.odb: $(BUILD)/scan_replace.odb
+$(BUILD)/place.odb: $(BUILD)/pdn.odb
+$(BUILD)/stitch.odb: $(BUILD)/place.odb
+$(BUILD)/detail.odb: $(BUILD)/stitch.odb
+
+$(BUILD)/%.odb: flow/%.tcl $(FLOW_SCRIPTS)
+	$(call layout_stage,$*)
+
+$(BUILD)/%.def $(BUILD)/%.v: $(BUILD)/%.odb ;
+.SECONDARY:
+
+.PHONY: eqcheck
+eqcheck: $(BUILD)/eqcheck_detail/pass
+
+.PHONY: check check-fails
+check: $(BUILD)/scan_replace.def $(BUILD)/detail.def
+	python3 flow/check_floorplan.py flow/settings.tcl $(SIGNOFF_CONFIG) $^ $(LEFS)
+
+# the check seen to fail: the upper bank row turned to face south
+check-fails: $(BUILD)/scan_replace.def $(BUILD)/detail.def
+	sed '/$(word 2,$(MACROS))/ s/ FS ;/ N ;/' $(BUILD)/detail.def > $(BUILD)/check_fails.def
+	! python3 flow/check_floorplan.py flow/settings.tcl $(SIGNOFF_CONFIG) $(BUILD)/scan_replace.def $(BUILD)/check_fails.def $(LEFS) \
+		> $(BUILD)/check_fails.txt
+	grep "faces N, not FS" $(BUILD)/check_fails.txt
+
+.PHONY: report
+report: $(BUILD)/detail.odb
+	for mode in func bist; do REPORT_STAGE=detail REPORT_MODE=$$mode $(call layout_run,report_timing,$$mode); done
+
+.PHONY: image
+image: $(BUILD)/detail.png
+
+$(BUILD)/%.png: $(BUILD)/%.def flow/image.tcl
+	IMAGE_DEF=$< IMAGE_PNG=$(abspath $@) $(layout_image)
+
+.PHONY: early function
+early: $(BUILD)/detail.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $<
+
+function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# CI: every step runs, and the last line counts them
+CI_STEPS := function detail eqcheck early check check-fails
+.PHONY: ci
+ci:
+	@mkdir -p $(BUILD)/logs; passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$step > $(BUILD)/logs/ci_$$step.log 2>&1; then \
+			passed=$$((passed + 1)); echo "PASS $$step ($$(($$(date +%s) - start)) s)"; \
+		else \
+			failed=$$((failed + 1)); echo "FAIL $$step ($$(($$(date +%s) - start)) s)"; tail -15 $(BUILD)/logs/ci_$$step.log; \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)
