@@ -1,0 +1,93 @@
+include = "signoff/braga_irc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/braga_irc.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# scan ports, west edge: chains 0 to 6 shift on clk_core, chain 7 on clk_cfg
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# clocks, resets and test_mode in every mode, and the functional ports in scan shift
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# test_mode passes the raw reset pins in shift, so the reset synchronizers are bypassed there
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_core_n", "rst_cfg_n"]
+reason = "in scan shift test_mode routes each reset pin straight to its domain's registers"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "bist"]
+from = ["rst_core_n", "rst_cfg_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_cfg_reset.stage1", "u_cfg_reset.stage2"]
+reason = "each reset asserts asynchronously and is released through its domain's irc_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n"]
+to = ["u_regs.u_core_reset_sync.stage1"]
+reason = "the register port sees the core reset through a two-flop irc_sync on clk_cfg"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.req_level"]
+reason = "request level from clk_cfg into clk_core through irc_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack_level"]
+reason = "acknowledge level from clk_core into clk_cfg through irc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_we", "u_regs.hold_addr", "u_regs.hold_wdata"]
+reason = "request fields load only at a request start and stay until the acknowledge; clk_core takes them after the synchronized request level rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata_hold"]
+reason = "read data is held in clk_core until the request level falls; clk_cfg takes it at the synchronized acknowledge"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops and stitched into chains after synthesis"
+
+# five taps a rail on TopMetal2, from the grid's build/flow/taps.txt
+[power]
+workload = "test=workload"
+sources.VDD = [["TopMetal2", 386.976, 475.0], ["TopMetal2", 1160.928, 475.0], ["TopMetal2", 1934.88, 475.0], ["TopMetal2", 2708.832, 475.0], ["TopMetal2", 3482.784, 475.0]]
+sources.VSS = [["TopMetal2", 386.976, 525.0], ["TopMetal2", 1160.928, 525.0], ["TopMetal2", 1934.88, 525.0], ["TopMetal2", 2708.832, 525.0], ["TopMetal2", 3482.784, 525.0]]
