@@ -15,7 +15,7 @@ include tools/tools.mk
 
 .PHONY: help
 help:
-	@echo "synth floorplan scan_replace pdn place stitch detail   flow stages, each with its checkpoint in $(BUILD)"
+	@echo "synth floorplan scan_replace pdn place stitch detail groute   flow stages, each with its checkpoint in $(BUILD)"
 	@echo "eqcheck      the last layout netlist against the RTL"
 	@echo "check        floorplan and scan check on the placed layout; check-fails shows it failing"
 	@echo "report       slow-corner setup and fast-corner hold by mode, before the clock tree"
@@ -31,7 +31,7 @@ synth: $(NETLIST)
 export TOP BUILD NETLIST LEFS LIBS_SLOW LIBS_FAST THREADS
 export FLOW_SDC := constraints/flow.sdc
 FLOW_SCRIPTS := flow/common.tcl flow/settings.tcl $(FLOW_SDC) constraints/interfaces.sdc
-STAGES := floorplan scan_replace pdn place stitch detail
+STAGES := floorplan scan_replace pdn place stitch detail groute
 
 .PHONY: $(STAGES)
 $(STAGES): %: $(BUILD)/%.odb
@@ -42,6 +42,7 @@ $(BUILD)/pdn.odb: $(BUILD)/scan_replace.odb
 $(BUILD)/place.odb: $(BUILD)/pdn.odb
 $(BUILD)/stitch.odb: $(BUILD)/place.odb
 $(BUILD)/detail.odb: $(BUILD)/stitch.odb
+$(BUILD)/groute.odb: $(BUILD)/detail.odb
 
 $(BUILD)/%.odb: flow/%.tcl $(FLOW_SCRIPTS)
 	$(call layout_stage,$*)

@@ -12,5 +12,5 @@ set report $build/reports/timing_$mode.txt
 file mkdir [file dirname $report]
 puts [format "timing %s: slow setup WNS %.3f ns TNS %.3f ns, fast hold WNS %.3f ns" $mode \
     [worst_slack -max -scene slow] [total_negative_slack -max -scene slow] [worst_slack -min -scene fast]]
-report_checks -path_delay max -scene slow -group_path_count 10 -format end > $report
-report_checks -path_delay max -scene slow -group_path_count 10 -fields {fanout cap slew} -digits 3 >> $report
+report_checks -path_delay max -scene slow -group_path_count 10 -sort_by_slack -format summary > $report
+report_checks -path_delay max -scene slow -group_path_count 10 -sort_by_slack -fields {fanout capacitance slew} -digits 3 >> $report

@@ -42,3 +42,6 @@ set chain_balance 0.10
 set signal_layers Metal2-Metal5
 set place_density 0.60
 set layout_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* sg13g2_sdfbbp_1 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+
+# global route: capacity held back on the crowded lower layers for pin and via access
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
