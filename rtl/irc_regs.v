@@ -43,13 +43,14 @@ module irc_regs (
     reg  [31:0] cfg_rdata_q;
     reg         hold_we;
     reg  [15:0] hold_addr;
-    reg  [31:0] hold_wdata;
+    reg  [23:0] hold_wdata;
     wire        core_alive_cfg;
     wire        ack_sync;
     wire        ack_seen;
     wire        request_start;
     wire        ack_event;
     wire        hold_clk;
+    wire [7:0]  cfg_wdata_unused;
     wire        cfg_rdata_clk;
 
     // clk_core side
@@ -58,7 +59,7 @@ module irc_regs (
     reg         access_pending;
     reg         access_we;
     reg  [15:0] access_addr;
-    reg  [31:0] access_wdata;
+    reg  [23:0] access_wdata;
     reg  [31:0] rdata_hold;
     wire        capture;
     wire        capture_clk;
@@ -145,11 +146,14 @@ module irc_regs (
         .gated_clk(hold_clk)
     );
 
+    // no register field lies above bit 23
+    assign cfg_wdata_unused = cfg_wdata[31:24];
+
     // no reset, so a clk_cfg reset leaves a seen request intact
     always @(posedge hold_clk) begin
         hold_we <= cfg_we;
         hold_addr <= cfg_addr;
-        hold_wdata <= cfg_wdata;
+        hold_wdata <= cfg_wdata[23:0];
     end
 
     irc_clock_gate u_cfg_rdata_gate (
