@@ -337,6 +337,26 @@ def behind_buffers(net):
     return [net for net in nets if net is not None]
 
 
+def first_stage(flop, clock):
+    """Data from another domain, a port or a constant, also through buffers and inverters."""
+    net = pin_net.get((flop, "D"))
+    for _ in range(8):
+        if net is None or any(owner == "PIN" for owner, pin in placed["nets"][net][0]):
+            return True
+        if net not in driver:
+            return True
+        source, pin = driver[net]
+        master = placed["components"][source][0]
+        if "tie" in master:
+            return True
+        if "CLK" in macros[master]["pins"]:
+            return clock_of(source) != clock
+        if not re.search(r"_(buf|inv)_", master) or (source, "A") not in pin_net:
+            return False
+        net = pin_net[(source, "A")]
+    return False
+
+
 scan_flops = {name for name, (master, place) in placed["components"].items() if "SCD" in macros[master]["pins"]}
 chains = []
 seen = set()
@@ -372,15 +392,8 @@ for index, chain in enumerate(chains):
     others = [flop for flop in chain if clock_of(flop) != wanted]
     if others:
         fail(f"chain {index} holds {len(others)} flops not on {wanted}, such as {others[0]}")
-    if chain:
-        data = pin_net.get((chain[-1], "D"))
-        source = driver.get(data)
-        foreign = data is None or source is None or "tie" in placed["components"][source[0]][0] or \
-            (source[1] == "Q" and clock_of(source[0]) != wanted)
-        if any(owner == "PIN" for owner, pin in placed["nets"].get(data, ([], set()))[0]):
-            foreign = True
-        if foreign:
-            fail(f"chain {index} ends on {chain[-1]}, the first stage of a synchronizer")
+    if chain and first_stage(chain[-1], wanted):
+        fail(f"chain {index} ends on {chain[-1]}, the first stage of a synchronizer")
 
 print(f"{len(failures)} failed" if failures else "floorplan and scan check passed")
 sys.exit(1 if failures else 0)

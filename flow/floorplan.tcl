@@ -84,7 +84,8 @@ proc macro_groups {master} {
 set two_port [dict values [macro_groups $macro_2p]]
 set tile_buffer [lindex [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $two_port] 0]
 set symbol_buffer [lindex [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $two_port] 1]
-set banks [lindex [dict values [macro_groups $macro_1p]] 0]
+set bank_groups [macro_groups $macro_1p]
+set banks [concat {*}[lmap pattern [lsort -dictionary [dict keys $bank_groups]] { dict get $bank_groups $pattern }]]
 if {[llength $tile_buffer] != 4 || [llength $symbol_buffer] != 2 || [llength $banks] != 8} {
     error "floorplan: expected 4 tile buffer, 2 symbol buffer and 8 covariance macros, found\
         [llength $tile_buffer], [llength $symbol_buffer] and [llength $banks]"

@@ -18,19 +18,28 @@ foreach inst [$block getInsts] {
         [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# a synchronizer's first stage takes its data from another domain, a port or a constant
+# a synchronizer's first stage takes its data from another domain, a port or a constant,
+# also through buffers and inverters
 proc first_stage {inst clock} {
     set net [[$inst findITerm D] getNet]
-    if {[llength [$net getBTerms]]} { return 1 }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set driver [$iterm getInst]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        if {[llength [$net getBTerms]]} { return 1 }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} { return 1 }
         set master [[$driver getMaster] getName]
         if {[string match "*tie*" $master]} { return 1 }
-        if {[$driver findITerm CLK] ne "NULL" && [$driver findITerm SCE] ne "NULL"} {
+        if {[$driver findITerm CLK] ne "NULL"} {
             set other [get_property [get_pins -of_objects [get_cells [$driver getName]] -filter "name == CLK"] clocks]
-            if {[get_name [lindex $other 0]] ne $clock} { return 1 }
+            return [expr {[get_name [lindex $other 0]] ne $clock}]
         }
+        set input [$driver findITerm A]
+        if {![regexp {_(buf|inv)_} $master] || $input eq "NULL"} { return 0 }
+        set net [$input getNet]
     }
     return 0
 }
