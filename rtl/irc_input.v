@@ -230,9 +230,9 @@ module irc_input (
     assign desc_sample[DESC_INDEX_LSB +: DESC_INDEX_WIDTH] = beat_tag[7:0];
     assign desc_sample[DESC_SECTOR_BIT] = beat_tag[8];
     assign desc_sample[DESC_PASS_LSB +: DESC_PASS_WIDTH] = beat_tag[11:9];
-    assign desc_sample[DESC_PAIRED_BIT] = lookup_entry[ENTRY_PAIRED_BIT];
-    assign desc_sample[DESC_CON0_LSB +: DESC_CON_WIDTH] = lookup_entry[ENTRY_CON0_LSB +: 2];
-    assign desc_sample[DESC_CON1_LSB +: DESC_CON_WIDTH] = lookup_entry[ENTRY_CON1_LSB +: 2];
+    assign desc_sample[DESC_PAIRED_BIT] = 1'b0;
+    assign desc_sample[DESC_CON0_LSB +: DESC_CON_WIDTH] = 2'd0;
+    assign desc_sample[DESC_CON1_LSB +: DESC_CON_WIDTH] = 2'd0;
     assign desc_sample[DESC_FB_EN_BIT] = ctrl_fb_en;
     assign desc_sample[DESC_K_LSB +: DESC_K_WIDTH] = ctrl_k;
     assign desc_sample[DESC_LOAD_LSB +: DESC_LOAD_WIDTH] = load;
@@ -248,30 +248,57 @@ module irc_input (
 
     irc_clock_gate u_desc_gate0 (
         .clk(clk),
-        .enable(first_set0 | (complete & ~tile_set)),
+        .enable(first_set0 | entry_set0 | (complete & ~tile_set)),
         .test_enable(scan_en),
         .gated_clk(desc_clk0)
     );
 
     irc_clock_gate u_desc_gate1 (
         .clk(clk),
-        .enable(first_set1 | (complete & tile_set)),
+        .enable(first_set1 | entry_set1 | (complete & tile_set)),
         .test_enable(scan_en),
         .gated_clk(desc_clk1)
     );
 
+    // the table answers one cycle after the lookup, so its entry joins the descriptor then
+    reg entry_pending;
+    reg entry_set;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            entry_pending <= 1'b0;
+            entry_set <= 1'b0;
+        end else begin
+            entry_pending <= beat_valid & beat_first;
+            entry_set <= fill_set;
+        end
+    end
+
+    wire entry_set0 = entry_pending & ~entry_set;
+    wire entry_set1 = entry_pending & entry_set;
+
     always @(posedge desc_clk0) begin
-        if (first_set0)
+        if (first_set0) begin
             desc_set0 <= desc_sample;
-        else
+        end else if (entry_set0) begin
+            desc_set0[DESC_PAIRED_BIT] <= lookup_entry[ENTRY_PAIRED_BIT];
+            desc_set0[DESC_CON0_LSB +: DESC_CON_WIDTH] <= lookup_entry[ENTRY_CON0_LSB +: 2];
+            desc_set0[DESC_CON1_LSB +: DESC_CON_WIDTH] <= lookup_entry[ENTRY_CON1_LSB +: 2];
+        end else begin
             desc_set0[DESC_SEQ_LSB +: DESC_SEQ_WIDTH] <= seq_next;
+        end
     end
 
     always @(posedge desc_clk1) begin
-        if (first_set1)
+        if (first_set1) begin
             desc_set1 <= desc_sample;
-        else
+        end else if (entry_set1) begin
+            desc_set1[DESC_PAIRED_BIT] <= lookup_entry[ENTRY_PAIRED_BIT];
+            desc_set1[DESC_CON0_LSB +: DESC_CON_WIDTH] <= lookup_entry[ENTRY_CON0_LSB +: 2];
+            desc_set1[DESC_CON1_LSB +: DESC_CON_WIDTH] <= lookup_entry[ENTRY_CON1_LSB +: 2];
+        end else begin
             desc_set1[DESC_SEQ_LSB +: DESC_SEQ_WIDTH] <= seq_next;
+        end
     end
 
     // two pilot sets, one filling while the other waits for the estimator
