@@ -303,7 +303,7 @@ def matched(w, y):
 
 
 def lane(coef, sample):
-    """sample: 4 complex 12-bit inputs of one data RE. Returns (whitened, s0, s1)."""
+    """sample: 4 complex 12-bit inputs of one data RE. Returns ([z0, z1], s0, s1)."""
     whitened = whiten(sample, coef["factor"], coef["recip"], 9)
     z0 = matched(coef["w0"], whitened)
     z1 = matched(coef["w1"], whitened)
@@ -311,7 +311,7 @@ def lane(coef, sample):
     s1 = cadd(cmul(coef["m10"], z0), cscale(z1, coef["m11"]))
     s0 = csat(crnd(s0, coef["t0"]), 16)
     s1 = csat(crnd(s1, coef["t1"]), 16)
-    return whitened, s0, s1
+    return [z0, z1], s0, s1
 
 
 # feedback
@@ -334,19 +334,21 @@ def slice_symbol(s, constellation):
     return (slice_axis(s[0], constellation), slice_axis(s[1], constellation))
 
 
-def feedback(coef, whitened, s0, s1, con0, con1, paired, fb_en):
-    """Returns the two 32-bit output words {reliability, Q, I} of one data RE."""
+def feedback(coef, matched_pair, s0, s1, con0, con1, paired, fb_en):
+    """Returns the two 32-bit output words {reliability, Q, I} of one data RE.
+
+    The other user's decision is regenerated and cancelled after the matched filter, through the
+    Gram matrix: w_u' (y - w_o d_o) = z_u - g_uo d_o.
+    """
     if fb_en:
         decisions = [slice_symbol(s0, con0), slice_symbol(s1, con1)]
-        w = [coef["w0"], coef["w1"]]
+        g01 = coef["gram"][2]
+        cross = [g01, cconj(g01)]
         out = []
         for user in range(2):
             other = 1 - user
-            cancelled = []
-            for j in range(4):
-                regenerated = crnd(cmul(w[other][j], decisions[other]), 8)
-                cancelled.append(csat(csub(whitened[j], regenerated), 18))
-            z = matched(w[user], cancelled)
+            regenerated = crnd(cmul(cross[user], decisions[other]), 8)
+            z = csat(csub(matched_pair[user], regenerated), 24)
             n, v = coef["norm"][user]
             out.append(csat(crnd(cscale(z, n), v), 16))
         rel = coef["rel_on"]
