@@ -34,8 +34,9 @@ module irc_solver #(
 
     `include "irc_defs.vh"
 
-    // schedule; the input set is read for the last time at step 32
-    localparam [6:0] STEP_RELEASE = 7'd32;
+    // schedule; the input set is read for the last time at step 32, but the next tile is taken only
+    // from step 61 on, so that back to back a tile still has a valid set within 90 cycles of its transfer
+    localparam [6:0] STEP_RELEASE = 7'd60;
     localparam [6:0] STEP_LAST = 7'd70;
     localparam [6:0] STEP_IDLE = 7'd71;
     localparam integer LANE_COUNT = LANES;
