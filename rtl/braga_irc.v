@@ -325,6 +325,7 @@ module braga_irc #(
     wire [11:0]      coef_norm_v;
     wire [15:0]      coef_rel_on;
     wire [15:0]      coef_rel_off;
+    wire [49:0]      coef_g01;
     wire [45:0]      coef_desc;
 
     irc_solver #(
@@ -356,6 +357,7 @@ module braga_irc #(
         .coef_norm_v(coef_norm_v),
         .coef_rel_on(coef_rel_on),
         .coef_rel_off(coef_rel_off),
+        .coef_g01(coef_g01),
         .coef_desc(coef_desc)
     );
 
@@ -363,7 +365,8 @@ module braga_irc #(
     wire [LANES-1:0]     lf_valid;
     wire [LANES-1:0]     lf_ready;
     wire [3*LANES-1:0]   lf_re;
-    wire [144*LANES-1:0] lf_y;
+    wire [48*LANES-1:0]  lf_z0;
+    wire [48*LANES-1:0]  lf_z1;
     wire [32*LANES-1:0]  lf_s0;
     wire [32*LANES-1:0]  lf_s1;
     wire [LANES-1:0]     retired;
@@ -404,7 +407,8 @@ module braga_irc #(
                 .lf_valid(lf_valid[lane]),
                 .lf_ready(lf_ready[lane]),
                 .lf_re(lf_re[3*lane +: 3]),
-                .lf_y(lf_y[144*lane +: 144]),
+                .lf_z0(lf_z0[48*lane +: 48]),
+                .lf_z1(lf_z1[48*lane +: 48]),
                 .lf_s0(lf_s0[32*lane +: 32]),
                 .lf_s1(lf_s1[32*lane +: 32]),
                 .retired(retired[lane])
@@ -427,8 +431,7 @@ module braga_irc #(
         .rst_n(core_rst_n),
         .scan_en(scan_en),
         .coef_load(coef_load),
-        .coef_w0(coef_w0),
-        .coef_w1(coef_w1),
+        .coef_g01(coef_g01),
         .coef_norm_n(coef_norm_n),
         .coef_norm_v(coef_norm_v),
         .coef_rel_on(coef_rel_on),
@@ -437,7 +440,8 @@ module braga_irc #(
         .lf_valid(lf_valid),
         .lf_ready(lf_ready),
         .lf_re(lf_re),
-        .lf_y(lf_y),
+        .lf_z0(lf_z0),
+        .lf_z1(lf_z1),
         .lf_s0(lf_s0),
         .lf_s1(lf_s1),
         .retired(retired),

@@ -29,6 +29,7 @@ module irc_solver #(
     output wire [11:0]      coef_norm_v,
     output wire [15:0]      coef_rel_on,
     output wire [15:0]      coef_rel_off,
+    output wire [49:0]      coef_g01,
     output wire [45:0]      coef_desc
 );
 
@@ -1633,6 +1634,7 @@ module irc_solver #(
     assign coef_norm_v = {norm_v1, norm_v0};
     assign coef_rel_on = rel_on;
     assign coef_rel_off = rel_off;
+    assign coef_g01 = {g01_im, g01_re};
     assign coef_desc = desc;
 
 endmodule
