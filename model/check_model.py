@@ -32,6 +32,7 @@ WIDTHS = {
     "rsqrt input (unsigned)": 48,
     "lane matched filter": 39,
     "combine": 42,
+    "feedback regeneration": 35,
 }
 
 
@@ -237,10 +238,10 @@ def check_float(check, results):
             if result.fb_en and result.paired:
                 decisions = [complex(*arith.slice_symbol(res["s0"], result.con0)),
                              complex(*arith.slice_symbol(res["s1"], result.con1))]
-                for user, (own, other) in enumerate(((w0, w1), (w1, w0))):
-                    cancelled = [y - o * decisions[1 - user] / 256 for y, o in zip(whitened, other)]
-                    z = sum(a.conjugate() * b for a, b in zip(own, cancelled)) / 256
-                    real = 256 * z / (g00 if user == 0 else g11)
+                # the other user is cancelled after the matched filter, through g01
+                cancelled = [z0 - g01 * decisions[1] / 256, z1 - g01.conjugate() * decisions[0] / 256]
+                for user in range(2):
+                    real = 256 * cancelled[user] / (g00 if user == 0 else g11)
                     word = res["words"][user]
                     fixed = complex(model.signed(word, 12), model.signed(word >> 12, 12))
                     if max(abs(real.real), abs(real.imag)) < 2000:
@@ -327,11 +328,12 @@ def tile_widths(result, seen):
             note("normalization product", value * y * y)
 
     for res in result.res:
-        whitening(res["sample"], res["whitened"], 9)
+        whitened = arith.whiten(res["sample"], factor, recip, 9)
+        whitening(res["sample"], whitened, 9)
         z = []
         for w in (w0, w1):
             total = (0, 0)
-            for a, b in zip(w, res["whitened"]):
+            for a, b in zip(w, whitened):
                 total = arith.cadd(total, arith.cmul(arith.cconj(a), b))
             note("lane matched filter", total[0])
             note("lane matched filter", total[1])
@@ -341,6 +343,11 @@ def tile_widths(result, seen):
             total = arith.cadd(arith.cscale(own, m_own), arith.cmul(m_cross, other))
             note("combine", total[0])
             note("combine", total[1])
+        decisions = [arith.slice_symbol(res["s0"], result.con0), arith.slice_symbol(res["s1"], result.con1)]
+        g01 = coef["gram"][2]
+        for cross, decision in ((g01, decisions[1]), (arith.cconj(g01), decisions[0])):
+            for part in arith.cmul(cross, decision):
+                note("feedback regeneration", part)
 
 
 def check_widths(check, results):

@@ -12,6 +12,7 @@ import irc_model as model  # noqa: E402
 
 SEED = 20261223
 RANDOM_RSQRT = 2000
+RANDOM_FEEDBACK = 2000
 
 FORMAT = """\
 Unit test vectors of BRAGA-IRC, written by model/gen_units.py from the reference model.
@@ -25,9 +26,11 @@ the solver vectors for debugging: the four pivots before the floor (40-bit signe
 [40j+39:40j] of the field), the Gram values and both determinants before the floor (51-bit signed).
 solver_fullscale.hex has the layout of solver.hex, with the covariance and channels of pilots at
 the 12-bit rails; some of its pivots fall below -2^32, so they need a 34-bit signed register.
-In rsqrt.hex 1/sqrt(operand) ~= y * 2^(k - 38), and operand 0 is taken as 1. lane.hex and
-feedback.hex carry the whole coefficient set of their tile, coef_desc included (paired, con0, con1
-and fb_en of the feedback come from it).
+In rsqrt.hex 1/sqrt(operand) ~= y * 2^(k - 38), and operand 0 is taken as 1. lane.hex carries
+the whole coefficient set of its tile, coef_desc included. feedback.hex carries the same set with
+coef_g01 (the Gram entry g01, complex 25-bit) in place of coef_w0 and coef_w1; paired, con0, con1
+and fb_en of the feedback come from its coef_desc. Some feedback vectors have a random g01, inverse
+norm and shift in place of the tile's own, to reach the limits of the cancellation and scaling.
 
 %s
 """
@@ -101,6 +104,16 @@ def random_sample(rng, full=True):
     return [(rng.choice((-2048, 2047)), rng.choice((-2048, 2047))) for _ in range(4)]
 
 
+def replace_desc(desc, **values):
+    position = 0
+    for name, width in model.DESC_FIELDS:
+        if name in values:
+            mask = ((1 << width) - 1) << position
+            desc = (desc & ~mask) | (model.field(values[name], width) << position)
+        position += width
+    return desc
+
+
 def desc_of(result, rng, slot=None):
     return model.pack_desc({
         "slot": rng.randrange(16) if slot is None else slot,
@@ -168,20 +181,24 @@ def coef_set_fields(coef, desc):
 
 
 def lane_fields(coef, desc, sample):
-    whitened, s0, s1 = arith.lane(coef, sample)
+    matched, s0, s1 = arith.lane(coef, sample)
     fields = coef_set_fields(coef, desc) + [
         ("sample", 96, model.pack_sample(sample)),
-        ("lf_y", 144, model.pack_complex_list(whitened, 18)),
+        ("lf_z0", 48, model.pack_complex(matched[0], 24)),
+        ("lf_z1", 48, model.pack_complex(matched[1], 24)),
         ("lf_s0", 32, model.pack_complex(s0, 16)),
         ("lf_s1", 32, model.pack_complex(s1, 16)),
     ]
-    return fields, whitened, s0, s1
+    return fields, matched, s0, s1
 
 
-def feedback_fields(coef, desc, whitened, s0, s1, con0, con1, paired, fb_en):
-    words = arith.feedback(coef, whitened, s0, s1, con0, con1, paired, fb_en)
-    return coef_set_fields(coef, desc) + [
-        ("lf_y", 144, model.pack_complex_list(whitened, 18)),
+def feedback_fields(coef, desc, matched, s0, s1, con0, con1, paired, fb_en):
+    desc = replace_desc(desc, paired=paired, con0=con0, con1=con1, fb_en=fb_en)
+    words = arith.feedback(coef, matched, s0, s1, con0, con1, paired, fb_en)
+    return model.feedback_coef_fields(coef) + [
+        ("coef_desc", 46, desc),
+        ("lf_z0", 48, model.pack_complex(matched[0], 24)),
+        ("lf_z1", 48, model.pack_complex(matched[1], 24)),
         ("lf_s0", 32, model.pack_complex(s0, 16)),
         ("lf_s1", 32, model.pack_complex(s1, 16)),
         ("sb_word0", 32, words[0]),
@@ -200,6 +217,29 @@ def random_cov(rng, rank, magnitude):
     for i in range(4):
         full[(i, i)] = (full[(i, i)][0], 0)
     return full
+
+
+def random_complex(rng, width):
+    return (rng.randrange(-(1 << (width - 1)), 1 << (width - 1)),
+            rng.randrange(-(1 << (width - 1)), 1 << (width - 1)))
+
+
+def rail_complex(rng, width):
+    return (rng.choice((-(1 << (width - 1)), (1 << (width - 1)) - 1)),
+            rng.choice((-(1 << (width - 1)), (1 << (width - 1)) - 1)))
+
+
+def random_feedback_coef(rng, coef):
+    """A copy of a coefficient set with a random g01, inverse norms, shifts and reliabilities."""
+    changed = dict(coef)
+    g00, g11, _ = coef["gram"]
+    g01 = rail_complex(rng, 25) if rng.random() < 0.3 else random_complex(rng, 25)
+    changed["gram"] = (g00, g11, g01)
+    changed["norm"] = [(rng.choice((0, 65535, rng.randrange(65536))), rng.randrange(64))
+                       for _ in range(2)]
+    changed["rel_on"] = [rng.randrange(256) for _ in range(2)]
+    changed["rel_off"] = [rng.randrange(256) for _ in range(2)]
+    return changed
 
 
 def random_channel(rng, magnitude):
@@ -269,28 +309,28 @@ def main():
     # lane and feedback on the tiles' own data
     for coef, desc, result in coefs:
         for res in result.res:
-            fields, whitened, s0, s1 = lane_fields(coef, desc, res["sample"])
+            fields, matched, s0, s1 = lane_fields(coef, desc, res["sample"])
             writer.add("lane", fields)
             for fb_en in (0, 1):
                 writer.add("feedback", feedback_fields(
-                    coef, desc, whitened, s0, s1, result.con0, result.con1, result.paired, fb_en))
+                    coef, desc, matched, s0, s1, result.con0, result.con1, result.paired, fb_en))
         for _ in range(2):
             sample = random_sample(rng, rng.random() < 0.8)
             fields, _, _, _ = lane_fields(coef, desc, sample)
             writer.add("lane", fields)
 
-    # feedback on arbitrary lane outputs
-    for _ in range(500):
+    # feedback on arbitrary lane outputs, the second half also with arbitrary g01 and scaling
+    for number in range(RANDOM_FEEDBACK):
         coef, desc, result = rng.choice(coefs)
-        whitened = [(rng.randrange(-(1 << 17), 1 << 17), rng.randrange(-(1 << 17), 1 << 17))
-                    for _ in range(4)]
-        s0 = (rng.randrange(-(1 << 15), 1 << 15), rng.randrange(-(1 << 15), 1 << 15))
+        if number >= RANDOM_FEEDBACK // 2:
+            coef = random_feedback_coef(rng, coef)
+        pick = rail_complex if rng.random() < 0.2 else random_complex
+        matched = [pick(rng, 24), pick(rng, 24)]
+        s0 = random_complex(rng, 16)
         s1 = (rng.randrange(-600, 600), rng.randrange(-600, 600))
         con0, con1, paired, fb_en = rng.randrange(4), rng.randrange(4), rng.randrange(2), rng.randrange(2)
-        desc = (desc & ~((1 << 16) | (15 << 17) | (1 << 21))) | (paired << 16) | (con0 << 17) | (
-            con1 << 19) | (fb_en << 21)
         writer.add("feedback", feedback_fields(
-            coef, desc, whitened, s0, s1, con0, con1, paired, fb_en))
+            coef, desc, matched, s0, s1, con0, con1, paired, fb_en))
 
     writer.finish()
     for name in sorted(writer.lines):

@@ -115,6 +115,17 @@ def coef_fields(coef):
     ]
 
 
+def feedback_coef_fields(coef):
+    """The part of the coefficient set that the feedback unit keeps, coef_g01 in place of w0, w1."""
+    fields = []
+    for name, width, value in coef_fields(coef):
+        if name == "coef_w0":
+            fields.append(("coef_g01", 50, pack_complex(coef["gram"][2], 25)))
+        elif name != "coef_w1":
+            fields.append((name, width, value))
+    return fields
+
+
 def concat(fields):
     """Verilog-style concatenation: the first field lands in the most significant bits."""
     word = 0
@@ -333,14 +344,15 @@ class Block:
         result.out_alt = []
         for number, beat in enumerate(DATA_BEATS):
             sample = samples[beat]
-            whitened, s0, s1 = arith.lane(coef, sample)
-            args = (coef, whitened, s0, s1, tile["con0"], tile["con1"], tile["paired"])
+            matched, s0, s1 = arith.lane(coef, sample)
+            args = (coef, matched, s0, s1, tile["con0"], tile["con1"], tile["paired"])
             words = arith.feedback(*args, tile["fb_en"])
             words_alt = arith.feedback(*args, 1 - tile["fb_en"])
             result.res.append({
                 "re": number,
                 "sample": sample,
-                "whitened": whitened,
+                "z0": matched[0],
+                "z1": matched[1],
                 "s0": s0,
                 "s1": s1,
                 "words": words,
@@ -390,12 +402,14 @@ def coef_dump(result):
     lines.append("  cs_cov %064x" % pack_cov(result.cov))
     lines.append("  cs_h0 %028x" % pack_complex_list(result.h0, 14))
     lines.append("  cs_h1 %028x" % pack_complex_list(result.h1, 14))
-    for name, width, value in coef_fields(result.coef):
+    gram = ("coef_g01", 50, pack_complex(result.coef["gram"][2], 25))
+    for name, width, value in coef_fields(result.coef) + [gram]:
         lines.append("  %s %0*x" % (name, (width + 3) // 4, value))
     for res in result.res:
-        lines.append("  re %d lf_y %036x lf_s0 %08x lf_s1 %08x sb_word0 %08x sb_word1 %08x" % (
-            res["re"], pack_complex_list(res["whitened"], 18), pack_complex(res["s0"], 16),
-            pack_complex(res["s1"], 16), res["words"][0], res["words"][1]))
+        values = (res["re"], pack_complex(res["z0"], 24), pack_complex(res["z1"], 24),
+                  pack_complex(res["s0"], 16), pack_complex(res["s1"], 16)) + tuple(res["words"])
+        lines.append("  re %d lf_z0 %012x lf_z1 %012x lf_s0 %08x lf_s1 %08x sb_word0 %08x "
+                     "sb_word1 %08x" % values)
     return "\n".join(lines)
 
 
