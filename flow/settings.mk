@@ -9,10 +9,11 @@ CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
 MACRO_LEFS := $(foreach macro,$(MACROS),$(call view,lef/$(macro).lef))
 LEFS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 
-# each corner's cells first, then the macros
-LIBS_SLOW := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(MACROS),$(call view,lib/$(macro)_slow_1p08V_125C.lib))
-LIBS_FAST := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach macro,$(MACROS),$(call view,lib/$(macro)_fast_1p32V_m55C.lib))
-LIBS_TYP := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach macro,$(MACROS),$(call view,lib/$(macro)_typ_1p20V_25C.lib))
+# each corner's cells first, then the macros; the macros' Liberty is the kit's own, since the
+# platform's copy for the 256x64 macro limits A_DOUT to 6.4e-14 pF, a unit slip for 64 fF
+LIBS_SLOW := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(MACROS),$(SRAM)/lib/$(macro)_slow_1p08V_125C.lib)
+LIBS_FAST := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach macro,$(MACROS),$(SRAM)/lib/$(macro)_fast_1p32V_m55C.lib)
+LIBS_TYP := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach macro,$(MACROS),$(SRAM)/lib/$(macro)_typ_1p20V_25C.lib)
 
 # cells that synthesis must not choose
 DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dl* sg13g2_sdf* sg13g2_dfrbp_2 \

@@ -37,8 +37,15 @@ load_ff = 20
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# the kit's own Liberty: the flow platform's copy limits A_DOUT to 6.4e-14 pF, a unit slip for 64 fF
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no register has a field above bit 23, so the top byte of a write is dropped at the port"
 
 # test_mode passes the raw reset pins in shift, so the reset synchronizers are bypassed there
 [[crossing]]
@@ -56,9 +63,8 @@ reason = "each reset asserts asynchronously and is released through its domain's
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["rst_core_n"]
-to = ["u_regs.u_core_reset_sync.stage1"]
-reason = "the register port sees the core reset through a two-flop irc_sync on clk_cfg"
+from = ["u_core_reset.stage2"]
+reason = "the register port sees the synchronized core reset through a two-flop irc_sync on clk_cfg"
 
 [[crossing]]
 scheme = "synchroniser"
