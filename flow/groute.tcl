@@ -1,13 +1,68 @@
-source [file join [file dirname [info script]] common.tcl]
-open_stage detail
+source [file join [file dirname [info script]] backend.tcl]
+open_clocked_stage repair
+sram_hold_margin
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-set_routing_layers -signal $signal_layers
-foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+# the route is kept with overflow, so that the congestion report and the bank gaps can be judged
 file mkdir $build/reports
-global_route -allow_congestion -congestion_report_file $build/reports/congestion.rpt
+set congestion $build/reports/congestion.rpt
+global_route -allow_congestion -congestion_report_file $congestion
+
+# overflow markers from the congestion report, all of them and those in the bank gaps
+proc markers {file} {
+    set boxes {}
+    if {![file exists $file]} {
+        return $boxes
+    }
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {\(\s*([-0-9.]+)\s*,\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+)\s*,\s*([-0-9.]+)\s*\)} $line -> x0 y0 x1 y1]} {
+            lappend boxes [list $x0 $y0 $x1 $y1]
+        }
+    }
+    close $channel
+    return $boxes
+}
+set gaps {}
+set banks [lsort -index 0 -real [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_1p || [$inst getOrient] ne "MX"} continue
+    set box [$inst getBBox]
+    list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] \
+        [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]
+}]]
+set bank_bottom [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_1p} continue
+    expr {double([[$inst getBBox] yMin]) / $dbu}
+}]]
+foreach left [lrange $banks 0 end-1] right [lrange $banks 1 end] {
+    lappend gaps [list [lindex $left 1] [lindex $right 0] $bank_bottom [lindex $left 3]]
+}
+set all [markers $congestion]
+set in_gaps 0
+foreach box $all {
+    lassign $box x0 y0 x1 y1
+    foreach gap $gaps {
+        lassign $gap gx0 gx1 gy0 gy1
+        if {$x0 < $gx1 && $x1 > $gx0 && $y0 < $gy1 && $y1 > $gy0} {
+            incr in_gaps
+            break
+        }
+    }
+}
+puts "groute: [llength $all] congested gcells, $in_gaps of them in the bank gaps"
+
+# timing on the global routes, repaired where the routes made it worse
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
+report_stage "groute before repair"
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+check_placement -verbose
+report_stage groute
 
 save_stage groute

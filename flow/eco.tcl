@@ -1,0 +1,32 @@
+source [file join [file dirname [info script]] backend.tcl]
+open_clocked_stage antenna
+sram_hold_margin
+
+extract_routed $build/parasitics/eco_before.spef 0
+report_stage "eco before repair"
+
+# the last misses mended on the routed database; the router then takes up what changed
+if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
+    foreach kind {odb def v} {
+        file copy -force $build/antenna.$kind $build/eco.$kind
+    }
+    puts "eco: nothing missed, the routed database passes unchanged"
+} else {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup
+    repair_timing -hold
+    detailed_placement
+    global_route -end_incremental
+    file mkdir $build/reports
+    set report $build/reports/eco_drc.rpt
+    file delete $report
+    detailed_route -output_drc $report -verbose 1
+    puts "eco: [drc_markers $report] violations left"
+    check_antennas -report_file $build/reports/antenna_eco.rpt
+    check_placement -verbose
+
+    save_stage eco
+    extract_routed $build/parasitics/eco.spef 0
+    report_stage eco
+}

@@ -1,0 +1,22 @@
+source [file join [file dirname [info script]] backend.tcl]
+open_stage cts
+
+# read again with the tree built, so that port budgets count from the registers' mean arrival
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers
+sram_hold_margin
+estimate_parasitics -placement
+
+# slew and load after the tree, then setup and hold at both corners
+repair_design
+repair_timing -setup
+repair_timing -hold
+detailed_placement
+check_placement -verbose
+check_supplies
+
+report_design_area
+report_stage repair
+save_stage repair
