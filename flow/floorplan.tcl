@@ -60,6 +60,10 @@ if {$core_height < $least_height || $core_width < $least_width} {
 }
 set core_height [snap $core_height $row_height]
 set core_width [snap $core_width $site_width]
+if {[llength $core_outline]} {
+    puts [format "floorplan: outline held at %s um, where the cells ask for %.2f x %.2f" [join $core_outline " x "] $core_width $core_height]
+    lassign $core_outline core_width core_height
+}
 initialize_floorplan -die_area "0 0 $core_width $core_height" -core_area "0 0 $core_width $core_height" -site $site
 puts [format "floorplan: core %.2f x %.2f um, cells %.0f um2 with scan flops, macros %.0f um2, utilization %.1f%%" \
     $core_width $core_height $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

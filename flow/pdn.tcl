@@ -14,8 +14,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # straps from the static drop budget of 19 mV a rail at the peak workload (100 mA a rail, 20 mA a tap).
-# a tap feeds a fifth of the strip, L = 774 um wide and H = 968 um high. Along the tap's TopMetal2
-# strap, 10 mA each way is drawn off evenly over L/2: 10 mA * 0.0145 ohm/sq / w * L/4 = 6 mV at w = 4.7 um.
+# a tap feeds a fifth of the strip, L = 988 um wide and H = 1236 um high. Along the tap's TopMetal2
+# strap, 10 mA each way is drawn off evenly over L/2: 10 mA * 0.0145 ohm/sq / w * L/4 = 6 mV at w = 6 um.
 # a TopMetal1 strap carries its column's share 20 mA * p / L, half each way over H/2:
 # (p / w) * 20 mA / (2 L) * 0.021 ohm/sq * H/4 = 6 mV at p / w = 91. Both rails share each pitch.
 set topmetal1_width 4.0

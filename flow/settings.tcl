@@ -11,9 +11,10 @@ set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set macro_2p RM_IHPSG13_2P_256x32_c2_bm_bist
 set macro_1p RM_IHPSG13_1P_256x64_c2_bm_bist
 
-# floorplan
+# floorplan; the outline, once given, is held, and the floorplan check holds it to the utilization
 set utilization 0.52
 set aspect 4.0
+set core_outline {4937.76 1236.06}
 set site CoreSite
 set west_open 560.0
 set bank_gap 40.0

@@ -95,5 +95,5 @@ reason = "flops are swapped for scan flops and stitched into chains after synthe
 # five taps a rail on TopMetal2, from the grid's build/flow/taps.txt
 [power]
 workload = "test=workload"
-sources.VDD = [["TopMetal2", 386.976, 475.0], ["TopMetal2", 1160.928, 475.0], ["TopMetal2", 1934.88, 475.0], ["TopMetal2", 2708.832, 475.0], ["TopMetal2", 3482.784, 475.0]]
-sources.VSS = [["TopMetal2", 386.976, 525.0], ["TopMetal2", 1160.928, 525.0], ["TopMetal2", 1934.88, 525.0], ["TopMetal2", 2708.832, 525.0], ["TopMetal2", 3482.784, 525.0]]
+sources.VDD = [["TopMetal2", 493.776, 575], ["TopMetal2", 1481.33, 575], ["TopMetal2", 2468.88, 575], ["TopMetal2", 3456.43, 575], ["TopMetal2", 4443.98, 575]]
+sources.VSS = [["TopMetal2", 493.776, 625], ["TopMetal2", 1481.33, 625], ["TopMetal2", 2468.88, 625], ["TopMetal2", 3456.43, 625], ["TopMetal2", 4443.98, 625]]
