@@ -12,10 +12,12 @@ NETLIST := $(BUILD)/synth/$(TOP).v
 
 include flow/settings.mk
 include tools/tools.mk
+include mk/backend.mk
 
 .PHONY: help
 help:
-	@echo "synth floorplan scan_replace pdn place stitch detail groute   flow stages, each with its checkpoint in $(BUILD)"
+	@echo "synth floorplan scan_replace pdn place stitch detail   placement stages, each with its checkpoint in $(BUILD)"
+	@echo "cts repair groute droute antenna eco fill final   clock tree to hand-off views and GDS"
 	@echo "eqcheck      the last layout netlist against the RTL"
 	@echo "check        floorplan and scan check on the placed layout; check-fails shows it failing"
 	@echo "report       slow-corner setup and fast-corner hold by mode, before the clock tree"
@@ -42,7 +44,6 @@ $(BUILD)/pdn.odb: $(BUILD)/scan_replace.odb
 $(BUILD)/place.odb: $(BUILD)/pdn.odb
 $(BUILD)/stitch.odb: $(BUILD)/place.odb
 $(BUILD)/detail.odb: $(BUILD)/stitch.odb
-$(BUILD)/groute.odb: $(BUILD)/detail.odb
 
 $(BUILD)/%.odb: flow/%.tcl $(FLOW_SCRIPTS)
 	$(call layout_stage,$*)
