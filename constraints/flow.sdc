@@ -7,3 +7,6 @@ source [file join [file dirname [info script]] interfaces.sdc]
 set test_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_clock -max [expr {0.4 * $core_period}] $test_controls
 set_input_delay {*}$core_clock -min 0.0 $test_controls
+
+# with test_mode free the reset pins reach every register through the scan bypass: shift period bound
+set_max_delay -ignore_clock_latency 40.0 -from [get_ports {rst_core_n rst_cfg_n}]
