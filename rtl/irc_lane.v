@@ -36,7 +36,8 @@ module irc_lane #(
     output reg          lf_valid,
     input  wire         lf_ready,
     output reg  [2:0]   lf_re,
-    output wire [143:0] lf_y,
+    output wire [47:0]  lf_z0,
+    output wire [47:0]  lf_z1,
     output wire [31:0]  lf_s0,
     output wire [31:0]  lf_s1,
     input  wire         retired
@@ -153,7 +154,8 @@ module irc_lane #(
     wire request = ~rd_valid & ~pending & ~sample_ready & ~sample_busy & (reads != 4'd8);
     wire start = sample_ready & (~running | (issue_slot == LAST_SLOT));
 
-    // row 0 of the next RE waits here until the feedback unit has taken the previous RE
+    // the next RE waits here until the feedback unit has taken the previous one, because the
+    // accumulators that drive lf_z0 and lf_z1 are overwritten from slot 4 on
     wire stall = running & (issue_slot == 5'd2) & lf_valid & ~lf_ready;
 
     reg [3:0] next_beat;
@@ -473,8 +475,12 @@ module irc_lane #(
 
     wire [23:0] row0_re = {{9{sample_low[11]}}, sample_low[11:0], 3'd0};
     wire [23:0] row0_im = {{9{sample_low[23]}}, sample_low[23:12], 3'd0};
-    wire [30:0] acc_z_re = op_z ? acc_z1_re[38:8] : acc_z0_re[38:8];
-    wire [30:0] acc_z_im = op_z ? acc_z1_im[38:8] : acc_z0_im[38:8];
+
+    // matched filter outputs, rounding already added as bias
+    wire [23:0] z0_re = clamp24({{11{acc_z0_re[38]}}, acc_z0_re[38:8]});
+    wire [23:0] z0_im = clamp24({{11{acc_z0_im[38]}}, acc_z0_im[38:8]});
+    wire [23:0] z1_re = clamp24({{11{acc_z1_re[38]}}, acc_z1_re[38:8]});
+    wire [23:0] z1_im = clamp24({{11{acc_z1_im[38]}}, acc_z1_im[38:8]});
 
     reg [23:0] wide_re;
     reg [23:0] wide_im;
@@ -489,8 +495,8 @@ module irc_lane #(
                 wide_im = clamp24({{6{acc_w_im[41]}}, acc_w_im[41:6]});
             end
         end else begin
-            wide_re = clamp24({{11{acc_z_re[30]}}, acc_z_re});
-            wide_im = clamp24({{11{acc_z_im[30]}}, acc_z_im});
+            wide_re = op_z ? z1_re : z0_re;
+            wide_im = op_z ? z1_im : z0_im;
         end
     end
 
@@ -770,7 +776,8 @@ module irc_lane #(
         estimate1 <= result_s;
     end
 
-    assign lf_y = whitened;
+    assign lf_z0 = {z0_im, z0_re};
+    assign lf_z1 = {z1_im, z1_re};
     assign lf_s0 = estimate0;
     assign lf_s1 = estimate1;
 
