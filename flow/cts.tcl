@@ -67,7 +67,7 @@ proc trunk_buffer {name x y input} {
     $inst setLocation [expr {[units $x] - [[$inst getMaster] getWidth] / 2}] [units $y]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $::block $name]
+    set output [odb::dbNet_create $::block ${name}_net]
     $output setSigType CLOCK
     [$inst findITerm X] connect $output
     return $output
@@ -122,7 +122,7 @@ puts "cts: clk_core sinks by tap: $loads"
 # a tap without sinks goes again
 dict for {net place} $taps {
     if {[dict exists $loads [$net getName]]} continue
-    set inst [$block findInst [$net getName]]
+    set inst [[lindex [$net getITerms] 0] getInst]
     set input [[$inst findITerm A] getNet]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net

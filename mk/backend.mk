@@ -42,3 +42,115 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/stream_gds.py
 	$(KLAYOUT_PYTHON) flow/stream_gds.py $(LYT) $< $@ --lef $(LEFS) --cells $(CELL_GDS) --allow-empty '$(EMPTY_CELLS)' \
 		> $(BUILD)/logs/stream_gds.log 2>&1 || { tail -5 $(BUILD)/logs/stream_gds.log; exit 1; }
 	tail -1 $(BUILD)/logs/stream_gds.log
+
+# project checks on the final layout; each check-*-fails target shows its check failing on a bad input
+CHECKS := $(BUILD)/checks
+# a command that must fail and print the words given: $(call expect_failure,NAME,WORDS,COMMAND)
+expect_failure = mkdir -p $(CHECKS); if ( $(3) ) > $(CHECKS)/$(1)_fails.txt 2>&1; then cat $(CHECKS)/$(1)_fails.txt; \
+	echo "$(1): passed on a bad input"; exit 1; fi; cat $(CHECKS)/$(1)_fails.txt; grep -q "$(2)" $(CHECKS)/$(1)_fails.txt
+
+BACKEND_CHECKS := check-utilization check-current-density check-clock-tree check-scan-shift check-four-state
+.PHONY: check-backend check-backend-fails $(BACKEND_CHECKS) $(addsuffix -fails,$(BACKEND_CHECKS))
+check-backend: $(BACKEND_CHECKS)
+check-backend-fails: $(addsuffix -fails,$(BACKEND_CHECKS))
+
+# the specification's utilization: scan netlist cells before the tree and repair, macros, core
+UTILIZATION_TARGET := $(shell awk '$$1 == "set" && $$2 == "utilization" { print 100 * $$3 }' flow/settings.tcl)
+check-utilization: $(BUILD)/scan_replace.def $(BUILD)/final.def
+	python3 flow/checks/utilization.py --target $(UTILIZATION_TARGET) $^ $(LEFS)
+
+check-utilization-fails:
+	$(call expect_failure,utilization,is not the planned,python3 flow/checks/utilization.py \
+		--target $(UTILIZATION_TARGET) tests/cases/utilization/sparse.def tests/cases/utilization/sparse.def $(LEFS))
+
+# supply current density at 1.25 times the workload's power, within 70% of the DC limit,
+# from the currents of sign-off's drop analysis, which runs at the workload's power
+SIGNOFF_BUILD ?= build/signoff/$(TOP)
+POWER_SCALE := 1.25
+CURRENT_SHARE := 0.70
+check-current-density: $(BUILD)/final.def
+	python3 flow/checks/current_density.py --scale $(POWER_SCALE) --share $(CURRENT_SHARE) --def $< --lef $(LEFS) \
+		-- $(SIGNOFF_BUILD)/ir/VDD.current.csv $(SIGNOFF_BUILD)/ir/VSS.current.csv
+
+check-current-density-fails:
+	mkdir -p $(CHECKS)
+	python3 flow/checks/current_density.py --scale $(POWER_SCALE) --share $(CURRENT_SHARE) \
+		--def tests/cases/current_density/grid.def --lef $(TECH_LEF) -- tests/cases/current_density/good.csv
+	$(call expect_failure,current_density,FAIL TopMetal2,python3 flow/checks/current_density.py --scale $(POWER_SCALE) \
+		--share $(CURRENT_SHARE) --def tests/cases/current_density/grid.def --lef $(TECH_LEF) -- tests/cases/current_density/bad.csv)
+
+# clock skew, insertion delay and clock pin slew in each mode at each corner, one session each;
+# targets of the specification's clock tree: 150 ps of skew in a domain at slow, 2.5 ns of insertion
+SKEW_LIMIT := 0.150
+INSERTION_LIMIT := 2.5
+clock_tree_run = CHECK_DEF=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/final.spef CHECK_SDC="$(2)" CHECK_CORNER=$(1) \
+	CHECK_LIBS="$(corner_libs.$(1))" CHECK_OUT=$(3) CHECK_SKEW_LIMIT=$(SKEW_LIMIT) CHECK_INSERTION_LIMIT=$(INSERTION_LIMIT) \
+	$(OPENROAD) -exit -no_init -no_splash -log $(3:.tsv=.log) flow/checks/clock_tree.tcl
+CLOCK_TREE_RESULTS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(CHECKS)/clock_tree_$(mode)_$(corner).tsv))
+check-clock-tree: $(CLOCK_TREE_RESULTS)
+	@cat $^ | awk -F'\t' '{ print $$5, $$1, $$2, $$3 " ns", ($$4 == "" ? "" : "limit " $$4), $$6 }' | sort | uniq -c | sort -k2
+	! grep -q "	fail	" $^
+
+# a failing session leaves its table, so that the summary shows every mode and corner
+define clock_tree_rule
+$(CHECKS)/clock_tree_$(1)_$(2).tsv: $(BUILD)/final.def $(BUILD)/final.spef flow/checks/clock_tree.tcl $(SDC_$(1))
+	@mkdir -p $$(@D)
+	$$(call clock_tree_run,$(2),$(SDC_$(1)),$$@) > /dev/null || grep -q "	fail	" $$@
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call clock_tree_rule,$(mode),$(corner)))))
+
+check-clock-tree-fails: $(BUILD)/final.def $(BUILD)/final.spef
+	$(call expect_failure,clock_tree,FAIL skew clk_core,$(call clock_tree_run,slow,$(SDC_func) \
+		tests/cases/clock_tree/late_leaf.sdc,$(CHECKS)/clock_tree_fails.tsv))
+	grep -q "^slew	clk_core	.*	fail	" $(CHECKS)/clock_tree_fails.tsv
+
+# scan shift through every chain of the final netlist: cells from the typical Liberty, the clock
+# gate's latch by hand since synthesis reads it without function, the SRAMs as empty boxes
+VERILATOR ?= verilator
+YOSYS ?= yosys
+SCAN_CHAINS := 8
+SCAN_SHIFT := $(CHECKS)/scan_shift
+$(SCAN_SHIFT)/cells.v:
+	mkdir -p $(@D)
+	$(YOSYS) -q -p "read_liberty -ignore_miss_func -ignore_miss_data_latch $(firstword $(LIBS_TYP)); write_verilog -noattr $@"
+$(SCAN_SHIFT)/macros.v:
+	mkdir -p $(@D)
+	$(YOSYS) -q -p "read_liberty -lib $(wordlist 2,$(words $(LIBS_TYP)),$(LIBS_TYP)); write_verilog -noattr -blackboxes $@"
+$(SCAN_SHIFT)/chains.args: $(BUILD)/final.v flow/checks/scan_chains.py
+	mkdir -p $(@D)
+	python3 flow/checks/scan_chains.py $< --chains $(SCAN_CHAINS) --plusargs $@
+$(SCAN_SHIFT)/obj/Vscan_shift_tb: $(BUILD)/final.v tests/scan_shift/scan_shift_tb.sv tests/scan_shift/sg13g2_slgcp_1.v \
+		$(SCAN_SHIFT)/cells.v $(SCAN_SHIFT)/macros.v
+	$(VERILATOR) --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module scan_shift_tb \
+		-Mdir $(@D) $(filter-out $<,$(filter %.v %.sv,$^)) $< > $(SCAN_SHIFT)/build.log 2>&1 || { tail -20 $(SCAN_SHIFT)/build.log; exit 1; }
+
+check-scan-shift: $(SCAN_SHIFT)/obj/Vscan_shift_tb $(SCAN_SHIFT)/chains.args
+	$< $$(cat $(SCAN_SHIFT)/chains.args) > $(SCAN_SHIFT)/run.log 2>&1; status=$$?; grep "^chain\|SCAN SHIFT" $(SCAN_SHIFT)/run.log; \
+		test $$status -eq 0 && grep -q "SCAN SHIFT PASS" $(SCAN_SHIFT)/run.log
+
+# the same netlist against a chain one flop longer than it is
+check-scan-shift-fails: $(SCAN_SHIFT)/obj/Vscan_shift_tb $(SCAN_SHIFT)/chains.args
+	$(call expect_failure,scan_shift,SCAN SHIFT FAIL,$< $$(awk -F= '/^\+length3=/ { $$2 += 1; print $$1 "=" $$2; next } { print }' \
+		$(SCAN_SHIFT)/chains.args))
+
+# four-state simulation of the final netlist with the kit's cell and SRAM models: no control
+# output unknown after reset; the simulator's command line comes from the tools' make include as
+# $(call four_state_simulation,FILE_LIST,TOP,LOG), which exits 0 only when the run passes
+FOUR_STATE := $(CHECKS)/four_state
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(foreach macro,$(MACROS),$(SRAM)/verilog/$(macro).v) \
+	$(SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+four_state_run = mkdir -p $(FOUR_STATE); printf '%s\n' tests/four_state/four_state_tb.sv $(KIT_MODELS) $(1) > $(FOUR_STATE)/$(2).f; \
+	$(if $(value four_state_simulation),$(call four_state_simulation,$(FOUR_STATE)/$(2).f,four_state_tb,$(FOUR_STATE)/$(2).log), \
+	echo "four_state_simulation is not defined" > $(FOUR_STATE)/$(2).log; false); status=$$?; \
+	grep "FOUR STATE\| is [xz]\|not defined" $(FOUR_STATE)/$(2).log | head -12; test $$status -eq 0 && grep -q "FOUR STATE PASS" $(FOUR_STATE)/$(2).log
+
+check-four-state: $(BUILD)/final.v tests/four_state/four_state_tb.sv
+	$(call four_state_run,$<,final)
+
+# the final netlist with every flop's reset tied off
+check-four-state-fails: $(BUILD)/final.v tests/four_state/four_state_tb.sv
+	mkdir -p $(FOUR_STATE)
+	sed "s/\.RESET_B([^)]*)/.RESET_B(1'b1)/g" $< > $(FOUR_STATE)/no_reset.v
+	$(call expect_failure,four_state,FOUR STATE FAIL,$(call four_state_run,$(FOUR_STATE)/no_reset.v,no_reset))
