@@ -24,6 +24,8 @@ proc markers {file} {
     close $channel
     return $boxes
 }
+
+# bank gaps, from the bottom of the lower bank row to the top of the upper one
 set gaps {}
 set banks [lsort -index 0 -real [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $macro_1p || [$inst getOrient] ne "MX"} continue
@@ -38,6 +40,7 @@ set bank_bottom [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
 foreach left [lrange $banks 0 end-1] right [lrange $banks 1 end] {
     lappend gaps [list [lindex $left 1] [lindex $right 0] $bank_bottom [lindex $left 3]]
 }
+
 set all [markers $congestion]
 set in_gaps 0
 foreach box $all {

@@ -154,3 +154,10 @@ check-four-state-fails: $(BUILD)/final.v tests/four_state/four_state_tb.sv
 	mkdir -p $(FOUR_STATE)
 	sed "s/\.RESET_B([^)]*)/.RESET_B(1'b1)/g" $< > $(FOUR_STATE)/no_reset.v
 	$(call expect_failure,four_state,FOUR STATE FAIL,$(call four_state_run,$(FOUR_STATE)/no_reset.v,no_reset))
+
+# slack of a stage after the tree in func and bist at both corners: make report-modes STAGE=repair
+STAGE ?= final
+.PHONY: report-modes
+report-modes: $(BUILD)/$(STAGE).odb
+	for mode in func bist; do REPORT_STAGE=$(STAGE) REPORT_MODE=$$mode $(call layout_run,report_modes,report_$(STAGE)_$$mode); \
+		grep "^$(STAGE) $$mode" $(BUILD)/logs/report_$(STAGE)_$$mode.log; done
