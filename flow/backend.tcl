@@ -46,6 +46,10 @@ proc extract_routed {spef {required 1}} {
     read_spef $spef
 }
 
+# setup slack kept in hand on routed wires, since sign-off extracts the slow corner with about 11%
+# more resistance and capacitance than the flow's nominal rules
+set routed_setup_margin 0.2
+
 proc count_masters {pattern} {
     set count 0
     foreach inst [[ord::get_db_block] getInsts] {

@@ -6,7 +6,7 @@ extract_routed $build/parasitics/eco_before.spef 0
 report_stage "eco before repair"
 
 # the last misses mended on the routed database; the router then takes up what changed
-if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
+if {[worst_slack -max] >= $routed_setup_margin && [worst_slack -min] >= 0} {
     foreach kind {odb def v} {
         file copy -force $build/antenna.$kind $build/eco.$kind
     }
@@ -14,7 +14,7 @@ if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
 } else {
     global_route -start_incremental
     repair_design
-    repair_timing -setup
+    repair_timing -setup -setup_margin $routed_setup_margin
     repair_timing -hold
     detailed_placement
     global_route -end_incremental

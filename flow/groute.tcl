@@ -60,7 +60,7 @@ estimate_parasitics -global_routing
 report_stage "groute before repair"
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $routed_setup_margin
 repair_timing -hold
 detailed_placement
 global_route -end_incremental

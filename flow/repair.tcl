@@ -9,6 +9,9 @@ set_routing_layers -signal $signal_layers
 sram_hold_margin
 estimate_parasitics -placement
 
+# a buffer at each port, where the placement left it none
+buffer_ports
+
 # slew and load after the tree, then setup and hold at both corners
 repair_design
 repair_timing -setup

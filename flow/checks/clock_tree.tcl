@@ -9,13 +9,19 @@ foreach lib $::env(CHECK_LIBS) {
     read_liberty $lib
 }
 
-# the clock path slew limits that the constraints set, as they are read
+# the clock path slew limits that the constraints set, by clock or for all, as they are read
 set ::slew_limits {}
 rename set_max_transition sdc_set_max_transition
 proc set_max_transition {args} {
     if {"-clock_path" in $args} {
-        set values [lsearch -all -inline -regexp $args {^[0-9.eE+-]+$}]
-        lappend ::slew_limits [lindex $values 0]
+        set value [lindex [lsearch -all -inline -regexp $args {^[0-9.eE+-]+$}] 0]
+        foreach object [lindex $args end] {
+            set name [get_name $object]
+            if {![llength [get_clocks -quiet $name]]} {
+                set name *
+            }
+            dict lappend ::slew_limits $name $value
+        }
     }
     sdc_set_max_transition {*}$args
 }
@@ -31,10 +37,6 @@ if {$::env(CHECK_SPEF) ne ""} {
     estimate_parasitics -placement
 }
 
-set slew_limit ""
-if {[llength $::slew_limits]} {
-    set slew_limit [tcl::mathfunc::min {*}$::slew_limits]
-}
 
 # every pin of each clock's network, from its port through buffers, inverters, gates and muxes to the sinks
 proc network {port} {
@@ -101,6 +103,9 @@ foreach clock [all_clocks] {
     result insertion $name $latest $::env(CHECK_INSERTION_LIMIT) "at $last"
 
     # slew at every pin of the tree and at every sink
+    set limits [concat [expr {[dict exists $::slew_limits *] ? [dict get $::slew_limits *] : {}}] \
+        [expr {[dict exists $::slew_limits $name] ? [dict get $::slew_limits $name] : {}}]]
+    set slew_limit [expr {[llength $limits] ? [tcl::mathfunc::min {*}$limits] : ""}]
     set worst 0.0
     set worst_pin ""
     set over 0
