@@ -18,7 +18,7 @@ module irc_cov_valid (
 
     irc_clock_gate u_gate (
         .clk(clk),
-        .enable(clear | set),
+        .enable(clear | set | ~rst_n),
         .test_enable(scan_en),
         .gated_clk(valid_clk)
     );

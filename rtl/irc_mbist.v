@@ -122,7 +122,7 @@ module irc_mbist (
 
     irc_clock_gate u_gate (
         .clk(clk),
-        .enable(start | active_q),
+        .enable(start | active_q | ~rst_n),
         .test_enable(scan_en),
         .gated_clk(controller_clk)
     );

@@ -44,7 +44,7 @@ module irc_mbist_collar #(
     // open one cycle past the selection so the idle bus is captured
     irc_clock_gate u_gate (
         .clk(clk),
-        .enable(bist_en | selected),
+        .enable(bist_en | selected | ~rst_n),
         .test_enable(scan_en),
         .gated_clk(collar_clk)
     );

@@ -158,7 +158,7 @@ module irc_regs (
 
     irc_clock_gate u_cfg_rdata_gate (
         .clk(clk_cfg),
-        .enable(ack_event),
+        .enable(ack_event | ~rst_cfg_n),
         .test_enable(scan_en),
         .gated_clk(cfg_rdata_clk)
     );
@@ -295,7 +295,7 @@ module irc_regs (
 
     irc_clock_gate u_load_gate (
         .clk(clk_core),
-        .enable(write_strobe & hit_load),
+        .enable((write_strobe & hit_load) | ~rst_core_n),
         .test_enable(scan_en),
         .gated_clk(load_clk)
     );
@@ -332,7 +332,7 @@ module irc_regs (
 
     irc_clock_gate u_tiles_out_gate (
         .clk(clk_core),
-        .enable(tile_out_event),
+        .enable(tile_out_event | ~rst_core_n),
         .test_enable(scan_en),
         .gated_clk(tiles_out_clk)
     );
@@ -349,7 +349,7 @@ module irc_regs (
     // an event in the cycle of a clear is counted after the clear
     irc_clock_gate u_tag_drops_gate (
         .clk(clk_core),
-        .enable(clear_tag_drops | tag_drop_event),
+        .enable(clear_tag_drops | tag_drop_event | ~rst_core_n),
         .test_enable(scan_en),
         .gated_clk(tag_drops_clk)
     );
@@ -366,7 +366,7 @@ module irc_regs (
 
     irc_clock_gate u_index_drops_gate (
         .clk(clk_core),
-        .enable(clear_index_drops | index_drop_event),
+        .enable(clear_index_drops | index_drop_event | ~rst_core_n),
         .test_enable(scan_en),
         .gated_clk(index_drops_clk)
     );
@@ -383,7 +383,7 @@ module irc_regs (
 
     irc_clock_gate u_timeout_drops_gate (
         .clk(clk_core),
-        .enable(clear_timeout_drops | timeout_drop_event),
+        .enable(clear_timeout_drops | timeout_drop_event | ~rst_core_n),
         .test_enable(scan_en),
         .gated_clk(timeout_drops_clk)
     );
@@ -412,7 +412,7 @@ module irc_regs (
 
                     irc_clock_gate u_gate (
                         .clk(clk_core),
-                        .enable(table_write & (access_addr[10] == SECTOR[0]) & (access_addr[9:2] == TILE)),
+                        .enable((table_write & (access_addr[10] == SECTOR[0]) & (access_addr[9:2] == TILE)) | ~rst_core_n),
                         .test_enable(scan_en),
                         .gated_clk(entry_clk)
                     );
