@@ -24,7 +24,14 @@ set_keep_registers
 foreach dir $::env(SYNTH_INCLUDE) {
     read_rtl -include $dir
 }
-read_rtl -top $::env(SYNTH_TOP) -unit_per_file {*}$::env(SYNTH_FILES)
+# trial sizes set the lane count from the make command
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    foreach parameter $::env(SYNTH_PARAMETERS) {
+        lappend parameters -parameter $parameter
+    }
+}
+read_rtl -top $::env(SYNTH_TOP) -unit_per_file {*}$parameters {*}$::env(SYNTH_FILES)
 
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 

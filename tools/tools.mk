@@ -57,3 +57,16 @@ $(BUILD)/eqcheck_%/pass: $(BUILD)/%.v $(NETLIST) tools/remove_port.py
 	cd "$$(realpath $(@D))" && /usr/bin/time -f "eqcheck %e s %M kB" -o time.txt \
 		$(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; cat time.txt; \
 		test $$status -eq 0 && touch pass
+
+# trial synthesis of each legal lane count, for the sizing record
+LANE_COUNTS := 2 3 4
+.PHONY: lanes
+lanes: $(foreach lanes,$(LANE_COUNTS),$(BUILD)/lanes_$(lanes)/$(TOP).v)
+	for lanes in $(LANE_COUNTS); do printf 'LANES=%s ' $$lanes; grep -m1 -i "cells" $(BUILD)/lanes_$$lanes/cells.rpt; done
+
+$(BUILD)/lanes_%/$(TOP).v: tools/synth.tcl $(RTL_FILES) $(SDC_func) constraints/interfaces.sdc flow/settings.mk
+	mkdir -p $(@D)
+	SYNTH_OUT=$(@D) SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDE="$(RTL_INC)" SYNTH_PARAMETERS="LANES=$*" \
+	SYNTH_LIBS="$(LIBS_SLOW)" SYNTH_LEFS="$(LEFS)" SYNTH_SDC=$(SDC_func) SYNTH_DONT_USE="$(DONT_USE)" \
+	CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) THREADS=$(THREADS) \
+	$(SYNTHESIS) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
