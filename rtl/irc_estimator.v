@@ -19,403 +19,369 @@ module irc_estimator (
     `include "irc_defs.vh"
 
     localparam [16:0] UNPAIRED_GAIN = 17'd43691;
+    localparam [3:0]  LAST_SQUARE_STEP = 4'd7;
+    localparam [3:0]  LAST_STEP = 4'd9;
 
-    // antennas of each unit by group: unit u sums |x + y|^2 (even u) or |x - j y|^2 (odd u)
-    // with x of antenna FIRST and y of antenna SECOND; group 0 is the diagonal, y absent
-    localparam [31:0] FIRST_ANTENNA = {8'b11_10_10_11, 8'b11_10_10_10, 8'b11_11_01_01, 8'b11_11_01_00};
-    localparam [31:0] SECOND_ANTENNA = {8'b10_01_00_00, 8'b10_01_00_00, 8'b01_00_00_00, 8'b01_00_00_00};
+    // antennas x and y of steps 9 down to 0. Steps 0 and 1 square the diagonal (unit 0 takes x,
+    // unit 1 takes y), steps 2 to 7 sum value (x, y) with unit 0 on the real part and unit 1
+    // on the imaginary part, steps 8 and 9 take the channel estimates of x and y
+    localparam [19:0] X_ANTENNA = {2'd2, 2'd3, 2'd3, 2'd3, 2'd2, 2'd3, 2'd2, 2'd1, 2'd2, 2'd3};
+    localparam [19:0] Y_ANTENNA = {2'd1, 2'd0, 2'd2, 2'd1, 2'd1, 2'd0, 2'd0, 2'd0, 2'd1, 2'd0};
 
-    reg          input_full;
-    reg          busy;
-    wire         start = input_full & ~busy & ~est_valid;
-    wire         take = pil_valid & pil_ready;
+    reg         running;
+    reg         busy;
+    reg  [3:0]  step;
+    reg  [1:0]  vector;
+    reg  [45:0] work_desc;
+    reg         sum_active;
+    reg         sum_first;
+    reg         sum_last;
+    reg  [2:0]  sum_step;
+    reg         scale_first;
+    reg         scale_second;
+    reg  [2:0]  scale_step;
+    reg         gain_active;
+    reg         gain_last;
+    reg         gain_diagonal;
+    reg         gain_negate;
+    reg  [3:0]  gain_field;
 
-    assign pil_ready = ~input_full | start;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            input_full <= 1'b0;
-        else if (take)
-            input_full <= 1'b1;
-        else if (start)
-            input_full <= 1'b0;
-    end
-
-    // pilot input set
-    wire [383:0] pilots;
-    reg  [45:0]  input_desc;
-    wire [4:0]   input_clk;
-
-    genvar beat;
-    generate
-        for (beat = 0; beat < 4; beat = beat + 1) begin : pilot_beat
-            reg [95:0] samples;
-
-            irc_clock_gate u_gate (
-                .clk(clk),
-                .enable(take),
-                .test_enable(scan_en),
-                .gated_clk(input_clk[beat])
-            );
-
-            always @(posedge input_clk[beat])
-                samples <= pil_data[96*beat +: 96];
-
-            assign pilots[96*beat +: 96] = samples;
-        end
-    endgenerate
-
-    irc_clock_gate u_input_desc_gate (
-        .clk(clk),
-        .enable(take),
-        .test_enable(scan_en),
-        .gated_clk(input_clk[4])
-    );
-
-    always @(posedge input_clk[4])
-        input_desc <= pil_desc;
-
-    // working set: sums and differences of the pilot pairs, a = y0 + y11, b = y0 - y11,
-    // c = y3 + y8, e = y3 - y8, 13-bit components at [13i+12:13i] (i = 2 antenna + im)
-    reg  [103:0] sum_a;
-    reg  [103:0] difference_b;
-    reg  [103:0] sum_c;
-    reg  [103:0] difference_e;
-    wire [103:0] sum_a_next;
-    wire [103:0] difference_b_next;
-    wire [103:0] sum_c_next;
-    wire [103:0] difference_e_next;
-    wire [111:0] first_vector_next;
-    reg  [45:0]  work_desc;
-    wire [4:0]   work_clk;
-    wire         paired = work_desc[DESC_PAIRED_BIT];
-
-    wire [111:0] channel0;
-    wire [111:0] channel1;
-
-    genvar part;
-    generate
-        for (part = 0; part < 5; part = part + 1) begin : work_part
-            irc_clock_gate u_gate (
-                .clk(clk),
-                .enable(start),
-                .test_enable(scan_en),
-                .gated_clk(work_clk[part])
-            );
-        end
-
-        for (part = 0; part < 8; part = part + 1) begin : component
-            wire signed [12:0] y0 = {pilots[12*part + 11], pilots[12*part +: 12]};
-            wire signed [12:0] y3 = {pilots[96 + 12*part + 11], pilots[96 + 12*part +: 12]};
-            wire signed [12:0] y8 = {pilots[192 + 12*part + 11], pilots[192 + 12*part +: 12]};
-            wire signed [12:0] y11 = {pilots[288 + 12*part + 11], pilots[288 + 12*part +: 12]};
-            wire signed [12:0] b_next = y0 - y11;
-            wire signed [12:0] e_next = y3 - y8;
-            wire signed [13:0] a = {sum_a[13*part + 12], sum_a[13*part +: 13]};
-            wire signed [13:0] c = {sum_c[13*part + 12], sum_c[13*part +: 13]};
-            wire signed [13:0] both = a + c;
-
-            assign sum_a_next[13*part +: 13] = y0 + y11;
-            assign difference_b_next[13*part +: 13] = b_next;
-            assign sum_c_next[13*part +: 13] = y3 + y8;
-            assign difference_e_next[13*part +: 13] = e_next;
-            assign first_vector_next[14*part +: 14] = {b_next[12], b_next} + {e_next[12], e_next};
-            assign channel0[14*part +: 14] = paired ? {a[12:0], 1'b0} : both;
-            assign channel1[14*part +: 14] = paired ? {c[12:0], 1'b0} : 14'd0;
-        end
-    endgenerate
-
-    always @(posedge work_clk[0])
-        sum_a <= sum_a_next;
-
-    always @(posedge work_clk[1])
-        difference_b <= difference_b_next;
-
-    always @(posedge work_clk[2])
-        sum_c <= sum_c_next;
-
-    always @(posedge work_clk[3])
-        difference_e <= difference_e_next;
-
-    always @(posedge work_clk[4])
-        work_desc <= input_desc;
-
-    assign est_desc = work_desc;
-    assign est_h0 = channel0;
-    assign est_h1 = channel1;
-
-    // each unit sums one covariance value over the vectors u0 = b + e, u1 = b - e and, unpaired
-    // only, d = a - c, then takes the next value. Pair 0 (units 0, 1) runs a cycle ahead of
-    // pair 1 (units 2, 3), so stage s is pair 0's step s and pair 1's step s - 1 (operand,
-    // square, sum), and a group is scaled in the cycle after its last sum
-    reg        active [0:4];
-    reg  [1:0] group [0:4];
-    reg  [1:0] vector [0:4];
+    // tile control. The pilots are read in place until pil_ready, which rises once, in the
+    // last step; a tile starts only when the output registers are free
+    wire       start = pil_valid & ~busy & (~est_valid | est_ready);
+    wire       advance = start | running;
+    wire       paired = work_desc[DESC_PAIRED_BIT];
     wire [1:0] last_vector = paired ? 2'd1 : 2'd2;
-    wire       finish0_next = active[2] & (vector[2] == last_vector);
-    reg        finish0;
-    reg        finish1;
-    reg        off_diagonal;
-    integer    stage;
+    wire       capturing = step > LAST_SQUARE_STEP;
+    wire       squaring = advance & ~capturing;
+    wire       step_end = capturing | (vector == last_vector);
+    wire       diagonal_step = step < 4'd2;
+    wire       sum_end = sum_active & sum_last;
+    wire       sum_diagonal = sum_step < 3'd2;
+    wire       scale_diagonal = scale_step < 3'd2;
+    wire       finish = scale_second & (scale_step == LAST_SQUARE_STEP[2:0]);
+
+    assign pil_ready = running & (step == LAST_STEP);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            running <= 1'b0;
             busy <= 1'b0;
             est_valid <= 1'b0;
-            finish0 <= 1'b0;
-            finish1 <= 1'b0;
-            off_diagonal <= 1'b0;
-            for (stage = 0; stage < 5; stage = stage + 1) begin
-                active[stage] <= 1'b0;
-                group[stage] <= 2'd0;
-                vector[stage] <= 2'd0;
-            end
+            step <= 4'd0;
+            vector <= 2'd0;
         end else begin
-            if (start) begin
+            if (start)
+                running <= 1'b1;
+            else if (pil_ready)
+                running <= 1'b0;
+
+            if (start)
                 busy <= 1'b1;
-                active[0] <= 1'b1;
-                group[0] <= 2'd0;
-                vector[0] <= 2'd1;
-                active[1] <= 1'b1;
-                group[1] <= 2'd0;
-                vector[1] <= 2'd0;
-            end else begin
-                if (active[0]) begin
-                    if (vector[0] == last_vector) begin
-                        vector[0] <= 2'd0;
-                        group[0] <= group[0] + 2'd1;
-                        if (group[0] == 2'd3)
-                            active[0] <= 1'b0;
-                    end else begin
-                        vector[0] <= vector[0] + 2'd1;
-                    end
-                end
-                active[1] <= active[0];
-                group[1] <= group[0];
-                vector[1] <= vector[0];
-            end
-            finish0 <= finish0_next;
-            finish1 <= finish0;
-            off_diagonal <= finish0_next ? (group[2] != 2'd0) : (group[3] != 2'd0);
-            for (stage = 2; stage < 5; stage = stage + 1) begin
-                active[stage] <= active[stage - 1];
-                group[stage] <= group[stage - 1];
-                vector[stage] <= vector[stage - 1];
-            end
-            if (finish1 && group[4] == 2'd3) begin
+            else if (gain_last)
                 busy <= 1'b0;
+
+            if (gain_last)
                 est_valid <= 1'b1;
-            end else if (est_ready) begin
+            else if (est_ready)
                 est_valid <= 1'b0;
+
+            if (advance) begin
+                if (step_end) begin
+                    vector <= 2'd0;
+                    step <= (step == LAST_STEP) ? 4'd0 : step + 4'd1;
+                end else begin
+                    vector <= vector + 2'd1;
+                end
             end
         end
     end
 
-    // operand vector of each pair
-    wire [111:0] vector_pair0;
-    wire [111:0] vector_pair1;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sum_active <= 1'b0;
+            sum_first <= 1'b0;
+            sum_last <= 1'b0;
+            sum_step <= 3'd0;
+            scale_first <= 1'b0;
+            scale_second <= 1'b0;
+            scale_step <= 3'd0;
+        end else begin
+            sum_active <= squaring;
+            sum_first <= (vector == 2'd0);
+            sum_last <= step_end;
+            sum_step <= step[2:0];
+            scale_first <= sum_end;
+            scale_second <= scale_first;
+            if (sum_end)
+                scale_step <= sum_step;
+        end
+    end
 
+    wire desc_clk;
+
+    irc_clock_gate u_desc_gate (
+        .clk(clk),
+        .enable(start),
+        .test_enable(scan_en),
+        .gated_clk(desc_clk)
+    );
+
+    always @(posedge desc_clk)
+        work_desc <= pil_desc;
+
+    assign est_desc = work_desc;
+
+    // vector components of antennas x and y (sides 0 and 1): u0 = b + e and u1 = b - e with
+    // b = y0 - y11 and e = y3 - y8, unpaired also d = a - c with a = y0 + y11 and c = y3 + y8.
+    // The capture steps form a, c and a + c. Component i = 2 side + im sits at [14i+13:14i]
+    // of the vector bus and at [13i+12:13i] of the others
+    wire [1:0]  x_antenna = X_ANTENNA[2*step +: 2];
+    wire [1:0]  y_antenna = Y_ANTENNA[2*step +: 2];
+    wire        add_pairs = capturing | (vector == 2'd2);
+    wire        subtract_halves = (vector != 2'd0);
+    wire [51:0] first_bus;
+    wire [51:0] second_bus;
+    wire [55:0] vector_bus;
+
+    genvar part;
     generate
-        for (part = 0; part < 8; part = part + 1) begin : operand_component
-            wire signed [13:0] a = {sum_a[13*part + 12], sum_a[13*part +: 13]};
-            wire signed [13:0] b = {difference_b[13*part + 12], difference_b[13*part +: 13]};
-            wire signed [13:0] c = {sum_c[13*part + 12], sum_c[13*part +: 13]};
-            wire signed [13:0] e = {difference_e[13*part + 12], difference_e[13*part +: 13]};
-            wire signed [13:0] left0 = (vector[0] == 2'd2) ? a : b;
-            wire signed [13:0] right0 = (vector[0] == 2'd2) ? c : e;
-            wire signed [13:0] left1 = (vector[1] == 2'd2) ? a : b;
-            wire signed [13:0] right1 = (vector[1] == 2'd2) ? c : e;
+        for (part = 0; part < 4; part = part + 1) begin : component
+            localparam integer SIDE = part / 2;
+            localparam integer IMAGINARY = part % 2;
 
-            assign vector_pair0[14*part +: 14] = (vector[0] == 2'd0) ? left0 + right0 : left0 - right0;
-            assign vector_pair1[14*part +: 14] = (vector[1] == 2'd0) ? left1 + right1 : left1 - right1;
+            wire        [1:0]  antenna = (SIDE == 1) ? y_antenna : x_antenna;
+            wire signed [11:0] y0 = pil_data[24*antenna + 12*IMAGINARY +: 12];
+            wire signed [11:0] y3 = pil_data[96 + 24*antenna + 12*IMAGINARY +: 12];
+            wire signed [11:0] y8 = pil_data[192 + 24*antenna + 12*IMAGINARY +: 12];
+            wire signed [11:0] y11 = pil_data[288 + 24*antenna + 12*IMAGINARY +: 12];
+            wire signed [12:0] first = add_pairs ? y0 + y11 : y0 - y11;
+            wire signed [12:0] second = add_pairs ? y3 + y8 : y3 - y8;
+            wire signed [13:0] sum = subtract_halves ? first - second : first + second;
+
+            assign first_bus[13*part +: 13] = first;
+            assign second_bus[13*part +: 13] = second;
+            assign vector_bus[14*part +: 14] = sum;
         end
     endgenerate
 
-    // sums of squares; diagonal sums D are kept for the off-diagonal corrections
-    // 2 re = sum |x + y|^2 - D_x - D_y and -2 im = sum |x - j y|^2 - D_x - D_y
-    wire [119:0] accumulator_bus;
-    wire [111:0] diagonal_bus;
-    wire [1:0]   operand_clk;
-    wire [1:0]   square_clk;
-    wire [1:0]   accumulator_clk;
-    wire [1:0]   diagonal_clk;
+    // operands: unit 0 squares x + y, unit 1 squares x - j y, or x and y alone on the diagonal
+    wire signed [14:0] x_re = {vector_bus[13], vector_bus[0 +: 14]};
+    wire signed [14:0] x_im = {vector_bus[27], vector_bus[14 +: 14]};
+    wire signed [14:0] y_re = {vector_bus[41], vector_bus[28 +: 14]};
+    wire signed [14:0] y_im = {vector_bus[55], vector_bus[42 +: 14]};
+    wire signed [14:0] operand0_next = x_re + (diagonal_step ? 15'sd0 : y_re);
+    wire signed [14:0] operand1_next = x_im + (diagonal_step ? 15'sd0 : y_im);
+    wire signed [14:0] operand2_next = (diagonal_step ? 15'sd0 : x_re) + (diagonal_step ? y_re : y_im);
+    wire signed [14:0] operand3_next = diagonal_step ? y_im : x_im - y_re;
 
-    irc_clock_gate u_operand0_gate (
+    reg  signed [14:0] operand0;
+    reg  signed [14:0] operand1;
+    reg  signed [14:0] operand2;
+    reg  signed [14:0] operand3;
+    wire               operand_clk;
+
+    irc_clock_gate u_operand_gate (
         .clk(clk),
-        .enable(start | active[0]),
+        .enable(squaring),
         .test_enable(scan_en),
-        .gated_clk(operand_clk[0])
+        .gated_clk(operand_clk)
     );
 
-    irc_clock_gate u_operand1_gate (
+    always @(posedge operand_clk) begin
+        operand0 <= operand0_next;
+        operand1 <= operand1_next;
+        operand2 <= operand2_next;
+        operand3 <= operand3_next;
+    end
+
+    // sums of squares. The diagonal sums D give the off-diagonal corrections, 2 re =
+    // sum |x + y|^2 - D_x - D_y and -2 im = sum |x - j y|^2 - D_x - D_y, added with the last
+    // term as ~(D_x + D_y) + 1. The correction register follows the step one cycle late, and
+    // every step has at least two terms
+    wire [111:0]       diagonal_bus;
+    reg  [28:0]        correction;
+    wire [1:0]         correction_x = X_ANTENNA[2*sum_step +: 2];
+    wire [1:0]         correction_y = Y_ANTENNA[2*sum_step +: 2];
+    wire               correct = sum_last & ~sum_diagonal;
+    wire signed [29:0] correction_term = correct ? ~{1'b0, correction} : 30'sd0;
+    wire signed [29:0] correction_carry = {29'd0, correct};
+    reg  signed [29:0] accumulator0;
+    reg  signed [29:0] accumulator1;
+    reg  signed [29:0] held1;
+    wire signed [29:0] accumulator0_next = (sum_first ? 30'sd0 : accumulator0) + operand0 * operand0 +
+                                           operand1 * operand1 + correction_term + correction_carry;
+    wire signed [29:0] accumulator1_next = (sum_first ? 30'sd0 : accumulator1) + operand2 * operand2 +
+                                           operand3 * operand3 + correction_term + correction_carry;
+    wire               correction_clk;
+    wire               sum_clk;
+    wire               held_clk;
+
+    irc_clock_gate u_correction_gate (
         .clk(clk),
-        .enable(active[1]),
+        .enable(sum_active),
         .test_enable(scan_en),
-        .gated_clk(operand_clk[1])
+        .gated_clk(correction_clk)
     );
 
-    irc_clock_gate u_square0_gate (
+    always @(posedge correction_clk)
+        correction <= diagonal_bus[28*correction_x +: 28] + diagonal_bus[28*correction_y +: 28];
+
+    irc_clock_gate u_sum_gate (
         .clk(clk),
-        .enable(active[1]),
+        .enable(sum_active),
         .test_enable(scan_en),
-        .gated_clk(square_clk[0])
+        .gated_clk(sum_clk)
     );
 
-    irc_clock_gate u_square1_gate (
+    always @(posedge sum_clk) begin
+        accumulator0 <= accumulator0_next;
+        accumulator1 <= accumulator1_next;
+    end
+
+    // unit 1's sum waits a cycle for the scaling lane
+    irc_clock_gate u_held_gate (
         .clk(clk),
-        .enable(active[2]),
+        .enable(sum_end),
         .test_enable(scan_en),
-        .gated_clk(square_clk[1])
+        .gated_clk(held_clk)
     );
 
-    irc_clock_gate u_accumulator0_gate (
-        .clk(clk),
-        .enable(active[2]),
-        .test_enable(scan_en),
-        .gated_clk(accumulator_clk[0])
-    );
+    always @(posedge held_clk)
+        held1 <= accumulator1_next;
 
-    irc_clock_gate u_accumulator1_gate (
-        .clk(clk),
-        .enable(active[3]),
-        .test_enable(scan_en),
-        .gated_clk(accumulator_clk[1])
-    );
-
-    irc_clock_gate u_diagonal0_gate (
-        .clk(clk),
-        .enable(active[2] & (group[2] == 2'd0) & (vector[2] == last_vector)),
-        .test_enable(scan_en),
-        .gated_clk(diagonal_clk[0])
-    );
-
-    irc_clock_gate u_diagonal1_gate (
-        .clk(clk),
-        .enable(active[3] & (group[3] == 2'd0) & (vector[3] == last_vector)),
-        .test_enable(scan_en),
-        .gated_clk(diagonal_clk[1])
-    );
-
-    // correction -(D_x + D_y), added to the last term of a group in the square stage; the two
-    // units of a pair share it, and the pairs reach a last term in different cycles
-    wire        corrected0 = active[1] & (group[1] != 2'd0) & (vector[1] == last_vector);
-    wire        corrected1 = active[2] & (group[2] != 2'd0) & (vector[2] == last_vector);
-    wire [1:0]  correction_group = corrected0 ? group[1] : group[2];
-    wire [4:0]  correction_offset = corrected0 ? 5'd0 : 5'd16;
-    wire [1:0]  correction_first = FIRST_ANTENNA[correction_offset + 2*correction_group +: 2];
-    wire [1:0]  correction_second = SECOND_ANTENNA[correction_offset + 2*correction_group +: 2];
-    wire [28:0] pair_sum = diagonal_bus[28*correction_first +: 28] + diagonal_bus[28*correction_second +: 28];
-
-    genvar unit;
+    genvar index;
     generate
-        for (unit = 0; unit < 4; unit = unit + 1) begin : sum_unit
-            localparam integer PAIR = unit / 2;
-            localparam integer CONJUGATE = unit % 2;
+        for (index = 0; index < 2; index = index + 1) begin : diagonal_load
+            localparam [1:0] FIRST = X_ANTENNA[2*index +: 2];
+            localparam [1:0] SECOND = Y_ANTENNA[2*index +: 2];
 
-            // operand stage; pair 0 takes its first operands, u0 of antennas 0 and 1, from the pilots
-            wire [1:0]   operand_group = (PAIR == 1) ? group[1] : group[0];
-            wire [111:0] source = (PAIR == 1) ? vector_pair1 : vector_pair0;
-            wire [1:0]   first = FIRST_ANTENNA[8*unit + 2*operand_group +: 2];
-            wire [1:0]   second = SECOND_ANTENNA[8*unit + 2*operand_group +: 2];
-            wire         operand_diagonal = (operand_group == 2'd0);
-
-            wire signed [13:0] x_re = source[28*first +: 14];
-            wire signed [13:0] x_im = source[28*first + 14 +: 14];
-            wire signed [13:0] y_re = operand_diagonal ? 14'sd0 : source[28*second +: 14];
-            wire signed [13:0] y_im = operand_diagonal ? 14'sd0 : source[28*second + 14 +: 14];
-            wire signed [14:0] sum0 = (CONJUGATE == 1) ? x_re + y_im : x_re + y_re;
-            wire signed [14:0] sum1 = (CONJUGATE == 1) ? x_im - y_re : x_im + y_im;
-            wire signed [14:0] pilot0 = {first_vector_next[28*unit + 13], first_vector_next[28*unit +: 14]};
-            wire signed [14:0] pilot1 = {first_vector_next[28*unit + 27], first_vector_next[28*unit + 14 +: 14]};
-
-            reg  signed [14:0] operand0;
-            reg  signed [14:0] operand1;
-
-            always @(posedge operand_clk[PAIR]) begin
-                operand0 <= (PAIR == 0 && start) ? pilot0 : sum0;
-                operand1 <= (PAIR == 0 && start) ? pilot1 : sum1;
-            end
-
-            // square stage, which also adds the correction to the group's last term
-            wire signed [29:0] correction = ((PAIR == 1) ? corrected1 : corrected0) ? -{1'b0, pair_sum} : 30'sd0;
-
-            reg  signed [29:0] term;
-
-            always @(posedge square_clk[PAIR])
-                term <= operand0 * operand0 + operand1 * operand1 + correction;
-
-            // sum stage
-            wire [1:0] sum_vector = (PAIR == 1) ? vector[3] : vector[2];
-
-            reg  signed [29:0] accumulator;
-            reg         [27:0] diagonal;
-            wire signed [29:0] accumulator_next = ((sum_vector == 2'd0) ? 30'sd0 : accumulator) + term;
-
-            always @(posedge accumulator_clk[PAIR])
-                accumulator <= accumulator_next;
-
-            always @(posedge diagonal_clk[PAIR])
-                diagonal <= accumulator_next[27:0];
-
-            assign accumulator_bus[30*unit +: 30] = accumulator;
-            assign diagonal_bus[28*unit +: 28] = diagonal;
-        end
-    endgenerate
-
-    // scaling of a finished sum S: paired R = 2 S / 2^10, unpaired R = S * 43691 / 2^25. The
-    // off-diagonal sums hold 2 S, or -2 S for imaginary parts, which are negated as ~x + 1 with
-    // the one folded into the rounding constant. Lane l takes unit l after pair 0 and unit
-    // l + 2 after pair 1
-    wire [31:0] scaled_bus;
-
-    genvar lane;
-    generate
-        for (lane = 0; lane < 2; lane = lane + 1) begin : scale_lane
-            wire               negate = off_diagonal & (lane == 1);
-            wire signed [29:0] total = finish0 ? accumulator_bus[30*lane +: 30] : accumulator_bus[30*(lane + 2) +: 30];
-            wire signed [29:0] value = negate ? ~total : total;
-            wire signed [46:0] extended = {{17{value[29]}}, value};
-            wire signed [46:0] unpaired_offset = (off_diagonal ? 47'sd33554432 : 47'sd16777216) + (negate ? 47'sd43691 : 47'sd0);
-            wire signed [46:0] paired_offset = (off_diagonal ? 47'sd33554432 : 47'sd16777216) + (negate ? 47'sd65536 : 47'sd0);
-            wire signed [46:0] unpaired_sum = extended * $signed({30'd0, UNPAIRED_GAIN}) + unpaired_offset;
-            wire signed [46:0] paired_sum = {value[29], value, 16'd0} + paired_offset;
-            wire signed [46:0] product = paired ? paired_sum : unpaired_sum;
-            wire signed [46:0] rounded = off_diagonal ? product >>> 26 : product >>> 25;
-            wire               high = (rounded > 47'sd32767);
-            wire               low = (rounded < -47'sd32768);
-
-            assign scaled_bus[16*lane +: 16] = high ? 16'h7fff : low ? 16'h8000 : rounded[15:0];
-        end
-    endgenerate
-
-    // covariance output, one gate for each pair of values a bank word receives at once
-    wire [255:0] covariance;
-    wire [7:0]   field_clk;
-
-    genvar slot;
-    generate
-        for (slot = 0; slot < 8; slot = slot + 1) begin : output_field
-            localparam integer GROUP = slot / 2;
-            localparam integer HALF = slot % 2;
-
-            wire load = (HALF == 1) ? (finish1 & (group[4] == GROUP[1:0])) : (finish0 & (group[3] == GROUP[1:0]));
+            wire       load_clk;
+            reg [27:0] first;
+            reg [27:0] second;
 
             irc_clock_gate u_gate (
                 .clk(clk),
-                .enable(load),
+                .enable(sum_end & (sum_step == index)),
                 .test_enable(scan_en),
-                .gated_clk(field_clk[slot])
+                .gated_clk(load_clk)
             );
 
-            reg [31:0] values;
+            always @(posedge load_clk) begin
+                first <= accumulator0_next[27:0];
+                second <= accumulator1_next[27:0];
+            end
 
-            always @(posedge field_clk[slot])
-                values <= scaled_bus;
-
-            assign covariance[64*GROUP + 32*HALF +: 32] = values;
+            assign diagonal_bus[28*FIRST +: 28] = first;
+            assign diagonal_bus[28*SECOND +: 28] = second;
         end
     endgenerate
 
-    assign est_cov = covariance;
+    // scaling in two stages: paired R = 2 S / 2^10, unpaired R = S * 43691 / 2^25. Off-diagonal
+    // sums hold 2 S, or -2 S for imaginary parts, which are negated as ~x + 1 with the one
+    // folded into the rounding constant. The gain is 514 (85 x) + x, with 85 x = 5 x + 80 x
+    // from the first stage
+    wire               negate = scale_second & ~scale_diagonal;
+    wire signed [29:0] total = scale_second ? held1 : accumulator0;
+    wire signed [29:0] value = negate ? ~total : total;
+    wire signed [36:0] extended = {{7{value[29]}}, value};
+    wire signed [36:0] times5 = extended + (extended <<< 2);
+    wire signed [36:0] times85 = times5 + (times5 <<< 4);
+    wire        [3:0]  field_first = scale_diagonal ? 4'd3 - {1'b0, scale_step} : {scale_step, 1'b0};
+    wire        [3:0]  field_second = scale_diagonal ? {1'b0, scale_step} : {scale_step, 1'b1};
+    reg  signed [29:0] gain_value;
+    reg  signed [36:0] gain_times85;
+    wire               gain_clk;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            gain_active <= 1'b0;
+            gain_last <= 1'b0;
+            gain_diagonal <= 1'b0;
+            gain_negate <= 1'b0;
+            gain_field <= 4'd0;
+        end else begin
+            gain_active <= scale_first | scale_second;
+            gain_last <= finish;
+            gain_diagonal <= scale_diagonal;
+            gain_negate <= negate;
+            gain_field <= scale_second ? field_second : field_first;
+        end
+    end
+
+    irc_clock_gate u_gain_gate (
+        .clk(clk),
+        .enable(scale_first | scale_second),
+        .test_enable(scan_en),
+        .gated_clk(gain_clk)
+    );
+
+    always @(posedge gain_clk) begin
+        gain_value <= value;
+        gain_times85 <= times85;
+    end
+
+    wire signed [46:0] wide_value = {{17{gain_value[29]}}, gain_value};
+    wire signed [46:0] wide_times85 = {{10{gain_times85[36]}}, gain_times85};
+    wire signed [46:0] gained = paired ? (wide_value <<< 16) : (wide_times85 <<< 1) + (wide_times85 <<< 9) + wide_value;
+    wire signed [46:0] negation_one = paired ? 47'sd65536 : $signed({30'd0, UNPAIRED_GAIN});
+    wire signed [46:0] offset = (gain_diagonal ? 47'sd16777216 : 47'sd33554432) + (gain_negate ? negation_one : 47'sd0);
+    wire signed [46:0] product = gained + offset;
+    wire signed [46:0] rounded = gain_diagonal ? product >>> 25 : product >>> 26;
+    wire               high = (rounded > 47'sd32767);
+    wire               low = (rounded < -47'sd32768);
+    wire        [15:0] scaled = high ? 16'h7fff : low ? 16'h8000 : rounded[15:0];
+
+    // covariance fields in COV_ORDER: step s gives fields 3 - s and s on the diagonal,
+    // else 2 s (real part) and 2 s + 1 (imaginary part)
+    generate
+        for (index = 0; index < 16; index = index + 1) begin : field
+            wire       field_clk;
+            reg [15:0] stored;
+
+            irc_clock_gate u_gate (
+                .clk(clk),
+                .enable(gain_active & (gain_field == index)),
+                .test_enable(scan_en),
+                .gated_clk(field_clk)
+            );
+
+            always @(posedge field_clk)
+                stored <= scaled;
+
+            assign est_cov[16*index +: 16] = stored;
+        end
+    endgenerate
+
+    // channel estimates: paired h0 = 2 a and h1 = 2 c, unpaired h0 = a + c and h1 = 0
+    generate
+        for (index = 0; index < 2; index = index + 1) begin : capture
+            wire capture_clk;
+
+            irc_clock_gate u_gate (
+                .clk(clk),
+                .enable(running & (step == LAST_SQUARE_STEP + 4'd1 + index)),
+                .test_enable(scan_en),
+                .gated_clk(capture_clk)
+            );
+
+            for (part = 0; part < 2; part = part + 1) begin : side
+                localparam [1:0] ANTENNA = (part == 1) ? Y_ANTENNA[16 + 2*index +: 2] : X_ANTENNA[16 + 2*index +: 2];
+
+                wire [12:0] first_re = first_bus[26*part +: 13];
+                wire [12:0] first_im = first_bus[26*part + 13 +: 13];
+                reg  [27:0] channel0;
+                reg  [25:0] channel1;
+
+                always @(posedge capture_clk) begin
+                    channel0 <= paired ? {first_im, 1'b0, first_re, 1'b0} : vector_bus[28*part +: 28];
+                    channel1 <= paired ? second_bus[26*part +: 26] : 26'd0;
+                end
+
+                assign est_h0[28*ANTENNA +: 28] = channel0;
+                assign est_h1[28*ANTENNA +: 28] = {channel1[25:13], 1'b0, channel1[12:0], 1'b0};
+            end
+        end
+    endgenerate
 
 endmodule
