@@ -57,6 +57,7 @@ module braga_irc #(
     wire [15:0] load;
     wire        hist_clear;
     wire        bist_start;
+    wire        lookup_request;
     wire        lookup_sector;
     wire [7:0]  lookup_index;
     wire [4:0]  lookup_entry;
@@ -91,6 +92,7 @@ module braga_irc #(
         .load(load),
         .hist_clear_pulse(hist_clear),
         .bist_start_pulse(bist_start),
+        .lookup_request(lookup_request),
         .lookup_sector(lookup_sector),
         .lookup_index(lookup_index),
         .lookup_entry(lookup_entry),
@@ -166,6 +168,7 @@ module braga_irc #(
         .smp_ready(smp_ready),
         .smp_data(smp_data),
         .smp_tag(smp_tag),
+        .lookup_request(lookup_request),
         .lookup_sector(lookup_sector),
         .lookup_index(lookup_index),
         .lookup_entry(lookup_entry),

@@ -8,6 +8,7 @@ module irc_input (
     input  wire [95:0]  smp_data,
     input  wire [11:0]  smp_tag,
 
+    output wire         lookup_request,
     output wire         lookup_sector,
     output wire [7:0]   lookup_index,
     input  wire [4:0]   lookup_entry,
@@ -161,6 +162,7 @@ module irc_input (
     wire hand_over = pil_valid & pil_ready;
 
     assign slot_take = first_fresh;
+    assign lookup_request = beat_valid & beat_first;
     assign lookup_sector = beat_tag[8];
     assign lookup_index = beat_tag[7:0];
 

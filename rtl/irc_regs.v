@@ -19,6 +19,7 @@ module irc_regs (
     output wire [15:0] load,
     output wire        hist_clear_pulse,
     output wire        bist_start_pulse,
+    input  wire        lookup_request,
     input  wire        lookup_sector,
     input  wire [7:0]  lookup_index,
     output wire [4:0]  lookup_entry,
@@ -56,7 +57,9 @@ module irc_regs (
     // clk_core side
     wire        req_sync;
     reg         ack_level;
-    reg         access_pending;
+    reg         access_active;
+    wire        access_blocked;
+    wire        access_done;
     reg         access_we;
     reg  [15:0] access_addr;
     reg  [23:0] access_wdata;
@@ -100,6 +103,8 @@ module irc_regs (
     wire        clear_timeout_drops;
     wire        table_write;
     wire [4:0]  entry_value [0:511];
+    wire [8:0]  table_address;
+    wire [4:0]  table_value;
 
     // core reset seen from clk_cfg
     // the core counts as in reset until two clk_cfg edges after its release, also after rst_cfg_n
@@ -182,15 +187,18 @@ module irc_regs (
         .q(req_sync)
     );
 
-    assign capture = req_sync & ~ack_level & ~access_pending;
+    // a table read waits while the input's lookup holds the table's read port
+    assign capture = req_sync & ~ack_level & ~access_active;
+    assign access_blocked = hit_table & ~access_we & lookup_request;
+    assign access_done = access_active & ~access_blocked;
 
     always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             ack_level <= 1'b0;
-            access_pending <= 1'b0;
+            access_active <= 1'b0;
         end else begin
-            access_pending <= capture;
-            if (access_pending) begin
+            access_active <= capture | (access_active & access_blocked);
+            if (access_done) begin
                 ack_level <= 1'b1;
             end else if (!req_sync) begin
                 ack_level <= 1'b0;
@@ -217,7 +225,7 @@ module irc_regs (
     assign hit_bist_ctrl = access_addr == REG_BIST_CTRL_ADDR;
     assign hit_load = access_addr == REG_LOAD_ADDR;
     assign hit_table = (access_addr[15:11] == REG_TABLE_BASE[15:11]) && (access_addr[1:0] == 2'b00);
-    assign write_strobe = access_pending & access_we;
+    assign write_strobe = access_done & access_we;
     assign table_write = write_strobe & hit_table;
     assign clear_tag_drops = write_strobe & hit_errors & (|access_wdata[ERRORS_TAG_DROPS_LSB +: ERRORS_FIELD_WIDTH]);
     assign clear_index_drops = write_strobe & hit_errors & (|access_wdata[ERRORS_INDEX_DROPS_LSB +: ERRORS_FIELD_WIDTH]);
@@ -256,7 +264,7 @@ module irc_regs (
             end
             default: begin
                 if (hit_table) begin
-                    read_value[ENTRY_WIDTH-1:0] = entry_value[access_addr[10:2]];
+                    read_value[ENTRY_WIDTH-1:0] = table_value;
                 end
             end
         endcase
@@ -264,7 +272,7 @@ module irc_regs (
 
     irc_clock_gate u_rdata_gate (
         .clk(clk_core),
-        .enable(access_pending),
+        .enable(access_done),
         .test_enable(scan_en),
         .gated_clk(rdata_clk)
     );
@@ -433,12 +441,15 @@ module irc_regs (
         end
     endgenerate
 
-    // lookup port, one cycle
+    // one read port, the input's lookup first; its entry is registered a cycle after the request
+    assign table_address = lookup_request ? {lookup_sector, lookup_index} : access_addr[10:2];
+    assign table_value = entry_value[table_address];
+
     always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             lookup_entry_q <= {ENTRY_WIDTH{1'b0}};
-        end else begin
-            lookup_entry_q <= entry_value[{lookup_sector, lookup_index}];
+        end else if (lookup_request) begin
+            lookup_entry_q <= table_value;
         end
     end
 
