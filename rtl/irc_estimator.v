@@ -22,11 +22,12 @@ module irc_estimator (
     localparam [3:0]  LAST_SQUARE_STEP = 4'd7;
     localparam [3:0]  LAST_STEP = 4'd9;
 
-    // antennas x and y of steps 9 down to 0. Steps 0 and 1 square the diagonal (unit 0 takes x,
-    // unit 1 takes y), steps 2 to 7 sum value (x, y) with unit 0 on the real part and unit 1
-    // on the imaginary part, steps 8 and 9 take the channel estimates of x and y
-    localparam [19:0] X_ANTENNA = {2'd2, 2'd3, 2'd3, 2'd3, 2'd2, 2'd3, 2'd2, 2'd1, 2'd2, 2'd3};
-    localparam [19:0] Y_ANTENNA = {2'd1, 2'd0, 2'd2, 2'd1, 2'd1, 2'd0, 2'd0, 2'd0, 2'd1, 2'd0};
+    // antennas x and y of steps 15 down to 0, of which 10 to 15 are never reached. Steps 0 and 1
+    // square the diagonal (unit 0 takes x, unit 1 takes y), steps 2 to 7 sum value (x, y) with
+    // unit 0 on the real part and unit 1 on the imaginary part, steps 8 and 9 take the channel
+    // estimates of x and y
+    localparam [31:0] X_ANTENNA = {12'd0, 2'd2, 2'd3, 2'd3, 2'd3, 2'd2, 2'd3, 2'd2, 2'd1, 2'd2, 2'd3};
+    localparam [31:0] Y_ANTENNA = {12'd0, 2'd1, 2'd0, 2'd2, 2'd1, 2'd1, 2'd0, 2'd0, 2'd0, 2'd1, 2'd0};
 
     reg         running;
     reg         busy;
