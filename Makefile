@@ -69,8 +69,12 @@ check-fails: $(BUILD)/scan_replace.def $(BUILD)/detail.def
 report: $(BUILD)/detail.odb
 	for mode in func bist; do REPORT_STAGE=detail REPORT_MODE=$$mode $(call layout_run,report_timing,$$mode); done
 
-.PHONY: image
+.PHONY: image picture
 image: $(BUILD)/detail.png
+
+# the README's small picture of the placed block
+picture: $(BUILD)/detail.def flow/image.tcl
+	IMAGE_WIDTH=1200 IMAGE_DEF=$< IMAGE_PNG=$(abspath doc/layout.png) $(layout_image)
 
 $(BUILD)/%.png: $(BUILD)/%.def flow/image.tcl
 	IMAGE_DEF=$< IMAGE_PNG=$(abspath $@) $(layout_image)

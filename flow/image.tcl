@@ -4,4 +4,8 @@ foreach lef $::env(LEFS) {
 read_def $::env(IMAGE_DEF)
 
 # cells and macros without the grid, which would cover them
-save_image -width 2000 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_PNG)
+set width 2000
+if {[info exists ::env(IMAGE_WIDTH)]} {
+    set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_PNG)

@@ -1,0 +1,41 @@
+Runs
+====
+
+One row for each run that decided something. Setup figures are at the slow corner
+(1.08 V, 125 C) with 5% derates and 225 ps uncertainty, hold at the fast corner with 50 ps;
+before the clock tree they use ideal clocks and placement-estimated wires. Area is the
+standard-cell area of the netlist named in the stage column, macros aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cells
+     - record
+   * - 1
+     - 998ccb3
+     - synthesis, LANES 2, 3 and 4
+     -
+     -
+     -
+     -
+     -
+     - 87,140 / 99,342 / 112,281
+     - 001_lane_count.rst
+   * - 2
+     - 998ccb3
+     - detailed placement, LANES 3
+     - -0.187 (func, bist)
+     - -2.219
+     - -0.276
+     - not run
+     - not run
+     - 92,130 synthesized
+     - 002_first_placement.rst
