@@ -9,6 +9,7 @@ report_stage "eco before repair"
 if {[worst_slack -max] >= $routed_setup_margin && [worst_slack -min] >= 0} {
     foreach kind {odb def v} {
         file copy -force $build/antenna.$kind $build/eco.$kind
+        file mtime $build/eco.$kind [clock seconds]
     }
     puts "eco: nothing missed, the routed database passes unchanged"
 } else {
