@@ -1,0 +1,151 @@
+`timescale 1ns/1ps
+
+module braga_irc_tb;
+
+  localparam int MAX_IN = 16384;
+  localparam int MAX_OUT = 12288;
+  localparam int MAX_CFG = 4096;
+  localparam real CFG_PERIOD = 25.0;
+  localparam real CFG_DRIVE = 2.0;
+  localparam real CFG_SAMPLE = 3.0;
+  localparam real RESET_MIN_NS = 100.0;
+  localparam int SLOT_TILES = 420;
+  localparam int TILE_BEATS = 12;
+  localparam int OUT_BEATS = 8;
+
+  localparam logic [15:0] A_ID = 16'h0000;
+  localparam logic [15:0] A_CTRL = 16'h0004;
+  localparam logic [15:0] A_STATUS = 16'h0008;
+  localparam logic [15:0] A_ERRORS = 16'h000C;
+  localparam logic [15:0] A_BIST_CTRL = 16'h0010;
+  localparam logic [15:0] A_BIST_STATUS = 16'h0014;
+  localparam logic [15:0] A_LOAD = 16'h0018;
+  localparam logic [15:0] A_TABLE = 16'h1000;
+
+  localparam logic [31:0] ID_VALUE = 32'h49524301;
+  localparam logic [31:0] CTRL_RESET = 32'h00000022;
+  localparam logic [31:0] STATUS_RESET = 32'h00040000;
+  localparam logic [31:0] LOAD_RESET = 32'h00000008;
+  localparam logic [31:0] CTRL_MASK = 32'h00000073;
+  localparam logic [31:0] STATUS_BUSY = 32'h00010000;
+  localparam logic [31:0] STATUS_BIST = 32'h00020000;
+  localparam logic [31:0] STATUS_BLOCKED = 32'h00040000;
+
+  // clocks
+  real core_period;
+  logic clk_core;
+  logic clk_cfg;
+  longint core_cycle;
+
+  // ports
+  logic        rst_core_n;
+  logic        rst_cfg_n;
+  logic        smp_valid;
+  wire         smp_ready;
+  logic [95:0] smp_data;
+  logic [11:0] smp_tag;
+  wire         sym_valid;
+  logic        sym_ready;
+  wire  [63:0] sym_data;
+  wire  [11:0] sym_tag;
+  logic        cfg_req;
+  logic        cfg_we;
+  logic [15:0] cfg_addr;
+  logic [31:0] cfg_wdata;
+  wire         cfg_ack;
+  wire  [31:0] cfg_rdata;
+  logic        scan_en;
+  logic        test_mode;
+  logic [7:0]  scan_in;
+  wire  [7:0]  scan_out;
+
+  braga_irc dut (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .clk_cfg    (clk_cfg),
+    .rst_cfg_n  (rst_cfg_n),
+    .smp_valid  (smp_valid),
+    .smp_ready  (smp_ready),
+    .smp_data   (smp_data),
+    .smp_tag    (smp_tag),
+    .sym_valid  (sym_valid),
+    .sym_ready  (sym_ready),
+    .sym_data   (sym_data),
+    .sym_tag    (sym_tag),
+    .cfg_req    (cfg_req),
+    .cfg_we     (cfg_we),
+    .cfg_addr   (cfg_addr),
+    .cfg_wdata  (cfg_wdata),
+    .cfg_ack    (cfg_ack),
+    .cfg_rdata  (cfg_rdata),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  `include "braga_irc_tb_lib.svh"
+  `include "braga_irc_tb_runs.svh"
+
+  initial begin
+    core_period = 7.518;
+    void'($value$plusargs("period_ns=%f", core_period));
+    clk_core = 1'b0;
+    #(core_period / 2.0);
+    forever begin
+      clk_core = 1'b1;
+      #(core_period / 2.0);
+      clk_core = 1'b0;
+      #(core_period / 2.0);
+    end
+  end
+
+  // clk_cfg starts off phase so that the two clocks drift
+  initial begin
+    clk_cfg = 1'b0;
+    #3.1;
+    forever begin
+      clk_cfg = 1'b1;
+      #(CFG_PERIOD / 2.0);
+      clk_cfg = 1'b0;
+      #(CFG_PERIOD / 2.0);
+    end
+  end
+
+  always @(posedge clk_core) core_cycle <= core_cycle + 1;
+
+  initial begin
+    int seed;
+    longint limit;
+    core_cycle = 0;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    test_name = "none";
+    void'($value$plusargs("test=%s", test_name));
+    limit = watchdog_cycles(test_name);
+    fork
+      begin
+        repeat (limit) @(posedge clk_core);
+        fail($sformatf("watchdog: run did not end within %0d clk_core cycles", limit));
+        $display("BENCH FAIL %s: %0d errors", test_name, errors);
+        $finish;
+      end
+    join_none
+    bench_init();
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "mixed": run_mixed();
+      "backpressure": run_backpressure();
+      "regs": run_regs();
+      "resets": run_resets();
+      "bist": run_bist();
+      "errors": run_errors();
+      "noisefree": run_noisefree();
+      default: fail($sformatf("unknown test '%s'", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
