@@ -52,10 +52,11 @@ module irc_estimator (
     wire       start = pil_valid & ~busy & (~est_valid | est_ready);
     wire       advance = start | running;
     wire       paired = work_desc[DESC_PAIRED_BIT];
-    wire [1:0] last_vector = paired ? 2'd1 : 2'd2;
     wire       capturing = step > LAST_SQUARE_STEP;
     wire       squaring = advance & ~capturing;
-    wire       step_end = capturing | (vector == last_vector);
+
+    // the descriptor is loaded as the first tile starts, so vector 0 must not look at paired
+    wire       step_end = capturing | (vector == 2'd2) | (paired & (vector == 2'd1));
     wire       diagonal_step = step < 4'd2;
     wire       sum_end = sum_active & sum_last;
     wire       sum_diagonal = sum_step < 3'd2;
