@@ -255,6 +255,9 @@ def write_case(root, case):
         ("out_beats", 8 * len(results)),
         ("cfg_writes", len(case.config_writes())),
         ("errors", "%08x" % block.read(model.REG_ERRORS)),
+        ("tag_drops", block.read(model.REG_ERRORS) & 0xFF),
+        ("index_drops", (block.read(model.REG_ERRORS) >> 8) & 0xFF),
+        ("timeout_drops", (block.read(model.REG_ERRORS) >> 16) & 0xFF),
         ("tiles_out", block.read(model.REG_STATUS) & 0xFFFF),
     ]
     if case.name == "histclear":
