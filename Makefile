@@ -13,6 +13,7 @@ NETLIST := $(BUILD)/synth/$(TOP).v
 include flow/settings.mk
 include tools/tools.mk
 include mk/backend.mk
+include mk/model.mk
 
 .PHONY: help
 help:

@@ -61,12 +61,16 @@ foreach net_name {VDD VSS} {
     set bterm [odb::dbBTerm_create $net $net_name]
     $bterm setIoType INOUT
     $bterm setSigType [$net getSigType]
+    # pin shapes on the manufacturing grid
+    set grid [[ord::get_db_tech] getManufacturingGrid]
     for {set i 0} {$i < 5} {incr i} {
         set x [expr {($i + 0.5) * $width / 5}]
         set pin [odb::dbBPin_create $bterm]
-        set half [expr {round($strap * $dbu / 2)}]
-        set cx [expr {round($x * $dbu)}]
-        set cy [expr {round($y * $dbu)}]
+        set half [expr {$grid * round($strap * $dbu / 2 / $grid)}]
+        set cx [expr {$grid * round($x * $dbu / $grid)}]
+        set cy [expr {$grid * round($y * $dbu / $grid)}]
+        set x [expr {double($cx) / $dbu}]
+        set y [expr {double($cy) / $dbu}]
         odb::dbBox_create $pin [[ord::get_db_tech] findLayer TopMetal2] \
             [expr {$cx - $half}] [expr {$cy - $half}] [expr {$cx + $half}] [expr {$cy + $half}]
         $pin setPlacementStatus FIRM

@@ -14,7 +14,7 @@ set macro_1p RM_IHPSG13_1P_256x64_c2_bm_bist
 # floorplan; the outline, once given, is held, and the floorplan check holds it to the utilization
 set utilization 0.52
 set aspect 4.0
-set core_outline {4937.76 1236.06}
+set core_outline {4832.16 1209.60}
 set site CoreSite
 set west_open 560.0
 set bank_gap 40.0

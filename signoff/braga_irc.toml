@@ -95,5 +95,5 @@ reason = "flops are swapped for scan flops and stitched into chains after synthe
 # five taps a rail on TopMetal2, from the grid's build/flow/taps.txt
 [power]
 workload = "test=workload"
-sources.VDD = [["TopMetal2", 493.776, 575], ["TopMetal2", 1481.33, 575], ["TopMetal2", 2468.88, 575], ["TopMetal2", 3456.43, 575], ["TopMetal2", 4443.98, 575]]
-sources.VSS = [["TopMetal2", 493.776, 625], ["TopMetal2", 1481.33, 625], ["TopMetal2", 2468.88, 625], ["TopMetal2", 3456.43, 625], ["TopMetal2", 4443.98, 625]]
+sources.VDD = [["TopMetal2", 483.215, 575], ["TopMetal2", 1449.65, 575], ["TopMetal2", 2416.08, 575], ["TopMetal2", 3382.51, 575], ["TopMetal2", 4348.945, 575]]
+sources.VSS = [["TopMetal2", 483.215, 625], ["TopMetal2", 1449.65, 625], ["TopMetal2", 2416.08, 625], ["TopMetal2", 3382.51, 625], ["TopMetal2", 4348.945, 625]]
