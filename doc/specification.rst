@@ -12,10 +12,13 @@ combining and one pass of successive cancellation, and returns soft symbols
 with reliabilities for both users.
 
 The block is one hardened partition, ``braga_irc``, in IHP SG13G2 at 133 MHz,
-with about 31,000 standard cells and 14 SRAM macros. What is seen at its ports
-and registers is specified in the BRAGA-IRC interface. No synthesis or layout run has been made yet, so every size,
-cell count, power and timing figure here is a planning estimate until a run
-record replaces it.
+with 14 SRAM macros and about 90,000 standard cells. The 31,000 cells of the
+plan were corrected to that figure after the first synthesis (see Size). What
+is seen at its ports and registers is specified in the BRAGA-IRC interface.
+Cell counts, cycle counts and the placed utilization given here were measured,
+and each names the run or commit that made it. Power, the power grid and
+timing after the clock tree are planning estimates until a run record replaces
+them.
 
 Workload
 --------
@@ -64,60 +67,80 @@ valid and ready, with the payload held while valid is high and ready is low.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 18 46 20
+   :widths: 14 16 34 16 20
 
    * - unit
      - module
      - job
-     - budget, clk_core cycles
+     - planned, clk_core cycles
+     - measured, clk_core cycles
    * - input
      - ``irc_input``
      - skid buffer, framing by tag and count, configuration sample, tile buffer
        writes, slot allocation, sequence numbers, pilot capture, in-flight
        count, BIST drain and the partial-tile time-out
      - 12 beats a tile
+     - 12 beats a tile
    * - tile buffer
      - ``irc_tile_buffer``
      - four two-port macros, 16 slots with a free list, round-robin read
        arbitration among the lanes, one read a cycle
      - one 48-bit half RE a cycle
+     - one 48-bit half RE a cycle
    * - estimator
      - ``irc_estimator``
      - channel estimates of both users and the residual covariance of the tile
      - 16 after the tile's last beat
+     - 20 paired and 28 unpaired from ``pil_valid`` to ``est_valid``, and a
+       tile every 20 or 28 cycles
    * - covariance store
      - ``irc_cov_store``
      - eight single-port banks, 420 valid bits, read, smooth and write back one
        tile at a time, history clear between tiles
      - 12 a tile, and 2 for each bank-gap crossing
+     - 13 from ``est_valid`` to ``cs_valid``, crossing included
    * - solver
      - ``irc_solver``, ``irc_rsqrt``
      - diagonal load, Cholesky factor, whitened channels, Gram matrix, unbiased
        combining rows, inverse norms and reliabilities
      - 90 latency, 90 interval
+     - 72 latency (83 back to back), 73 interval
    * - lanes
      - ``irc_lane``, ``LANES`` copies
-     - whitening of each data RE and unbiased 2x2 MMSE combining
+     - whitening of each data RE, matched filter and unbiased 2x2 MMSE
+       combining
      - 10 to load a coefficient set, 224 a tile
+     - 1 to load, 26 an RE, 220 a tile
    * - feedback
      - ``irc_feedback``
-     - slicing, regeneration, cancellation and recombination of both users,
-       reliability, symbol buffer writes
+     - slicing, regeneration and cancellation after the matched filter,
+       rescaling, reliability, symbol buffer writes
      - 10 an RE, 12 latency
+     - 8 an RE, 13 latency
    * - symbol buffer
      - ``irc_symbol_buffer``
      - two two-port macros holding a ring of 32 tiles, tag store, in-order
        output through a skid buffer
      - 8 beats a tile
+     - 8 beats a tile
    * - registers
      - ``irc_regs``
-     - register port and handshake, registers, configuration table, error
-       counters
+     - register port and handshake, registers, configuration table with one
+       read port, error counters
+     -
      -
    * - memory BIST
      - ``irc_mbist``, ``irc_mbist_collar``
      - March C- sequencer, and the collar in each macro wrapper
      -
+     -
+
+The measured figures come from the units' own tests on the model's vectors
+at the commits that built them (estimator 0731467, covariance store 1022a12,
+solver c772a0a and a576220, lane aa25dae, feedback c54847a), and agree with
+the handshakes seen in the latency run (see Latency). A lane's 220 cycles run
+from its coefficient load until the feedback unit has retired its last RE
+(218 to 222), so they include the feedback unit's latency for that RE.
 
 Tile descriptor
 ~~~~~~~~~~~~~~~
@@ -190,12 +213,13 @@ applied in the gap between one tile's write and the next tile's read.
 The store is split by sector. The half for sector 0 sits in band A beside
 banks 0 to 3 and the half for sector 1 in band B beside banks 4 to 7. The
 link from band A to band B is 48 bits a beat, registered at both ends, and
-crosses a bank gap. A tile's covariance record and channel estimates (256 + 224
-bits) cross in 10 beats, from the estimator to the sector 1 half or from the
-sector 0 half to the solver, and stream inside the store's 12 cycles. Each
-crossing adds 2 cycles of latency. Data REs reach the lanes over a second
-48-bit link in two beats each. The lanes read 8 REs a tile, about 0.09 a
-cycle, so the links are far from full.
+crosses a bank gap. Every tile crosses it once, as 11 beats that carry the
+descriptor and clear flag, the channel estimates and the covariance record. A
+sector 0 tile is smoothed in band A before it crosses and a sector 1 tile in
+band B as its beats arrive, so the record is valid for the solver, in band B,
+13 cycles after the estimator's output for either sector. Data REs reach the lanes over a second 48-bit
+link in two beats each. The lanes read 8 REs a tile, about 0.1 a cycle, so
+the links are far from full.
 
 Solver
 ~~~~~~
@@ -205,105 +229,186 @@ the factor needs the reciprocal square root of its updated diagonal before
 its other entries can be scaled. Row j of both whitened channels needs only
 that value and the rows above, so the two forward substitutions run inside
 the column loop, and the Gram matrix accumulates as the rows appear. The
-reciprocal square root unit is pipelined (at most 8 cycles, one operand a
-cycle), so the six operands of the 2x2 stage are issued together.
+reciprocal square root unit has four pipeline stages and takes one operand a
+cycle, so the six operands of the 2x2 stage are issued together.
 
-.. list-table::
-   :header-rows: 1
-
-   * - step
-     - cycles
-   * - 4 columns of about 16 (diagonal update, reciprocal square root, scaling,
-       whitening rows, Gram terms)
-     - 64
-   * - 2x2 stage (determinant terms, six reciprocal square roots, combining
-       rows, inverse norms, reliabilities)
-     - 24
-   * - total, against an interval of 90
-     - 88
+A tile takes 71 steps on one array of four multipliers, which does the
+complex multiply-accumulates, the scaling, the wide 2x2 products and the
+squares. The plan allowed 64 for the columns and 24 for the 2x2 stage.
 
 The solver has an input register set that the store fills while the previous
 tile computes, and an output register set from which a lane copies its
-coefficient set in one cycle, so neither transfer adds to the interval. If a
-run measures more than 90 cycles, the next tile's diagonal update is first
-overlapped with the current tile's 2x2 stage.
+coefficient set in one cycle, so neither transfer adds to the interval. The
+output set is also the working storage of the factor and both whitened
+channels, so a tile starts only once a lane has taken the previous set. A
+tile's set is valid 72 cycles after its transfer, and the interval is 73
+cycles. The input set is read for the last time at step 32, but the next tile
+is taken only from step 61, so a tile that arrives back to back waits in the
+input set for at most 11 cycles and has a valid set 83 cycles after its
+transfer, within the 90 of the plan.
 
 Lanes and feedback
 ~~~~~~~~~~~~~~~~~~
 
-Lanes take tiles in round-robin order. A lane loads the coefficient set (10
-cycles including the handover), reads the tile's 8 data REs, computes the
-whitened data and both users' unbiased estimates (28 cycles an RE, 224 a
-tile) and passes them to the feedback unit with its lane number and data RE
-index. The feedback unit is shared. It holds a copy of each lane's whitened
-channels, inverse norms, reliabilities and tile settings, loaded with the
-lane's coefficient set, and needs 10 cycles an RE (80 a tile) with a latency
-of 12. A lane is free for its next tile only when the feedback unit has
-retired the lane's last RE, so a lane is held for 10 + 224 + 12 = 246 cycles
-a tile. No unit but the store reads the covariance banks.
+Lanes take tiles in round-robin order. A lane copies the coefficient set
+from the solver's output set in one cycle and reads the tile's 8 data REs.
+For each RE it computes the whitened data, the matched-filter outputs z0 and
+z1 and both users' unbiased estimates s0 and s1, in 26 cycles on one complex
+multiply-accumulate unit of four 18 x 18 multipliers. It passes z0 and z1
+(complex, 24 bits) and s0 and s1 (complex, 16 bits) to the feedback unit with
+its lane number and data RE index.
+
+The feedback unit is shared. It cancels each user's regenerated decision from
+the other user's matched-filter output through the Gram matrix (see
+Arithmetic, Feedback), so it needs neither the whitened data nor the whitened
+channels. Its copy of each lane's set, loaded with the lane's coefficient
+set, holds g01, the inverse norms and their shifts, the reliabilities, the
+constellations, paired, fb_en and the sequence number. It takes an RE every 8
+cycles and writes it to the symbol buffer 13 cycles later. A lane is free for
+its next tile only when the feedback unit has retired the lane's last RE, so
+a lane is held for about 8 x 26 + 13 = 220 cycles a tile (218 to 222
+measured). No unit but the store reads the covariance banks.
 
 .. list-table:: tile interval by lane count
    :header-rows: 1
 
    * - ``LANES``
-     - lane limit (246 / LANES)
+     - lane limit (220 / LANES)
      - solver limit
      - interval
      - requirement
    * - 2
-     - 123
-     - 90
-     - 123
+     - 110
+     - 73
+     - 110
      - 144, one sector
    * - 3
-     - 82
-     - 90
-     - 90
+     - 74
+     - 73
+     - 74, and 80 measured by the workload run
      - 96, both sectors
    * - 4
-     - 62
-     - 90
-     - 90
+     - 55
+     - 73
+     - 73
      - the solver is the limit
 
-``LANES`` is 3. After the first synthesis it is set within 2 to 4 to come
-nearest 31,000 cells, provided the workload run still holds 96 cycles a tile.
-Should 2 lanes be nearest, 3 are kept and the planned cell count is corrected
-here.
+The plan had a lane limit of 82 and a solver limit of 90 at three lanes. Both
+came out shorter and now nearly meet. The workload run measures 80 cycles
+(sign-off bench run on commit 8111fd6, and 80 on commit aa01f04 before the
+estimator change), which leaves 16 of the 96 in hand.
+
+Size
+~~~~
+
+``LANES`` is 3. The plan sized the block at about 31,000 cells, and its rule
+was to set ``LANES`` within 2 to 4 after the first synthesis to come nearest
+that figure while the workload still holds 96 cycles a tile, or else to keep
+3 lanes and correct the planned size. Synthesis of the whole design for each
+lane count (``make lanes``, commit 998ccb3, slow library, functional
+constraints) gave the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - cells
+     - tile interval
+   * - 2
+     - 87,140
+     - 110, the lane limit, over 96
+   * - 3
+     - 99,342
+     - 80, measured by the workload run
+   * - 4
+     - 112,281
+     - 73, the solver limit
+
+Two lanes come nearest 31,000 cells but cannot hold 96 cycles a tile, so
+``LANES`` stays at 3 and the planned size is corrected to the measured one.
+The estimator was then halved (two units of two squarers, commit 0731467) and
+the configuration table's two 420-entry read multiplexers were shared (commit
+703d067), neither with any change of function. Synthesis at three lanes after
+these changes (``make lanes BUILD=build/sizing2 LANE_COUNTS=3``, commit
+419d7e1) gives 90,073 cells, the 14 macros and 2,519 buffers and ties among
+them. That is the size of the block.
+
+.. list-table:: cells by unit, each synthesized alone at 7.518 ns
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - source
+   * - lane, each of 3
+     - 11,293
+     - commit 998ccb3
+   * - solver and reciprocal square root
+     - 21,426
+     - commit 998ccb3
+   * - estimator
+     - about 7,000 (6,971), 14,429 before
+     - commit 0731467
+   * - covariance store with its 8 wrappers
+     - 7,343
+     - commit 998ccb3
+   * - registers and configuration table
+     - about 6,000 (5,944), 8,031 before
+     - commit 703d067
+   * - feedback
+     - 4,582, and 15,855 when it cancelled on the whitened data
+     - commit c54847a
+   * - input, tile buffer, symbol buffer, BIST and top level
+     - about 9,900
+     - the difference from 90,073
+
+The library has no full or half adder cells, so every adder is built from
+simple gates and an 18 x 18 multiplier maps to about 1,200 cells. A lane's
+four multipliers are thus about 4,800 of its 11,293 cells.
 
 Latency
 ~~~~~~~
 
 The latency from a tile's last accepted beat to its last output beat,
-without contention, is the sum of the stage budgets.
+without contention, is the sum of the stage latencies. The plan budgeted 376
+cycles against the 400 allowed. The measured column was read from the units'
+handshakes in the latency run on commit 8111fd6, in which every tile enters
+an empty block.
 
 .. list-table::
    :header-rows: 1
+   :widths: 52 16 32
 
    * - stage
-     - cycles
-   * - estimator
+     - planned
+     - measured
+   * - input and estimator, to the estimator's last step
      - 16
-   * - bank-gap crossing to the store
-     - 2
-   * - covariance store
-     - 12
-   * - bank-gap crossing to the solver
-     - 2
-   * - solver
+     - 19 paired, 27 unpaired
+   * - covariance store with both bank-gap crossings, to the solver's
+       transfer
+     - 2 + 12 + 2 = 16
+     - 16
+   * - solver, to the coefficient load
      - 90
-   * - coefficient load into a lane
-     - 10
-   * - lane, 8 data REs
-     - 224
+     - 73
+   * - coefficient load and lane, to the 8th RE handed to the feedback unit
+     - 10 + 224 = 234
+     - 218
    * - feedback, last RE
      - 12
-   * - output, 8 beats
+     - 13
+   * - output, to the last beat leaving the symbol port
      - 8
+     - 12
    * - total, against 400
      - 376
+     - 351 paired, 359 unpaired
 
-The latency run's figure is compared with this sum.
+The latency run prints the worst tile, 359 cycles (sign-off bench run on
+commit 8111fd6). Before the estimator was halved it measured 348 (sign-off
+bench run on commit aa01f04). The halved estimator takes 8 cycles more on a
+paired tile and 12 more on an unpaired one, and the latency stays 41 cycles
+inside the limit.
 
 Arithmetic
 ----------
@@ -396,15 +501,15 @@ to it, so that a point of a unit-power constellation has x of magnitude near 1.
    * - inverse norm
      - 16 + 6
      - mantissa and right shift, 256 / g
-   * - cancelled data
-     - 18, complex
-     - as Y
+   * - cancelled matched output
+     - 24, complex
+     - as z
    * - soft symbol I, Q
      - 12
      - Q.8, 256 x, so -8 to +8
    * - reliability
      - 8, unsigned
-     - the SINR of the estimate, saturating at 255
+     - the SINR of the estimate itself, saturating at 255 (24 dB)
 
 The whitened noise in Y has a complex variance of 4096 on each antenna, so the
 noise in z has covariance 16 G, with G the Gram matrix. With symbols of unit
@@ -437,8 +542,9 @@ middle of the entry's interval (16448 to 32268). One Newton step follows.
 
 The result is ``1 / sqrt(x) = y 2^(k-38)``. The seed's relative error is at
 most about 1.5% (at m = 0.25), so after the Newton step the error is about
-1.5 x 0.015^2, or 4 x 10^-4, plus rounding. The unit is pipelined and takes at
-most 8 cycles for the normalization, the table and the three products.
+1.5 x 0.015^2, or 4 x 10^-4, plus rounding. The unit has four pipeline stages
+for the normalization, the table and the three products, and takes one
+operand a cycle.
 
 Estimator
 ~~~~~~~~~
@@ -591,9 +697,10 @@ is 2^8 / den, so the estimates come out in Q.8.
        of g11 + 16
 
 The feedback-off reliability is den0 / (16 (g11 + 16)) and the feedback-on one
-g00 / 16, both the SINR of the estimate that they go with, saturating at 24 dB. A
-coefficient set holds the factor, the reciprocals, w0 and w1, the combining
-mantissas and shifts, the inverse norms and both pairs of reliabilities.
+g00 / 16. Each is the SINR of the estimate that it goes with, as a plain ratio
+(not 4 times it), and saturates at 255. A coefficient set holds the factor,
+the reciprocals, w0 and w1, g01, the combining mantissas and shifts, the
+inverse norms and both pairs of reliabilities.
 
 Lane
 ~~~~
@@ -615,7 +722,8 @@ forms
      - ``sat(rnd(m10 z0 + m11 z1, t1), 16)``
 
 with m00 and m11 the real mantissas and m01 and m10 the complex ones of user
-0's and user 1's row.
+0's and user 1's row. The lane hands the matched pair z0, z1 and the
+estimates s0, s1 to the feedback unit.
 
 Feedback
 ~~~~~~~~
@@ -641,8 +749,8 @@ upper band. Constellation code 3 is sliced as 64-QAM.
      - -277, -198, -119, -40, 40, 119, 198, 277
 
 The levels are 256 times 1/sqrt(2), {1, 3}/sqrt(10) and {1, 3, 5, 7}/sqrt(42),
-rounded, with the thresholds midway. For user u, with d the other user's
-decision:
+rounded, with the thresholds midway. The other user is cancelled after the
+matched filter, through the Gram matrix. With d0 and d1 the decisions:
 
 .. list-table::
    :header-rows: 1
@@ -650,18 +758,23 @@ decision:
 
    * - value
      - formula
-   * - cancelled data
-     - ``c_j = sat(Y_j - rnd(w_other,j d, 8), 18)``
-   * - recombined
-     - ``z = sat(rnd(sum conj(w_u) c, 8), 24)``
+   * - cancelled, user 0
+     - ``c0 = sat(z0 - rnd(g01 d1, 8), 24)``, each part rounded
+   * - cancelled, user 1
+     - ``c1 = sat(z1 - rnd(conj(g01) d0, 8), 24)``, each part rounded
    * - output
-     - ``out_u = sat(rnd(z n_u, v_u), 16)``, with (n_u, v_u) the inverse norm
+     - ``out_u = sat(rnd(c_u n_u, v_u), 16)``, with (n_u, v_u) the inverse norm
 
-Both cancellations use the decisions made from s0 and s1, so they are
-independent. With feedback off, out_u is s_u. The output word of a user is
-{reliability, ``sat(Q, 12)``, ``sat(I, 12)``} with the reliability that goes
-with the setting. An unpaired tile has w1 = 0, so nothing is cancelled from
-user 0, and user 1's word is 0.
+In exact arithmetic this equals cancelling on the whitened data and applying
+the matched filter again, because ``w_u^H (Y - w_o d_o) = z_u - g_uo d_o``
+with ``g_uo = w_u^H w_o`` for the other user o, and in fixed point the two
+differ only in rounding. The scales agree, since z and g01 are both sums over
+2^8 and d is Q.8. Both cancellations use the decisions
+made from s0 and s1, so they are independent. With feedback off, out_u is
+s_u. The output word of a user is {reliability, ``sat(Q, 12)``,
+``sat(I, 12)``} with the reliability that goes with the setting. An unpaired
+tile has w1 = 0 and therefore g01 = 0, so nothing is cancelled from user 0,
+and user 1's word is 0.
 
 Memories
 --------
@@ -715,7 +828,9 @@ Registers and configuration table
 ---------------------------------
 
 The registers, the table of 420 entries of 5 bits (flip-flops) and the error
-counters are in the clk_core domain. Only the register port's front end, about
+counters are in the clk_core domain. The table has one read port. The input's
+lookup, in the cycle after a tile's beat 0, takes it first, and a table read
+from the register port waits for a cycle without a lookup. Only the register port's front end, about
 90 flip-flops, is in the clk_cfg domain. The map, the handshake and the
 outcome of colliding requests are given in the BRAGA-IRC interface.
 
@@ -855,14 +970,28 @@ on the south edge, and the register port and test pins on the west edge.
 Area
 ~~~~
 
-The cells after scan are planned at 0.66 mm2, with the hold delay cells
-included. The macros are 6 x 702.83 x 136.97 um (96,267 um2 each) and
-8 x 784.48 x 118.78 um (93,181 um2 each), 1.323 mm2 together. At 52%
-utilization the core is (0.66 + 1.323) / 0.52 = 3.81 mm2, and at 4:1 that is
-3,904 by 976 um. Utilization here is the cell area of the scan netlist before
-clock tree and repair, plus the macro area, over the core area. The clock tree
-and repair add about 0.1 mm2 later. The outline is set from the figure
-measured at RTL freeze.
+Utilization here is the cell area of the scan netlist before clock tree and
+repair, plus the macro area, over the core area. The plan put the cells after
+scan at 0.66 mm2, which gave a core of 3,904 by 976 um. The synthesis of
+commit 419d7e1 (see Size) has 1.486 mm2 of standard cells, of which 15,492
+are flip-flops. The flow replaces each with its scan twin, which adds 14.5 um2
+a flip-flop (sg13g2_sdfrbpq_1 is 63.50 um2 against 48.99 um2 for
+sg13g2_dfrbpq_1), so the scan netlist has about 1.712 mm2. The macros are
+6 x 702.83 x 136.97 um (96,267 um2 each) and 8 x 784.48 x 118.78 um
+(93,181 um2 each), 1.323 mm2 together. At 52% the core is
+(1.712 + 1.323) / 0.52 = 5.84 mm2, and at 4:1 that is about 4,830 by 1,210 um.
+
+The placed trial of commit 998ccb3 agrees (see the run record of the first
+placement). In the outline of 4937.8 by 1236.1 um (6.10 mm2) held from an
+earlier trial it measured 50.1%, which is 3.06 mm2 of cells and macros, and
+asks for 5.88 mm2, about 4,850 by 1,210 um, at 52%. That netlist still had
+the larger estimator and the second table multiplexer. The hold delay cells
+(about 2,200, 36,000 um2), the clock tree and repair are added after this
+figure. The floorplan script computes the outline from the scan netlist's
+cell area. The flow now holds it at 4832.16 by 1209.60 um (commit 0b85bcb),
+because the current netlist gave only 49.8% in the trial's outline. The exact
+outline is set at RTL freeze, and the utilization check holds the layout to
+52% within one point.
 
 Rows
 ~~~~
@@ -888,7 +1017,7 @@ to a logic band.
    * - band A
      - input, tile buffer control, estimator, sector 0 half of the store
      -
-     - 150 + 2 x 20
+     - 150, halos included
    * - upper bank row
      - cov0 to cov3
      - MX, pins north
@@ -904,7 +1033,7 @@ to a logic band.
    * - band B
      - sector 1 half of the store, solver, lanes, feedback, output stage
      -
-     - 214 + 2 x 20
+     - the rest, about 528, halos included
    * - south macro row
      - sbuf0, a gap of about 400 um for the symbol pins and output stage,
        sbuf1
@@ -912,17 +1041,20 @@ to a logic band.
      - 136.97
 
 The macro rows and the blockage take 2 x 136.97 + 2 x 118.78 + 20 = 531.5 um
-of the 976 um, which leaves 444.5 um for the two bands. With a 20 um halo on
-each macro edge that faces a band, band A keeps about 150 um and band B about
-214 um of placeable height. Band B is the larger because it holds the solver,
-the lanes and the feedback unit. The rows are 3.78 um high, so the core has
-258 rows.
+of the 1,210 um. Band A is held at 150 um between the north row and the upper
+bank row, 110 um of it placeable inside the 20 um halos, and band B takes the
+rest, about 528 um, or 488 um placeable. Band B is the larger because it
+holds the solver, the lanes and the feedback unit. The rows are 3.78 um high,
+so the core has 320 rows.
 
 The west 560 um is open from edge to edge and holds the register port, the
 configuration table, the BIST controller and the reset and scan logic, beside
 the west pins. East of it the north row needs 4 x 702.83 + 380 + 2 x 40 =
 3,271 um, the bank rows 4 x 784.48 + 3 x 40 = 3,258 um and the south row
-2 x 702.83 + 400 = 1,806 um, all within the 3,344 um that remain.
+2 x 702.83 + 400 = 1,806 um, centred under the banks. The macro rows therefore
+end about 3,830 um from the west edge. The east part of the strip beyond them,
+about 1,000 um, is open from edge to edge and holds logic that does not fit
+in the bands.
 
 Gaps and pins
 ~~~~~~~~~~~~~
@@ -970,22 +1102,23 @@ at which the analysis runs, the limit is 2% / 1.25 = 1.6%, or 19 mV at
    * - total, at the workload's power
      - 19
 
-The planned peak power is 120 mW at the typical corner (to be measured), which
-is 100 mA a rail, or 20 mA a tap. The chip grid's drop above the taps is the
+The planned peak power is 120 mW at the typical corner, which is 100 mA a
+rail, or 20 mA a tap. It was planned for 31,000 cells and is to be measured
+on the routed design at the workload's activity. The chip grid's drop above the taps is the
 top level's share and adds to this one.
 
 First-order sizing
 ~~~~~~~~~~~~~~~~~~
 
-Each tap feeds a section of W / 5 = 781 um by 976 um. If the tapped TopMetal2
-strap alone spreads the current east and west, each side carries 10 mA over
-390 um with a uniform draw, so its drop is 10 mA x 0.0145 ohm/sq x 390 um /
-(2 w). 6 mV needs a tapped width w of about 4.7 um, made up of one or more
-straps along the centre line. A TopMetal1 strap at pitch p carries
-20 mA x p / 1,562 um to each side over 488 um, and 0.021 ohm/sq then gives
-6 mV for p / w up to about 90. The Metal1 rails carry only the current
-between two via stacks, of the order of 10 uA, so most of the last 7 mV is left
-for the via stacks and the macros' Metal5 straps. These are planning figures,
+Each tap feeds a section of W / 5 = 966 um by 1,210 um. If the tapped
+TopMetal2 strap alone spreads the current east and west, each side carries
+10 mA over 483 um with a uniform draw, so its drop is
+10 mA x 0.0145 ohm/sq x 483 um / (2 w). 6 mV needs a tapped width w of about
+5.8 um, made up of one or more straps along the centre line. A TopMetal1 strap
+at pitch p carries 20 mA x p / 1,932 um to each side over 605 um, and
+0.021 ohm/sq then gives 6 mV for p / w up to about 90. The Metal1 rails carry
+only the current between two via stacks, of the order of 10 uA, so most of the
+last 7 mV is left for the via stacks and the macros' Metal5 straps. These are planning figures,
 and the grid is judged by the IR analysis on the routed design.
 
 Current density
@@ -1060,14 +1193,17 @@ output beat with the model's expected output for the test case that it sends
    * - ``workload``
      - workload
      - sustained peak workload, bit exact. Prints ``FIGURE
-       tile_interval_cycles`` (at most 96) and gives the activity for power.
+       tile_interval_cycles`` (at most 96), checks that no 30 tiles in steady
+       state take more than 30 x 90 + 45 cycles, and gives the activity for
+       power.
    * - ``latency``
      - short, workload
      - tiles spaced so that none waits. Prints ``FIGURE latency_cycles`` (at
-       most 400), which is compared with the 376 of the budget.
+       most 400), which is compared with the itemized sum (see Latency).
    * - ``mixed``
      - mixed
-     - unpaired tiles, mixed constellations, feedback off
+     - unpaired tiles, mixed constellations, feedback off, with random gaps
+       at the input and stalls at the output
    * - ``backpressure``
      - workload
      - ``sym_ready`` held until the output ring is full with every lane busy,
@@ -1092,8 +1228,12 @@ output beat with the model's expected output for the test case that it sends
        write, and an access in the first cycle after each reset
    * - ``bist``
      - short, noisefree
-     - a start at every beat position of a tile, a partial tile left idle, a
-       start under back-pressure and a second start while active
+     - a start at every beat position of a tile under traffic, a second start
+       while active, a partial tile left idle with and without a start, the
+       noise-free case after BIST, and a core reset during BIST
+
+A BIST start under back-pressure on the symbol port, a ``LOAD`` write under
+traffic and a BIST fail bit are not yet covered by a bench run.
 
 Model figures
 ~~~~~~~~~~~~~
@@ -1116,22 +1256,22 @@ point.
      - gain on
    * - first (no history)
      - 0.1690
-     - 0.1554
+     - 0.1555
      - 0.947
      - 0.945
    * - second
      - 0.1195
-     - 0.0966
+     - 0.0967
      - 0.969
      - 0.964
    * - third
      - 0.1183
-     - 0.0984
+     - 0.0985
      - 0.960
      - 0.956
    * - 8 to 11, settled
      - 0.0973
-     - 0.0789
+     - 0.0791
      - 0.960
      - 0.956
 
@@ -1151,8 +1291,7 @@ The following cannot be shown by the testbench and are covered elsewhere:
   testbench varies the phase between the clocks.
 * Timing, hold into the macros, IR drop, current density, DRC and LVS, which
   the sign-off judges on the layout.
-* A macro fault. The macro models have none, so BIST is shown passing, and a
-  fail bit only by forcing a wrong read in the testbench.
+* A macro fault. The macro models have none, so BIST is shown passing only.
 * Scan, which the RTL does not contain. A project script simulates shift
   through every chain on the final netlist.
 * Lane counts other than the one built.
