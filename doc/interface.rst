@@ -240,11 +240,12 @@ Framing
 
 A tile is opened by the first beat accepted after a reset, after a completed
 tile or after a drop. That beat is beat 0 of the tile, and its tag becomes the
-tile's tag. At that beat the block samples the tile's configuration: the table
-entry for (sector, index) of the tag, ``CTRL.k``, ``CTRL.fb_en`` and ``LOAD``.
-A value written in the same ``clk_core`` cycle as beat 0 is accepted is not
-seen by that tile. Each later beat with the same tag (all 12 bits compared)
-is the tile's next beat, and the 12th completes the tile.
+tile's tag. With that beat the block samples the tile's configuration: the
+table entry for (sector, index) of the tag, ``CTRL.k``, ``CTRL.fb_en`` and
+``LOAD``. It takes the values that these hold in the ``clk_core`` cycle after
+beat 0 is accepted, so a write that clk_core performs at the edge that accepts
+beat 0 is seen by that tile. Each later beat with the same tag (all 12 bits
+compared) is the tile's next beat, and the 12th completes the tile.
 
 .. list-table:: drops and counters
    :header-rows: 1
@@ -327,7 +328,8 @@ With 3 combining lanes (``LANES`` = 3) the block sustains one tile per 96
 ``clk_core`` cycles when the symbol port is never held. The latency from a
 tile's 12th accepted beat to the transfer of its 8th output beat is at most
 400 cycles when no earlier tile is still in the block and ``sym_ready`` is
-high.
+high. The measured figures are given in the BRAGA-IRC specification,
+Latency.
 
 Register port
 -------------
@@ -450,8 +452,9 @@ The STATUS reset value is the value read after a reset, in which
    * -
      - [1]
      - 1
-     - ``fb_en``, feedback (slice, cancel and recombine) on. Sampled at a
-       tile's beat 0.
+     - ``fb_en``, feedback on. Each user's estimate is sliced, and the
+       decision is regenerated and cancelled from the other user's. Sampled
+       at a tile's beat 0.
    * -
      - [6:4]
      - 2
