@@ -5,11 +5,14 @@ Before design work started, the plan was read against the BRAGA-IRC
 requirements by readers who had no part in writing it, with the aim of
 breaking it. Only faults that could be shown with a concrete failing case were
 kept, and the plan was changed to fix each one. A second reading of the
-revised plan gave DR-17 to DR-21.
+revised plan gave DR-17 to DR-21. DR-22 records a change of the architecture
+made after the first synthesis, with the argument that it keeps the function
+and the runs that cover it.
 
 Severity S marks a fault that breaks function or a sign-off target, and minor
 marks one that costs margin or leaves a gap in a budget. Testbench runs are
-named as selected with ``+test``.
+named as selected with ``+test``. All nine runs pass on commit
+8111fd6 in the sign-off's bench check.
 
 .. list-table::
    :header-rows: 1
@@ -43,13 +46,13 @@ named as selected with ``+test``.
        computes, and an output register set that a lane copies from. Channel
        estimates travel with the covariance. Both transfers fit inside the
        90-cycle interval.
-     - Run ``workload`` (tile interval of 96 or less) and a testbench
-       assertion on the solver's start interval in steady state.
+     - Run ``workload``: tile interval of 96 or less (80 on commit 8111fd6),
+       and no 30 tiles in steady state taking more than 30 x 90 + 45 cycles.
    * - DR-3
      - With the symbol ring full and the output held, the feedback unit
        stalls on lane 0's last RE. On release, lane 0 loads its next
-       coefficient set and overwrites the feedback unit's copy of its
-       whitened channels before that RE is cancelled.
+       coefficient set and overwrites the feedback unit's copy of the lane's
+       coefficients before that RE is cancelled.
      - S
      - A lane takes its next tile only after the feedback unit has retired
        the lane's last RE.
@@ -122,7 +125,8 @@ named as selected with ``+test``.
        coefficient load, about 14 cycles.
      - minor
      - The sum is itemized as 376 cycles in the specification.
-     - Run ``latency``, compared with the itemized sum.
+     - Run ``latency``, compared with the itemized sum (359 on commit
+       8111fd6, against 376 planned).
    * - DR-11
      - The 2x2 MMSE estimate is biased, about 0.8 of the symbol at a whitened
        gain of 4. An outer 16-QAM point then lands at 2.4 against a threshold
@@ -178,40 +182,79 @@ named as selected with ``+test``.
        ``rst_core_n`` can drop ``cfg_ack`` inside the master's setup window,
        or leave it high with zero data.
      - S
-     - ``rst_core_n`` is synchronized into clk_cfg and the handshake is
-       cleared synchronously. An acknowledge already on its way may complete
-       in the first two clk_cfg cycles with data read before the reset. The
-       core's read-data holding register has no reset.
-     - Run ``resets``, asserting ``rst_core_n`` in each cycle of a register
-       read and of a write, at the minimum reset length.
+     - Fixed. ``rst_core_n`` is synchronized into clk_cfg and the handshake
+       is cleared synchronously. An acknowledge already on its way may
+       complete in the first two clk_cfg cycles with data read before the
+       reset. The core's read-data holding register has no reset.
+     - Run ``resets``, asserting ``rst_core_n`` in each clk_cfg cycle of a
+       LOAD read and of a LOAD write, at 100 ns (the minimum) and 260 ns. An
+       acknowledge may open no later than the second clk_cfg edge of the
+       reset, a read returns the value from before the reset unless it
+       completes after it, and a write holds only if it completes after the
+       reset.
    * - DR-18
      - The order of the 12 beats of a tile was not defined, so the pilots
        and data REs could not be located.
      - S
-     - Beat n carries subcarrier n mod 4 of symbol n div 4, and the data REs
-       leave the symbol port in the same order.
-     - Every run, against the model's framing.
+     - Fixed. Beat n carries subcarrier n mod 4 of symbol n div 4, and the
+       data REs leave the symbol port in the same order.
+     - Every run that sends tiles (``workload``, ``mixed``, ``errors`` and
+       the others), each output beat matched bit exactly to the model's
+       framing of the same beats.
    * - DR-19
      - A BIST start with a partial tile left and the input idle never starts
        BIST, because the tile never completes.
      - S
-     - While a BIST start is pending, a partial tile with no beat for 256
-       cycles is dropped and counted in ``ERRORS.timeout_drops``.
-     - Run ``bist``, which stops the input inside a tile after the start.
+     - Fixed. While a BIST start is pending, a partial tile with no beat for
+       256 cycles is dropped and counted in ``ERRORS.timeout_drops``.
+     - Run ``bist``, which leaves a tile after 5 beats and then starts BIST.
+       ``smp_ready`` must fall between 256 cycles after the request and 260
+       after the acknowledge, BIST must pass and ``timeout_drops`` must read
+       1. The same partial tile left idle for 1,000 cycles without a start
+       stays open and completes.
    * - DR-20
      - With feedback off the soft symbols had an unknown gain, since only the
        slicer thresholds carried the MMSE bias.
      - S
-     - Both feedback settings give unit gain. The solver folds the MMSE bias
-       correction into the combining coefficients, so the slicer uses
+     - Fixed. Both feedback settings give unit gain. The solver folds the MMSE
+       bias correction into the combining coefficients, so the slicer uses
        nominal thresholds and the lane output is already unbiased.
-     - Run ``regs`` on the fbwindow case, whose two expected outputs come from
-       the model at the same scale.
+     - Runs ``regs`` (fbwindow case, feedback switched under traffic, both
+       settings) and ``mixed`` (feedback off), bit exact against the model.
+       The gain itself (0.945 to 0.969 with either setting) is a figure of
+       the model's error rate study and is not measured by a bench run.
    * - DR-21
      - The diagonal load of DR-1 had no register, so its value could be
        neither set nor verified.
      - minor
-     - LOAD at 0x0018, 16 bits in covariance code units, reset 8, sampled
-       with k at a tile's first beat.
-     - Run ``regs``, reading LOAD's reset value, and runs ``noisefree`` and
-       ``workload`` with the load applied.
+     - Fixed. LOAD at 0x0018, 16 bits in covariance code units, reset 8,
+       sampled with k at a tile's first beat.
+     - Run ``regs`` reads LOAD's reset value, writes all ones and the upper
+       half alone, and reads it again after a core reset. Runs ``noisefree``
+       (load 8) and ``workload`` (load 39) apply it, bit exact against the
+       model. A LOAD write under traffic, and so its sampling at a tile's
+       first beat, is not yet covered by a bench run.
+   * - DR-22
+     - After the first synthesis the feedback unit took 15,855 cells, more
+       than a lane. As planned it kept each lane's whitened channels w0 and
+       w1 (288 bits a lane), took the whitened data of every RE from the
+       lane, cancelled the other user's decision from it and applied the
+       matched filter again.
+     - minor
+     - Fixed. The feedback unit cancels after the matched filter, through
+       the Gram matrix, as ``z_u - g_uo d_o``. This is the same arithmetic
+       as cancelling on the whitened data, because
+       ``w_u^H (Y - w_o d_o) = z_u - g_uo d_o``, and in fixed point the two
+       differ only in rounding. Lanes pass z0 and z1 (complex, 24 bits) with
+       s0 and s1, the solver adds g01 to the coefficient set, and the
+       feedback unit keeps for each lane only g01, the inverse norms,
+       reliabilities, constellations, paired, fb_en and the sequence
+       number. It now takes 4,582 cells.
+     - Runs ``workload`` (every tile paired, 16-QAM, feedback on), ``mixed``
+       (unpaired tiles, mixed constellations, feedback off) and ``regs`` on
+       the fbwindow case (both settings), bit exact against the model on
+       commit 8111fd6. The model's check
+       compares the soft symbols with a floating-point computation of the
+       same cancellation (worst error 1.2% against a limit of 2%) and checks
+       the 35-bit width of the regeneration product. The error rate study
+       moved by at most 0.0002 with feedback on.
