@@ -85,7 +85,7 @@ early: $(BUILD)/detail.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $<
 
 function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 
 # CI: every step runs, and the last line counts them
 CI_STEPS := function detail eqcheck early check check-fails
