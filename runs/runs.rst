@@ -39,3 +39,33 @@ standard-cell area of the netlist named in the stage column, macros aside.
      - not run
      - 92,130 synthesized
      - 002_first_placement.rst
+   * - 3
+     - 8111fd6
+     - bench and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - 003_bench_and_mutants.rst
+   * - 4
+     - RTL of about 23:40
+     - GDS, sign-off slack
+     - +0.064 (slow), sign-off
+     - 0
+     - +0.029 (fast), sign-off
+     - 69 gcells over adjusted capacity, none over real
+     - 34 markers, extra rules unfinished
+     - 125,045 after repair
+     - 004_first_routed_pass.rst
+   * - 5
+     - 0b85bcb
+     - detailed placement
+     - -1.610
+     - -50.681
+     - -0.282
+     - not run
+     - not run
+     - 90,073 synthesized
+     - 005_estimator_placement.rst
