@@ -49,7 +49,8 @@ module irc_estimator (
 
     // tile control. The pilots are read in place until pil_ready, which rises once, in the
     // last step; a tile starts only when the output registers are free
-    wire       start = pil_valid & ~busy & (~est_valid | est_ready);
+    reg        pilots_fresh;
+    wire       start = pil_valid & pilots_fresh & ~busy & (~est_valid | est_ready);
     wire       advance = start | running;
     wire       paired = work_desc[DESC_PAIRED_BIT];
     wire       capturing = step > LAST_SQUARE_STEP;
@@ -64,6 +65,23 @@ module irc_estimator (
     wire       finish = scale_second & (scale_step == LAST_SQUARE_STEP[2:0]);
 
     assign pil_ready = running & (step == LAST_STEP);
+
+    // the pilot samples of the next step are selected a cycle ahead, so a tile starts only once
+    // its pilots have stood at the port for a cycle
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            pilots_fresh <= 1'b0;
+        else
+            pilots_fresh <= pil_valid & ~pil_ready;
+    end
+
+    reg [3:0] step_next;
+
+    always @(*) begin
+        step_next = step;
+        if (advance & step_end)
+            step_next = (step == LAST_STEP) ? 4'd0 : step + 4'd1;
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -138,8 +156,6 @@ module irc_estimator (
     // b = y0 - y11 and e = y3 - y8, unpaired also d = a - c with a = y0 + y11 and c = y3 + y8.
     // The capture steps form a, c and a + c. Component i = 2 side + im sits at [14i+13:14i]
     // of the vector bus and at [13i+12:13i] of the others
-    wire [1:0]  x_antenna = X_ANTENNA[2*step +: 2];
-    wire [1:0]  y_antenna = Y_ANTENNA[2*step +: 2];
     wire        add_pairs = capturing | (vector == 2'd2);
     wire        subtract_halves = (vector != 2'd0);
     wire [51:0] first_bus;
@@ -152,11 +168,19 @@ module irc_estimator (
             localparam integer SIDE = part / 2;
             localparam integer IMAGINARY = part % 2;
 
-            wire        [1:0]  antenna = (SIDE == 1) ? y_antenna : x_antenna;
-            wire signed [11:0] y0 = pil_data[24*antenna + 12*IMAGINARY +: 12];
-            wire signed [11:0] y3 = pil_data[96 + 24*antenna + 12*IMAGINARY +: 12];
-            wire signed [11:0] y8 = pil_data[192 + 24*antenna + 12*IMAGINARY +: 12];
-            wire signed [11:0] y11 = pil_data[288 + 24*antenna + 12*IMAGINARY +: 12];
+            wire        [1:0]  antenna = (SIDE == 1) ? Y_ANTENNA[2*step_next +: 2] : X_ANTENNA[2*step_next +: 2];
+            reg  signed [11:0] y0;
+            reg  signed [11:0] y3;
+            reg  signed [11:0] y8;
+            reg  signed [11:0] y11;
+
+            always @(posedge clk) begin
+                y0 <= pil_data[24*antenna + 12*IMAGINARY +: 12];
+                y3 <= pil_data[96 + 24*antenna + 12*IMAGINARY +: 12];
+                y8 <= pil_data[192 + 24*antenna + 12*IMAGINARY +: 12];
+                y11 <= pil_data[288 + 24*antenna + 12*IMAGINARY +: 12];
+            end
+
             wire signed [12:0] first = add_pairs ? y0 + y11 : y0 - y11;
             wire signed [12:0] second = add_pairs ? y3 + y8 : y3 - y8;
             wire signed [13:0] sum = subtract_halves ? first - second : first + second;
