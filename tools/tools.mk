@@ -70,3 +70,12 @@ $(BUILD)/lanes_%/$(TOP).v: tools/synth.tcl $(RTL_FILES) $(SDC_func) constraints/
 	SYNTH_LIBS="$(LIBS_SLOW)" SYNTH_LEFS="$(LEFS)" SYNTH_SDC=$(SDC_func) SYNTH_DONT_USE="$(DONT_USE)" \
 	CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) THREADS=$(THREADS) \
 	$(SYNTHESIS) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+# options of the layout tool that the back-end scripts take from the environment: a skew bound
+# for the tree builder (unbounded it spends skew on timing), and extraction that goes on past
+# connection faults so that sign-off's own checks can report them
+export CTS_TOOL_OPTIONS := -max_skew 0.05
+export EXTRACTION_TOOL_OPTIONS := -allow_connection_faults
+
+# four-state simulation of the final netlist: FILE_LIST, TOP, LOG
+four_state_simulation = $(SIMULATOR) sim -f $(1) --top $(2) -nospecify --threads $(THREADS) > $(3) 2>&1
