@@ -87,6 +87,13 @@ early: $(BUILD)/detail.def
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 
+# the whole sign-off on the final layout, then the project's own checks on it
+.PHONY: signoff
+signoff: $(BUILD)/final.def $(BUILD)/final.gds
+	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory check check-backend check-backend-fails || status=1; \
+	exit $$status
+
 # CI: every step runs, and the last line counts them
 CI_STEPS := function detail eqcheck early check check-fails
 .PHONY: ci
