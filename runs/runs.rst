@@ -69,3 +69,13 @@ standard-cell area of the netlist named in the stage column, macros aside.
      - not run
      - 90,073 synthesized
      - 005_estimator_placement.rst
+   * - 6
+     - 06eb03c
+     - detailed placement
+     - -0.184
+     - -7.816
+     - -0.282
+     - not run
+     - not run
+     - 90,334 synthesized
+     - 005_estimator_placement.rst
