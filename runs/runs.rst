@@ -79,3 +79,13 @@ standard-cell area of the netlist named in the stage column, macros aside.
      - not run
      - 90,334 synthesized
      - 005_estimator_placement.rst
+   * - 7
+     - 06eb03c
+     - GDS
+     - +0.199 (slow, flow)
+     - 0
+     - +0.037 (fast, flow)
+     - 409 congested gcells, 249 in bank gaps
+     - 12 router violations
+     - 117,711 after ECO
+     - 007_routed_current.rst
