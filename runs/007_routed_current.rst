@@ -39,9 +39,8 @@ clock tree 8 s, repair 23 s, global route 30 s, detailed route 23 s, antenna 5 s
      - +0.199 / +2.471
      - +0.132 / +0.037
 
-The repair after the tree leaves -1.13 ns by placement estimates and global route recovers it,
-as the signoff notes for this kit lead one to expect: the repair works on wires taken worse than
-the router makes them.
+The repair after the tree leaves -1.13 ns by placement estimates, and global route recovers it:
+the repair works on wires taken worse than the router makes them.
 
 - Hold into the macros (DR-8): 1,775 delay cells, against the planned 2,200.
 - Global route (DR-15): 409 congested gcells, 249 of them in the bank gaps; the router reports
@@ -53,5 +52,5 @@ the router makes them.
   from run 4 these are the pins on the grid's via stacks. Open.
 - Antenna: 0 net and 0 pin violations.
 
-Not run on this layout: the whole sign-off (a run of its timing and layout checks was started;
-its result is in run 8 if it landed), DRC, LVS, power, IR and current density.
+Not run on this layout: the whole sign-off, DRC, LVS, power, IR and current density. Sign-off's
+size, placement, structure and grid checks were run on it and passed.

@@ -89,3 +89,13 @@ standard-cell area of the netlist named in the stage column, macros aside.
      - 12 router violations
      - 117,711 after ECO
      - 007_routed_current.rst
+   * - 8
+     - 06eb03c
+     - sign-off layout and timing checks
+     - -0.018 (sign-off, slow)
+     - -0.018
+     - met
+     - 
+     - 12 shorts
+     - 
+     - 008_layout_checks.rst
