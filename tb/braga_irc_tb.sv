@@ -114,6 +114,10 @@ module braga_irc_tb;
 
   always @(posedge clk_core) core_cycle <= core_cycle + 1;
 
+  // Each run is a process of its own, because the simulator compiles a process with every task
+  // it calls inlined, and one process for all runs takes the compiler most of an hour.
+  event run_start;
+
   initial begin
     int seed;
     longint limit;
@@ -134,18 +138,85 @@ module braga_irc_tb;
     join_none
     bench_init();
     case (test_name)
-      "workload": run_workload();
-      "latency": run_latency();
-      "mixed": run_mixed();
-      "backpressure": run_backpressure();
-      "regs": run_regs();
-      "resets": run_resets();
-      "bist": run_bist();
-      "errors": run_errors();
-      "noisefree": run_noisefree();
-      default: fail($sformatf("unknown test '%s'", test_name));
+      "workload", "latency", "mixed", "backpressure", "regs", "resets", "bist", "errors", "noisefree":
+        -> run_start;
+      default: begin
+        fail($sformatf("unknown test '%s'", test_name));
+        finish_run();
+      end
     endcase
-    finish_run();
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "workload") begin
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "latency") begin
+      run_latency();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "mixed") begin
+      run_mixed();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "backpressure") begin
+      run_backpressure();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "regs") begin
+      run_regs();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "resets") begin
+      run_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "bist") begin
+      run_bist();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "errors") begin
+      run_errors();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "noisefree") begin
+      run_noisefree();
+      finish_run();
+    end
   end
 
 endmodule

@@ -45,6 +45,7 @@
   drive_item_t drive_q [$];
   int          drive_gap_pct;
   bit          drive_pause;
+  longint      drive_hold_at;
   longint      beats_accepted;
   longint      last_progress;
   int          next_tile_id;
@@ -90,6 +91,14 @@
 
   // register port state
   bit          cfg_busy;
+  cfg_op_t     cfg_ops [$];
+  logic [31:0] cfg_results [$];
+  int          cfg_requests;
+  int          cfg_served;
+  int          cfg_master_state;
+  int          cfg_op_index;
+  int          cfg_cycles;
+  int          cfg_bound;
   realtime     cfg_last_ack_time;
   realtime     cfg_last_raise_time;
   bit          cfg_prev_ack;
@@ -170,6 +179,7 @@
     scan_in = '0;
     drive_gap_pct = 0;
     drive_pause = 1'b0;
+    drive_hold_at = -1;
     beats_accepted = 0;
     last_progress = 0;
     next_tile_id = 0;
@@ -201,6 +211,12 @@
     window_new_tiles = 0;
     window_old_tiles = 0;
     cfg_busy = 1'b0;
+    cfg_requests = 0;
+    cfg_served = 0;
+    cfg_master_state = 0;
+    cfg_op_index = 0;
+    cfg_cycles = 0;
+    cfg_bound = 8;
     cfg_last_ack_time = -1000.0;
     cfg_last_raise_time = 0;
     cfg_prev_ack = 1'b0;
@@ -348,6 +364,26 @@
       seen[tile_key(c, t)] = 1'b1;
     end
     return 1'b0;
+  endfunction
+
+  // tiles before the first that repeats a (sector, index)
+  function automatic int first_repeat(bench_case c);
+    bit seen [logic [8:0]];
+    for (int t = 0; t < c.tiles; t++) begin
+      if (seen.exists(tile_key(c, t))) return t;
+      seen[tile_key(c, t)] = 1'b1;
+    end
+    return c.tiles;
+  endfunction
+
+  // first tile whose table entry in the case's configuration is unpaired
+  function automatic int first_unpaired(bench_case c);
+    logic [4:0] entry [logic [8:0]];
+    foreach (c.cfg_addr[i])
+      if (c.cfg_addr[i] >= A_TABLE && c.cfg_addr[i] < A_TABLE + 16'h0800) entry[9'((c.cfg_addr[i] - A_TABLE) / 4)] = c.cfg_data[i][4:0];
+    for (int t = 0; t < c.tiles; t++)
+      if (!entry.exists(tile_key(c, t)) || entry[tile_key(c, t)][0] == 1'b0) return t;
+    return -1;
   endfunction
 
   task automatic require_clean(bench_case c);
@@ -508,7 +544,7 @@
     // sample beat for the coming edge
     if (rst_core_n !== 1'b1) begin
       smp_valid = 1'b0;
-    end else if (drive_q.size() != 0 && !drive_pause
+    end else if (drive_q.size() != 0 && !drive_pause && beats_accepted != drive_hold_at
                  && !(drive_gap_pct != 0 && $urandom_range(99) < drive_gap_pct)) begin
       smp_valid = 1'b1;
       {smp_tag, smp_data} = drive_q[0].beat;
@@ -648,40 +684,72 @@
     #(CFG_DRIVE);
   endtask
 
-  // transfers back to back, cfg_req kept high between them
+  // The master is one process that serves queued transfers, back to back with cfg_req kept high,
+  // so that the simulator compiles the handshake once and not at every call.
+  always @(posedge clk_cfg) begin
+    #(CFG_DRIVE);
+    cfg_master_tick();
+  end
+
+  task automatic cfg_raise();
+    cfg_op_t op;
+    op = cfg_ops[cfg_op_index];
+    cfg_req = 1'b1;
+    cfg_we = op.we;
+    cfg_addr = op.addr;
+    cfg_wdata = op.data;
+    cfg_bound = (cfg_op_index == 0 && $realtime - cfg_last_ack_time > 6 * CFG_PERIOD - 1.0) ? 8 : 14;
+    cfg_last_raise_time = $realtime;
+    cfg_cycles = 0;
+    cfg_master_state = 1;
+  endtask
+
+  task automatic cfg_master_tick();
+    case (cfg_master_state)
+      0: begin
+        if (monitors_on && cfg_served != cfg_requests) begin
+          cfg_op_index = 0;
+          cfg_raise();
+        end
+      end
+      1: begin
+        cfg_cycles++;
+        if (cfg_ack === 1'b1) begin
+          if (cfg_cycles > cfg_bound)
+            fail($sformatf("cfg_ack for %04h in the %0dth clk_cfg cycle after cfg_req, later than %0d", cfg_addr,
+                           cfg_cycles, cfg_bound));
+          cfg_last_ack_time = $realtime;
+          cfg_results.push_back(cfg_rdata);
+          cfg_master_state = 2;
+        end else if (cfg_cycles >= 400) begin
+          fail($sformatf("no cfg_ack for %s of %04h", access_name(cfg_we), cfg_addr));
+          cfg_req = 1'b0;
+          cfg_served = cfg_requests;
+          cfg_master_state = 0;
+        end
+      end
+      default: begin
+        // the acknowledge cycle has ended
+        cfg_op_index++;
+        if (cfg_op_index < cfg_ops.size()) begin
+          cfg_raise();
+        end else begin
+          cfg_req = 1'b0;
+          cfg_served = cfg_requests;
+          cfg_master_state = 0;
+        end
+      end
+    endcase
+  endtask
+
   task automatic cfg_run(cfg_op_t ops [$], output logic [31:0] rdata [$]);
-    int cycles;
-    int bound;
     wait (!cfg_busy);
     cfg_busy = 1'b1;
-    rdata.delete();
-    cfg_step();
-    foreach (ops[i]) begin
-      cfg_req = 1'b1;
-      cfg_we = ops[i].we;
-      cfg_addr = ops[i].addr;
-      cfg_wdata = ops[i].data;
-      bound = (i == 0 && $realtime - cfg_last_ack_time > 6 * CFG_PERIOD - 1.0) ? 8 : 14;
-      cfg_last_raise_time = $realtime;
-      cycles = 0;
-      do begin
-        cfg_step();
-        cycles++;
-      end while (cfg_ack !== 1'b1 && cycles < 400);
-      if (cfg_ack !== 1'b1) begin
-        fail($sformatf("no cfg_ack for %s of %04h", access_name(ops[i].we), ops[i].addr));
-        break;
-      end
-      if (cycles > bound)
-        fail($sformatf("cfg_ack for %04h in the %0dth clk_cfg cycle after cfg_req, later than %0d", ops[i].addr,
-                       cycles, bound));
-      cfg_last_ack_time = $realtime;
-      rdata.push_back(cfg_rdata);
-
-      // the acknowledge cycle ends before anything changes
-      cfg_step();
-    end
-    cfg_req = 1'b0;
+    cfg_ops = ops;
+    cfg_results.delete();
+    cfg_requests++;
+    wait (cfg_served == cfg_requests);
+    rdata = cfg_results;
     cfg_busy = 1'b0;
   endtask
 
@@ -729,8 +797,11 @@
       expect_data[c.cfg_addr[i]] = data;
     end
     cfg_run(ops, rdata);
+
+    // the register run checks the table in full, so a large case reads back a sample
     ops.delete();
-    foreach (expect_data[a]) ops.push_back({1'b0, a, 32'd0});
+    foreach (expect_data[a])
+      if (expect_data.num() <= 100 || a[5:2] == 4'd0 || a < A_TABLE) ops.push_back({1'b0, a, 32'd0});
     cfg_run(ops, rdata);
     foreach (ops[i]) begin
       logic [31:0] mask;
@@ -777,7 +848,10 @@
   task automatic cfg_reset(real length);
     rst_cfg_n = 1'b0;
     cfg_req = 1'b0;
-    #(length);
+    #(0.2);
+    if (cfg_ack !== 1'b0 || cfg_rdata !== 32'd0)
+      fail($sformatf("cfg_ack %b cfg_rdata %08h just after rst_cfg_n fell", cfg_ack, cfg_rdata));
+    #(length - 0.2);
     rst_cfg_n = 1'b1;
     cfg_last_ack_time = $realtime;
   endtask
