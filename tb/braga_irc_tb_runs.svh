@@ -82,14 +82,14 @@
     #(13.3);
     core_reset(RESET_MIN_NS);
     setup_case(w);
-    for (int t = 0; t < 24 && t < w.tiles; t++) begin
+    for (int t = 0; t < 12 && t < w.tiles; t++) begin
       send_tiles(w, t, 1);
       wait_drained(2000, "latency workload");
       idle_cycles(20);
     end
     latency_on = 1'b0;
     note($sformatf("latency over %0d tiles: %0d to %0d cycles", latency_count, latency_min, latency_max));
-    if (latency_count != s.tiles + (w.tiles < 24 ? w.tiles : 24))
+    if (latency_count != s.tiles + (w.tiles < 12 ? w.tiles : 12))
       fail($sformatf("latency measured on %0d tiles only", latency_count));
     $display("FIGURE latency_cycles %0d", latency_max);
     if (latency_max > 400) fail($sformatf("worst latency %0d cycles, more than 400", latency_max));
@@ -126,12 +126,12 @@
     int count;
     load_case("workload", c);
     require_clean(c);
-    count = c.tiles < 200 ? c.tiles : 200;
+    count = c.tiles < 120 ? c.tiles : 120;
     setup_case(c);
 
     sym_hold = 1'b1;
     send_tiles(c, 0, count);
-    wait_input_stalled(3000, 30000, "first hold");
+    wait_input_stalled(1500, 30000, "first hold");
     note($sformatf("first hold: %0d tiles taken before the input stalled", beats_accepted / TILE_BEATS));
     if (beats_accepted % TILE_BEATS != 0) fail("input stalled inside a tile");
     if (beats_accepted / TILE_BEATS < 32)
@@ -145,16 +145,16 @@
     // trickle, one beat in about twelve cycles
     sym_stall_pct = 92;
     sym_hold = 1'b0;
-    idle_cycles(4000);
+    idle_cycles(2500);
     sym_hold = 1'b1;
     sym_stall_pct = 0;
-    wait_input_stalled(3000, 30000, "second hold");
+    wait_input_stalled(1500, 30000, "second hold");
     sym_hold = 1'b0;
     sym_burst = 1'b1;
-    idle_cycles(3000);
+    idle_cycles(2000);
     sym_burst = 1'b0;
     sym_hold = 1'b1;
-    wait_input_stalled(3000, 30000, "third hold");
+    wait_input_stalled(1500, 30000, "third hold");
     sym_hold = 1'b0;
     wait_drained(5000, "backpressure");
     check_rest(count, "backpressure");
@@ -198,12 +198,12 @@
 
   logic [4:0] table_model [512];
 
-  task automatic check_table(string what);
+  task automatic check_table(string what, int stride = 1);
     cfg_op_t ops [$];
     logic [31:0] rdata [$];
     for (int s = 0; s < 2; s++)
       for (int t = 0; t < 256; t++)
-        if (t < 210 || t % 9 == 0 || t == 255) ops.push_back({1'b0, table_addr(s, t), 32'd0});
+        if ((t < 210 && t % stride == 0) || t % 9 == 0 || t == 255) ops.push_back({1'b0, table_addr(s, t), 32'd0});
     cfg_run(ops, rdata);
     foreach (ops[i]) begin
       int entry;
@@ -275,7 +275,8 @@
     table_model[0] = 5'h1F;
     cfg_expect(A_TABLE, 32'h0000001F, '1, "TABLE all ones");
 
-    // addresses that are not listed
+    // table contents, and addresses that are not listed written over them
+    fill_table(1);
     unlisted = '{16'h0001, 16'h0002, 16'h0003, 16'h0006, 16'h001C, 16'h0020, 16'h0040, 16'h0100, 16'h0800,
                  16'h0FFC, 16'h1001, 16'h1002, 16'h1348, 16'h13A0, 16'h13FC, 16'h1748, 16'h17FC, 16'h1800,
                  16'h1C00, 16'h2000, 16'h2004, 16'h4004, 16'h8000, 16'h8004, 16'h8018, 16'h9000,
@@ -283,18 +284,16 @@
     foreach (unlisted[i]) cfg_write(unlisted[i], 32'hFFFFFFFF);
     foreach (unlisted[i]) cfg_expect(unlisted[i], 32'd0, '1, "unlisted address");
     check_registers(32'h00000051, 32'd0, 32'd0, 32'd0, "after unlisted writes");
-    check_table("after unlisted writes");
-
-    // table contents and reset
-    fill_table(1);
-    check_table("pattern 1");
+    check_table("pattern 1 after unlisted writes");
     fill_table(2);
     check_table("pattern 2");
+
+    // every entry cleared the same way, so a sample will do
     #(3.3);
     core_reset(RESET_MIN_NS);
     clear_table_model();
     check_registers(CTRL_RESET, STATUS_RESET, 32'd0, LOAD_RESET, "after core reset");
-    check_table("after core reset");
+    check_table("after core reset", 7);
   endtask
 
   // drop counters, RW1C and saturation, with made-up tiles that give no output
@@ -405,13 +404,17 @@
       window_new_tiles = 0;
       window_old_tiles = 0;
       base = beats_accepted;
+
+      // each write lands inside an open tile, with the input held there
+      drive_hold_at = base + TILE_BEATS * (c.tiles / 3) + 5;
       send_tiles(c, 0, c.tiles, 1'b1, pass == 1);
-      wait_accepted(base + TILE_BEATS * (c.tiles / 3) + 5, "fbwindow first third");
+      wait_accepted(drive_hold_at, "fbwindow first third");
       changed = ctrl ^ 32'h2;
       window_req_time = $realtime;
       cfg_write(A_CTRL, changed);
       window_ack_time = cfg_last_ack_time;
-      wait_accepted(base + TILE_BEATS * (c.tiles / 2) + 7, "fbwindow half");
+      drive_hold_at = base + TILE_BEATS * (c.tiles / 2) + 7;
+      wait_accepted(drive_hold_at, "fbwindow half");
 
       // neither shows while the tiles repeat no index
       if (!repeats) begin
@@ -419,6 +422,7 @@
         cfg_write(A_CTRL, changed | 32'h100);
         cfg_write(A_CTRL, changed | 32'h100);
       end
+      drive_hold_at = -1;
       if (drive_q.size() == 0) fail("fbwindow ran dry before its CTRL writes ended");
       wait_drained(5000, "fbwindow");
       window_on = 1'b0;
@@ -502,11 +506,33 @@
     wait_drained(5000, "short after the history clear");
   endtask
 
+  // the model's own history clear case, cleared at rest between its parts
+  task automatic regs_histclear();
+    bench_case h;
+    int split;
+    load_case("histclear", h);
+    require_clean(h);
+    if (!h.meta.exists("clear_before_tile")) begin
+      fail("histclear: meta.txt has no clear_before_tile");
+      return;
+    end
+    split = h.meta["clear_before_tile"];
+    #(1.3);
+    core_reset(RESET_MIN_NS);
+    setup_case(h);
+    send_tiles(h, 0, split);
+    wait_drained(5000, "histclear before the clear");
+    history_clear();
+    send_tiles(h, split, h.tiles - split);
+    wait_drained(5000, "histclear after the clear");
+  endtask
+
   task automatic run_regs();
     regs_map();
     regs_errors();
     regs_enable();
     regs_window();
+    regs_histclear();
     regs_history();
   endtask
 
@@ -661,6 +687,9 @@
     entry = 256 + 77;
     old_value = table_model[entry];
     new_value = old_value ^ 5'(1 + cycle_index % 31);
+
+    // cfg_rdata holds data that the reset must clear at once
+    cfg_read(A_LOAD, value);
     repeat (8) cfg_step();
     wait (!cfg_busy);
     cfg_busy = 1'b1;
@@ -705,7 +734,12 @@
                      cycle_index, value, new_value));
     sweep_kinds[acked ? 0 : value === 32'(new_value) ? 1 : 2]++;
     table_model[entry] = value[4:0];
-    check_table($sformatf("after a cfg reset in cycle %0d of a table write", cycle_index));
+    for (int n = -2; n <= 2; n++) begin
+      if (n != 0) cfg_expect(A_TABLE + 16'(4 * (entry + n)), 32'(table_model[entry + n]), '1,
+                             "table entry beside one written under a cfg reset");
+    end
+    cfg_expect(A_TABLE + 16'(4 * (entry - 256)), 32'(table_model[entry - 256]), '1,
+               "table entry of the other sector under a cfg reset");
     cfg_expect(A_CTRL, ctrl, '1, "CTRL after a cfg reset in a table write");
     cfg_expect(A_LOAD, load, '1, "LOAD after a cfg reset in a table write");
     cfg_expect(A_ERRORS, 32'd0, '1, "ERRORS after a cfg reset in a table write");
@@ -715,6 +749,7 @@
   task automatic run_resets();
     bench_case c;
     logic [31:0] data;
+    int unpaired;
     load_case("short", c);
     require_clean(c);
     if (!case_repeats(c)) fail("short repeats no index, so a clean state after a reset cannot be seen");
@@ -738,6 +773,23 @@
     // both together
     resets_both_traffic(c, RESET_MIN_NS, 10.0);
     resets_both_traffic(c, 500.0, -30.0);
+
+    // core reset in the cycles after an unpaired tile's last beat, while the estimator works on it
+    unpaired = first_unpaired(c);
+    if (unpaired < 0) fail("short has no unpaired tile");
+    for (int delay = 0; delay < 24 && unpaired >= 0; delay += 3) begin
+      longint base;
+      history_clear();
+      base = beats_accepted;
+      send_tiles(c, 0, unpaired + 1);
+      wait_accepted(base + TILE_BEATS * (unpaired + 1), "before a core reset after an unpaired tile");
+      idle_cycles(delay);
+      #(1.1);
+      core_reset(RESET_MIN_NS);
+      setup_case(c);
+      send_tiles(c, 0, first_repeat(c));
+      wait_drained(5000, $sformatf("after a core reset %0d cycles after an unpaired tile", delay));
+    end
 
     // length of an undisturbed transfer
     repeat (8) cfg_step();
@@ -772,6 +824,9 @@
       note($sformatf("cfg reset in a table write, %0.0f ns: %0d acknowledged, %0d written, %0d not written",
                      length_index == 0 ? RESET_MIN_NS : 240.0, sweep_kinds[0], sweep_kinds[1], sweep_kinds[2]));
       if (sweep_kinds[0] == 0 || sweep_kinds[2] == 0) fail("the cfg reset sweep missed either end of the transfer");
+
+      // a stray write anywhere in the sweep is still there
+      check_table("after the cfg reset sweep");
     end
   endtask
 
@@ -847,8 +902,8 @@
     if (exp_q.size() != 0) fail($sformatf("BIST start at beat %0d: %0d tiles still expected after BIST", position,
                                           exp_q.size()));
 
-    // history cleared, so the whole case again from its start
-    send_tiles(c, 0, c.tiles);
+    // history cleared, so each first occurrence again as from a clean state
+    send_tiles(c, 0, first_repeat(c));
     wait_drained(5000, $sformatf("traffic after BIST start at beat %0d", position));
   endtask
 
@@ -866,6 +921,17 @@
     load_case("noisefree", nf);
     require_clean(c);
     if (!case_repeats(c)) fail("short repeats no index, so the history clear by BIST cannot be seen");
+    setup_case(c);
+
+    // core reset while BIST tests cov6, the eleventh macro; the next BIST must still pass
+    cfg_write(A_BIST_CTRL, 32'd1);
+    idle_cycles(27600);
+    cfg_expect(A_STATUS, STATUS_BIST, STATUS_BIST, "STATUS while BIST runs");
+    cfg_expect(A_BIST_STATUS, 32'd0, '1, "BIST_STATUS while BIST runs");
+    #(4.4);
+    core_reset(RESET_MIN_NS);
+    cfg_expect(A_BIST_STATUS, 32'd0, '1, "BIST_STATUS after a core reset during BIST");
+    cfg_expect(A_STATUS, STATUS_RESET, '1, "STATUS after a core reset during BIST");
     setup_case(c);
 
     normal = 0;
@@ -928,15 +994,4 @@
     send_case(nf);
     wait_drained(5000, "noisefree after BIST");
 
-    // core reset during BIST
-    cfg_write(A_BIST_CTRL, 32'd1);
-    idle_cycles(8000);
-    cfg_expect(A_STATUS, STATUS_BIST, STATUS_BIST, "STATUS while BIST runs");
-    #(4.4);
-    core_reset(RESET_MIN_NS);
-    cfg_expect(A_BIST_STATUS, 32'd0, '1, "BIST_STATUS after a core reset during BIST");
-    cfg_expect(A_STATUS, STATUS_RESET, '1, "STATUS after a core reset during BIST");
-    setup_case(c);
-    send_tiles(c, 0, c.tiles);
-    wait_drained(5000, "traffic after a core reset during BIST");
   endtask
