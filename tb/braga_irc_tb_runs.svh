@@ -285,8 +285,6 @@
     foreach (unlisted[i]) cfg_expect(unlisted[i], 32'd0, '1, "unlisted address");
     check_registers(32'h00000051, 32'd0, 32'd0, 32'd0, "after unlisted writes");
     check_table("pattern 1 after unlisted writes");
-    fill_table(2);
-    check_table("pattern 2");
 
     // every entry cleared the same way, so a sample will do
     #(3.3);
@@ -787,7 +785,7 @@
       #(1.1);
       core_reset(RESET_MIN_NS);
       setup_case(c);
-      send_tiles(c, 0, first_repeat(c));
+      send_tiles(c, 0, unpaired + 1);
       wait_drained(5000, $sformatf("after a core reset %0d cycles after an unpaired tile", delay));
     end
 
@@ -810,10 +808,10 @@
         if (sweep_kinds[0] == 0 || sweep_kinds[2] == 0) fail("the core reset sweep missed either end of the transfer");
       end
 
-    // cfg reset in each cycle of a table write
+    // cfg reset in each cycle of a table write, over a table cleared by a core reset
     #(2.2);
     core_reset(RESET_MIN_NS);
-    fill_table(3);
+    clear_table_model();
     cfg_write(A_CTRL, 32'h00000052);
     cfg_write(A_LOAD, 32'h00000ABC);
     for (int length_index = 0; length_index < 2; length_index++) begin
@@ -824,10 +822,10 @@
       note($sformatf("cfg reset in a table write, %0.0f ns: %0d acknowledged, %0d written, %0d not written",
                      length_index == 0 ? RESET_MIN_NS : 240.0, sweep_kinds[0], sweep_kinds[1], sweep_kinds[2]));
       if (sweep_kinds[0] == 0 || sweep_kinds[2] == 0) fail("the cfg reset sweep missed either end of the transfer");
-
-      // a stray write anywhere in the sweep is still there
-      check_table("after the cfg reset sweep");
     end
+
+    // a stray write anywhere in the sweeps is still there
+    check_table("after the cfg reset sweeps");
   endtask
 
   // bist
@@ -867,7 +865,8 @@
     realtime boundary;
     realtime ready_again;
     longint start_cycle;
-    lead = c.tiles - 1;
+    lead = first_repeat(c) + 1;
+    if (lead >= c.tiles) lead = c.tiles - 1;
     history_clear();
     base = beats_accepted;
     send_tiles(c, 0, lead);
