@@ -44,7 +44,6 @@
   // sample driver state
   drive_item_t drive_q [$];
   int          drive_gap_pct;
-  bit          drive_pause;
   longint      drive_hold_at;
   longint      beats_accepted;
   longint      last_progress;
@@ -178,7 +177,6 @@
     test_mode = 1'b0;
     scan_in = '0;
     drive_gap_pct = 0;
-    drive_pause = 1'b0;
     drive_hold_at = -1;
     beats_accepted = 0;
     last_progress = 0;
@@ -544,7 +542,7 @@
     // sample beat for the coming edge
     if (rst_core_n !== 1'b1) begin
       smp_valid = 1'b0;
-    end else if (drive_q.size() != 0 && !drive_pause && beats_accepted != drive_hold_at
+    end else if (drive_q.size() != 0 && beats_accepted != drive_hold_at
                  && !(drive_gap_pct != 0 && $urandom_range(99) < drive_gap_pct)) begin
       smp_valid = 1'b1;
       {smp_tag, smp_data} = drive_q[0].beat;

@@ -862,8 +862,6 @@
     longint base;
     int id;
     int lead;
-    realtime boundary;
-    realtime ready_again;
     longint start_cycle;
     lead = first_repeat(c) + 1;
     if (lead >= c.tiles) lead = c.tiles - 1;
@@ -877,11 +875,9 @@
     end
     wait_accepted(base + TILE_BEATS * lead + position, "before the BIST start");
     cfg_write(A_BIST_CTRL, 32'd1);
-    boundary = cfg_last_ack_time;
     if (position > 0) begin
       push_beats(c, lead, position, TILE_BEATS - position, id);
       wait_accepted(base + TILE_BEATS * (lead + 1), $sformatf("rest of the tile at BIST start %0d", position));
-      boundary = last_accept_time;
     end
     idle_cycles(3);
     start_cycle = core_cycle;
