@@ -53,3 +53,19 @@ each still to be answered by a better test:
    * - 105
      - ``irc_mbist`` lead state's write
      - as 28
+
+After the bench was split
+-------------------------
+
+The bench then gave each run its own process and ran its register master as one process, which
+took the compile from about half an hour to about 100 s. ``make function`` on commit 1acdc7f:
+
+.. code-block:: text
+
+   PASS  bench        13 of 13 items passed, 89 s
+   PASS  mutants      2 of 2 items passed, 302 s
+   figures: bench_tile_interval_cycles=80 bench_latency_cycles=360
+
+Mutants 14 and 19 are now caught (the bench resets the core while BIST tests cov6, and checks
+cfg_ack right after a cfg reset). Survivors 8, 28, 96 and 105 remain: 28 and 105 need a forced
+macro fault, which the bench cannot reach without hierarchical access.
