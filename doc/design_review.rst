@@ -232,8 +232,12 @@ named as selected with ``+test``. All nine runs pass on commit
      - Run ``regs`` reads LOAD's reset value, writes all ones and the upper
        half alone, and reads it again after a core reset. Runs ``noisefree``
        (load 8) and ``workload`` (load 39) apply it, bit exact against the
-       model. A LOAD write under traffic, and so its sampling at a tile's
-       first beat, is not yet covered by a bench run.
+       model. Run ``regs`` also writes LOAD under traffic (loadwindow
+       case), once with the input held inside a tile and once with it
+       running. Each tile must match the model's output for the LOAD
+       sampled at its first beat, the old value if that beat came before
+       the request and the new one if it came after the acknowledge, and
+       no tile may have the old value after one with the new.
    * - DR-22
      - After the first synthesis the feedback unit took 15,855 cells, more
        than a lane. As planned it kept each lane's whitened channels w0 and

@@ -71,6 +71,7 @@
   bit          sym_was_stalled;
   logic [75:0] sym_stalled_word;
   longint      tiles_done;
+  longint      last_out_cycle;
   longint      done_cycle [$];
   bit          record_done;
 
@@ -106,6 +107,7 @@
   // bist watch on smp_ready
   bit          bist_watch;
   realtime     bist_ready_high_time;
+  longint      bist_ready_high_cycle;
 
   function automatic longint watchdog_cycles(string name);
     case (name)
@@ -197,6 +199,7 @@
     sym_was_stalled = 1'b0;
     sym_stalled_word = '0;
     tiles_done = 0;
+    last_out_cycle = 0;
     record_done = 1'b0;
     latency_on = 1'b0;
     latency_max = 0;
@@ -221,6 +224,7 @@
     cfg_prev_rdata = '0;
     bist_watch = 1'b0;
     bist_ready_high_time = 0;
+    bist_ready_high_cycle = 0;
     for (int i = 0; i < MAX_IN; i++) in_file[i] = '0;
     for (int i = 0; i < MAX_OUT; i++) out_file[i] = '0;
     for (int i = 0; i < MAX_CFG; i++) cfg_file[i] = '0;
@@ -374,13 +378,13 @@
     return c.tiles;
   endfunction
 
-  // first tile whose table entry in the case's configuration is unpaired
-  function automatic int first_unpaired(bench_case c);
+  // first tile whose table entry in the case's configuration is paired, or unpaired
+  function automatic int first_pairing(bench_case c, bit paired);
     logic [4:0] entry [logic [8:0]];
     foreach (c.cfg_addr[i])
       if (c.cfg_addr[i] >= A_TABLE && c.cfg_addr[i] < A_TABLE + 16'h0800) entry[9'((c.cfg_addr[i] - A_TABLE) / 4)] = c.cfg_data[i][4:0];
     for (int t = 0; t < c.tiles; t++)
-      if (!entry.exists(tile_key(c, t)) || entry[tile_key(c, t)][0] == 1'b0) return t;
+      if ((entry.exists(tile_key(c, t)) ? entry[tile_key(c, t)][0] : 1'b0) == paired) return t;
     return -1;
   endfunction
 
@@ -536,7 +540,10 @@
           fail($sformatf("symbol beat %019h changed to valid %b %019h before it was taken",
                          sym_stalled_word, out_valid, word));
       end
-      if (bist_watch && ready === 1'b1 && bist_ready_high_time == 0) bist_ready_high_time = $realtime;
+      if (bist_watch && ready === 1'b1 && bist_ready_high_time == 0) begin
+        bist_ready_high_time = $realtime;
+        bist_ready_high_cycle = core_cycle;
+      end
     end
 
     // sample beat for the coming edge
@@ -593,6 +600,7 @@
   task automatic take_output(logic [75:0] got);
     exp_tile e;
     last_progress = core_cycle;
+    last_out_cycle = core_cycle;
     if (exp_q.size() == 0) begin
       fail($sformatf("unexpected symbol beat %019h", got));
       return;
@@ -815,6 +823,22 @@
     if (check_blocked && beats_accepted != blocked_base)
       fail($sformatf("%0d beats taken after a core reset before enable was written", beats_accepted - blocked_base));
     cfg_write(A_CTRL, (ctrl & ~32'h100) | 32'd1);
+  endtask
+
+  // only the registers that one tile of a case needs, after a core reset
+  task automatic setup_tile(bench_case c, int t);
+    cfg_op_t ops [$];
+    logic [31:0] rdata [$];
+    logic [31:0] ctrl;
+    logic [15:0] entry_addr;
+    ctrl = CTRL_RESET;
+    entry_addr = table_addr(tile_key(c, t) >> 8, tile_key(c, t) & 9'hFF);
+    foreach (c.cfg_addr[i]) begin
+      if (c.cfg_addr[i] == A_CTRL) ctrl = c.cfg_data[i];
+      else if (c.cfg_addr[i] == A_LOAD || c.cfg_addr[i] == entry_addr) ops.push_back({1'b1, c.cfg_addr[i], c.cfg_data[i]});
+    end
+    ops.push_back({1'b1, A_CTRL, (ctrl & ~32'h100) | 32'd1});
+    cfg_run(ops, rdata);
   endtask
 
   task automatic history_clear();

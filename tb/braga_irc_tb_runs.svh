@@ -434,6 +434,49 @@
     if (repeats) note("fbwindow repeats an index, so k and history clears were not changed under it");
   endtask
 
+  // LOAD written under traffic, first with the input held inside a tile and then running
+  task automatic regs_load();
+    bench_case c;
+    logic [31:0] load [2];
+    load_case("loadwindow", c);
+    require_clean(c);
+    if (c.alts.size() != c.outs.size() || !c.meta.exists("alt_load")) begin
+      fail("loadwindow has no out_alt.hex of its size or no alt_load");
+      return;
+    end
+    #(6.7);
+    core_reset(RESET_MIN_NS);
+    setup_case(c);
+    cfg_read(A_LOAD, load[0]);
+    load[1] = 32'(c.meta["alt_load"]);
+    for (int pass = 0; pass < 2; pass++) begin
+      longint base;
+      window_on = 1'b1;
+      window_switched = 1'b0;
+      window_req_time = 1.0e18;
+      window_ack_time = 1.0e18;
+      window_new_tiles = 0;
+      window_old_tiles = 0;
+      base = beats_accepted;
+      if (pass == 0) drive_hold_at = base + TILE_BEATS * (c.tiles / 3) + 4;
+      send_tiles(c, 0, c.tiles, 1'b1, pass == 1);
+      wait_accepted(base + TILE_BEATS * (c.tiles / 3) + 4, "loadwindow first third");
+      window_req_time = $realtime;
+      cfg_write(A_LOAD, load[1 - pass]);
+      window_ack_time = cfg_last_ack_time;
+      drive_hold_at = -1;
+      if (drive_q.size() == 0) fail("loadwindow ran dry before its LOAD write ended");
+      wait_drained(5000, "loadwindow");
+      window_on = 1'b0;
+      note($sformatf("loadwindow pass %0d: %0d tiles with LOAD %0d, %0d with LOAD %0d", pass, window_old_tiles,
+                     load[pass], window_new_tiles, load[1 - pass]));
+      if (window_new_tiles == 0 || window_old_tiles == 0) fail("loadwindow: the LOAD write was not seen under traffic");
+      history_clear();
+      idle_cycles(50);
+    end
+    cfg_expect(A_LOAD, load[0], '1, "LOAD after the loadwindow passes");
+  endtask
+
   // a history clear under traffic, seen on later tiles that repeat an index
   task automatic regs_history();
     bench_case s;
@@ -530,6 +573,7 @@
     regs_errors();
     regs_enable();
     regs_window();
+    regs_load();
     regs_histclear();
     regs_history();
   endtask
@@ -747,7 +791,6 @@
   task automatic run_resets();
     bench_case c;
     logic [31:0] data;
-    int unpaired;
     load_case("short", c);
     require_clean(c);
     if (!case_repeats(c)) fail("short repeats no index, so a clean state after a reset cannot be seen");
@@ -772,21 +815,34 @@
     resets_both_traffic(c, RESET_MIN_NS, 10.0);
     resets_both_traffic(c, 500.0, -30.0);
 
-    // core reset in the cycles after an unpaired tile's last beat, while the estimator works on it
-    unpaired = first_unpaired(c);
-    if (unpaired < 0) fail("short has no unpaired tile");
-    for (int delay = 0; delay < 24 && unpaired >= 0; delay += 3) begin
-      longint base;
-      history_clear();
-      base = beats_accepted;
-      send_tiles(c, 0, unpaired + 1);
-      wait_accepted(base + TILE_BEATS * (unpaired + 1), "before a core reset after an unpaired tile");
-      idle_cycles(delay);
-      #(1.1);
-      core_reset(RESET_MIN_NS);
-      setup_case(c);
-      send_tiles(c, 0, unpaired + 1);
-      wait_drained(5000, $sformatf("after a core reset %0d cycles after an unpaired tile", delay));
+    // Core reset while the estimator works on a paired and an unpaired tile, then in each cycle
+    // from its last step (19 and 27 cycles after the tile's last beat, as the specification
+    // measures it) to five cycles later. The tile must give no output and its repeat must be
+    // as from a clean state.
+    for (int kind = 0; kind < 2; kind++) begin
+      int tile;
+      string name;
+      name = "unpaired";
+      if (kind == 0) name = "paired";
+      tile = first_pairing(c, kind == 0);
+      if (tile < 0) begin
+        fail($sformatf("short has no %s tile", name));
+        continue;
+      end
+      for (int step = 0; step < 8; step++) begin
+        longint base;
+        int delay;
+        delay = step < 2 ? 9 * step : (kind == 0 ? 19 : 27) + step - 2;
+        base = beats_accepted;
+        send_tiles(c, tile, 1);
+        wait_accepted(base + TILE_BEATS, "before a core reset in the estimation");
+        idle_cycles(delay);
+        #(1.1);
+        core_reset(RESET_MIN_NS);
+        setup_tile(c, tile);
+        send_tiles(c, tile, 1);
+        wait_drained(5000, $sformatf("after a core reset %0d cycles after a %s tile", delay, name));
+      end
     end
 
     // length of an undisturbed transfer
@@ -858,11 +914,10 @@
   endtask
 
   // start at beat position p of a tile under traffic
-  task automatic bist_at_position(bench_case c, int position, bit double_start, output longint duration);
+  task automatic bist_at_position(bench_case c, int position, bit double_start, output longint window);
     longint base;
     int id;
     int lead;
-    longint start_cycle;
     lead = first_repeat(c) + 1;
     if (lead >= c.tiles) lead = c.tiles - 1;
     history_clear();
@@ -880,7 +935,6 @@
       wait_accepted(base + TILE_BEATS * (lead + 1), $sformatf("rest of the tile at BIST start %0d", position));
     end
     idle_cycles(3);
-    start_cycle = core_cycle;
     bist_ready_high_time = 0;
     bist_watch = 1'b1;
     bist_last_busy_poll = 0;
@@ -893,7 +947,7 @@
     if (bist_ready_high_time != 0 && bist_ready_high_time < bist_last_busy_poll)
       fail($sformatf("BIST start at beat %0d: smp_ready high at %0.3fns while BIST ran", position,
                      bist_ready_high_time));
-    duration = core_cycle - start_cycle;
+    window = bist_ready_high_time == 0 ? 0 : bist_ready_high_cycle - last_out_cycle;
     if (exp_q.size() != 0) fail($sformatf("BIST start at beat %0d: %0d tiles still expected after BIST", position,
                                           exp_q.size()));
 
@@ -905,8 +959,7 @@
   task automatic run_bist();
     bench_case c;
     bench_case nf;
-    longint duration;
-    longint normal;
+    longint window;
     longint base;
     realtime start_raise;
     realtime start_ack;
@@ -929,16 +982,14 @@
     cfg_expect(A_STATUS, STATUS_RESET, '1, "STATUS after a core reset during BIST");
     setup_case(c);
 
-    normal = 0;
+    // BIST runs from the last tile's output to the return of smp_ready, at least the 10N
+    // operations of March C- on each of 14 macros and within 1% of about 36,000 cycles
     for (int p = 0; p < TILE_BEATS; p++) begin
-      bist_at_position(c, p, p == 6, duration);
-      if (p == 0) begin
-        normal = duration;
-        note($sformatf("BIST with the input held: about %0d cycles", duration));
-        if (duration < 14 * 2560) fail($sformatf("BIST took %0d cycles, less than 14 x 2560", duration));
-      end else if (duration > normal + normal / 20 || duration + normal / 20 < normal) begin
-        fail($sformatf("BIST start at beat %0d took %0d cycles, against %0d", p, duration, normal));
-      end
+      bist_at_position(c, p, p == 6, window);
+      if (p == 0) note($sformatf("BIST from the last output beat to smp_ready: %0d cycles", window));
+      if (window < 14 * 2560 || window > 36360)
+        fail($sformatf("BIST start at beat %0d: %0d cycles from the last output beat to smp_ready, not 35840 to 36360",
+                       p, window));
     end
 
     // a partial tile idle without BIST stays open
