@@ -188,7 +188,8 @@ see Framing), and it is held low there:
 * from a BIST start until BIST has finished,
 * while the block has no room for another tile (all 16 tile buffer slots in
   use, 32 tiles between completion at the sample port and their last output
-  beat, or a later unit not yet ready for the tile).
+  beat, or a later unit not yet ready for the tile). With three lanes at most
+  8 tiles hold a slot at once, so the slot limit is not reached.
 
 The block never discards a complete tile because of back-pressure.
 ``STATUS.input_blocked`` shows ``smp_ready`` low for any reason other than the

@@ -1217,10 +1217,10 @@ output beat with the model's expected output for the test case that it sends
      - tiles without noise or interference, so the factor rests on the load
        alone, each (sector, index) twice
    * - ``regs``
-     - short, fbwindow, workload
+     - short, fbwindow, loadwindow, workload
      - register map and reset values, error counters, ``CTRL.enable``, CTRL
-       writes under traffic (either setting per tile, never a return to the
-       old one) and history clears
+       and ``LOAD`` writes under traffic (either setting per tile, never a
+       return to the old one) and history clears
    * - ``resets``
      - short
      - each reset alone and both together, in mid-traffic, at the minimum
@@ -1232,8 +1232,8 @@ output beat with the model's expected output for the test case that it sends
        while active, a partial tile left idle with and without a start, the
        noise-free case after BIST, and a core reset during BIST
 
-A BIST start under back-pressure on the symbol port, a ``LOAD`` write under
-traffic and a BIST fail bit are not yet covered by a bench run.
+A BIST start under back-pressure on the symbol port and a BIST fail bit are
+not yet covered by a bench run.
 
 Model figures
 ~~~~~~~~~~~~~
