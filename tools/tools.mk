@@ -75,6 +75,8 @@ $(BUILD)/lanes_%/$(TOP).v: tools/synth.tcl $(RTL_FILES) $(SDC_func) constraints/
 # for the tree builder (unbounded it spends skew on timing), and extraction that goes on past
 # connection faults so that sign-off's own checks can report them
 export CTS_TOOL_OPTIONS := -max_skew 0.05
+export LAYOUT_HOOKS ?= tools/hooks
+LAYOUT_HOOK_FILES := $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 export EXTRACTION_TOOL_OPTIONS := -allow_connection_faults
 
 # four-state simulation of the final netlist: FILE_LIST, TOP, LOG
