@@ -11,16 +11,6 @@ proc open_clocked_stage {previous} {
     }
 }
 
-# hold into the SRAMs gets 0.1 ns more than the constraints ask, in the repairing sessions only;
-# the macros' hold tables rise steeply with slew, and the routed nets in front of their pins
-# come out slower than the estimates
-set sram_hold_margin 0.1
-proc sram_hold_margin {} {
-    set uncertainty [expr {0.05 + $::sram_hold_margin}]
-    set pins [get_pins -of_objects [get_cells -hierarchical * -filter "is_macro == 1"] -filter "is_register_clock == 1"]
-    set_clock_uncertainty -hold $uncertainty $pins
-}
-
 # options of the installed layout tool beyond OpenROAD's, set by the tools' make include
 proc tool_options {name} {
     if {[info exists ::env($name)]} {
@@ -46,9 +36,39 @@ proc extract_routed {spef {required 1}} {
     read_spef $spef
 }
 
-# setup slack kept in hand on routed wires, since sign-off extracts the slow corner with about 11%
-# more resistance and capacitance than the flow's nominal rules
-set routed_setup_margin 0.2
+# setup slack kept in hand on routed wires, since sign-off's extraction gives the worst paths about
+# 3% more delay than the flow's (0.22 ns on a path of 6.8 ns)
+set routed_setup_margin 0.25
+
+# slew and load limits kept in hand for the same reason
+set slew_margin 10
+set cap_margin 15
+set port_buffer sg13g2_buf_2
+
+# input ports that meet logic with no buffer or hold delay cell between; the port command passes
+# over some test and reset inputs
+proc unbuffered_inputs {} {
+    set ports {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [get_clocks -quiet [$bterm getName]]]} continue
+        set loads [$net getITerms]
+        if {![llength $loads]} continue
+        set master [[[lindex $loads 0] getInst] getMaster]
+        if {[llength $loads] == 1 && [regexp {^sg13g2_(buf|dlygate)} [$master getName]]} continue
+        lappend ports $bterm
+    }
+    return $ports
+}
+
+proc buffer_inputs {} {
+    foreach bterm [unbuffered_inputs] {
+        set net [$bterm getNet]
+        puts "input buffer on [$bterm getName] ([llength [$net getITerms]] loads)"
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell $::port_buffer \
+            -buffer_name input_[$bterm getName] -net_name input_[$bterm getName]
+    }
+}
 
 proc count_masters {pattern} {
     set count 0

@@ -32,13 +32,57 @@ proc read_constraints {file} {
     }
 }
 
+# steps of the installed layout tool beyond OpenROAD's commands, from the tools' hooks
+proc tool_hook {name} {
+    if {![info exists ::env(LAYOUT_HOOKS)] || $::env(LAYOUT_HOOKS) eq ""} {
+        return
+    }
+    set file [file join $::env(LAYOUT_HOOKS) $name.tcl]
+    if {[file exists $file]} {
+        puts "hook: $file"
+        uplevel #0 [list source $file]
+    }
+}
+
+# resistance of each cut layer in the technology LEF, in ohms
+proc cut_resistances {lef} {
+    set resistances {}
+    set layer ""
+    set cut 0
+    set channel [open $lef]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            dict set resistances $layer $ohms
+        }
+    }
+    close $channel
+    return $resistances
+}
+set cut_resistances [cut_resistances $tech_lef]
+
+# wire values for estimates and extraction; the platform's script sets every via to a tenth of the
+# technology LEF's resistance or less, which sign-off does not, so the LEF's values are put back
+proc set_wire_values {} {
+    source $::rc_file
+    dict for {layer ohms} $::cut_resistances {
+        set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+}
+
 # a stage starts from the checkpoint of the one before it
 proc open_stage {previous} {
     read_db $::build/$previous.odb
     read_timing_views
     read_constraints $::flow_sdc
-    source $::rc_file
+    set_wire_values
     set_dont_use $::layout_dont_use
+    tool_hook constraints
 }
 
 proc save_stage {stage} {

@@ -148,6 +148,7 @@ set cts_options [list -buf_list $clock_buffers -root_buf $clock_trunk_buffer -si
     -sink_clustering_max_diameter $clock_leaf_diameter]
 clock_tree_synthesis {*}$cts_options {*}[tool_options CTS_TOOL_OPTIONS]
 set_propagated_clock [all_clocks]
+tool_hook clock_tree
 detailed_placement
 check_placement -verbose
 

@@ -1,12 +1,12 @@
 source [file join [file dirname [info script]] backend.tcl]
 open_clocked_stage antenna
-sram_hold_margin
 
 extract_routed $build/parasitics/eco_before.spef 0
 report_stage "eco before repair"
+tool_hook routed
 
 # the last misses mended on the routed database; the router then takes up what changed
-if {[worst_slack -max] >= $routed_setup_margin && [worst_slack -min] >= 0} {
+if {[worst_slack -max] >= $routed_setup_margin && [worst_slack -min] >= 0 && ![llength [unbuffered_inputs]]} {
     foreach kind {odb def v} {
         file copy -force $build/antenna.$kind $build/eco.$kind
         file mtime $build/eco.$kind [clock seconds]
@@ -14,9 +14,10 @@ if {[worst_slack -max] >= $routed_setup_margin && [worst_slack -min] >= 0} {
     puts "eco: nothing missed, the routed database passes unchanged"
 } else {
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -setup -setup_margin $routed_setup_margin
     repair_timing -hold
+    buffer_inputs
     detailed_placement
     global_route -end_incremental
     file mkdir $build/reports

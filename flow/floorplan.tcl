@@ -7,7 +7,7 @@ read_timing_views
 read_verilog $::env(NETLIST)
 link_design $top
 read_constraints $flow_sdc
-source $rc_file
+set_wire_values
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -191,7 +191,16 @@ set_io_pin_constraint -pin_names [port_names {smp_*}] \
 set_io_pin_constraint -pin_names [port_names {sym_*}] \
     -region bottom:[expr {$symbol_left + $halo}]-[expr {$symbol_right - $halo}]
 set_io_pin_constraint -pin_names [port_names {cfg_* scan_* test_mode clk_cfg rst_cfg_n}] -region left:*
-place_pins -hor_layers $pin_layer_west -ver_layers $pin_layer_north_south
+
+# the grid's via stacks from the cell rails to each TopMetal1 strap reach Metal4 in the edge rows,
+# so north and south pins keep clear of every strap
+set exclusions {}
+for {set x $strap_offset} {$x < $core_width} {set x [expr {$x + $topmetal1_pitch / 2}]} {
+    set begin [expr {$x - $topmetal1_width / 2 - $pin_strap_clearance}]
+    set end [expr {$x + $topmetal1_width / 2 + $pin_strap_clearance}]
+    lappend exclusions -exclude top:$begin-$end -exclude bottom:$begin-$end
+}
+place_pins -hor_layers $pin_layer_west -ver_layers $pin_layer_north_south {*}$exclusions
 
 report_design_area
 save_stage floorplan

@@ -1,6 +1,5 @@
 source [file join [file dirname [info script]] backend.tcl]
 open_clocked_stage repair
-sram_hold_margin
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -59,9 +58,10 @@ puts "groute: [llength $all] congested gcells, $in_gaps of them in the bank gaps
 estimate_parasitics -global_routing
 report_stage "groute before repair"
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $routed_setup_margin
 repair_timing -hold
+buffer_inputs
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

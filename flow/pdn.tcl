@@ -18,16 +18,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # strap, 10 mA each way is drawn off evenly over L/2: 10 mA * 0.0145 ohm/sq / w * L/4 = 6 mV at w = 6 um.
 # a TopMetal1 strap carries its column's share 20 mA * p / L, half each way over H/2:
 # (p / w) * 20 mA / (2 L) * 0.021 ohm/sq * H/4 = 6 mV at p / w = 91. Both rails share each pitch.
-set topmetal1_width 4.0
-set topmetal1_pitch 100.0
-set topmetal2_width 6.0
-set topmetal2_pitch 100.0
-
 # cell rails, and the straps over the whole strip, macros included
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -pitch $topmetal1_pitch -offset 25.0
-add_pdn_stripe -grid core -layer TopMetal2 -width $topmetal2_width -pitch $topmetal2_pitch -offset 25.0
+add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -pitch $topmetal1_pitch -offset $strap_offset
+add_pdn_stripe -grid core -layer TopMetal2 -width $topmetal2_width -pitch $topmetal2_pitch -offset $strap_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -4,18 +4,20 @@ open_stage cts
 # read again with the tree built, so that port budgets count from the registers' mean arrival
 set ::clock_tree_built 1
 read_constraints $flow_sdc
+tool_hook constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers
-sram_hold_margin
 estimate_parasitics -placement
 
 # a buffer at each port, where the placement left it none
 buffer_ports
+buffer_inputs
 
 # slew and load after the tree, then setup and hold at both corners
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
 repair_timing -hold
+buffer_inputs
 detailed_placement
 check_placement -verbose
 check_supplies

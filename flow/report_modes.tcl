@@ -8,7 +8,7 @@ read_db $build/$stage.odb
 read_timing_views
 read_constraints constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-source $rc_file
+set_wire_values
 set_routing_layers -signal $signal_layers
 set spef [expr {$stage eq "final" ? "$build/final.spef" : "$build/parasitics/$stage.spef"}]
 if {[file exists $spef]} {

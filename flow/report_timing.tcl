@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 read_db $build/$::env(REPORT_STAGE).odb
 read_timing_views
-source $rc_file
+set_wire_values
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 

@@ -26,8 +26,16 @@ set halo 20.0
 set mouth_depth 30.0
 set pin_layer_north_south Metal4
 set pin_layer_west Metal3
+set pin_strap_clearance 2.0
 set track_pitch_x 0.48
 set track_pitch_y 0.42
+
+# power grid; VDD and VSS straps alternate at half the pitch
+set topmetal1_width 4.0
+set topmetal1_pitch 100.0
+set topmetal2_width 6.0
+set topmetal2_pitch 100.0
+set strap_offset 25.0
 
 # scan
 set scan_twins {
