@@ -24,7 +24,7 @@ help:
 	@echo "report       slow-corner setup and fast-corner hold by mode, before the clock tree"
 	@echo "image        layout picture"
 	@echo "early        sign-off's constraint and tap checks on the placed DEF"
-	@echo "function     sign-off's lock, design and bench checks"
+	@echo "function     sign-off's lock, design, bench, mutant and coverage checks"
 	@echo "ci           all of the above that CI runs, with a count of passes and failures"
 
 .PHONY: synth
@@ -46,7 +46,7 @@ $(BUILD)/place.odb: $(BUILD)/pdn.odb
 $(BUILD)/stitch.odb: $(BUILD)/place.odb
 $(BUILD)/detail.odb: $(BUILD)/stitch.odb
 
-$(BUILD)/%.odb: flow/%.tcl $(FLOW_SCRIPTS)
+$(BUILD)/%.odb: flow/%.tcl $(FLOW_SCRIPTS) $(LAYOUT_HOOK_FILES)
 	$(call layout_stage,$*)
 
 $(BUILD)/%.def $(BUILD)/%.v: $(BUILD)/%.odb ;
@@ -85,12 +85,12 @@ early: $(BUILD)/detail.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $<
 
 function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 # the whole sign-off on the final layout, then the project's own checks on it
 .PHONY: signoff
 signoff: $(BUILD)/final.def $(BUILD)/final.gds
-	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
+	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) --record || status=1; \
 	$(MAKE) --no-print-directory check check-backend check-backend-fails || status=1; \
 	exit $$status
 
