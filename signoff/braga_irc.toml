@@ -1,10 +1,14 @@
 include = "signoff/braga_irc.limits.toml"
 design = "design.json"
 
+# the flow's build folder; another layout is judged with -D build=FOLDER
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/braga_irc.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$build/synth/braga_irc.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
@@ -97,3 +101,8 @@ reason = "flops are swapped for scan flops and stitched into chains after synthe
 workload = "test=workload"
 sources.VDD = [["TopMetal2", 483.215, 575], ["TopMetal2", 1449.65, 575], ["TopMetal2", 2416.08, 575], ["TopMetal2", 3382.51, 575], ["TopMetal2", 4348.945, 575]]
 sources.VSS = [["TopMetal2", 483.215, 625], ["TopMetal2", 1449.65, 625], ["TopMetal2", 2416.08, 625], ["TopMetal2", 3382.51, 625], ["TopMetal2", 4348.945, 625]]
+
+# the kit's main rules; the extra rules run on one core for hours on a die of this size, and a
+# release leaves them out as well
+[decks]
+extra_rules = false
