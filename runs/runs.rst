@@ -99,3 +99,33 @@ standard-cell area of the netlist named in the stage column, macros aside.
      - 12 shorts
      - 
      - 008_layout_checks.rst
+   * - 9
+     - scripts before a757518 (run A)
+     - sign-off timing, load and routing checks
+     - -0.032 (sign-off, slow)
+     - -0.049
+     - met
+     - 
+     - 0 shorts
+     - 
+     - 009_layout_closure.rst
+   * - 10
+     - scripts before a757518 (run F1)
+     - sign-off timing, load and routing checks
+     - -0.221 (sign-off, slow)
+     - -1.019
+     - met
+     - 
+     - 0 shorts
+     - 
+     - 009_layout_closure.rst
+   * - 11
+     - a757518 (run G)
+     - sign-off timing, load and routing checks
+     - +0.043 (sign-off, slow)
+     - 0
+     - +0.047 (sign-off, fast)
+     - 475 congested gcells, 256 in bank gaps
+     - 0
+     - 116,950 after ECO
+     - 009_layout_closure.rst
