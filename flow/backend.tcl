@@ -61,12 +61,13 @@ proc unbuffered_inputs {} {
     return $ports
 }
 
+# the new names leave out brackets, which parasitics would read as bus bits
 proc buffer_inputs {} {
     foreach bterm [unbuffered_inputs] {
         set net [$bterm getNet]
+        set name input_[regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
         puts "input buffer on [$bterm getName] ([llength [$net getITerms]] loads)"
-        insert_buffer -net [get_nets [$net getName]] -buffer_cell $::port_buffer \
-            -buffer_name input_[$bterm getName] -net_name input_[$bterm getName]
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell $::port_buffer -buffer_name $name -net_name $name
     }
 }
 
