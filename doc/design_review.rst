@@ -109,7 +109,9 @@ named as selected with ``+test``. All nine runs pass on commit
        data from two pattern bits and ties the BIST masks high, so one repair
        serves a whole net. About 2,200 delay cells are counted in the area.
      - Hold slack at slow and fast in func and bist in the first full
-       sign-off run, with the delay cell count in its run record.
+       sign-off run, with the delay cell count in its run record. Sign-off
+       on the layout of commit b0d620e: hold +0.157 ns at slow and +0.047 ns
+       at fast in func and bist, with 2,724 delay cells.
    * - DR-9
      - The 24-cycle 2x2 stage left out both users' inverse norms, and an
        iterative reciprocal square root needs 24 cycles for the three
@@ -170,6 +172,9 @@ named as selected with ``+test``. All nine runs pass on commit
      - Each gap crossing is at most 48 bits, registered at both ends, and a
        data RE crosses in two beats.
      - Global route of the first placement with no overflow in the gaps.
+       On the layout of commit b0d620e the router marks 256 gcells in the
+       gaps over its adjusted capacity (475 in all), and detailed routing
+       leaves no violation.
    * - DR-16
      - The centre of the north edge lies over tbuf1, which blocks Metal1 to
        Metal4, so clk_core and rst_core_n cannot enter there.

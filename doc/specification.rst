@@ -989,9 +989,11 @@ the larger estimator and the second table multiplexer. The hold delay cells
 (about 2,200, 36,000 um2), the clock tree and repair are added after this
 figure. The floorplan script computes the outline from the scan netlist's
 cell area. The flow now holds it at 4832.16 by 1209.60 um (commit 0b85bcb),
-because the current netlist gave only 49.8% in the trial's outline. The exact
-outline is set at RTL freeze, and the utilization check holds the layout to
-52% within one point.
+because the current netlist gave only 49.8% in the trial's outline. At RTL
+freeze the utilization check measures 52.20% in this outline (1.728 mm2 of
+scan-netlist cells and 1.323 mm2 of macros), so the outline is frozen at
+4832.16 by 1209.60 um, a die area of 5,844,981 um2. The clock tree, repair and
+hold cells then add 15.6% of cell area, 56.8% of the core without fill.
 
 Rows
 ~~~~
