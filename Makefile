@@ -73,9 +73,10 @@ report: $(BUILD)/detail.odb
 .PHONY: image picture
 image: $(BUILD)/detail.png
 
-# the README's small picture of the placed block
-picture: $(BUILD)/detail.def flow/image.tcl
-	IMAGE_WIDTH=1200 IMAGE_DEF=$< IMAGE_PNG=$(abspath doc/layout.png) $(layout_image)
+# the README's small pictures of the placed and the routed block
+picture: $(BUILD)/detail.def $(BUILD)/final.def flow/image.tcl
+	IMAGE_WIDTH=1200 IMAGE_DEF=$(BUILD)/detail.def IMAGE_PNG=$(abspath doc/layout.png) $(layout_image)
+	IMAGE_WIDTH=1200 IMAGE_DEF=$(BUILD)/final.def IMAGE_PNG=$(abspath doc/layout_routed.png) $(layout_image)
 
 $(BUILD)/%.png: $(BUILD)/%.def flow/image.tcl
 	IMAGE_DEF=$< IMAGE_PNG=$(abspath $@) $(layout_image)
