@@ -129,3 +129,23 @@ standard-cell area of the netlist named in the stage column, macros aside.
      - 0
      - 116,950 after ECO
      - 009_layout_closure.rst
+   * - 12
+     - a757518 layout, 5730122 configuration
+     - whole sign-off
+     - +0.043 (sign-off, slow)
+     - 0
+     - +0.047 (sign-off, fast)
+     - 
+     - 0
+     - 116,936 placed
+     - 010_whole_signoff.rst
+   * - 13
+     - b0d620e layout, a6b3fc1 configuration
+     - whole sign-off, SIGNOFF PASS
+     - +0.043 (sign-off, slow)
+     - 0
+     - +0.047 (sign-off, fast)
+     - 475 congested gcells at global route, none after detailed route
+     - 0 (KLayout main rules)
+     - 116,936 placed
+     - 010_whole_signoff.rst
