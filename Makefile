@@ -18,7 +18,7 @@ include mk/model.mk
 .PHONY: help
 help:
 	@echo "synth floorplan scan_replace pdn place stitch detail   placement stages, each with its checkpoint in $(BUILD)"
-	@echo "cts repair groute droute antenna eco fill final   clock tree to hand-off views and GDS"
+	@echo "cts repair groute droute antenna balance eco fill final   clock tree to hand-off views and GDS"
 	@echo "eqcheck      the last layout netlist against the RTL"
 	@echo "check        floorplan and scan check on the placed layout; check-fails shows it failing"
 	@echo "report       slow-corner setup and fast-corner hold by mode, before the clock tree"

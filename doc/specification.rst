@@ -1176,6 +1176,23 @@ its own in the west region. The targets are 150 ps of skew in each domain at
 the slow corner and 2.5 ns of insertion delay, measured by a project script on
 the routed design.
 
+A clock gate whose registers spread wider than 250 um, or that drives more
+than 64 of them, gets a copy for each region of that size, placed at the
+centre of its registers, and every gate stands among its own registers. The
+three lanes' coefficient gates otherwise reach 676 registers each over 2.3 mm,
+and their gated trees set the insertion delay. The copies share the gate's
+enable and test enable, so they change no function.
+
+From the clock tree on, the layout tool's wire estimates follow the extraction
+rules, so that the tree builder balances on the delays that the routed tree
+will have. The builder still leaves about 0.12 ns, and routing moves single
+branches by up to 0.06 ns, mostly where a weak buffer drives a long wire. A
+balancing stage on the routed and extracted design then resizes, one at a time,
+the clock buffers on the paths to the sinks furthest outside a window of the
+aim's width, each to the size that brings them in most, and routes the resized
+cells' nets again. The window's width is kept well under the target, because
+the ECO that follows moves the arrivals by a further 0.01 to 0.06 ns.
+
 Verification
 ------------
 

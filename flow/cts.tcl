@@ -77,6 +77,72 @@ proc centre {iterm} {
     list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# clock gates whose registers spread wider than a leaf region get a copy for each region, so that
+# the gated trees stay shallow; a lane's coefficient gate otherwise reaches registers 2.3 mm apart.
+# Each gate then stands among its registers, so that it joins the trunk tap nearest to them
+set clock_gate_span 250.0
+set clock_gate_sinks 64
+proc sink_regions {sinks} {
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width <= $::clock_gate_span && $height <= $::clock_gate_span && [llength $sinks] <= $::clock_gate_sinks} {
+        return [list $sinks]
+    }
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    concat [sink_regions [lrange $sorted 0 [expr {$half - 1}]]] [sink_regions [lrange $sorted $half end]]
+}
+proc place_at_centre {inst sinks} {
+    set x 0.0
+    set y 0.0
+    foreach sink $sinks {
+        set x [expr {$x + [lindex $sink 1] / [llength $sinks]}]
+        set y [expr {$y + [lindex $sink 2] / [llength $sinks]}]
+    }
+    $inst setLocation [units $x] [units $y]
+    $inst setPlacementStatus PLACED
+}
+set copies 0
+set copied 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} continue
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks [concat [list $iterm] [centre $iterm]]
+        }
+    }
+    if {[llength $sinks] < 2} continue
+    set regions [sink_regions $sinks]
+    place_at_centre $inst [lindex $regions 0]
+    if {[llength $regions] == 1} continue
+    incr copied
+    foreach region [lrange $regions 1 end] {
+        set copy [odb::dbInst_create $block [$inst getMaster] clock_gate_copy_$copies]
+        foreach pin {CLK GATE SCE} {
+            [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block clock_gate_copy_${copies}_net]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        foreach sink $region {
+            [lindex $sink 0] disconnect
+            [lindex $sink 0] connect $net
+        }
+        place_at_centre $copy $region
+        incr copies
+    }
+}
+puts "cts: $copies copies of $copied clock gates"
+detailed_placement
+# the copies' enable and scan enable loads are buffered again within the fanout limit
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
 # clk_core trunk: a root in the sample gap below the pin, one branch at each bank gap's mouth in
 # band A that feeds a tap in band A and a tap across the gap in band B, and one branch west
 set core_port [$block findBTerm clk_core]

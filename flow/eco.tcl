@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] backend.tcl]
-open_clocked_stage antenna
+open_clocked_stage balance
 
 extract_routed $build/parasitics/eco_before.spef 0
 report_stage "eco before repair"
@@ -8,7 +8,7 @@ tool_hook routed
 # the last misses mended on the routed database; the router then takes up what changed
 if {[worst_slack -max] >= $routed_setup_margin && [worst_slack -min] >= 0 && ![llength [unbuffered_inputs]]} {
     foreach kind {odb def v} {
-        file copy -force $build/antenna.$kind $build/eco.$kind
+        file copy -force $build/balance.$kind $build/eco.$kind
         file mtime $build/eco.$kind [clock seconds]
     }
     puts "eco: nothing missed, the routed database passes unchanged"

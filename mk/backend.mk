@@ -4,7 +4,7 @@ KLAYOUT_PYTHON ?= python3
 OPENROAD ?= openroad
 export LIBS_TYP
 
-BACKEND_STAGES := cts repair droute antenna eco fill
+BACKEND_STAGES := cts repair droute antenna balance eco fill
 CORNERS := slow typ fast
 corner_libs.slow := $(LIBS_SLOW)
 corner_libs.typ := $(LIBS_TYP)
@@ -18,7 +18,8 @@ $(BUILD)/repair.odb: $(BUILD)/cts.odb
 $(BUILD)/groute.odb: $(BUILD)/repair.odb
 $(BUILD)/droute.odb: $(BUILD)/groute.odb
 $(BUILD)/antenna.odb: $(BUILD)/droute.odb
-$(BUILD)/eco.odb: $(BUILD)/antenna.odb
+$(BUILD)/balance.odb: $(BUILD)/antenna.odb
+$(BUILD)/eco.odb: $(BUILD)/balance.odb
 $(BUILD)/fill.odb: $(BUILD)/eco.odb
 $(BUILD)/final.odb: $(BUILD)/fill.odb
 $(addprefix $(BUILD)/,$(addsuffix .odb,$(BACKEND_STAGES) groute final)): flow/backend.tcl

@@ -1,0 +1,258 @@
+source [file join [file dirname [info script]] backend.tcl]
+open_clocked_stage antenna
+extract_routed $build/parasitics/balance_before.spef
+
+# the tree builder balances on estimates, and routing spreads the arrivals further, mostly through
+# weak buffers on long clock wires. Each step resizes the one clock buffer, on the paths to the
+# sinks furthest outside a window of the aim's width, that brings them in most on the extracted
+# wires. Only the resized cells are then legalized, and their nets routed again
+set balance_aim 0.10
+set balance_steps 200
+set balance_paths 12
+set clock_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set balance_slew_limit 0.15
+set block [ord::get_db_block]
+set sizes [lmap name $clock_buffer_sizes { [ord::get_db] findMaster $name }]
+
+# the tree below a clock port: each cell's driver, its loads in the tree and its sinks
+proc read_tree {port} {
+    set ::tree_driver [dict create]
+    set ::tree_loads [dict create]
+    set ::tree_sinks [dict create]
+    set ::sink_pins {}
+    set root [[[ord::get_db_block] findBTerm $port] getNet]
+    set nets [list [list $root ""]]
+    while {[llength $nets]} {
+        set nets [lassign $nets item]
+        lassign $item net driver
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set pin [get_pins [$iterm getName]]
+            if {[$inst isBlock] || [get_property $pin is_register_clock]} {
+                dict lappend ::tree_sinks $driver $pin
+                lappend ::sink_pins $pin
+                continue
+            }
+            dict set ::tree_driver $inst $driver
+            dict lappend ::tree_loads $driver $inst
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [list [$output getNet] $inst]
+                }
+            }
+        }
+    }
+}
+
+# every sink below a cell of the tree
+proc sinks_below {inst} {
+    set pins {}
+    if {[dict exists $::tree_sinks $inst]} {
+        set pins [dict get $::tree_sinks $inst]
+    }
+    if {[dict exists $::tree_loads $inst]} {
+        foreach load [dict get $::tree_loads $inst] {
+            lappend pins {*}[sinks_below $load]
+        }
+    }
+    return $pins
+}
+
+# the cells from a sink's driver up to the port
+proc path_to {pin} {
+    set path {}
+    set inst [dict get $::sink_driver $pin]
+    while {$inst ne ""} {
+        lappend path $inst
+        set inst [dict get $::tree_driver $inst]
+    }
+    return $path
+}
+
+proc update_arrivals {pins} {
+    foreach pin $pins {
+        dict set ::arrivals $pin [get_property $pin arrival_max_rise]
+    }
+}
+
+proc extremes {} {
+    set early ""
+    set late ""
+    dict for {pin arrival} $::arrivals {
+        if {$early eq "" || $arrival < $early_time} {
+            set early $pin
+            set early_time $arrival
+        }
+        if {$late eq "" || $arrival > $late_time} {
+            set late $pin
+            set late_time $arrival
+        }
+    }
+    list $early $early_time $late $late_time
+}
+
+proc slew_within {pins} {
+    foreach pin $pins {
+        if {[get_property $pin slew_max] > $::balance_slew_limit} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# the squared distance of each sink outside the window, summed
+proc excess {arrival} {
+    if {$arrival > $::window_high} {
+        return [expr {($arrival - $::window_high) ** 2}]
+    }
+    if {$arrival < $::window_low} {
+        return [expr {($::window_low - $arrival) ** 2}]
+    }
+    return 0.0
+}
+
+proc excess_of {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [excess [dict get $::arrivals $pin]]}]
+    }
+    return $sum
+}
+
+# the window of the aim's width that leaves the fewest sinks outside it
+proc place_window {width} {
+    set times [lsort -real [dict values $::arrivals]]
+    set count [llength $times]
+    set best_outside $count
+    set high_index 0
+    for {set low_index 0} {$low_index < $count} {incr low_index} {
+        set low [lindex $times $low_index]
+        while {$high_index < $count && [lindex $times $high_index] <= $low + $width} {
+            incr high_index
+        }
+        set outside [expr {$low_index + $count - $high_index}]
+        if {$outside < $best_outside} {
+            set best_outside $outside
+            set ::window_low $low
+        }
+    }
+    set ::window_high [expr {$::window_low + $width}]
+    return $best_outside
+}
+
+set changed {}
+foreach clock [all_clocks] {
+    set sources [get_property $clock sources]
+    if {![llength $sources]} continue
+    set name [get_name $clock]
+    read_tree [get_name [lindex $sources 0]]
+    set ::sink_driver [dict create]
+    dict for {driver pins} $::tree_sinks {
+        foreach pin $pins {
+            dict set ::sink_driver $pin $driver
+        }
+    }
+    set ::arrivals [dict create]
+    update_arrivals $::sink_pins
+    lassign [extremes] early early_time late late_time
+    set outside [place_window $balance_aim]
+    puts [format "balance: %s %d sinks from %.4f to %.4f ns, spread %.4f ns, %d outside %.4f to %.4f ns" $name \
+        [llength $::sink_pins] $early_time $late_time [expr {$late_time - $early_time}] $outside $::window_low $::window_high]
+
+    for {set step 1} {$step <= $balance_steps && $outside > 0} {incr step} {
+        # cells on the paths to the sinks furthest outside the window
+        set worst [lrange [lsort -real -decreasing -index 1 [lmap pin $::sink_pins { list $pin [excess [dict get $::arrivals $pin]] }]] 0 [expr {$balance_paths - 1}]]
+        set candidates {}
+        foreach item $worst {
+            if {[lindex $item 1] > 0} {
+                lappend candidates {*}[path_to [lindex $item 0]]
+            }
+        }
+        set best ""
+        set best_gain 1e-7
+        foreach inst [lsort -unique $candidates] {
+            set master [$inst getMaster]
+            if {[lsearch -exact $sizes $master] < 0 || [$inst isDoNotTouch]} continue
+            # a cell's size changes its driver's load, so the driver's whole tree is timed again
+            set driver [dict get $::tree_driver $inst]
+            set touched [sinks_below [expr {$driver eq "" ? $inst : $driver}]]
+            set saved [dict create]
+            foreach pin $touched {
+                dict set saved $pin [dict get $::arrivals $pin]
+            }
+            set before [excess_of $touched]
+            foreach size $sizes {
+                if {$size eq $master} continue
+                $inst swapMaster $size
+                update_arrivals $touched
+                set gain [expr {$before - [excess_of $touched]}]
+                if {$gain > $best_gain && [slew_within $touched]} {
+                    set best [list $inst $size]
+                    set best_gain $gain
+                }
+            }
+            $inst swapMaster $master
+            set ::arrivals [dict merge $::arrivals $saved]
+        }
+        if {$best eq ""} break
+        lassign $best inst size
+        set driver [dict get $::tree_driver $inst]
+        $inst swapMaster $size
+        update_arrivals [sinks_below [expr {$driver eq "" ? $inst : $driver}]]
+        lappend changed $inst
+        set outside [llength [lsearch -all -not -exact [lmap pin $::sink_pins { expr {[excess [dict get $::arrivals $pin]] > 0} }] 0]]
+        lassign [extremes] early early_time late late_time
+        puts [format "balance: %s step %d, %s to %s, spread %.4f ns, %d outside" $name $step [$inst getName] \
+            [$size getName] [expr {$late_time - $early_time}] $outside]
+    }
+}
+set changed [lsort -unique $changed]
+puts "balance: [llength $changed] clock buffers resized"
+
+# only the resized cells move; their nets are routed again
+if {[llength $changed]} {
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    foreach inst $changed {
+        $inst setPlacementStatus PLACED
+    }
+    global_route -start_incremental
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    global_route -end_incremental
+    set report $build/reports/balance_drc.rpt
+    file delete $report
+    detailed_route -output_drc $report -verbose 1
+    puts "balance: [drc_markers $report] violations left"
+}
+
+# the database is written before extraction, which drops the router's patches
+save_stage balance
+extract_routed $build/parasitics/balance.spef
+foreach clock [all_clocks] {
+    set sources [get_property $clock sources]
+    if {![llength $sources]} continue
+    read_tree [get_name [lindex $sources 0]]
+    set ::arrivals [dict create]
+    update_arrivals $::sink_pins
+    lassign [extremes] early early_time late late_time
+    puts [format "balance: %s routed, %d sinks from %.4f to %.4f ns, spread %.4f ns" [get_name $clock] \
+        [llength $::sink_pins] $early_time $late_time [expr {$late_time - $early_time}]]
+}
+report_stage balance
