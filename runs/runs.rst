@@ -149,3 +149,13 @@ standard-cell area of the netlist named in the stage column, macros aside.
      - 0 (KLayout main rules)
      - 116,936 placed
      - 010_whole_signoff.rst
+   * - 14
+     - 35e19af layout, 71057d6 configuration
+     - whole sign-off, SIGNOFF PASS; clock tree script passes
+     - +0.178 (sign-off, slow)
+     - 0
+     - +0.028 (sign-off, fast)
+     - none after detailed route
+     - 0 (KLayout main rules)
+     - 112,862 placed
+     - 011_clock_balance.rst
