@@ -70,3 +70,8 @@ max = 96
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 400
+
+# outline frozen with the RTL: 4832.16 x 1209.60 um, 4:1, at 52% utilization of cells and macros
+[[goal]]
+figure = "die_area_um2"
+max = 5845000
