@@ -30,7 +30,7 @@ layout_image = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_init -no_splash -lo
 # the checker refuses inputs in its own folder and paths through links, so it runs in the
 # real folder with its inputs one level below; where the reference holds an x, that x
 # may take any value
-$(BUILD)/eqcheck_%/pass: $(BUILD)/%.v $(NETLIST) tools/remove_port.py
+$(BUILD)/equivalence_%/pass: $(BUILD)/%.v $(NETLIST) tools/remove_port.py
 	rm -rf $(@D) && mkdir -p $(@D)/in
 	$(SYNTHESIS) ref --top $(TOP) $(addprefix -I ,$(RTL_INC)) $(addprefix --lib ,$(LIBS_SLOW)) \
 		--remove-port scan_out --findings $(@D)/in/ref.found -o $(@D)/in/ref.v $(RTL_FILES) > $(@D)/ref.log 2>&1
