@@ -19,7 +19,7 @@ include mk/model.mk
 help:
 	@echo "synth floorplan scan_replace pdn place stitch detail   placement stages, each with its checkpoint in $(BUILD)"
 	@echo "cts repair groute droute antenna balance eco fill final   clock tree to hand-off views and GDS"
-	@echo "eqcheck      the last layout netlist against the RTL"
+	@echo "equivalence  the last layout netlist against the RTL"
 	@echo "check        floorplan and scan check on the placed layout; check-fails shows it failing"
 	@echo "report       slow-corner setup and fast-corner hold by mode, before the clock tree"
 	@echo "image        layout picture"
@@ -52,8 +52,8 @@ $(BUILD)/%.odb: flow/%.tcl $(FLOW_SCRIPTS) $(LAYOUT_HOOK_FILES)
 $(BUILD)/%.def $(BUILD)/%.v: $(BUILD)/%.odb ;
 .SECONDARY:
 
-.PHONY: eqcheck
-eqcheck: $(BUILD)/eqcheck_detail/pass
+.PHONY: equivalence
+equivalence: $(BUILD)/equivalence_detail/pass
 
 .PHONY: check check-fails
 check: $(BUILD)/scan_replace.def $(BUILD)/detail.def
@@ -96,7 +96,7 @@ signoff: $(BUILD)/final.def $(BUILD)/final.gds
 	exit $$status
 
 # CI: every step runs, and the last line counts them
-CI_STEPS := function detail eqcheck early check check-fails
+CI_STEPS := function detail equivalence early check check-fails
 .PHONY: ci
 ci:
 	@mkdir -p $(BUILD)/logs; passed=0; failed=0; \
