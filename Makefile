@@ -23,6 +23,7 @@ help:
 	@echo "check        floorplan and scan check on the placed layout; check-fails shows it failing"
 	@echo "report       slow-corner setup and fast-corner hold by mode, before the clock tree"
 	@echo "image        layout picture"
+	@echo "picture-units the placed cells coloured by unit, for the specification"
 	@echo "early        sign-off's constraint and tap checks on the placed DEF"
 	@echo "function     sign-off's lock, design, bench, mutant and coverage checks"
 	@echo "ci           all of the above that CI runs, with a count of passes and failures"
@@ -70,13 +71,19 @@ check-fails: $(BUILD)/scan_replace.def $(BUILD)/detail.def
 report: $(BUILD)/detail.odb
 	for mode in func bist; do REPORT_STAGE=detail REPORT_MODE=$$mode $(call layout_run,report_timing,$$mode); done
 
-.PHONY: image picture
+.PHONY: image picture picture-units
 image: $(BUILD)/detail.png
 
 # the README's small pictures of the placed and the routed block
 picture: $(BUILD)/detail.def $(BUILD)/final.def flow/image.tcl
 	IMAGE_WIDTH=1200 IMAGE_DEF=$(BUILD)/detail.def IMAGE_PNG=$(abspath doc/layout.png) $(layout_image)
 	IMAGE_WIDTH=1200 IMAGE_DEF=$(BUILD)/final.def IMAGE_PNG=$(abspath doc/layout_routed.png) $(layout_image)
+
+# the specification's picture of the placed cells by unit
+picture-units: $(BUILD)/detail.def flow/unit_picture.py
+	mkdir -p $(BUILD)/logs
+	python3 flow/unit_picture.py $< doc/layout_units.png 1200 $(LEFS) > $(BUILD)/logs/unit_picture.log
+	cat $(BUILD)/logs/unit_picture.log
 
 $(BUILD)/%.png: $(BUILD)/%.def flow/image.tcl
 	IMAGE_DEF=$< IMAGE_PNG=$(abspath $@) $(layout_image)
