@@ -40,6 +40,10 @@ proc extract_routed {spef {required 1}} {
 # 3% more delay than the flow's (0.22 ns on a path of 6.8 ns)
 set routed_setup_margin 0.25
 
+# hold slack kept in hand on routed wires, since the clock tree is balanced once more after the ECO
+# and sign-off found only 0.028 ns at the fast corner without a margin
+set routed_hold_margin 0.05
+
 # slew and load limits kept in hand for the same reason
 set slew_margin 10
 set cap_margin 15

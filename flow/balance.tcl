@@ -1,13 +1,19 @@
 source [file join [file dirname [info script]] backend.tcl]
-open_clocked_stage antenna
-extract_routed $build/parasitics/balance_before.spef
+
+# the first pass follows antenna repair; a second, short pass takes up what the ECO moved
+if {![info exists balance_from]} {
+    set balance_from antenna
+    set balance_stage balance
+    set balance_steps 200
+}
+open_clocked_stage $balance_from
+extract_routed $build/parasitics/${balance_stage}_before.spef
 
 # the tree builder balances on estimates, and routing spreads the arrivals further, mostly through
 # weak buffers on long clock wires. Each step resizes the one clock buffer, on the paths to the
 # sinks furthest outside a window of the aim's width, that brings them in most on the extracted
 # wires. Only the resized cells are then legalized, and their nets routed again
 set balance_aim 0.10
-set balance_steps 200
 set balance_paths 12
 set clock_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set balance_slew_limit 0.15
@@ -157,7 +163,7 @@ foreach clock [all_clocks] {
     update_arrivals $::sink_pins
     lassign [extremes] early early_time late late_time
     set outside [place_window $balance_aim]
-    puts [format "balance: %s %d sinks from %.4f to %.4f ns, spread %.4f ns, %d outside %.4f to %.4f ns" $name \
+    puts [format "%s: %s %d sinks from %.4f to %.4f ns, spread %.4f ns, %d outside %.4f to %.4f ns" $balance_stage $name \
         [llength $::sink_pins] $early_time $late_time [expr {$late_time - $early_time}] $outside $::window_low $::window_high]
 
     for {set step 1} {$step <= $balance_steps && $outside > 0} {incr step} {
@@ -203,12 +209,12 @@ foreach clock [all_clocks] {
         lappend changed $inst
         set outside [llength [lsearch -all -not -exact [lmap pin $::sink_pins { expr {[excess [dict get $::arrivals $pin]] > 0} }] 0]]
         lassign [extremes] early early_time late late_time
-        puts [format "balance: %s step %d, %s to %s, spread %.4f ns, %d outside" $name $step [$inst getName] \
+        puts [format "%s: %s step %d, %s to %s, spread %.4f ns, %d outside" $balance_stage $name $step [$inst getName] \
             [$size getName] [expr {$late_time - $early_time}] $outside]
     }
 }
 set changed [lsort -unique $changed]
-puts "balance: [llength $changed] clock buffers resized"
+puts "$balance_stage: [llength $changed] clock buffers resized"
 
 # only the resized cells move; their nets are routed again
 if {[llength $changed]} {
@@ -236,15 +242,15 @@ if {[llength $changed]} {
         }
     }
     global_route -end_incremental
-    set report $build/reports/balance_drc.rpt
+    set report $build/reports/${balance_stage}_drc.rpt
     file delete $report
     detailed_route -output_drc $report -verbose 1
-    puts "balance: [drc_markers $report] violations left"
+    puts "$balance_stage: [drc_markers $report] violations left"
 }
 
 # the database is written before extraction, which drops the router's patches
-save_stage balance
-extract_routed $build/parasitics/balance.spef
+save_stage $balance_stage
+extract_routed $build/parasitics/$balance_stage.spef
 foreach clock [all_clocks] {
     set sources [get_property $clock sources]
     if {![llength $sources]} continue
@@ -252,7 +258,7 @@ foreach clock [all_clocks] {
     set ::arrivals [dict create]
     update_arrivals $::sink_pins
     lassign [extremes] early early_time late late_time
-    puts [format "balance: %s routed, %d sinks from %.4f to %.4f ns, spread %.4f ns" [get_name $clock] \
+    puts [format "%s: %s routed, %d sinks from %.4f to %.4f ns, spread %.4f ns" $balance_stage [get_name $clock] \
         [llength $::sink_pins] $early_time $late_time [expr {$late_time - $early_time}]]
 }
-report_stage balance
+report_stage $balance_stage

@@ -6,7 +6,7 @@ report_stage "eco before repair"
 tool_hook routed
 
 # the last misses mended on the routed database; the router then takes up what changed
-if {[worst_slack -max] >= $routed_setup_margin && [worst_slack -min] >= 0 && ![llength [unbuffered_inputs]]} {
+if {[worst_slack -max] >= $routed_setup_margin && [worst_slack -min] >= $routed_hold_margin && ![llength [unbuffered_inputs]]} {
     foreach kind {odb def v} {
         file copy -force $build/balance.$kind $build/eco.$kind
         file mtime $build/eco.$kind [clock seconds]
@@ -16,7 +16,7 @@ if {[worst_slack -max] >= $routed_setup_margin && [worst_slack -min] >= 0 && ![l
     global_route -start_incremental
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -setup -setup_margin $routed_setup_margin
-    repair_timing -hold
+    repair_timing -hold -hold_margin $routed_hold_margin
     buffer_inputs
     detailed_placement
     global_route -end_incremental
