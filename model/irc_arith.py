@@ -107,8 +107,9 @@ UNPAIRED_GAIN = 43691
 def estimate(pilots, paired):
     """pilots[b][a]: complex 12-bit samples of pilot beats b = 0, 3, 8, 11 (keys) and antennas a.
 
-    Returns (cov, h0, h1): cov is the 16-value covariance record (see COV_ORDER), h0, h1 are lists
-    of 4 complex 14-bit channel estimates (4 x the true channel).
+    Returns (cov, h0, h1, saturated): cov is the 16-value covariance record (see COV_ORDER), h0, h1
+    are lists of 4 complex 14-bit channel estimates (4 x the true channel), and saturated is set
+    when any value of the record was limited to 16 bits.
     """
     y0, y3, y8, y11 = pilots[0], pilots[3], pilots[8], pilots[11]
     h0, h1, r0, r1, d = [], [], [], [], []
@@ -135,13 +136,17 @@ def estimate(pilots, paired):
         shift = 25
         factor = UNPAIRED_GAIN
     cov = {}
+    saturated = False
     for i in range(4):
         for j in range(i + 1):
             total = (0, 0)
             for vector, weight in vectors:
                 total = cadd(total, cscale(cmul(vector[i], cconj(vector[j])), weight))
-            cov[(i, j)] = csat(crnd(cscale(total, factor), shift), 16)
-    return cov, h0, h1
+            rounded = crnd(cscale(total, factor), shift)
+            cov[(i, j)] = csat(rounded, 16)
+            if cov[(i, j)] != rounded:
+                saturated = True
+    return cov, h0, h1, saturated
 
 
 # covariance record: bank b of a sector holds the 4 16-bit values COV_ORDER[b], value e at bits 16e
@@ -194,12 +199,22 @@ def scale(acc, y, k, width):
     return sat(rnd(operand * y, 32 - k), width)
 
 
+def scale_limited(acc, y, k, width):
+    """True where scale() limits its operand or its result."""
+    rounded = rnd(acc, 6)
+    product = rnd(sat(rounded, 24) * y, 32 - k)
+    return rounded != sat(rounded, 24) or product != sat(product, width)
+
+
 def cscale_r(acc, y, k, width):
     return (scale(acc[0], y, k, width), scale(acc[1], y, k, width))
 
 
-def whiten(vector, factor, recip, shift_in):
-    """Forward substitution: returns w with w_j = (v_j << shift_in - sum L_jk w_k) * r_j, 18-bit."""
+def whiten(vector, factor, recip, shift_in, limits=None):
+    """Forward substitution: returns w with w_j = (v_j << shift_in - sum L_jk w_k) * r_j, 18-bit.
+
+    Where a list is given as limits, one flag a value tells whether scale() limited it.
+    """
     w = []
     for j in range(4):
         acc = cshl(vector[j], shift_in)
@@ -207,18 +222,30 @@ def whiten(vector, factor, recip, shift_in):
             acc = csub(acc, cmul(factor[(j, k)], w[k]))
         y, e = recip[j]
         w.append(cscale_r(acc, y, e, 18))
+        if limits is not None:
+            limits.append(scale_limited(acc[0], y, e, 18) or scale_limited(acc[1], y, e, 18))
     return w
 
 
-def cholesky(cov, load):
-    """Returns (factor, recip): factor[(i, j)] complex 16-bit Q.6 for i > j, recip[j] = (y, k)."""
+def effective_load(load):
+    """LOAD 0 acts as 1, so that a rank-deficient record still gets a positive diagonal."""
+    return max(load, 1)
+
+
+def cholesky(cov, load, pivots=None):
+    """Returns (factor, recip): factor[(i, j)] complex 16-bit Q.6 for i > j, recip[j] = (y, k).
+
+    Where a list is given as pivots, each pivot is appended before its floor.
+    """
     factor = {}
     recip = []
     for j in range(4):
-        pivot = (cov[(j, j)][0] + load) << 12
+        pivot = (cov[(j, j)][0] + effective_load(load)) << 12
         for k in range(j):
             re, im = factor[(j, k)]
             pivot -= re * re + im * im
+        if pivots is not None:
+            pivots.append(pivot)
         y, e = rsqrt(max(pivot, 1))
         recip.append((y, e))
         for i in range(j + 1, 4):
@@ -238,43 +265,181 @@ def gram(w0, w1):
     return usat(rnd(g00, 8), 24), usat(rnd(g11, 8), 24), csat(crnd(g01, 8), 25)
 
 
+def gram_limited(w0, w1):
+    """True where gram() limits any of its values."""
+    g00 = rnd(sum(a[0] * a[0] + a[1] * a[1] for a in w0), 8)
+    g11 = rnd(sum(a[0] * a[0] + a[1] * a[1] for a in w1), 8)
+    g01 = (0, 0)
+    for a, b in zip(w0, w1):
+        g01 = cadd(g01, cmul(cconj(a), b))
+    g01 = crnd(g01, 8)
+    return g00 != usat(g00, 24) or g11 != usat(g11, 24) or g01 != csat(g01, 25)
+
+
 def normalize_row(values, q, k):
     """Mantissas (16-bit) and right shift t of a combining row: value * q * 2^(2k - 68)."""
     products = [v * q for v in values]
     largest = max(abs(p) for p in products)
     n = max(0, bitlength(largest) - 15)
     mantissas = [sat(rnd(p, n), 16) for p in products]
-    t = max(0, min(63, 68 - 2 * k - n))
-    return mantissas, t
+    shift = 68 - 2 * k - n
+    return mantissas, max(0, min(63, shift)), shift >= 0
 
 
-def reliability_off(den, q, k):
-    e = max(0, den.bit_length() - 16)
-    mantissa = den >> e
-    shift = 65 - 2 * k - e
-    return usat(rnd(mantissa * q, shift), 8)
+# reliability
+
+# reliability code: 0.25 dB a step, code 80 at 0 dB, so 0 stands for -20 dB or less and 255 for
+# 43.75 dB or more; logarithms are in 1/64 of an octave
+LOG_STEPS = 64
+CODE_ZERO_DB = 80
+CODE_SCALE = 3083  # 4 x 20 log10(2) / 64 x 2^14, codes per log step
 
 
-def solve(cov, h0, h1, load):
-    """Coefficient set of one tile."""
-    factor, recip = cholesky(cov, load)
-    w0 = whiten(h0, factor, recip, 7)
-    w1 = whiten(h1, factor, recip, 7)
+def log_table_entry(m):
+    import math
+    return int(math.floor(LOG_STEPS * math.log2(1 + (2 * m + 1) / 256) + 0.5))
+
+
+LOG_TABLE = [log_table_entry(m) for m in range(128)]
+
+
+def log2_code(x):
+    """64 log2(x) for an integer x of 1 or more, from the bit length and the 7 bits below the top."""
+    n = x.bit_length() - 1
+    m = (x >> (n - 7)) & 0x7F if n >= 7 else (x << (7 - n)) & 0x7F
+    return LOG_STEPS * n + LOG_TABLE[m]
+
+
+def logsum_entry(index):
+    import math
+    return int(math.floor(LOG_STEPS * math.log2(1 + 2 ** (-(4 * index + 1.5) / LOG_STEPS)) + 0.5))
+
+
+# 64 log2(1 + 2^(-d/64)) for d in steps of 4; 0 beyond the table
+LOGSUM_TABLE = [logsum_entry(index) for index in range(128)]
+
+
+def log_add(a, b):
+    """64 log2(2^(a/64) + 2^(b/64)) for two log codes."""
+    difference = abs(a - b)
+    return max(a, b) + (LOGSUM_TABLE[difference >> 2] if difference < 4 * len(LOGSUM_TABLE) else 0)
+
+
+def reliability_code(log_sinr):
+    """Code of an SINR given as 64 log2(SINR)."""
+    return usat(CODE_ZERO_DB + rnd(log_sinr * CODE_SCALE, 14), 8)
+
+
+def decision_mse(sinr, constellation):
+    """E|x - d|^2 of the slicer's decision d on x + n, unit symbol power, complex noise 1/sinr."""
+    import math
+    levels_per_axis = {0: 2, 1: 4, 2: 8, 3: 8}[constellation]
+    amplitude = 1 / math.sqrt(2 * (levels_per_axis ** 2 - 1) / 3)
+    levels = [(2 * index - levels_per_axis + 1) * amplitude for index in range(levels_per_axis)]
+    sigma = math.sqrt(1 / (2 * sinr))
+    edges = [-math.inf] + [(a + b) / 2 for a, b in zip(levels, levels[1:])] + [math.inf]
+
+    def below(x):
+        if x == math.inf:
+            return 1.0
+        if x == -math.inf:
+            return 0.0
+        return 0.5 * math.erfc(-x / (sigma * math.sqrt(2)))
+
+    axis = 0.0
+    for sent in levels:
+        for index, level in enumerate(levels):
+            probability = below(edges[index + 1] - sent) - below(edges[index] - sent)
+            axis += probability * (level - sent) ** 2
+    return 2 * axis / levels_per_axis
+
+
+MSE_FLOOR = -2048
+
+
+def mse_entry(constellation, index):
+    """64 log2 of the decision error at the low end of a 1 dB bin of reliability codes."""
+    import math
+    sinr = 10 ** ((-20 + index - 0.125) / 10)
+    mse = decision_mse(sinr, constellation)
+    if mse <= 0:
+        return MSE_FLOOR
+    return max(MSE_FLOOR, int(math.floor(LOG_STEPS * math.log2(mse) + 0.5)))
+
+
+# indexed by the constellation (QPSK, 16-QAM, 64-QAM) and a reliability code over 4
+MSE_TABLE = [[mse_entry(constellation, index) for index in range(64)] for constellation in range(3)]
+
+
+def mse_log(constellation, code):
+    return MSE_TABLE[min(constellation, 2)][code >> 2]
+
+
+def reliabilities(gram, dens, usable, con):
+    """Reliability codes and cancel flags of a tile's two users.
+
+    Feedback off: SINR den_u / (16 (g_oo + 16)) of the unbiased estimate.
+    Feedback on: 1 / (16 / g_uu + |g01|^2 MSE(d_o) / g_uu^2) of the cancelled output, with MSE(d_o)
+    the decision error of the other user, looked up from its feedback-off code and constellation.
+    A user is cancelled only where that beats its feedback-off SINR.
+    """
+    g00, g11, g01 = gram
+    g = [g00, g11]
+    g01_power = g01[0] * g01[0] + g01[1] * g01[1]
+    off = [0, 0]
+    for user in range(2):
+        if usable[user]:
+            off[user] = reliability_code(log2_code(dens[user]) - log2_code(g[1 - user] + 16) - 4 * LOG_STEPS)
+    on = [0, 0]
+    cancel = [0, 0]
+    for user in range(2):
+        other = 1 - user
+        if not usable[user]:
+            continue
+        noise = 4 * LOG_STEPS - log2_code(g[user])
+        if g01_power:
+            residual = log2_code(g01_power) - 2 * log2_code(g[user]) + mse_log(con[other], off[other])
+            total = log_add(noise, residual)
+        else:
+            total = noise
+        on[user] = reliability_code(-total)
+        cancel[user] = int(usable[other] and on[user] >= off[user])
+    return on, off, cancel
+
+
+def solve(cov, h0, h1, load, con, saturated=False):
+    """Coefficient set of one tile; con holds both users' constellation codes, and saturated tells
+    that the tile's new covariance record was limited."""
+    pivots = []
+    limits = []
+    factor, recip = cholesky(cov, load, pivots)
+    w0 = whiten(h0, factor, recip, 7, limits)
+    w1 = whiten(h1, factor, recip, 7, limits)
     g00, g11, g01 = gram(w0, w1)
     g01_power = g01[0] * g01[0] + g01[1] * g01[1]
     den0 = g00 * (g11 + 16) - g01_power
     den1 = g11 * (g00 + 16) - g01_power
-    operands = [den0, den1, g00, g11, g11 + 16, g00 + 16]
+    operands = [den0, den1, g00, g11]
     roots = [rsqrt(max(1, min(x, (1 << RSQRT_WIDTH) - 1))) for x in operands]
-    (yd0, kd0), (yd1, kd1), (yn0, kn0), (yn1, kn1), (yp1, kp1), (yp0, kp0) = roots
+    (yd0, kd0), (yd1, kd1), (yn0, kn0), (yn1, kn1) = roots
     q0 = yd0 * yd0
     q1 = yd1 * yd1
-    row0, t0 = normalize_row([g11 + 16, -g01[0], -g01[1]], q0, kd0)
-    row1, t1 = normalize_row([g00 + 16, -g01[0], g01[1]], q1, kd1)
+    row0, t0, fits0 = normalize_row([g11 + 16, -g01[0], -g01[1]], q0, kd0)
+    row1, t1, fits1 = normalize_row([g00 + 16, -g01[0], g01[1]], q1, kd1)
     norm0 = rnd(yn0 * yn0, 15)
     norm1 = rnd(yn1 * yn1, 15)
-    p0 = rnd(yp0 * yp0, 15)
-    p1 = rnd(yp1 * yp1, 15)
+
+    # a tile whose factor, whitening or Gram matrix left its range is unusable for both users,
+    # and a user with no positive determinant, no channel or no shift for its row is unusable
+    tile_usable = not (saturated or any(pivot <= 0 for pivot in pivots) or any(limits)
+                       or gram_limited(w0, w1))
+    usable = [tile_usable and den0 > 0 and g00 > 0 and fits0,
+              tile_usable and den1 > 0 and g11 > 0 and fits1]
+    if not usable[0]:
+        row0, norm0 = [0, 0, 0], 0
+    if not usable[1]:
+        row1, norm1 = [0, 0, 0], 0
+    rel_on, rel_off, cancel = reliabilities((g00, g11, g01), (den0, den1), usable, con)
     return {
         "factor": factor,
         "recip": recip,
@@ -287,8 +452,12 @@ def solve(cov, h0, h1, load):
         "m10": (row1[1], row1[2]),
         "t1": t1,
         "norm": [(norm0, 53 - 2 * kn0), (norm1, 53 - 2 * kn1)],
-        "rel_on": [usat(g00 >> 4, 8), usat(g11 >> 4, 8)],
-        "rel_off": [reliability_off(max(den0, 0), p1, kp1), reliability_off(max(den1, 0), p0, kp0)],
+        "rel_on": rel_on,
+        "rel_off": rel_off,
+        "cancel": cancel,
+        "usable": usable,
+        "tile_usable": tile_usable,
+        "pivots": pivots,
         "gram": (g00, g11, g01),
     }
 
@@ -337,24 +506,24 @@ def slice_symbol(s, constellation):
 def feedback(coef, matched_pair, s0, s1, con0, con1, paired, fb_en):
     """Returns the two 32-bit output words {reliability, Q, I} of one data RE.
 
-    The other user's decision is regenerated and cancelled after the matched filter, through the
-    Gram matrix: w_u' (y - w_o d_o) = z_u - g_uo d_o.
+    With feedback on, a user whose cancel flag is set has the other user's decision regenerated and
+    cancelled after the matched filter, through the Gram matrix: w_u' (y - w_o d_o) = z_u - g_uo d_o.
+    Every other user is sent as its unbiased estimate with the feedback-off reliability.
     """
-    if fb_en:
-        decisions = [slice_symbol(s0, con0), slice_symbol(s1, con1)]
-        g01 = coef["gram"][2]
-        cross = [g01, cconj(g01)]
-        out = []
-        for user in range(2):
-            other = 1 - user
-            regenerated = crnd(cmul(cross[user], decisions[other]), 8)
-            z = csat(csub(matched_pair[user], regenerated), 24)
-            n, v = coef["norm"][user]
-            out.append(csat(crnd(cscale(z, n), v), 16))
-        rel = coef["rel_on"]
-    else:
-        out = [s0, s1]
-        rel = coef["rel_off"]
+    decisions = [slice_symbol(s0, con0), slice_symbol(s1, con1)]
+    g01 = coef["gram"][2]
+    cross = [g01, cconj(g01)]
+    out = [s0, s1]
+    rel = list(coef["rel_off"])
+    for user in range(2):
+        if not (fb_en and coef["cancel"][user]):
+            continue
+        other = 1 - user
+        regenerated = crnd(cmul(cross[user], decisions[other]), 8)
+        z = csat(csub(matched_pair[user], regenerated), 24)
+        n, v = coef["norm"][user]
+        out[user] = csat(crnd(cscale(z, n), v), 16)
+        rel[user] = coef["rel_on"][user]
     words = []
     for user in range(2):
         if user == 1 and not paired:

@@ -112,6 +112,7 @@ def coef_fields(coef):
         ("coef_norm_v", 12, pack_list([v for _, v in coef["norm"]], 6)),
         ("coef_rel_on", 16, pack_list(coef["rel_on"], 8)),
         ("coef_rel_off", 16, pack_list(coef["rel_off"], 8)),
+        ("coef_cancel", 2, pack_list(coef["cancel"], 1)),
     ]
 
 
@@ -149,20 +150,13 @@ def symbol_word(words):
 
 # tile processing
 
-def solver_operands(cov, load, coef):
-    """The rsqrt operands of a tile before the floor, recomputed from its coefficient set."""
-    pivots = []
-    for j in range(4):
-        pivot = (cov[(j, j)][0] + load) << 12
-        for k in range(j):
-            re, im = coef["factor"][(j, k)]
-            pivot -= re * re + im * im
-        pivots.append(pivot)
+def solver_operands(coef):
+    """The rsqrt operands of a tile before the floor: the pivots, then den0, den1, g00 and g11."""
     g00, g11, g01 = coef["gram"]
     g01_power = g01[0] * g01[0] + g01[1] * g01[1]
     den0 = g00 * (g11 + 16) - g01_power
     den1 = g11 * (g00 + 16) - g01_power
-    return pivots, [den0, den1, g00, g11, g11 + 16, g00 + 16]
+    return coef["pivots"], [den0, den1, g00, g11]
 
 
 class TileResult:
@@ -322,18 +316,24 @@ class Block:
 
         samples = [unpack_sample(data) for data in tile["beats"]]
         pilots = {beat: samples[beat] for beat in PILOT_BEATS}
-        cov_new, h0, h1 = arith.estimate(pilots, tile["paired"])
+        cov_new, h0, h1, saturated = arith.estimate(pilots, tile["paired"])
         key = (tile["sector"], tile["index"])
         valid = key in self.history
         cov = arith.smooth(self.history.get(key), cov_new, tile["k"], valid)
-        self.history[key] = cov
-        coef = arith.solve(cov, h0, h1, tile["load"])
-        pivots, operands = solver_operands(cov, tile["load"], coef)
+
+        # a limited record is used once and not kept, so the next slot starts from its own record
+        if saturated:
+            self.history.pop(key, None)
+        else:
+            self.history[key] = cov
+        coef = arith.solve(cov, h0, h1, tile["load"], (tile["con0"], tile["con1"]), saturated)
+        pivots, operands = solver_operands(coef)
 
         result.pilots = pilots
         result.cov_new = cov_new
         result.cov = cov
         result.history_valid = valid
+        result.saturated = saturated
         result.h0 = h0
         result.h1 = h1
         result.coef = coef
