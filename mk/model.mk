@@ -1,15 +1,19 @@
 PYTHON ?= python3
 MODEL_UNITS_DIR ?= build/model_units
 
-.PHONY: model model-cases model-units model-check model-study
+.PHONY: model model-cases model-units model-check model-study model-tables
 
-model: model-check model-units
+model: model-check model-units model-tables
 
 model-cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
 
 model-units:
 	$(PYTHON) model/gen_units.py --out $(MODEL_UNITS_DIR)
+
+# the RTL's reliability tables, held to the model; write them with model/gen_tables.py
+model-tables:
+	$(PYTHON) model/gen_tables.py --check
 
 model-check:
 	$(PYTHON) model/check_model.py --cases tests/cases
