@@ -18,6 +18,7 @@
     "rtl/irc_cov_band_b.v",
     "rtl/irc_cov_store.v",
     "rtl/irc_rsqrt.v",
+    "rtl/irc_reliability.v",
     "rtl/irc_solver.v",
     "rtl/irc_lane.v",
     "rtl/irc_feedback.v",

@@ -257,6 +257,7 @@ module braga_irc #(
     wire [255:0] est_cov;
     wire [111:0] est_h0;
     wire [111:0] est_h1;
+    wire         est_saturated;
 
     irc_estimator u_estimator (
         .clk(clk_core),
@@ -271,7 +272,8 @@ module braga_irc #(
         .est_desc(est_desc),
         .est_cov(est_cov),
         .est_h0(est_h0),
-        .est_h1(est_h1)
+        .est_h1(est_h1),
+        .est_saturated(est_saturated)
     );
 
     // covariance store
@@ -281,6 +283,7 @@ module braga_irc #(
     wire [255:0] cs_cov;
     wire [111:0] cs_h0;
     wire [111:0] cs_h1;
+    wire         cs_saturated;
 
     irc_cov_store u_cov_store (
         .clk(clk_core),
@@ -292,12 +295,14 @@ module braga_irc #(
         .est_cov(est_cov),
         .est_h0(est_h0),
         .est_h1(est_h1),
+        .est_saturated(est_saturated),
         .cs_valid(cs_valid),
         .cs_ready(cs_ready),
         .cs_desc(cs_desc),
         .cs_cov(cs_cov),
         .cs_h0(cs_h0),
         .cs_h1(cs_h1),
+        .cs_saturated(cs_saturated),
         .hist_clear(hist_clear),
         .bist_clear(bist_clear),
         .bist_sel(bist_sel[11:4]),
@@ -328,6 +333,7 @@ module braga_irc #(
     wire [11:0]      coef_norm_v;
     wire [15:0]      coef_rel_on;
     wire [15:0]      coef_rel_off;
+    wire [1:0]       coef_cancel;
     wire [49:0]      coef_g01;
     wire [45:0]      coef_desc;
 
@@ -343,6 +349,7 @@ module braga_irc #(
         .cs_cov(cs_cov),
         .cs_h0(cs_h0),
         .cs_h1(cs_h1),
+        .cs_saturated(cs_saturated),
         .lane_free(lane_free),
         .coef_load(coef_load),
         .coef_factor(coef_factor),
@@ -360,6 +367,7 @@ module braga_irc #(
         .coef_norm_v(coef_norm_v),
         .coef_rel_on(coef_rel_on),
         .coef_rel_off(coef_rel_off),
+        .coef_cancel(coef_cancel),
         .coef_g01(coef_g01),
         .coef_desc(coef_desc)
     );
@@ -439,6 +447,7 @@ module braga_irc #(
         .coef_norm_v(coef_norm_v),
         .coef_rel_on(coef_rel_on),
         .coef_rel_off(coef_rel_off),
+        .coef_cancel(coef_cancel),
         .coef_desc(coef_desc),
         .lf_valid(lf_valid),
         .lf_ready(lf_ready),

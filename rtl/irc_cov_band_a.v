@@ -9,6 +9,7 @@ module irc_cov_band_a (
     input  wire [255:0] est_cov,
     input  wire [111:0] est_h0,
     input  wire [111:0] est_h1,
+    input  wire         est_saturated,
 
     input  wire         hist_clear,
     input  wire         bist_clear,
@@ -26,10 +27,11 @@ module irc_cov_band_a (
 
     `include "irc_defs.vh"
 
-    // a tile crosses as 11 beats of the record {cov, h1, h0, 1'b0, clear, desc}, beat j at
+    // a tile crosses as 11 beats of the record {cov, h1, h0, saturated, clear, desc}, beat j at
     // [48j+47:48j]; covariance value f is at bit 272 + 16f, in beat (f + 17) / 3 at 16-bit
     // position (f + 17) % 3
     localparam [3:0] LAST_BEAT = 4'd10;
+    localparam [15:0] NO_HISTORY = 16'h8000;
 
     reg        sending;
     reg  [3:0] beat;
@@ -38,6 +40,7 @@ module irc_cov_band_a (
     reg        clear_pending;
     reg        tile_sector0;
     reg        tile_smooth;
+    reg        tile_saturated;
 
     wire [7:0] index = est_desc[DESC_INDEX_LSB +: DESC_INDEX_WIDTH];
     wire [2:0] shift = est_desc[DESC_K_LSB +: DESC_K_WIDTH];
@@ -60,6 +63,7 @@ module irc_cov_band_a (
             clear_pending <= 1'b0;
             tile_sector0 <= 1'b0;
             tile_smooth <= 1'b0;
+            tile_saturated <= 1'b0;
             link_valid <= 1'b0;
             ram_en <= 4'b0000;
             ram_we <= 4'b0000;
@@ -72,6 +76,7 @@ module irc_cov_band_a (
                 credit <= 1'b0;
                 tile_sector0 <= sector0;
                 tile_smooth <= sector0 & history_valid & ~clear_pending;
+                tile_saturated <= est_saturated;
             end else if (last) begin
                 sending <= 1'b0;
             end else if (sending) begin
@@ -174,6 +179,10 @@ module irc_cov_band_a (
         endcase
     end
 
+    // a limited record is written back with R00 = -32768, which no record holds since its
+    // diagonal is never negative, so the next tile of its index takes R_new alone
+    wire history_kept = (ram_rdata[15:0] != NO_HISTORY);
+
     genvar lane;
     generate
         for (lane = 0; lane < 3; lane = lane + 1) begin : smooth_lane
@@ -181,14 +190,14 @@ module irc_cov_band_a (
                 .old_value(old_value[lane]),
                 .new_value(new_value[lane]),
                 .shift(shift),
-                .enable(tile_smooth),
+                .enable(tile_smooth & history_kept),
                 .result(lane_result[16*lane +: 16])
             );
         end
     endgenerate
 
     // link register at the band A end; beats 0 to 4 and the low part of beat 5 are raw
-    wire [271:0] head = {est_h1, est_h0, 1'b0, start & clear_pending, est_desc};
+    wire [271:0] head = {est_h1, est_h0, est_saturated, start & clear_pending, est_desc};
     reg  [47:0]  beat_data;
     wire         link_clk;
 
@@ -242,6 +251,6 @@ module irc_cov_band_a (
         end
     endgenerate
 
-    assign ram_wdata = smoothed;
+    assign ram_wdata = {smoothed[255:16], tile_saturated ? NO_HISTORY : smoothed[15:0]};
 
 endmodule

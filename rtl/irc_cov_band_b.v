@@ -20,12 +20,14 @@ module irc_cov_band_b (
     output wire [45:0]  cs_desc,
     output wire [255:0] cs_cov,
     output wire [111:0] cs_h0,
-    output wire [111:0] cs_h1
+    output wire [111:0] cs_h1,
+    output reg          cs_saturated
 );
 
     `include "irc_defs.vh"
 
     localparam [3:0] LAST_BEAT = 4'd10;
+    localparam [15:0] NO_HISTORY = 16'h8000;
 
     // link register at the band B end
     reg         beat_valid;
@@ -43,10 +45,11 @@ module irc_cov_band_b (
     always @(posedge beat_clk)
         beat_data <= link_data;
 
-    // beat 0 carries the descriptor and the history clear flag
+    // beat 0 carries the descriptor, the history clear flag and the saturated flag
     wire [7:0] first_index = beat_data[DESC_INDEX_LSB +: DESC_INDEX_WIDTH];
     wire       first_sector1 = beat_data[DESC_SECTOR_BIT];
     wire       first_clear = beat_data[DESC_WIDTH];
+    wire       first_saturated = beat_data[DESC_WIDTH + 1];
     wire       first = beat_valid & (beat == 4'd0);
     wire       last = beat_valid & (beat == LAST_BEAT);
     wire       history_valid;
@@ -153,6 +156,9 @@ module irc_cov_band_b (
         endcase
     end
 
+    // a limited record is written back with R00 = -32768, as in band A
+    wire history_kept = (ram_rdata[15:0] != NO_HISTORY);
+
     genvar lane;
     generate
         for (lane = 0; lane < 3; lane = lane + 1) begin : smooth_lane
@@ -160,7 +166,7 @@ module irc_cov_band_b (
                 .old_value(old_value[lane]),
                 .new_value(beat_data[16*lane +: 16]),
                 .shift(shift),
-                .enable(tile_smooth),
+                .enable(tile_smooth & history_kept),
                 .result(lane_result[16*lane +: 16])
             );
         end
@@ -176,8 +182,10 @@ module irc_cov_band_b (
         .gated_clk(desc_clk)
     );
 
-    always @(posedge desc_clk)
+    always @(posedge desc_clk) begin
         desc <= beat_data[0 +: DESC_WIDTH];
+        cs_saturated <= first_saturated;
+    end
 
     genvar part;
     generate
@@ -211,6 +219,6 @@ module irc_cov_band_b (
     assign cs_h0 = record[48 +: 112];
     assign cs_h1 = record[160 +: 112];
     assign cs_cov = record[272 +: 256];
-    assign ram_wdata = cs_cov;
+    assign ram_wdata = {cs_cov[255:16], cs_saturated ? NO_HISTORY : cs_cov[15:0]};
 
 endmodule

@@ -9,6 +9,7 @@ module irc_cov_store (
     input  wire [255:0] est_cov,
     input  wire [111:0] est_h0,
     input  wire [111:0] est_h1,
+    input  wire         est_saturated,
 
     output wire         cs_valid,
     input  wire         cs_ready,
@@ -16,6 +17,7 @@ module irc_cov_store (
     output wire [255:0] cs_cov,
     output wire [111:0] cs_h0,
     output wire [111:0] cs_h1,
+    output wire         cs_saturated,
 
     input  wire         hist_clear,
     input  wire         bist_clear,
@@ -52,6 +54,7 @@ module irc_cov_store (
         .est_cov(est_cov),
         .est_h0(est_h0),
         .est_h1(est_h1),
+        .est_saturated(est_saturated),
         .hist_clear(hist_clear),
         .bist_clear(bist_clear),
         .ram_en(ram_en[3:0]),
@@ -82,7 +85,8 @@ module irc_cov_store (
         .cs_desc(cs_desc),
         .cs_cov(cs_cov),
         .cs_h0(cs_h0),
-        .cs_h1(cs_h1)
+        .cs_h1(cs_h1),
+        .cs_saturated(cs_saturated)
     );
 
     irc_sram_1p u_cov0 (

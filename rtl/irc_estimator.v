@@ -13,7 +13,8 @@ module irc_estimator (
     output wire [45:0]  est_desc,
     output wire [255:0] est_cov,
     output wire [111:0] est_h0,
-    output wire [111:0] est_h1
+    output wire [111:0] est_h1,
+    output reg          est_saturated
 );
 
     `include "irc_defs.vh"
@@ -357,6 +358,16 @@ module irc_estimator (
     wire               high = (rounded > 47'sd32767);
     wire               low = (rounded < -47'sd32768);
     wire        [15:0] scaled = high ? 16'h7fff : low ? 16'h8000 : rounded[15:0];
+
+    // set when any value of the tile's record is limited
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            est_saturated <= 1'b0;
+        else if (start)
+            est_saturated <= 1'b0;
+        else if (gain_active & (high | low))
+            est_saturated <= 1'b1;
+    end
 
     // covariance fields in COV_ORDER: step s gives fields 3 - s and s on the diagonal,
     // else 2 s (real part) and 2 s + 1 (imaginary part)

@@ -11,6 +11,7 @@ module irc_feedback #(
     input  wire [11:0]         coef_norm_v,
     input  wire [15:0]         coef_rel_on,
     input  wire [15:0]         coef_rel_off,
+    input  wire [1:0]          coef_cancel,
     // verilator lint_off UNUSEDSIGNAL
     input  wire [45:0]         coef_desc,
     // verilator lint_on UNUSEDSIGNAL
@@ -94,14 +95,18 @@ module irc_feedback #(
         end
     endfunction
 
-    // per-lane copy of the coefficient set
+    // per-lane copy of the coefficient set; with feedback on, a user whose cancel flag is set is
+    // cancelled and sent with its feedback-on reliability, and every other user is sent as its
+    // estimate with the feedback-off reliability
+    wire [1:0] cancel_next = coef_cancel & {2{coef_desc[DESC_FB_EN_BIT]}};
+
     wire [50*LANES-1:0] copy_g01;
     wire [32*LANES-1:0] copy_n;
     wire [12*LANES-1:0] copy_v;
     wire [16*LANES-1:0] copy_rel;
     wire [4*LANES-1:0]  copy_con;
     wire [LANES-1:0]    copy_paired;
-    wire [LANES-1:0]    copy_fb;
+    wire [2*LANES-1:0]  copy_cancel;
     wire [5*LANES-1:0]  copy_seq;
 
     genvar lane;
@@ -114,7 +119,7 @@ module irc_feedback #(
             reg  [15:0] reliability;
             reg  [3:0]  constellations;
             reg         paired;
-            reg         fb_en;
+            reg  [1:0]  cancel;
             reg  [4:0]  seq;
 
             irc_clock_gate u_gate (
@@ -128,10 +133,11 @@ module irc_feedback #(
                 g01 <= coef_g01;
                 norm <= coef_norm_n;
                 shift <= coef_norm_v;
-                reliability <= coef_desc[DESC_FB_EN_BIT] ? coef_rel_on : coef_rel_off;
+                reliability <= {cancel_next[1] ? coef_rel_on[15:8] : coef_rel_off[15:8],
+                                cancel_next[0] ? coef_rel_on[7:0] : coef_rel_off[7:0]};
                 constellations <= {coef_desc[DESC_CON1_LSB +: DESC_CON_WIDTH], coef_desc[DESC_CON0_LSB +: DESC_CON_WIDTH]};
                 paired <= coef_desc[DESC_PAIRED_BIT];
-                fb_en <= coef_desc[DESC_FB_EN_BIT];
+                cancel <= cancel_next;
                 seq <= coef_desc[DESC_SEQ_LSB +: DESC_SEQ_WIDTH];
             end
 
@@ -141,7 +147,7 @@ module irc_feedback #(
             assign copy_rel[16*lane +: 16] = reliability;
             assign copy_con[4*lane +: 4] = constellations;
             assign copy_paired[lane] = paired;
-            assign copy_fb[lane] = fb_en;
+            assign copy_cancel[2*lane +: 2] = cancel;
             assign copy_seq[5*lane +: 5] = seq;
         end
     endgenerate
@@ -212,7 +218,7 @@ module irc_feedback #(
 
     // accepted RE
     reg  [3:0]  grant_con;
-    reg         grant_fb;
+    reg  [1:0]  grant_cancel;
     reg  [2:0]  grant_re;
     reg  [47:0] grant_z0;
     reg  [47:0] grant_z1;
@@ -222,7 +228,7 @@ module irc_feedback #(
 
     always @(*) begin
         grant_con = copy_con[4*(LANES-1) +: 4];
-        grant_fb = copy_fb[LANES-1];
+        grant_cancel = copy_cancel[2*(LANES-1) +: 2];
         grant_re = lf_re[3*(LANES-1) +: 3];
         grant_z0 = lf_z0[48*(LANES-1) +: 48];
         grant_z1 = lf_z1[48*(LANES-1) +: 48];
@@ -231,7 +237,7 @@ module irc_feedback #(
         for (source = 0; source < LANES - 1; source = source + 1)
             if (grant_lane == source[1:0]) begin
                 grant_con = copy_con[4*source +: 4];
-                grant_fb = copy_fb[source];
+                grant_cancel = copy_cancel[2*source +: 2];
                 grant_re = lf_re[3*source +: 3];
                 grant_z0 = lf_z0[48*source +: 48];
                 grant_z1 = lf_z1[48*source +: 48];
@@ -240,17 +246,20 @@ module irc_feedback #(
             end
     end
 
-    // components 0 to 3 are user 0 re, im, user 1 re, im; with feedback off the estimates take
-    // the place of z and pass with no decision, a gain of 1 and no shift
-    wire [95:0] grant_value = grant_fb ? {grant_z1, grant_z0} :
-        {{8{grant_s1[31]}}, grant_s1[31:16], {8{grant_s1[15]}}, grant_s1[15:0],
-         {8{grant_s0[31]}}, grant_s0[31:16], {8{grant_s0[15]}}, grant_s0[15:0]};
+    // components 0 to 3 are user 0 re, im, user 1 re, im; a user that is not cancelled passes its
+    // estimate in the place of z, with no decision, a gain of 1 and no shift
+    wire [47:0] grant_value0 = grant_cancel[0] ? grant_z0 :
+        {{8{grant_s0[31]}}, grant_s0[31:16], {8{grant_s0[15]}}, grant_s0[15:0]};
+    wire [47:0] grant_value1 = grant_cancel[1] ? grant_z1 :
+        {{8{grant_s1[31]}}, grant_s1[31:16], {8{grant_s1[15]}}, grant_s1[15:0]};
+    wire [95:0] grant_value = {grant_value1, grant_value0};
 
     // each user is cancelled with the other one's decision
-    wire [15:0] grant_codes = grant_fb ?
-        {slice_code(grant_s0[31:16], grant_con[1:0]), slice_code(grant_s0[15:0], grant_con[1:0]),
-         slice_code(grant_s1[31:16], grant_con[3:2]), slice_code(grant_s1[15:0], grant_con[3:2])} :
-        16'd0;
+    wire [7:0] grant_codes0 = grant_cancel[0] ?
+        {slice_code(grant_s1[31:16], grant_con[3:2]), slice_code(grant_s1[15:0], grant_con[3:2])} : 8'd0;
+    wire [7:0] grant_codes1 = grant_cancel[1] ?
+        {slice_code(grant_s0[31:16], grant_con[1:0]), slice_code(grant_s0[15:0], grant_con[1:0])} : 8'd0;
+    wire [15:0] grant_codes = {grant_codes1, grant_codes0};
 
     wire        capture_clk;
     reg  [95:0] capture_value;
@@ -392,16 +401,16 @@ module irc_feedback #(
 
     // scale by the inverse norm, low byte then high byte; the byte is fetched a cycle ahead
     reg  [31:0] scale_norm;
-    reg         scale_fb;
+    reg  [1:0]  scale_cancel;
     integer     owner;
 
     always @(*) begin
         scale_norm = copy_n[32*(LANES-1) +: 32];
-        scale_fb = copy_fb[LANES-1];
+        scale_cancel = copy_cancel[2*(LANES-1) +: 2];
         for (owner = 0; owner < LANES - 1; owner = owner + 1)
             if (scale_lane == owner[1:0]) begin
                 scale_norm = copy_n[32*owner +: 32];
-                scale_fb = copy_fb[owner];
+                scale_cancel = copy_cancel[2*owner +: 2];
             end
     end
 
@@ -416,7 +425,7 @@ module irc_feedback #(
     );
 
     always @(posedge byte_clk) begin
-        if (scale_fb)
+        if (scale_cancel[stage_component[2][1]])
             scale_byte <= scale_norm[{stage_component[2][1], stage_term[2], 3'b000} +: 8];
         else
             scale_byte <= {7'd0, ~stage_term[2]};
@@ -444,7 +453,7 @@ module irc_feedback #(
     // round and limit: rnd(x, v) = (h + 1) >> 1 with h = floor(2x / 2^v), which also holds for v = 0
     reg  [11:0] out_shift;
     reg  [15:0] out_rel;
-    reg         out_fb;
+    reg  [1:0]  out_cancel;
     reg         out_paired;
     reg  [4:0]  out_seq;
     integer     target;
@@ -452,21 +461,21 @@ module irc_feedback #(
     always @(*) begin
         out_shift = copy_v[12*(LANES-1) +: 12];
         out_rel = copy_rel[16*(LANES-1) +: 16];
-        out_fb = copy_fb[LANES-1];
+        out_cancel = copy_cancel[2*(LANES-1) +: 2];
         out_paired = copy_paired[LANES-1];
         out_seq = copy_seq[5*(LANES-1) +: 5];
         for (target = 0; target < LANES - 1; target = target + 1)
             if (out_lane == target[1:0]) begin
                 out_shift = copy_v[12*target +: 12];
                 out_rel = copy_rel[16*target +: 16];
-                out_fb = copy_fb[target];
+                out_cancel = copy_cancel[2*target +: 2];
                 out_paired = copy_paired[target];
                 out_seq = copy_seq[5*target +: 5];
             end
     end
 
     wire        out_user = stage_component[4][1];
-    wire [5:0]  out_v = out_fb ? (out_user ? out_shift[11:6] : out_shift[5:0]) : 6'd0;
+    wire [5:0]  out_v = out_cancel[out_user] ? (out_user ? out_shift[11:6] : out_shift[5:0]) : 6'd0;
     wire [40:0] out_doubled = {scaled, 1'b0};
     // only the low 13 bits of the shift are kept
     // verilator lint_off UNUSEDSIGNAL

@@ -5,7 +5,8 @@ module irc_rsqrt (
     input  wire               operand_valid,
     input  wire signed [57:0] operand,
     output reg         [15:0] root,
-    output reg         [4:0]  exponent
+    output reg         [4:0]  exponent,
+    output wire               nonpositive
 );
 
     localparam signed [57:0] OPERAND_MAX = 58'sd281474976710655;
@@ -13,6 +14,8 @@ module irc_rsqrt (
     // clamp to [1, 2^48 - 1] and count leading zero pairs
     wire operand_low = (operand <= 58'sd0);
     wire operand_high = (operand > OPERAND_MAX);
+
+    assign nonpositive = operand_low;
 
     /* verilator lint_off UNUSEDSIGNAL */
     reg [5:0] leading;

@@ -11,6 +11,7 @@ module irc_solver #(
     input  wire [255:0]     cs_cov,
     input  wire [111:0]     cs_h0,
     input  wire [111:0]     cs_h1,
+    input  wire             cs_saturated,
 
     input  wire [LANES-1:0] lane_free,
     output reg  [LANES-1:0] coef_load,
@@ -29,6 +30,7 @@ module irc_solver #(
     output wire [11:0]      coef_norm_v,
     output wire [15:0]      coef_rel_on,
     output wire [15:0]      coef_rel_off,
+    output wire [1:0]       coef_cancel,
     output wire [49:0]      coef_g01,
     output wire [45:0]      coef_desc
 );
@@ -119,10 +121,8 @@ module irc_solver #(
     localparam [4:0] TARGET_W1_2 = 5'd13;
     localparam [4:0] TARGET_W1_3 = 5'd14;
     localparam [4:0] TARGET_NORM = 5'd15;
-    localparam [4:0] TARGET_SQUARE = 5'd16;
     localparam [4:0] TARGET_Q0 = 5'd17;
     localparam [4:0] TARGET_Q1 = 5'd18;
-    localparam [4:0] TARGET_REL = 5'd19;
     localparam [4:0] TARGET_ROW0_MAX = 5'd20;
     localparam [4:0] TARGET_M00 = 5'd21;
     localparam [4:0] TARGET_M01_RE = 5'd22;
@@ -149,7 +149,6 @@ module irc_solver #(
     // operand pairs of a dual product
     localparam [1:0] PAIR_ROOTS = 2'd0;
     localparam [1:0] PAIR_LAST = 2'd1;
-    localparam [1:0] PAIR_REL = 2'd2;
 
     // scale operand sources
     localparam [3:0] SCALE_NONE = 4'd0;
@@ -169,8 +168,6 @@ module irc_solver #(
     localparam [3:0] ROOT_A1 = 4'd3;
     localparam [3:0] ROOT_G00 = 4'd4;
     localparam [3:0] ROOT_G11 = 4'd5;
-    localparam [3:0] ROOT_G00_PLUS = 4'd6;
-    localparam [3:0] ROOT_G11_PLUS = 4'd7;
     localparam [3:0] ROOT_DEN0 = 4'd8;
     localparam [3:0] ROOT_DEN1 = 4'd9;
 
@@ -235,19 +232,6 @@ module irc_solver #(
                 saturate18 = -18'sd131072;
             end else begin
                 saturate18 = value[17:0];
-            end
-        end
-    endfunction
-
-    function [7:0] saturate8;
-        input signed [32:0] value;
-        begin
-            if (value > 33'sd255) begin
-                saturate8 = 8'd255;
-            end else if (value < 33'sd0) begin
-                saturate8 = 8'd0;
-            end else begin
-                saturate8 = value[7:0];
             end
         end
     endfunction
@@ -351,12 +335,14 @@ module irc_solver #(
     reg [255:0] in_cov;
     reg [111:0] in_h0;
     reg [111:0] in_h1;
+    reg in_saturated;
 
     always @(posedge input_clk) begin
         in_desc <= cs_desc;
         in_cov <= cs_cov;
         in_h0 <= cs_h0;
         in_h1 <= cs_h1;
+        in_saturated <= cs_saturated;
     end
 
     wire signed [15:0] r00 = in_cov[15:0];
@@ -375,7 +361,9 @@ module irc_solver #(
     wire signed [15:0] r31_im = in_cov[223:208];
     wire signed [15:0] r32_re = in_cov[239:224];
     wire signed [15:0] r32_im = in_cov[255:240];
-    wire [15:0] load = in_desc[DESC_LOAD_LSB +: DESC_LOAD_WIDTH];
+    // LOAD 0 acts as 1, so that a rank-deficient record still has positive pivots
+    wire [15:0] sampled_load = in_desc[DESC_LOAD_LSB +: DESC_LOAD_WIDTH];
+    wire [15:0] load = {sampled_load[15:1], sampled_load[0] | ~|sampled_load[15:1]};
 
     // channel estimate times 2^7
     function signed [57:0] channel_init_re;
@@ -468,11 +456,11 @@ module irc_solver #(
             7'd48: issue_next = wide_op(KIND_WIDE, WIDE_A_G00, WIDE_B_G11, BASE_INIT, TARGET_NONE);
             7'd49: issue_next = wide_op(KIND_WIDE_MINUS, WIDE_A_G01_RE, WIDE_B_G01_RE, BASE_SUM, TARGET_NONE);
             7'd50: issue_next = wide_op(KIND_WIDE_MINUS, WIDE_A_G01_IM, WIDE_B_G01_IM, BASE_SUM, TARGET_NONE);
+            7'd51: issue_next = wide_op(KIND_WIDE, WIDE_A_G01_RE, WIDE_B_G01_RE, BASE_ZERO, TARGET_NONE);
+            7'd52: issue_next = wide_op(KIND_WIDE, WIDE_A_G01_IM, WIDE_B_G01_IM, BASE_SUM, TARGET_NONE);
             7'd53: issue_next = dual_op(PAIR_ROOTS, TARGET_NORM);
-            7'd55: issue_next = dual_op(PAIR_ROOTS, TARGET_SQUARE);
             7'd56: issue_next = dual_op(PAIR_LAST, TARGET_Q0);
             7'd57: issue_next = dual_op(PAIR_LAST, TARGET_Q1);
-            7'd59: issue_next = dual_op(PAIR_REL, TARGET_REL);
             7'd60: issue_next = wide_op(KIND_WIDE, WIDE_A_MAX0, WIDE_B_Q0, BASE_ZERO, TARGET_ROW0_MAX);
             7'd61: issue_next = wide_op(KIND_WIDE, WIDE_A_G11_PLUS, WIDE_B_Q0, BASE_ZERO, TARGET_M00);
             7'd62: issue_next = wide_op(KIND_WIDE_MINUS, WIDE_A_G01_RE, WIDE_B_Q0, BASE_ZERO, TARGET_M01_RE);
@@ -537,17 +525,15 @@ module irc_solver #(
     reg signed [38:0] acc2_re;
     reg signed [38:0] acc2_im;
 
-    function signed [23:0] scale_operand;
-        input signed [38:0] value;
-        reg signed [38:0] rounded;
+    function signed [23:0] saturate24;
+        input signed [32:0] value;
         begin
-            rounded = (value + 39'sd32) >>> 6;
-            if (rounded > 39'sd8388607) begin
-                scale_operand = 24'sd8388607;
-            end else if (rounded < -39'sd8388608) begin
-                scale_operand = -24'sd8388608;
+            if (value > 33'sd8388607) begin
+                saturate24 = 24'sd8388607;
+            end else if (value < -33'sd8388608) begin
+                saturate24 = -24'sd8388608;
             end else begin
-                scale_operand = rounded[23:0];
+                saturate24 = value[23:0];
             end
         end
     endfunction
@@ -572,8 +558,17 @@ module irc_solver #(
         endcase
     end
 
-    wire signed [23:0] scale_acc_re_operand = scale_operand(scale_acc_re);
-    wire signed [23:0] scale_acc_im_operand = scale_operand(scale_acc_im);
+    // the accumulators stay below 2^37, so the rounded value fits 33 bits
+    wire signed [38:0] scale_acc_re_sum = scale_acc_re + 39'sd32;
+    wire signed [38:0] scale_acc_im_sum = scale_acc_im + 39'sd32;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire signed [38:0] scale_acc_re_rounded = scale_acc_re_sum >>> 6;
+    wire signed [38:0] scale_acc_im_rounded = scale_acc_im_sum >>> 6;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire signed [23:0] scale_acc_re_operand = saturate24(scale_acc_re_rounded[32:0]);
+    wire signed [23:0] scale_acc_im_operand = saturate24(scale_acc_im_rounded[32:0]);
+    wire scale_operand_limited = (scale_acc_re_rounded[32:23] != {10{scale_acc_re_rounded[32]}}) ||
+                                 (scale_acc_im_rounded[32:23] != {10{scale_acc_im_rounded[32]}});
 
     reg signed [23:0] scale_re_next;
     reg signed [23:0] scale_im_next;
@@ -684,16 +679,11 @@ module irc_solver #(
     reg [24:0] max1;
     reg [29:0] q0;
     reg [29:0] q1;
-    reg [15:0] square0;
-    reg [15:0] square1;
-    reg [15:0] mantissa0;
-    reg [15:0] mantissa1;
-    reg [5:0] den_shift0;
-    reg [5:0] den_shift1;
     reg [15:0] root_previous;
 
     wire [15:0] rsqrt_root;
     wire [4:0] rsqrt_exponent;
+    wire rsqrt_nonpositive;
 
     // wide operands, split at bit 17
     reg signed [25:0] wide_a;
@@ -740,17 +730,11 @@ module irc_solver #(
                 dual_c = rsqrt_root;
                 dual_d = rsqrt_root;
             end
-            PAIR_LAST: begin
+            default: begin
                 dual_a = rsqrt_root;
                 dual_b = rsqrt_root;
                 dual_c = 16'd0;
                 dual_d = 16'd0;
-            end
-            default: begin
-                dual_a = mantissa0;
-                dual_b = square1;
-                dual_c = mantissa1;
-                dual_d = square0;
             end
         endcase
     end
@@ -1122,8 +1106,6 @@ module irc_solver #(
     end
 
     reg [5:0] row_shift;
-    reg [5:0] rel_shift0;
-    reg [5:0] rel_shift1;
     reg [4:0] den_exponent0;
     reg [4:0] den_exponent1;
 
@@ -1138,12 +1120,9 @@ module irc_solver #(
         if (scale_target) begin
             shift_re_amount = 6'd32 - {1'b0, rsqrt_exponent};
             shift_im_amount = 6'd32 - {1'b0, rsqrt_exponent};
-        end else if (shift_target == TARGET_NORM || shift_target == TARGET_SQUARE) begin
+        end else if (shift_target == TARGET_NORM) begin
             shift_re_amount = 6'd15;
             shift_im_amount = 6'd15;
-        end else if (shift_target == TARGET_REL) begin
-            shift_re_amount = rel_shift0;
-            shift_im_amount = rel_shift1;
         end else if (row_target) begin
             shift_re_amount = row_shift;
             shift_im_amount = 6'd0;
@@ -1221,7 +1200,14 @@ module irc_solver #(
 
     wire [31:0] factor_value = {saturate16(value_im), saturate16(value_re)};
     wire [35:0] white_value = {saturate18(value_im), saturate18(value_re)};
-    wire [15:0] row_value = saturate16(value_re);
+    // the row of an unusable user is written as 0; row 0 is written from step 64 and row 1 from
+    // step 68, after the user's usable flag is final
+    reg tile_fault;
+    reg usable0;
+    reg usable1;
+
+    wire row_usable = (write_target <= TARGET_M01_IM) ? usable0 : usable1;
+    wire [15:0] row_value = saturate16(value_re) & {16{row_usable}};
 
     genvar entry;
 
@@ -1296,23 +1282,14 @@ module irc_solver #(
     endgenerate
 
     wire norm_clk;
-    wire square_clk;
     wire q0_clk;
     wire q1_clk;
-    wire rel_off_clk;
 
     irc_clock_gate u_norm_gate (
         .clk(clk),
         .enable(write_target == TARGET_NORM),
         .test_enable(scan_en),
         .gated_clk(norm_clk)
-    );
-
-    irc_clock_gate u_square_gate (
-        .clk(clk),
-        .enable(write_target == TARGET_SQUARE),
-        .test_enable(scan_en),
-        .gated_clk(square_clk)
     );
 
     irc_clock_gate u_q0_gate (
@@ -1329,23 +1306,10 @@ module irc_solver #(
         .gated_clk(q1_clk)
     );
 
-    irc_clock_gate u_rel_off_gate (
-        .clk(clk),
-        .enable(write_target == TARGET_REL),
-        .test_enable(scan_en),
-        .gated_clk(rel_off_clk)
-    );
-
     reg [31:0] norm_n;
-    reg [15:0] rel_off;
 
     always @(posedge norm_clk) begin
         norm_n <= {value_im[15:0], value_re[15:0]};
-    end
-
-    always @(posedge square_clk) begin
-        square1 <= value_re[15:0];
-        square0 <= value_im[15:0];
     end
 
     always @(posedge q0_clk) begin
@@ -1354,10 +1318,6 @@ module irc_solver #(
 
     always @(posedge q1_clk) begin
         q1 <= value_re[29:0];
-    end
-
-    always @(posedge rel_off_clk) begin
-        rel_off <= {saturate8(value_im), saturate8(value_re)};
     end
 
     // rsqrt operands, by step
@@ -1371,8 +1331,6 @@ module irc_solver #(
             7'd31: root_source = ROOT_A1;
             7'd48: root_source = ROOT_G00;
             7'd49: root_source = ROOT_G11;
-            7'd50: root_source = ROOT_G11_PLUS;
-            7'd51: root_source = ROOT_G00_PLUS;
             7'd52: root_source = ROOT_DEN0;
             7'd53: root_source = ROOT_DEN1;
             default: root_source = ROOT_NONE;
@@ -1389,8 +1347,6 @@ module irc_solver #(
             ROOT_A1: root_operand = {{19{acc1_re[38]}}, acc1_re};
             ROOT_G00: root_operand = {34'd0, g00};
             ROOT_G11: root_operand = {34'd0, g11};
-            ROOT_G00_PLUS: root_operand = {33'd0, g00_plus};
-            ROOT_G11_PLUS: root_operand = {33'd0, g11_plus};
             ROOT_DEN0: root_operand = sum_re_reg;
             ROOT_DEN1: root_operand = {{7{den1[50]}}, den1};
             default: root_operand = 58'sd0;
@@ -1404,7 +1360,8 @@ module irc_solver #(
         .operand_valid(root_source != ROOT_NONE),
         .operand(root_operand),
         .root(rsqrt_root),
-        .exponent(rsqrt_exponent)
+        .exponent(rsqrt_exponent),
+        .nonpositive(rsqrt_nonpositive)
     );
 
     // reciprocal diagonal of the factor
@@ -1431,36 +1388,25 @@ module irc_solver #(
         end
     endgenerate
 
-    // gram matrix, rounded
-    function [23:0] gram_diagonal;
-        input signed [38:0] value;
-        reg signed [38:0] rounded;
-        begin
-            rounded = (value + 39'sd128) >>> 8;
-            if (rounded < 39'sd0) begin
-                gram_diagonal = 24'd0;
-            end else if (rounded > 39'sd16777215) begin
-                gram_diagonal = 24'hffffff;
-            end else begin
-                gram_diagonal = rounded[23:0];
-            end
-        end
-    endfunction
+    // gram matrix, rounded and limited
+    wire signed [38:0] g00_sum = acc1_re + 39'sd128;
+    wire signed [38:0] g11_sum = acc1_im + 39'sd128;
+    wire signed [38:0] g01_re_sum = acc0_re + 39'sd128;
+    wire signed [38:0] g01_im_sum = acc0_im + 39'sd128;
 
-    function signed [24:0] gram_cross;
-        input signed [38:0] value;
-        reg signed [38:0] rounded;
-        begin
-            rounded = (value + 39'sd128) >>> 8;
-            if (rounded > 39'sd16777215) begin
-                gram_cross = 25'sd16777215;
-            end else if (rounded < -39'sd16777216) begin
-                gram_cross = -25'sd16777216;
-            end else begin
-                gram_cross = rounded[24:0];
-            end
-        end
-    endfunction
+    // the sums are below 2^38, and g00 and g11 are never negative
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire signed [38:0] g00_rounded = g00_sum >>> 8;
+    wire signed [38:0] g11_rounded = g11_sum >>> 8;
+    wire signed [38:0] g01_re_rounded = g01_re_sum >>> 8;
+    wire signed [38:0] g01_im_rounded = g01_im_sum >>> 8;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    wire g00_high = (g00_rounded[30:24] != 7'd0);
+    wire g11_high = (g11_rounded[30:24] != 7'd0);
+    wire g01_re_limited = (g01_re_rounded[30:24] != {7{g01_re_rounded[30]}});
+    wire g01_im_limited = (g01_im_rounded[30:24] != {7{g01_im_rounded[30]}});
+    wire gram_limited = g00_high | g11_high | g01_re_limited | g01_im_limited;
 
     wire gram_clk;
     wire bound_clk;
@@ -1480,10 +1426,10 @@ module irc_solver #(
     );
 
     always @(posedge gram_clk) begin
-        g00 <= gram_diagonal(acc1_re);
-        g11 <= gram_diagonal(acc1_im);
-        g01_re <= gram_cross(acc0_re);
-        g01_im <= gram_cross(acc0_im);
+        g00 <= g00_high ? 24'hffffff : g00_rounded[23:0];
+        g11 <= g11_high ? 24'hffffff : g11_rounded[23:0];
+        g01_re <= g01_re_limited ? {g01_re_rounded[30], {24{~g01_re_rounded[30]}}} : g01_re_rounded[24:0];
+        g01_im <= g01_im_limited ? {g01_im_rounded[30], {24{~g01_im_rounded[30]}}} : g01_im_rounded[24:0];
     end
 
     wire [24:0] cross_re_size = g01_re[24] ? 25'd0 - g01_re : g01_re;
@@ -1492,20 +1438,56 @@ module irc_solver #(
     wire [24:0] g00_plus_next = {1'b0, g00} + 25'd16;
     wire [24:0] g11_plus_next = {1'b0, g11} + 25'd16;
 
-    reg [15:0] rel_on;
-
     always @(posedge bound_clk) begin
         g00_plus <= g00_plus_next;
         g11_plus <= g11_plus_next;
         max0 <= (g11_plus_next > cross_size) ? g11_plus_next : cross_size;
         max1 <= (g00_plus_next > cross_size) ? g00_plus_next : cross_size;
-        rel_on <= {(g11[23:12] != 12'd0) ? 8'hff : g11[11:4], (g00[23:12] != 12'd0) ? 8'hff : g00[11:4]};
     end
 
-    // determinants and their mantissas for the reliabilities
+    // a limited record, a pivot of 0 or less before its floor, or a limited whitened channel or
+    // Gram value makes the tile unusable; whitening operands are formed at steps 16 to 37 and
+    // written at steps 10 to 41
+    wire pivot_step = (step == 7'd10) || (step == 7'd20) || (step == 7'd31);
+    wire white_operand_step = (step == 7'd16) || (step == 7'd18) || (step == 7'd25) || (step == 7'd26) ||
+                              (step == 7'd36) || (step == 7'd37);
+    wire white_write = (write_target >= TARGET_W0_0) && (write_target <= TARGET_W1_3);
+    wire white_limited = (value_re[32:17] != {16{value_re[32]}}) || (value_im[32:17] != {16{value_im[32]}});
+    wire fault = (pivot_step && rsqrt_nonpositive) || (white_operand_step && scale_operand_limited) ||
+                 (white_write && white_limited) || (step == 7'd47 && gram_limited);
+
+    always @(posedge clk) begin
+        if (step == 7'd0) begin
+            tile_fault <= in_saturated | rsqrt_nonpositive;
+        end else if (fault) begin
+            tile_fault <= 1'b1;
+        end
+    end
+
+    // a user is unusable in such a tile, or with g_uu = 0, den_u <= 0 or a negative row shift
+    always @(posedge clk) begin
+        if (step == 7'd48) begin
+            usable0 <= ~tile_fault & ~rsqrt_nonpositive;
+        end
+        if (step == 7'd49) begin
+            usable1 <= ~tile_fault & ~rsqrt_nonpositive;
+        end
+        if (step == 7'd52) begin
+            usable0 <= usable0 & ~rsqrt_nonpositive;
+        end
+        if (step == 7'd53) begin
+            usable1 <= usable1 & ~rsqrt_nonpositive;
+        end
+        if (shift_target == TARGET_ROW0_MAX) begin
+            usable0 <= usable0 & ~row_t[7];
+        end
+        if (shift_target == TARGET_ROW1_MAX) begin
+            usable1 <= usable1 & ~row_t[7];
+        end
+    end
+
+    // determinant of user 1 and the root of g00 for the inverse norms
     wire den_clk;
-    wire mantissa0_clk;
-    wire mantissa1_clk;
     wire previous_clk;
 
     irc_clock_gate u_den_gate (
@@ -1515,23 +1497,9 @@ module irc_solver #(
         .gated_clk(den_clk)
     );
 
-    irc_clock_gate u_mantissa0_gate (
-        .clk(clk),
-        .enable(step == 7'd52),
-        .test_enable(scan_en),
-        .gated_clk(mantissa0_clk)
-    );
-
-    irc_clock_gate u_mantissa1_gate (
-        .clk(clk),
-        .enable(step == 7'd53),
-        .test_enable(scan_en),
-        .gated_clk(mantissa1_clk)
-    );
-
     irc_clock_gate u_previous_gate (
         .clk(clk),
-        .enable(step == 7'd52 || step == 7'd54),
+        .enable(step == 7'd52),
         .test_enable(scan_en),
         .gated_clk(previous_clk)
     );
@@ -1542,41 +1510,11 @@ module irc_solver #(
         den1 <= sum_re_reg[50:0] + gram_step;
     end
 
-    wire signed [50:0] den_source = (step == 7'd52) ? sum_re_reg[50:0] : den1;
-    reg [5:0] den_length;
-
-    always @* begin
-        den_length = 6'd0;
-        for (bit_index = 0; bit_index < 50; bit_index = bit_index + 1) begin
-            if (den_source[bit_index]) begin
-                den_length = bit_index[5:0] + 6'd1;
-            end
-        end
-    end
-
-    wire den_positive = ~den_source[50];
-    wire [5:0] den_shift_next = (den_positive && den_length > 6'd16) ? den_length - 6'd16 : 6'd0;
-    wire [49:0] den_magnitude = den_positive ? den_source[49:0] : 50'd0;
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [49:0] den_normal = den_magnitude >> den_shift_next;
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    always @(posedge mantissa0_clk) begin
-        mantissa0 <= den_normal[15:0];
-        den_shift0 <= den_shift_next;
-    end
-
-    always @(posedge mantissa1_clk) begin
-        mantissa1 <= den_normal[15:0];
-        den_shift1 <= den_shift_next;
-    end
-
     always @(posedge previous_clk) begin
         root_previous <= rsqrt_root;
     end
 
     // exponents of the 2x2 roots
-    wire signed [7:0] rel_shift_next = 8'sd65 - $signed({2'b00, rsqrt_exponent, 1'b0}) - $signed({2'b00, (step == 7'd54) ? den_shift0 : den_shift1});
     wire [5:0] norm_shift_next = 6'd53 - {rsqrt_exponent, 1'b0};
 
     reg [5:0] norm_v0;
@@ -1588,12 +1526,6 @@ module irc_solver #(
         end
         if (step == 7'd53) begin
             norm_v1 <= norm_shift_next;
-        end
-        if (step == 7'd54) begin
-            rel_shift0 <= clamp6(rel_shift_next);
-        end
-        if (step == 7'd55) begin
-            rel_shift1 <= clamp6(rel_shift_next);
         end
         if (step == 7'd56) begin
             den_exponent0 <= rsqrt_exponent;
@@ -1619,6 +1551,54 @@ module irc_solver #(
         desc <= in_desc;
     end
 
+    // reliabilities: logs of g11 + 16, g00 + 16, g00, den0, den1, |g01|^2 (summed at steps 51 and
+    // 52) and g11 at steps 49 to 55
+    localparam [2:0] LOG_SUM = 3'd0;
+    localparam [2:0] LOG_G11_PLUS = 3'd1;
+    localparam [2:0] LOG_G00_PLUS = 3'd2;
+    localparam [2:0] LOG_G00 = 3'd3;
+    localparam [2:0] LOG_DEN1 = 3'd4;
+    localparam [2:0] LOG_G11 = 3'd5;
+
+    reg [2:0] log_source;
+
+    always @(posedge clk) begin
+        case (step)
+            7'd48: log_source <= LOG_G11_PLUS;
+            7'd49: log_source <= LOG_G00_PLUS;
+            7'd50: log_source <= LOG_G00;
+            7'd52: log_source <= LOG_DEN1;
+            7'd54: log_source <= LOG_G11;
+            default: log_source <= LOG_SUM;
+        endcase
+    end
+
+    reg [49:0] log_operand;
+
+    always @* begin
+        case (log_source)
+            LOG_G11_PLUS: log_operand = {25'd0, g11_plus};
+            LOG_G00_PLUS: log_operand = {25'd0, g00_plus};
+            LOG_G00: log_operand = {26'd0, g00};
+            LOG_DEN1: log_operand = den1[49:0];
+            LOG_G11: log_operand = {26'd0, g11};
+            default: log_operand = sum_re_reg[49:0];
+        endcase
+    end
+
+    irc_reliability u_reliability (
+        .clk(clk),
+        .scan_en(scan_en),
+        .step(step),
+        .operand(log_operand),
+        .constellations({desc[DESC_CON1_LSB +: DESC_CON_WIDTH], desc[DESC_CON0_LSB +: DESC_CON_WIDTH]}),
+        .usable0(usable0),
+        .usable1(usable1),
+        .rel_on(coef_rel_on),
+        .rel_off(coef_rel_off),
+        .cancel(coef_cancel)
+    );
+
     assign coef_factor = factor_bus;
     assign coef_recip_y = recip_y_bus;
     assign coef_recip_k = recip_k_bus;
@@ -1630,10 +1610,8 @@ module irc_solver #(
     assign coef_m11 = row_bus[63:48];
     assign coef_m10 = row_bus[95:64];
     assign coef_t1 = t1;
-    assign coef_norm_n = norm_n;
+    assign coef_norm_n = {norm_n[31:16] & {16{usable1}}, norm_n[15:0] & {16{usable0}}};
     assign coef_norm_v = {norm_v1, norm_v0};
-    assign coef_rel_on = rel_on;
-    assign coef_rel_off = rel_off;
     assign coef_g01 = {g01_im, g01_re};
     assign coef_desc = desc;
 
