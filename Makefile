@@ -1,7 +1,8 @@
 DESIGN_JSON ?= design.json
 SIGNOFF_CONFIG ?= signoff/braga_irc.toml
 BUILD ?= build/flow
-THREADS ?= 8
+# the layout repeats exactly only at a fixed thread count
+THREADS ?= 4
 
 design_field = $(shell python3 -c 'import json; value = json.load(open("$(DESIGN_JSON)"))$(1); print(" ".join(value) if isinstance(value, list) else value)')
 TOP := $(call design_field,["top"])
