@@ -33,7 +33,13 @@ WIDTHS = {
     "lane matched filter": 39,
     "combine": 42,
     "feedback regeneration": 35,
+    "reliability log (unsigned)": 12,
+    "reliability log sum": 14,
+    "reliability code product": 26,
 }
+
+# cases whose tiles are built to be unusable, so their pivots may fall below the floor
+DIRECTED = ("directed", "loadzero")
 
 
 class Checker:
@@ -201,54 +207,93 @@ def complex_of(pairs):
     return [complex(*z) for z in pairs]
 
 
+def code_of(sinr):
+    """Reliability code of a floating-point SINR, limited as the code is."""
+    if sinr <= 0:
+        return 0.0
+    return min(255.0, max(0.0, arith.CODE_ZERO_DB + 40 * math.log10(sinr)))
+
+
+def table_mse(code, constellation):
+    """Decision error that the model's table gives for a feedback-off code."""
+    return 2 ** (arith.mse_log(constellation, code) / arith.LOG_STEPS)
+
+
 def check_float(check, results):
-    worst = {"factor": 0.0, "w": 0.0, "s": 0.0, "feedback": 0.0, "rel": 0.0}
+    worst = {"factor": 0.0, "w": 0.0, "s": 0.0, "feedback": 0.0, "rel_off": 0.0, "rel_on": 0.0,
+             "rel_on_exact": 0.0}
     for result in results:
         coef = result.coef
-        lower = float_cholesky(hermitian(result.cov, result.load))
+        if not coef["tile_usable"]:
+            continue
+        load = arith.effective_load(result.load)
+        lower = float_cholesky(hermitian(result.cov, load))
+
+        # factor entries against their row's norm, 64 sqrt(R_ii + load); whitened channels against
+        # their own norm plus the whitened noise's RMS of 64, below which rounding does not matter
         for (i, j), value in coef["factor"].items():
             error = abs(complex(*value) - 64 * lower[i][j])
-            worst["factor"] = max(worst["factor"], error / (64 * abs(lower[i][j]) + 64))
+            worst["factor"] = max(worst["factor"], error / (64 * math.sqrt(result.cov[(i, i)][0] + load)))
         w0 = [2 * z for z in forward(lower, complex_of(result.h0))]
         w1 = [2 * z for z in forward(lower, complex_of(result.h1))]
-        scale_w = math.sqrt(sum(abs(z) ** 2 for z in w0)) + 1
-        for fixed, real in zip(complex_of(coef["w0"]) + complex_of(coef["w1"]), w0 + w1):
-            worst["w"] = max(worst["w"], abs(fixed - real) / scale_w)
+        for fixed, real in ((complex_of(coef["w0"]), w0), (complex_of(coef["w1"]), w1)):
+            scale_w = math.sqrt(sum(abs(z) ** 2 for z in real)) + 64
+            for a, b in zip(fixed, real):
+                worst["w"] = max(worst["w"], abs(a - b) / scale_w)
         g00 = sum(abs(z) ** 2 for z in w0) / 256
         g11 = sum(abs(z) ** 2 for z in w1) / 256
         g01 = sum(a.conjugate() * b for a, b in zip(w0, w1)) / 256
         den0 = g00 * (g11 + 16) - abs(g01) ** 2
         den1 = g11 * (g00 + 16) - abs(g01) ** 2
-        rel = [g00 / 16, g11 / 16] if result.fb_en else [den0 / (16 * (g11 + 16)), den1 / (16 * (g00 + 16))]
-        fixed_rel = coef["rel_on"] if result.fb_en else coef["rel_off"]
+        gains = [g00, g11]
+        off = [den0 / (16 * (g11 + 16)), den1 / (16 * (g00 + 16))]
+        cons = [result.con0, result.con1]
+
+        # codes against the SINR in dB; feedback on with the table's decision error of the other
+        # user, and once more with the exact decision error at that user's own SINR
         for user in range(1 + result.paired):
-            error = max(0, abs(fixed_rel[user] - min(rel[user], 255)) - 1) / max(rel[user], 1)
-            worst["rel"] = max(worst["rel"], error)
+            if not coef["usable"][user]:
+                continue
+            other = 1 - user
+            worst["rel_off"] = max(worst["rel_off"], abs(coef["rel_off"][user] - code_of(off[user])))
+            if not coef["cancel"][user]:
+                continue
+            for name, mse in (("rel_on", table_mse(coef["rel_off"][other], cons[other])),
+                              ("rel_on_exact", arith.decision_mse(off[other], cons[other]))):
+                sinr = 1 / (16 / gains[user] + abs(g01) ** 2 * mse / gains[user] ** 2)
+                worst[name] = max(worst[name], abs(coef["rel_on"][user] - code_of(sinr)))
+
         for res in result.res:
             whitened = [8 * z for z in forward(lower, complex_of(res["sample"]))]
             z0 = sum(a.conjugate() * b for a, b in zip(w0, whitened)) / 256
             z1 = sum(a.conjugate() * b for a, b in zip(w1, whitened)) / 256
-            s0 = 256 * ((g11 + 16) * z0 - g01 * z1) / den0
-            estimates = [s0]
-            if result.paired:
-                estimates.append(256 * (-g01.conjugate() * z0 + (g00 + 16) * z1) / den1)
-            for user, real in enumerate(estimates):
-                fixed = complex(*res["s%d" % user])
-                worst["s"] = max(worst["s"], abs(fixed - real) / (abs(real) + 256))
-            if result.fb_en and result.paired:
-                decisions = [complex(*arith.slice_symbol(res["s0"], result.con0)),
-                             complex(*arith.slice_symbol(res["s1"], result.con1))]
-                # the other user is cancelled after the matched filter, through g01
-                cancelled = [z0 - g01 * decisions[1] / 256, z1 - g01.conjugate() * decisions[0] / 256]
-                for user in range(2):
-                    real = 256 * cancelled[user] / (g00 if user == 0 else g11)
-                    word = res["words"][user]
-                    fixed = complex(model.signed(word, 12), model.signed(word >> 12, 12))
-                    if max(abs(real.real), abs(real.imag)) < 2000:
-                        worst["feedback"] = max(worst["feedback"], abs(fixed - real) / (abs(real) + 256))
-    # later columns of a nearly rank-2 covariance have small pivots, so the Q.6 factor loses a
-    # few per cent there; the soft symbols stay within 2 per cent
-    limits = {"factor": 0.05, "w": 0.02, "s": 0.02, "feedback": 0.02, "rel": 0.03}
+            # z is rounded to whole codes, which moves s by up to 256 (g_oo + 16 + |g01|) / den_u;
+            # only the error beyond that counts
+            rows = [((g11 + 16) * z0 - g01 * z1, den0, g11), (-g01.conjugate() * z0 + (g00 + 16) * z1, den1, g00)]
+            for user, (numerator, den, g_other) in enumerate(rows):
+                if coef["usable"][user]:
+                    real = 256 * numerator / den
+                    fixed = complex(*res["s%d" % user])
+                    rounding = 256 * (g_other + 16 + abs(g01)) / den
+                    worst["s"] = max(worst["s"], max(0, abs(fixed - real) - rounding) / (abs(real) + 256))
+            decisions = [complex(*arith.slice_symbol(res["s0"], result.con0)),
+                         complex(*arith.slice_symbol(res["s1"], result.con1))]
+            # the other user is cancelled after the matched filter, through g01
+            cancelled = [z0 - g01 * decisions[1] / 256, z1 - g01.conjugate() * decisions[0] / 256]
+            words_on = res["words"] if result.fb_en else res["words_alt"]
+            for user in range(2):
+                if not coef["cancel"][user]:
+                    continue
+                real = 256 * cancelled[user] / gains[user]
+                word = words_on[user]
+                fixed = complex(model.signed(word, 12), model.signed(word >> 12, 12))
+                if max(abs(real.real), abs(real.imag)) < 2000:
+                    worst["feedback"] = max(worst["feedback"], abs(fixed - real) / (abs(real) + 256))
+    # later columns of a nearly rank-2 covariance have small pivots, so the Q.6 factor and the
+    # whitened channels lose up to 2 per cent there; reliabilities are in codes of 0.25 dB, and the
+    # table takes the decision error at the low end of a 1 dB bin of the other user's code
+    limits = {"factor": 0.02, "w": 0.02, "s": 0.02, "feedback": 0.02, "rel_off": 1, "rel_on": 1,
+              "rel_on_exact": 6}
     for name, limit in limits.items():
         check.expect(worst[name] <= limit, "float comparison of %s: %.3g over %.3g" % (
             name, worst[name], limit))
@@ -349,6 +394,31 @@ def tile_widths(result, seen):
             for part in arith.cmul(cross, decision):
                 note("feedback regeneration", part)
 
+    # reliability: logarithms of the operands, their sums and the product that scales them to a code
+    power = g01c[0] * g01c[0] + g01c[1] * g01c[1]
+    gains = [g00, g11]
+    cons = [result.con0, result.con1]
+    logs = {}
+    for name, value in (("g00", g00), ("g11", g11), ("g00 + 16", g00 + 16), ("g11 + 16", g11 + 16),
+                        ("den0", operands[0]), ("den1", operands[1]), ("power", power)):
+        if value >= 1:
+            logs[name] = arith.log2_code(value)
+            note_unsigned("reliability log (unsigned)", logs[name])
+    for user in range(2):
+        if not coef["usable"][user]:
+            continue
+        other = 1 - user
+        sums = [logs["den%d" % user] - logs["g%d%d + 16" % (other, other)] - 4 * arith.LOG_STEPS]
+        noise = 4 * arith.LOG_STEPS - logs["g%d%d" % (user, user)]
+        sums.append(noise)
+        if power:
+            residual = logs["power"] - 2 * logs["g%d%d" % (user, user)] + arith.mse_log(
+                cons[other], coef["rel_off"][other])
+            sums += [residual, arith.log_add(noise, residual)]
+        for value in sums:
+            note("reliability log sum", value)
+            note("reliability code product", value * arith.CODE_SCALE)
+
 
 def check_widths(check, results):
     seen = {}
@@ -359,6 +429,97 @@ def check_widths(check, results):
         check.expect(seen.get(name, 0) <= width, "%s needs %d bits, register has %d" % (
             name, seen.get(name, 0), width))
     return seen
+
+
+def check_usable(check, results):
+    """Reliability 0, a zero row and inverse norm and a zero output for every user whose tile is
+    unusable or whose own operand fell below the floor; a usable tile has no value at a limit."""
+    counts = {"unusable tiles": 0, "unusable users": 0}
+    for result in results:
+        coef = result.coef
+        tile = "tile (%d, %d) tag %03x" % (result.sector, result.index, result.tag)
+        g00, g11, _ = coef["gram"]
+        pivot_low = min(coef["pivots"]) < 1
+        if not coef["tile_usable"]:
+            counts["unusable tiles"] += 1
+        check.expect(coef["tile_usable"] or not any(coef["usable"]), "%s: unusable tile with a usable user" % tile)
+        if pivot_low or result.saturated:
+            check.expect(not coef["tile_usable"], "%s: a pivot below the floor or a limited record "
+                         "left the tile usable" % tile)
+        rows = [(coef["m00"], coef["m01"]), (coef["m11"], coef["m10"])]
+        for user in range(2):
+            den = result.operands[user]
+            low = pivot_low or den < 1 or (g00, g11)[user] < 1 or not coef["tile_usable"]
+            if low or not coef["usable"][user]:
+                counts["unusable users"] += user < 1 + result.paired
+                check.expect(not coef["usable"][user], "%s: user %d usable with an operand below the "
+                             "floor" % (tile, user))
+                check.expect(coef["rel_on"][user] == 0 and coef["rel_off"][user] == 0,
+                             "%s: user %d has reliability %d/%d while unusable" % (
+                                 tile, user, coef["rel_on"][user], coef["rel_off"][user]))
+                check.expect(rows[user] == (0, (0, 0)) and coef["norm"][user][0] == 0,
+                             "%s: user %d has a row or inverse norm while unusable" % (tile, user))
+                check.expect(not coef["cancel"][1 - user], "%s: user %d is cancelled against unusable "
+                             "user %d" % (tile, 1 - user, user))
+                for res in result.res:
+                    check.expect(res["words"][user] == 0 and res["words_alt"][user] == 0,
+                                 "%s: user %d has an output word while unusable" % (tile, user))
+        if coef["tile_usable"]:
+            limited = [value for value in coef["factor"].values() if max(map(abs, value)) >= 32767]
+            limited += [value for value in coef["w0"] + coef["w1"] if max(map(abs, value)) >= 131071]
+            check.expect(not limited and g00 < (1 << 24) - 1 and g11 < (1 << 24) - 1,
+                         "%s: usable tile with a factor, whitened channel or Gram value at its limit" % tile)
+
+        # each word carries the code of the output it holds: feedback on with the cancel flag
+        for res in result.res:
+            for words, fb_en in ((res["words"], result.fb_en), (res["words_alt"], 1 - result.fb_en)):
+                for user in range(1 + result.paired):
+                    expected = coef["rel_on" if fb_en and coef["cancel"][user] else "rel_off"][user]
+                    check.expect(words[user] >> 24 == expected, "%s: user %d word has code %d, not %d" % (
+                        tile, user, words[user] >> 24, expected))
+            if not result.paired:
+                check.expect(res["words"][0] == res["words_alt"][0],
+                             "%s: the unpaired user's word depends on the feedback setting" % tile)
+    return counts
+
+
+def check_directed(check, summary):
+    """The outcomes that the directed cases are built for."""
+    results = summary["directed"][0]
+    chain = [result for result in results if (result.sector, result.index) == (0, 20)]
+    check.expect(len(chain) == 17 and chain[0].saturated and not chain[0].coef["tile_usable"],
+                 "directed: the first tile of (0, 20) is not a limited, unusable record")
+    check.expect([result.history_valid for result in chain[1:3]] == [False, True],
+                 "directed: the limited record was kept, or the next one was not")
+    check.expect(all(result.coef["tile_usable"] for result in chain[1:]),
+                 "directed: a tile after the limited record is unusable")
+    expected = {(1, 40): [False, True], (1, 41): [False, True], (1, 42): [True, False],
+                (0, 100): [False, False]}
+    by_key = {(result.sector, result.index): result for result in results}
+    for key, usable in expected.items():
+        check.expect(by_key[key].coef["usable"] == usable, "directed: tile %r usable %r, not %r" % (
+            key, by_key[key].coef["usable"], usable))
+    check.expect(by_key[(1, 40)].operands[0] < 0 < by_key[(1, 41)].operands[0],
+                 "directed: den0 of tiles (1, 40) and (1, 41) not negative and positive")
+    check.expect(by_key[(0, 100)].saturated, "directed: the unpaired record (0, 100) is not limited")
+    unpaired = [by_key[(0, index)].coef["rel_off"][0] for index in (60, 61, 62, 63)]
+    check.expect(unpaired == sorted(unpaired) and unpaired[0] > 0,
+                 "directed: unpaired codes %r not rising from above 0" % unpaired)
+
+    results = summary["loadzero"][0]
+    by_key = {(result.sector, result.index): result for result in results}
+    check.expect(all(result.load == 0 and result.k == 0 for result in results), "loadzero: LOAD or k not 0")
+    check.expect(min(by_key[(1, 150)].pivots) <= 0 and not by_key[(1, 150)].coef["tile_usable"],
+                 "loadzero: tile (1, 150) has no pivot at or below 0")
+    limits = []
+    coef = by_key[(1, 151)].coef
+    arith.whiten(by_key[(1, 151)].h0, coef["factor"], coef["recip"], 7, limits)
+    arith.whiten(by_key[(1, 151)].h1, coef["factor"], coef["recip"], 7, limits)
+    check.expect(min(coef["pivots"]) > 0 and not any(limits) and not coef["tile_usable"],
+                 "loadzero: tile (1, 151) is not unusable by its Gram matrix alone")
+    usable = [result for result in results if result.coef["tile_usable"]]
+    check.expect(len(usable) == len(results) - 2, "loadzero: %d unusable tiles, not 2" % (
+        len(results) - len(usable)))
 
 
 def fullscale_tiles(rng, count):
@@ -416,9 +577,11 @@ def check_cases(check, directory):
                     expected = handle.read().split()
                 check.expect(gen_cases.out_lines(replay) == expected,
                              "%s: the model run on in.hex and cfg.hex does not give out.hex" % name)
-            floor_hits = sum(1 for r in results for pivot in r.pivots if pivot < 1)
-            check.expect(floor_hits == 0,
-                         "%s: %d pivots below the floor" % (name, floor_hits))
+            if name not in DIRECTED:
+                floor_hits = sum(1 for r in results for pivot in r.pivots if pivot < 1)
+                check.expect(floor_hits == 0, "%s: %d pivots below the floor" % (name, floor_hits))
+                unusable = sum(1 for r in results for user in range(1 + r.paired) if not r.coef["usable"][user])
+                check.expect(unusable == 0, "%s: %d unusable users" % (name, unusable))
             errors, total = symbol_errors(case, results)
             summary[name] = (results, errors, total)
     results, errors, _ = summary["noisefree"]
@@ -431,26 +594,36 @@ def check_cases(check, directory):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--cases", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
-    parser.add_argument("--fault", choices=("rsqrt", "framing"), help="break the model on purpose")
+    parser.add_argument("--fault", choices=("rsqrt", "framing", "load", "code"), help="break the model on purpose")
     args = parser.parse_args()
     if args.fault == "rsqrt":
         arith.RSQRT_TABLE[40] += 300
     if args.fault == "framing":
         model.TILES_PER_SECTOR = 211
+    if args.fault == "load":
+        arith.effective_load = lambda load: load
+    if args.fault == "code":
+        arith.CODE_SCALE = 3200
 
     check = Checker()
     rng = random.Random(SEED)
     worst_rsqrt = check_rsqrt(check, rng)
     check_framing(check)
     summary = check_cases(check, args.cases)
+    check_directed(check, summary)
     sample = summary["short"][0] + summary["workload"][0][:60] + summary["mixed"][0]
+    sample += summary["directed"][0] + summary["qam64"][0][:60]
     worst_float = check_float(check, sample)
     every = [result for results, _, _ in summary.values() for result in results]
-    seen = check_widths(check, every + fullscale_tiles(rng, 400))
+    fullscale = fullscale_tiles(rng, 400)
+    counts = check_usable(check, every + fullscale)
+    seen = check_widths(check, every + fullscale)
 
     print("rsqrt worst relative error %.2e (bound %.1e)" % (worst_rsqrt, RSQRT_BOUND))
-    print("float comparison, worst relative errors: " + ", ".join(
+    print("float comparison, worst relative errors (reliabilities in codes): " + ", ".join(
         "%s %.2e" % item for item in sorted(worst_float.items())))
+    print("unusable in the cases and the full-scale tiles: %d tiles, %d users" % (
+        counts["unusable tiles"], counts["unusable users"]))
     print("widths seen: " + ", ".join("%s %d/%d" % (name, seen.get(name, 0), width)
                                        for name, width in WIDTHS.items()))
     for name, (results, errors, total) in summary.items():

@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
 import argparse
+import cmath
+import math
 import os
 import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import irc_arith as arith  # noqa: E402
 import irc_channel as channel  # noqa: E402
 import irc_model as model  # noqa: E402
 
@@ -38,6 +41,7 @@ class Case:
         self.meta = []
         self.alternative = False
         self.alternative_load = None
+        self.write_sent = False
 
     def entry(self, sector, index, value):
         self.entries[(sector, index)] = value
@@ -72,6 +76,51 @@ class Case:
         if keep is None and index < model.TILES_PER_SECTOR:
             self.sent.append({"tag": tag, "paired": paired, "con": (con0, con1), "sent": sent})
 
+    def whole_tile(self, sector, index, beats, sent, passing=0):
+        tag = channel.tag_value(sector, index, passing)
+        entry = self.entries[(sector, index)]
+        for data in beats:
+            self.send(tag, data)
+        self.sent.append({"tag": tag, "paired": entry & 1, "con": ((entry >> 1) & 3, (entry >> 3) & 3),
+                          "sent": sent})
+
+    def directed_tile(self, sector, index, users, passing=0, interferer=None, pilot_symbols=None,
+                      pilot_noise=0.0, data_noise=None):
+        """One tile of given channels: users holds each user's received pilot per antenna (complex,
+        LSB), interferer a QPSK interferer's, pilot_symbols its symbol by pilot beat (else random)."""
+        tag = channel.tag_value(sector, index, passing)
+        entry = self.entries[(sector, index)]
+        paired, con0, con1 = entry & 1, (entry >> 1) & 3, (entry >> 3) & 3
+        if data_noise is None:
+            data_noise = directed_noise(self.load)
+        beats = []
+        sent = []
+        for beat in range(model.TILE_BEATS):
+            pilot = beat in model.PILOT_BEATS
+            if pilot:
+                symbols = [1.0, 0.0] if beat in (0, 11) or not paired else [0.0, 1.0]
+            else:
+                s0, levels0 = channel.random_symbol(self.rng, con0)
+                s1, levels1 = channel.random_symbol(self.rng, con1) if paired else (0.0, None)
+                symbols = [s0, s1]
+                sent.append((levels0, levels1))
+            q = (self.rng.choice((1, -1)) + 1j * self.rng.choice((1, -1))) / math.sqrt(2)
+            if pilot and pilot_symbols:
+                q = pilot_symbols[beat]
+            noise = pilot_noise if pilot else data_noise
+            sample = []
+            for a in range(model.ANTENNAS):
+                z = users[0][a] * symbols[0] + (users[1][a] * symbols[1] if paired else 0)
+                if interferer:
+                    z += interferer[a] * q
+                if noise:
+                    z += channel.gaussian(self.rng, noise * noise)
+                if max(abs(round(z.real)), abs(round(z.imag))) > 2047:
+                    raise ValueError("directed sample beyond 12 bits")
+                sample.append(channel.quantize(z))
+            beats.append(model.pack_sample(sample))
+        self.whole_tile(sector, index, beats, sent, passing)
+
     def config_writes(self, load=None):
         writes = [(table_address(s, i), self.entries[(s, i)]) for s, i in sorted(self.entries)
                   if i < model.TILES_PER_SECTOR]
@@ -88,16 +137,17 @@ class Case:
 
 # cases
 
-def workload_case(slots=3):
-    case = Case("workload", 101, ctrl_value(fb_en=1, k=2), NOISE_LOAD)
+def workload_case(slots=3, constellation=1, load=NOISE_LOAD):
+    case = Case("workload", 101, ctrl_value(fb_en=1, k=2), load)
     for sector in range(2):
         for index in range(model.TILES_PER_SECTOR):
-            case.entry(sector, index, QAM16_PAIRED)
+            case.entry(sector, index, channel.entry_value(1, constellation, constellation))
     for slot in range(slots):
         for index in range(model.TILES_PER_SECTOR):
             for sector in range(2):
                 case.tile(sector, index, passing=slot % 8)
         case.drift()
+    case.write_sent = True
     case.meta.append(("slots", slots))
     case.meta.append(("notes", "peak workload: %d slots of both sectors, sectors interleaved tile "
                       "by tile, every tile paired, 16-QAM for both users, feedback on, k 2, "
@@ -201,6 +251,7 @@ def fbwindow_case():
     for sector, index in keys:
         case.tile(sector, index)
     case.alternative = True
+    case.write_sent = True
     case.meta.append(("alt_write", "%04x %08x" % (model.REG_CTRL, ctrl_value(fb_en=0, k=2))))
     case.meta.append(("notes", "out.hex has feedback on (the cfg.hex setting), out_alt.hex the "
                       "same tiles with feedback off (alt_write); the bench may switch CTRL.fb_en "
@@ -228,6 +279,270 @@ def loadwindow_case():
     return case
 
 
+def directed_noise(load):
+    """Noise in LSB RMS whose variance is the given LOAD in covariance codes."""
+    return math.sqrt(64 * arith.effective_load(load))
+
+
+def unit_vector(rng, against=None):
+    vector = [channel.gaussian(rng) for _ in range(model.ANTENNAS)]
+    if against is not None:
+        inner = sum(a.conjugate() * b for a, b in zip(against, vector))
+        vector = [b - inner * a for a, b in zip(against, vector)]
+    norm = math.sqrt(sum(abs(z) ** 2 for z in vector))
+    return [z / norm for z in vector]
+
+
+def rounded(vector, amplitude=1.0):
+    return [complex(round((amplitude * z).real), round((amplitude * z).imag)) for z in vector]
+
+
+def clean_coef(users, paired, load, con=(1, 1)):
+    """Coefficient set of a tile whose pilots carry neither noise nor interference."""
+    pilots = {}
+    for beat in model.PILOT_BEATS:
+        user = 1 if paired and beat in (3, 8) else 0
+        pilots[beat] = [channel.quantize(z) for z in users[user]]
+    cov, h0, h1, saturated = arith.estimate(pilots, paired)
+    return arith.solve(cov, h0, h1, load, con, saturated)
+
+
+def gram_note(coef):
+    g00, g11, g01 = coef["gram"]
+    power = g01[0] * g01[0] + g01[1] * g01[1]
+    den0 = g00 * (g11 + 16) - power
+    den1 = g11 * (g00 + 16) - power
+    correlation = power / (g00 * g11) if g00 and g11 else 0.0
+    return "g00 %d, g11 %d, g01 %d%+dj (correlation %.3f), den0 %d, den1 %d" % (
+        g00, g11, g01[0], g01[1], correlation, den0, den1)
+
+
+def code_note(coef):
+    return "rel_off %d %d, rel_on %d %d, cancel %d %d" % tuple(
+        coef["rel_off"] + coef["rel_on"] + coef["cancel"])
+
+
+def amplitude_for(target, load):
+    # with a zero record the whitened power is 64 |P|^2 / (256 LOAD) a pilot P, so g = |P|^2 / (4 LOAD)
+    return math.sqrt(4 * arith.effective_load(load) * target)
+
+
+def unpaired_users(rng, target, load):
+    """Pilot amplitudes of an unpaired user whose g00 comes nearest the target."""
+    direction = unit_vector(rng)
+    base = amplitude_for(target, load)
+    best = None
+    for step in range(-300, 301):
+        users = [rounded(direction, base * (1 + step / 3000)), [0j] * model.ANTENNAS]
+        coef = clean_coef(users, 0, load)
+        score = (abs(coef["gram"][0] - target), abs(step))
+        if best is None or score < best[0]:
+            best = (score, users, coef)
+    return best[1], best[2]
+
+
+def correlated_users(rng, target, correlation, load):
+    """Two users of equal g near the target whose channels have the given correlation."""
+    first = unit_vector(rng)
+    other = unit_vector(rng, first)
+    phase = cmath.exp(2j * math.pi * rng.random())
+    second = [math.sqrt(correlation) * phase * a + math.sqrt(1 - correlation) * b
+              for a, b in zip(first, other)]
+    base = amplitude_for(target, load)
+    best = None
+    for step in range(-100, 101):
+        amplitude = base * (1 + step / 2000)
+        users = [rounded(first, amplitude), rounded(second, amplitude)]
+        coef = clean_coef(users, 1, load)
+        g00, g11, _ = coef["gram"]
+        score = (abs(g00 - target) + abs(g11 - target), abs(step))
+        if best is None or score < best[0]:
+            best = (score, users, coef)
+    return best[1], best[2]
+
+
+WEAK_PILOT = [4 + 3j, 3 + 2j, 2 + 1j, 1 + 0j]
+
+
+def parallel_users(load):
+    """A weak user 0 (g00 of 1 from a true 1.38) and a strong user 1 along the same channel."""
+    for step in range(200):
+        users = [WEAK_PILOT, rounded(WEAK_PILOT, 105 + step / 20)]
+        coef = clean_coef(users, 1, load)
+        if coef["gram"][1] >= 16000:
+            return users, coef
+    raise ValueError("no parallel pair reaches g11 16000")
+
+
+def small_den_users(rng, load):
+    """Users whose den0 is positive but below (g11 + 16) / 128, so that user 0's row shift is negative."""
+    first = [z / math.sqrt(sum(abs(w) ** 2 for w in WEAK_PILOT)) for z in WEAK_PILOT]
+    other = unit_vector(rng, first)
+    amplitude = amplitude_for(16000, load)
+    for step in range(4000):
+        correlation = 0.70 + step / 50000
+        second = [math.sqrt(correlation) * a + math.sqrt(1 - correlation) * b for a, b in zip(first, other)]
+        users = [WEAK_PILOT, rounded(second, amplitude)]
+        coef = clean_coef(users, 1, load)
+        g00, g11, g01 = coef["gram"]
+        den0 = g00 * (g11 + 16) - g01[0] * g01[0] - g01[1] * g01[1]
+        if den0 > 0 and not coef["usable"][0]:
+            return users, coef
+    raise ValueError("no pair with a small positive den0")
+
+
+SATURATING_PILOTS = {0: (1 + 1j) / math.sqrt(2), 11: -(1 + 1j) / math.sqrt(2),
+                     3: (1 - 1j) / math.sqrt(2), 8: -(1 - 1j) / math.sqrt(2)}
+
+
+def interferer_channel(level):
+    """Antennas 0 and 1 at the level and ten degrees apart, antennas 2 and 3 weaker."""
+    shape = [1.0, cmath.exp(1j * math.radians(10)), 0.36 * cmath.exp(1j * math.radians(100)),
+             0.36 * cmath.exp(1j * math.radians(220))]
+    return [level * z for z in shape]
+
+
+def directed_case():
+    load = 8
+    case = Case("directed", 109, ctrl_value(fb_en=1, k=2), load)
+    case.alternative = True
+    noise = directed_noise(load)
+    notes = []
+
+    # finding 1: a record that saturates, then the same index for 16 slots
+    chain = (0, 20)
+    case.entry(*chain, QAM16_PAIRED)
+    chain_users = [rounded(unit_vector(case.rng), 360), rounded(unit_vector(case.rng), 360)]
+    others = []
+
+    # finding 7: den0 negative, den0 small, g11 zero
+    for index, (users, label) in zip((40, 41, 42), (
+            (parallel_users(load)[0], "parallel channels, den0 negative, user 0 unusable"),
+            (small_den_users(case.rng, load)[0], "den0 positive but user 0's row shift negative, "
+             "user 0 unusable"),
+            ([rounded(unit_vector(case.rng), amplitude_for(500, load)), [0j] * 4],
+             "user 1 silent, g11 0, user 1 unusable"))):
+        case.entry(1, index, QAM16_PAIRED)
+        others.append(((1, index), users, label, {}))
+
+    # finding 5: unpaired tiles at low SINR and one near the top of the code
+    for index, (target, con) in zip((60, 61, 62, 63), ((8, 0), (13, 0), (24, 0), (4080, 2))):
+        users, _ = unpaired_users(case.rng, target, load)
+        case.entry(0, index, channel.entry_value(0, con, 0))
+        others.append(((0, index), users, "unpaired, g00 target %d" % target, {}))
+
+    # finding 2: strongly correlated 16-QAM pairs
+    index = 80
+    for target, correlation in ((1152, 0.9), (640, 0.95)):
+        for _ in range(4):
+            users, _ = correlated_users(case.rng, target, correlation, load)
+            case.entry(1, index, QAM16_PAIRED)
+            others.append(((1, index), users, "16-QAM pair, targets g %d and correlation %.2f" % (
+                target, correlation), {}))
+            index += 1
+
+    # an unpaired record that saturates
+    case.entry(0, 100, channel.entry_value(0, 1, 0))
+    others.append(((0, 100), [rounded(unit_vector(case.rng), 360), [0j] * 4],
+                   "unpaired, interferer at 1,400 LSB on antennas 0 and 1, record saturated",
+                   {"interferer": interferer_channel(1400), "pilot_symbols": SATURATING_PILOTS,
+                    "pilot_noise": noise}))
+
+    case.directed_tile(*chain, chain_users, interferer=interferer_channel(1100),
+                       pilot_symbols=SATURATING_PILOTS, pilot_noise=noise)
+    labels = [("%d %d" % chain, "interferer at 1,100 LSB on antennas 0 and 1, record saturated")]
+    for slot in range(1, 17):
+        case.directed_tile(*chain, chain_users, passing=slot % 8, interferer=interferer_channel(250),
+                           pilot_noise=noise)
+        labels.append(("%d %d" % chain, "slot %d after the saturated record, interferer at 250 LSB" % slot))
+        if slot - 1 < len(others):
+            key, users, label, options = others[slot - 1]
+            case.directed_tile(*key, users, **options)
+            labels.append(("%d %d" % key, label))
+    for key, users, label, options in others[16:]:
+        case.directed_tile(*key, users, **options)
+        labels.append(("%d %d" % key, label))
+    case.labels = labels
+    case.meta.append(("alt_rerun", 1))
+    case.meta.append(("notes", "LOAD 8, k 2, feedback on in out.hex and off in out_alt.hex (alt_rerun); "
+                      "channels set per tile, pilots without noise except where a tile has an "
+                      "interferer, data with noise of %.1f LSB RMS, the noise that LOAD 8 stands "
+                      "for" % noise))
+    return case
+
+
+def loadzero_case():
+    case = Case("loadzero", 110, ctrl_value(fb_en=1, k=0), 0)
+    case.alternative = True
+    keys = [(sector, index) for index in (7, 70, 140, 203) for sector in range(2)]
+    for key in keys:
+        case.entry(*key, QAM16_PAIRED)
+    for slot in range(2):
+        for sector, index in keys:
+            case.tile(sector, index, passing=slot)
+        case.drift()
+    case.entry(0, 120, QAM16_PAIRED)
+    users = [rounded(unit_vector(case.rng), 600), rounded(unit_vector(case.rng), 600)]
+    for slot in range(2):
+        case.directed_tile(0, 120, users, passing=slot, data_noise=0.0)
+
+    # at k 0 a tile's coefficients do not depend on its history, so tiles of the workload's
+    # channel are drawn until one is unusable by a pivot and one by its Gram matrix alone
+    wanted = {"pivot": (1, 150), "gram": (1, 151)}
+    for _ in range(5000):
+        if not wanted:
+            break
+        beats, sent = channel.make_tile(case.rng, channel.Link(case.rng), 1, 1, 1)
+        samples = [model.unpack_sample(data) for data in beats]
+        pilots = {beat: samples[beat] for beat in model.PILOT_BEATS}
+        cov, h0, h1, saturated = arith.estimate(pilots, 1)
+        coef = arith.solve(cov, h0, h1, case.load, (1, 1), saturated)
+        limits = []
+        arith.whiten(h0, coef["factor"], coef["recip"], 7, limits)
+        arith.whiten(h1, coef["factor"], coef["recip"], 7, limits)
+        pivot = min(coef["pivots"]) <= 0
+        gram = arith.gram_limited(coef["w0"], coef["w1"])
+        kind = "pivot" if pivot else "gram" if gram and not any(limits) and not saturated else None
+        if kind in wanted:
+            key = wanted.pop(kind)
+            case.entry(*key, QAM16_PAIRED)
+            case.whole_tile(*key, beats, sent)
+    if wanted:
+        raise ValueError("loadzero: no tile of the kinds %s in 5000 draws" % sorted(wanted))
+    case.meta.append(("alt_rerun", 1))
+    case.meta.append(("notes", "LOAD 0, which acts as 1, and k 0, so every record has rank 2 and "
+                      "rests on the load in the other two directions; 8 (sector, index) pairs "
+                      "twice with the workload's channel, one noise-free tile twice, then a tile "
+                      "with a pivot of 0 or less and one whose Gram matrix alone is limited; "
+                      "feedback on in out.hex and off in out_alt.hex (alt_rerun); the usable tiles' "
+                      "reliabilities stand far above their SINR, since the load is far below the "
+                      "noise (specification, Scales and Model figures)"))
+    return case
+
+
+QAM64_PAIRED = channel.entry_value(1, 2, 2)
+
+
+def qam64_case(slots=3):
+    case = Case("qam64", 111, ctrl_value(fb_en=1, k=2), NOISE_LOAD)
+    case.alternative = True
+    case.write_sent = True
+    keys = [(sector, index) for index in range(1, 209, 13)[:16] for sector in range(2)]
+    keys += [(sector, index) for index in range(6, 209, 13)[:16] for sector in range(2)]
+    for key in keys:
+        case.entry(*key, QAM64_PAIRED)
+    for slot in range(slots):
+        for sector, index in keys:
+            case.tile(sector, index, passing=slot)
+        case.drift()
+    case.meta.append(("alt_rerun", 1))
+    case.meta.append(("notes", "%d slots of %d (sector, index) pairs with the workload's channel, "
+                      "every tile paired, 64-QAM for both users, k 2, LOAD %d; feedback on in "
+                      "out.hex and off in out_alt.hex (alt_rerun); sent.hex holds the sent symbols "
+                      "for the gain" % (slots, len(keys), NOISE_LOAD)))
+    return case
+
+
 CASES = {
     "workload": workload_case,
     "short": short_case,
@@ -237,6 +552,9 @@ CASES = {
     "histclear": histclear_case,
     "fbwindow": fbwindow_case,
     "loadwindow": loadwindow_case,
+    "directed": directed_case,
+    "loadzero": loadzero_case,
+    "qam64": qam64_case,
 }
 
 
@@ -255,6 +573,25 @@ def out_lines(results, alternative=False):
     return lines
 
 
+def ideal(levels, constellation):
+    """12-bit Q.8 code of a sent point, I in bits 11:0 and Q in bits 23:12."""
+    if levels is None:
+        return 0
+    scale = 256 * channel.AXIS_SCALE[constellation]
+    return (round(levels[0] * scale) & 0xFFF) | ((round(levels[1] * scale) & 0xFFF) << 12)
+
+
+def sent_lines(case, results):
+    lines = []
+    if [result.tag for result in results] != [sent["tag"] for sent in case.sent]:
+        raise ValueError("%s: tiles and sent records differ" % case.name)
+    for sent in case.sent:
+        for levels0, levels1 in sent["sent"]:
+            word = ideal(levels0, sent["con"][0]) | (ideal(levels1, sent["con"][1]) << 24)
+            lines.append("%012x" % word)
+    return lines
+
+
 def write_case(root, case):
     block, results = case.run()
     directory = os.path.join(root, case.name)
@@ -269,6 +606,8 @@ def write_case(root, case):
     if case.alternative_load is not None:
         _, results_alt = case.run(case.alternative_load)
         write_lines(os.path.join(directory, "out_alt.hex"), out_lines(results_alt))
+    if case.write_sent:
+        write_lines(os.path.join(directory, "sent.hex"), sent_lines(case, results))
 
     meta = [
         ("generated", GENERATED),
@@ -304,6 +643,10 @@ def write_case(root, case):
                  len(results) - case.clear_tile)),
         ]
     meta += case.meta
+    for number, (result, (key, label)) in enumerate(zip(results, getattr(case, "labels", []))):
+        meta.append(("notes", "tile %d (sector %d, index %d): %s; %s; %s" % (
+            number, result.sector, result.index, label, gram_note(result.coef),
+            code_note(result.coef))))
     write_lines(os.path.join(directory, "meta.txt"), ["%s %s" % item for item in meta])
     return block, results
 
