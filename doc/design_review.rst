@@ -7,12 +7,16 @@ breaking it. Only faults that could be shown with a concrete failing case were
 kept, and the plan was changed to fix each one. A second reading of the
 revised plan gave DR-17 to DR-21. DR-22 records a change of the architecture
 made after the first synthesis, with the argument that it keeps the function
-and the runs that cover it.
+and the runs that cover it. A third reading, of the arithmetic of the solver
+and the reliabilities, gave DR-23 to DR-29, and the arithmetic was changed for
+them.
 
 Severity S marks a fault that breaks function or a sign-off target, and minor
 marks one that costs margin or leaves a gap in a budget. Testbench runs are
 named as selected with ``+test``. All nine runs pass on commit
-8111fd6 in the sign-off's bench check.
+8111fd6 in the sign-off's bench check. The ``cases`` run and the gain figure
+named for DR-23 to DR-29 have not yet been run on the RTL. The model's check
+and study named there were run on commit 3a999fb.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +39,8 @@ named as selected with ``+test``. All nine runs pass on commit
        operand is clamped at the smallest positive code.
      - Run ``noisefree`` (tiles with no noise or interference, each index
        twice), bit exact against the model. The model check fails on any pivot
-       below the floor in any case.
+       below the floor in any case but directed and loadzero, whose unusable
+       tiles DR-23 covers.
    * - DR-2
      - The solver's 90 cycles counted only its arithmetic. Loading about 460
        bits of covariance and channel estimates and then unloading a 608-bit
@@ -267,3 +272,101 @@ named as selected with ``+test``. All nine runs pass on commit
        same cancellation (worst error 1.2% against a limit of 2%) and checks
        the 35-bit width of the regeneration product. The error rate study
        moved by at most 0.0002 with feedback on.
+   * - DR-23
+     - A paired tile at LOAD 8 with a QPSK interferer of about 1,100 LSB
+       whose symbol changes between beats 0 and 11 and between 3 and 8, on
+       antennas 10 degrees apart. Covariance entries near 37,800 saturate one
+       by one, the record turns indefinite, the clamped pivots give
+       reciprocals near 1, and both users read the highest reliability on
+       meaningless symbols. The record is stored and stays indefinite for
+       about 15 slots at k = 2. LOAD 0 at k = 0 gives the same outcome.
+     - S
+     - Fixed. A limited record is flagged and not kept. A tile whose record
+       was limited, whose pivot before the floor is 0 or less, or whose
+       whitened channels or Gram values were limited is unusable, with
+       rows, inverse norms and reliabilities 0 for both users and either
+       setting. LOAD 0 acts as 1. One common shift of the record was not
+       adopted, because the flag makes the outcome defined at less cost.
+     - Run ``cases``: directed case (the limited tile and 16 slots of its
+       index at k = 2) and loadzero case (LOAD 0, k 0, a tile with a
+       negative pivot and one unusable by its Gram matrix alone), both
+       settings. The model's check asserts reliability 0 and output 0
+       wherever an operand fell below the floor or a tile or user is
+       unusable.
+   * - DR-24
+     - With feedback on, the reliability g_uu / 16 ignored the other user's
+       wrong decisions. At g00 = g11 = 1,152 and a correlation of 0.9 it read
+       18.6 dB, while the cancelled output's SINR was near 9 dB, no better
+       than feedback off. The overstatement grows with the correlation.
+     - S
+     - Fixed. The feedback-on reliability is
+       1 / (16 / g_uu + ``|g01|^2`` MSE(d_o) / g_uu^2), with MSE(d_o) the
+       decision error of the other user from a table of its feedback-off code
+       and constellation, and a user is cancelled only where that beats its
+       feedback-off code. The study shows the same offset for both settings
+       at every correlation, but misses its 1 dB bound (see DR-26).
+     - Model study, groups by code and correlation with feedback on and
+       off (83 of 85 groups miss by 1.0 to 3.7 dB, listed). Run ``cases``:
+       directed case, 16-QAM pairs at correlations 0.90 (g near 1,152) and
+       0.95 (g near 640), both settings.
+   * - DR-25
+     - The lane hold figures disagree: the latency table gives 218 cycles to
+       the 8th RE plus 13 in the feedback unit, while Lanes and feedback
+       counts about 220 until the last RE retires, so the lane limits would
+       be about 77 and 116 cycles, not 74 and 110.
+     - minor
+     - No target is broken. The lane limits in Lanes and feedback are to
+       follow the hold measured from a lane's coefficient load to its
+       release.
+     - Run ``workload``, which is to print that hold.
+   * - DR-26
+     - The reliabilities are right only when LOAD matches the noise. A
+       record without history has rank 2, so at k = 0 or in the first slot
+       after a clean history two directions are whitened by LOAD alone. LOAD
+       8 against noise of 50 LSB overstated the SINR by up to 6.9 dB.
+     - minor
+     - LOAD is defined as the noise variance in covariance codes (39 for 50
+       LSB), with a usable range of that value to twice it. No change of the
+       arithmetic. The study finds the first slot's reliabilities about 6 dB
+       high at LOAD 39 and 12 dB high at LOAD 8, and those after the first
+       slot about 1.5 dB high, mostly from the pilots' estimation noise.
+       Both stand as stated limits, and the 1 dB bound is missed.
+     - Model study, first slot by LOAD (1, 8, 39, 78) and groups after the
+       first slot.
+   * - DR-27
+     - The linear reliability code lost the low-SINR range. On an unpaired
+       tile at g00 = 13 (-0.9 dB) feedback on read 0 and off read 1, and
+       every user below 0 dB with feedback on read 0, although coded QPSK
+       works there.
+     - S
+     - Fixed. A logarithmic code of 0.25 dB a step from -20 dB (code 0) to
+       43.75 dB (code 255), from the logarithms of g and den through small
+       tables. An unpaired user is never cancelled, so both settings give the
+       same code.
+     - Run ``cases``: directed case, unpaired tiles at g00 = 8, 13, 24 and
+       4,077 (codes 68, 76, 87, 176), both settings. The model's check
+       compares every code with the floating-point SINR (worst 0.77 code).
+   * - DR-28
+     - The combining gain was not measured. The model's 0.945 to 0.969 comes
+       from the channel estimates, and at 0.945 the 64-QAM decision margin
+       falls from 40 codes to 25.
+     - minor
+     - The specification states a gain limit, 0.95 after the first slot and
+       0.93 in it, caused by the pilots' estimation noise (about
+       g / (g + 32)). Removing that share from g00 and g11 was not adopted
+       in this change. Cases workload, fbwindow and qam64 carry the sent
+       symbols (sent.hex).
+     - Model study, gain of each user and setting at 16-QAM and 64-QAM
+       (0.959 to 0.965 after the first slot). Runs ``workload`` and
+       ``cases`` (qam64) print the mean gain from sent.hex.
+   * - DR-29
+     - A negative den_u or g_uu = 0 reached the reciprocal square root with
+       no defined result. A true G00 of 1.49 rounds to g00 = 1 beside
+       g11 = 16,000 on parallel channels, so den0 is negative, and a small
+       positive den0 gave a negative row shift that was limited to 0.
+     - minor
+     - Fixed. User u is unusable when den_u is 0 or less, g_uu is 0 or its
+       row shift is negative. Its row, inverse norm and reliabilities are 0,
+       and nobody is cancelled against it.
+     - Run ``cases``: directed case, tiles with den0 = -5,007, with
+       den0 = 124 (shift negative) and with g11 = 0, both settings.

@@ -314,13 +314,35 @@ Format
      - 12-bit two's complement soft symbol
    * - [31:24], [63:56]
      - reliability of user 0, user 1
-     - 8-bit unsigned
+     - 8-bit unsigned code c of the SINR of the soft symbol, (c - 80) / 4 dB
+
+.. list-table:: reliability codes
+   :header-rows: 1
+
+   * - code
+     - meaning
+   * - 0
+     - SINR of -20 dB or less, or no estimate. With I and Q both 0, the user
+       has no estimate in this tile
+   * - 1 to 254
+     - SINR of (c - 80) / 4 dB, 0.25 dB a step, so 80 is 0 dB and 120 is
+       10 dB
+   * - 255
+     - SINR of 43.75 dB or more
 
 The combining is unbiased for the estimated channel with feedback on or off,
 so a constellation point lands at its nominal level apart from estimation
-error. Levels, scaling and reliability are defined
-in the BRAGA-IRC specification, Arithmetic. In an unpaired tile
-``sym_data[63:32]`` is 0, which is user 1 with zero I and Q and reliability 0.
+error, and the code is the SINR of the symbol that the word holds. With
+feedback on, a user is sent with the other user's decision cancelled where
+that gives a code at least as high as its unbiased estimate's, and is
+otherwise sent as that estimate, so both settings give the same word for a
+user that is not cancelled. A user without an
+estimate (a tile whose covariance record or solver values left their range,
+or a user whose channel cannot be separated) gets a word of 0. Levels,
+scaling, the reliability and its accuracy are defined in the BRAGA-IRC
+specification, Arithmetic. In an unpaired tile ``sym_data[63:32]`` is 0, which
+is user 1 with zero I and Q and reliability 0, and user 0's word does not
+depend on ``CTRL.fb_en``.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -427,7 +449,7 @@ changes on a read.
      - LOAD
      - RW
      - 0x00000008
-     - diagonal load
+     - noise variance, the diagonal load
    * - 0x1000 + 4 (256 s + t)
      - TABLE
      - RW
@@ -520,9 +542,13 @@ The STATUS reset value is the value read after a reset, in which
    * - LOAD
      - [15:0]
      - 8
-     - diagonal load delta in covariance code units, added to the covariance
-       diagonal on its way into the solver (the stored history is unchanged).
-       Sampled at a tile's beat 0.
+     - noise variance of one antenna in covariance codes, sigma^2 / 64 with
+       sigma^2 the complex noise variance of a sample in codes squared (39 for
+       50 LSB RMS). Added to the covariance diagonal on its way into the solver
+       (the stored history is unchanged). 0 acts as 1. The reliabilities hold
+       for values from the noise variance to twice it, and a lower value makes
+       them overstate the SINR, most in the first slot after a clean history
+       and at ``k`` = 0. Sampled at a tile's beat 0.
    * - TABLE
      - [0]
      - 0

@@ -263,9 +263,10 @@ the other user's matched-filter output through the Gram matrix (see
 Arithmetic, Feedback), so it needs neither the whitened data nor the whitened
 channels. Its copy of each lane's set, loaded with the lane's coefficient
 set, holds g01, the inverse norms and their shifts, the reliabilities, the
-constellations, paired, fb_en and the sequence number. It takes an RE every 8
-cycles and writes it to the symbol buffer 13 cycles later. A lane is free for
-its next tile only when the feedback unit has retired the lane's last RE, so
+cancel flags, the constellations, paired, fb_en and the sequence number. It
+takes an RE every 8 cycles and writes it to the symbol buffer 13 cycles later.
+A lane is free for its next tile only when the feedback unit has retired the
+lane's last RE, so
 a lane is held for about 8 x 26 + 13 = 220 cycles a tile (218 to 222
 measured). No unit but the store reads the covariance banks.
 
@@ -439,11 +440,11 @@ Conventions
    * - complex ``rnd`` and ``sat``
      - applied to each part
 
-Apart from these, four steps truncate on purpose, by a shift right without
+Apart from these, some steps truncate on purpose, by a shift right without
 rounding: the smoothing step, the normalized mantissa and table index of the
-reciprocal square root, the feedback-on reliability and the denominator
-mantissa of the feedback-off reliability. Every other sum and product is
-exact, so the RTL may add in any order.
+reciprocal square root, the 7-bit mantissa of the logarithm, and the table
+indexes of the logarithmic sum and of the decision error. Every other sum and
+product is exact, so the RTL may add in any order.
 
 Scales
 ~~~~~~
@@ -469,8 +470,9 @@ to it, so that a point of a unit-power constellation has x of magnitude near 1.
      - R / 64, with R the residual covariance in sample codes squared
    * - diagonal load (LOAD)
      - 16
-     - covariance code, so the reset value 8 adds 512 codes squared on each
-       antenna
+     - the noise variance of one antenna as a covariance code, sigma^2 / 64
+       with sigma^2 the complex noise variance of a sample in codes squared.
+       0 acts as 1
    * - factor L, below the diagonal
      - 16, complex
      - Q.6 in covariance codes
@@ -509,11 +511,61 @@ to it, so that a point of a unit-power constellation has x of magnitude near 1.
      - Q.8, 256 x, so -8 to +8
    * - reliability
      - 8, unsigned
-     - the SINR of the estimate itself, saturating at 255 (24 dB)
+     - SINR of the symbol sent, 0.25 dB a step with code 80 at 0 dB, so code c
+       stands for (c - 80) / 4 dB. 0 stands for -20 dB or less and for a user
+       without an estimate, 255 for 43.75 dB or more
 
 The whitened noise in Y has a complex variance of 4096 on each antenna, so the
 noise in z has covariance 16 G, with G the Gram matrix. With symbols of unit
 power, 16 is therefore the constant of the MMSE and reliability steps below.
+That holds when the factor whitens with the true covariance of noise and
+interference, so LOAD must stand for the noise.
+
+LOAD is set to the noise variance of one antenna in covariance codes. Noise of
+50 LSB RMS, as in the workload, is 2,500 codes squared and a LOAD of 39. The
+reset value 8 stands for 23 LSB RMS. Once a record has history it holds the
+noise as well, and the load adds to it. The reliabilities are then about 1.5 dB
+above the SINR measured against the sent symbols, for the reasons given in Gain
+and accuracy. A record without history has rank 2 when paired (rank 3 when
+unpaired), so in the first slot after a reset, BIST or a history clear, and in
+every slot at k = 0, the other directions are whitened by LOAD alone. A LOAD
+below the noise then makes the reliabilities of those tiles overstate the SINR
+further. The usable range is the noise variance to twice it, 39 to 78 in the
+workload. The register takes 0 to 65535, and 0 acts as 1.
+
+.. list-table:: first slot after a clean history, 16-QAM, noise variance 39 (see Model figures)
+   :header-rows: 1
+
+   * - LOAD
+     - reported, feedback off
+     - measured, feedback off
+     - reported, feedback on
+     - measured, feedback on
+   * - 1 (and 0)
+     - 27.6 dB
+     - 6.1 dB
+     - 32.8 dB
+     - 6.5 dB
+   * - 8
+     - 20.6 dB
+     - 8.7 dB
+     - 23.5 dB
+     - 8.9 dB
+   * - 39
+     - 15.5 dB
+     - 9.7 dB
+     - 16.8 dB
+     - 10.0 dB
+   * - 78
+     - 13.2 dB
+     - 9.8 dB
+     - 13.9 dB
+     - 10.1 dB
+
+Even at the noise variance the first slot's reliabilities are about 6 dB high,
+because two residuals give a poor estimate of the interference (with a QPSK
+interferer, neither residual holds it in one tile of 16). A decoder should
+therefore weight the first slot after a clean history below the others.
 
 Reciprocal square root
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -574,7 +626,11 @@ The residuals of a paired tile keep two degrees of freedom and those of an
 unpaired tile three, so both sums S are 16 R (the unpaired one after the factor
 4/3, which is 43691 / 2^15), and the shift of 10 gives the code R / 64. The
 ten entries with i >= j are computed. The imaginary part of a diagonal entry
-is exactly 0 and is not stored.
+is exactly 0 and is not stored. The record is flagged as limited when ``sat``
+changes any part of any entry. In a paired tile, a single-antenna interferer
+of about 1,100 LSB whose symbol changes between beats 0 and 11 and between
+beats 3 and 8 gives diagonal entries near 37,800, for example, and a limited
+record is no longer positive semidefinite.
 
 Covariance record and smoothing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -616,13 +672,18 @@ When the tile's valid bit is set, each value is smoothed as
 The result lies between R_old and R_new, so it needs no saturation. When the
 valid bit is clear the record is R_new.
 
-Cholesky factor with clamped pivots
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+A limited R_new is not kept. The store hands the smoothed record to the
+solver with the flag, which makes the tile unusable, and leaves the tile's
+valid bit clear (clearing it if it was set), so the next tile of that sector
+and index takes its own R_new alone.
+
+Cholesky factor
+~~~~~~~~~~~~~~~
 
 The multiply by a reciprocal is one shared operation,
 ``scale(a, y, k, w) = sat(rnd(sat(rnd(a, 6), 24) y, 32 - k), w)``, which
 multiplies a by ``1 / sqrt(D)`` through a 24-bit operand. For column
-j = 0 to 3, with load the tile's sampled ``LOAD``:
+j = 0 to 3, with load the tile's sampled ``LOAD``, or 1 where ``LOAD`` is 0:
 
 .. list-table::
    :header-rows: 1
@@ -637,9 +698,13 @@ j = 0 to 3, with load the tile's sampled ``LOAD``:
    * - entry i > j
      - ``L_ij = scale(R_ij 2^12 - sum over m < j of L_im conj(L_jm), y_j, k_j, 16)``, on each part
 
-The diagonal of the factor itself is never formed. The load and the operand
-floor keep every pivot positive although the covariance of one tile is rank
-deficient.
+The diagonal of the factor itself is never formed. For a positive
+semidefinite record the load keeps every pivot near ``load 2^12`` or more. A
+pivot of 0 or less before the floor makes the tile unusable, and the floor only
+keeps the reciprocal defined. An entry of L that reaches its limit always makes
+a later pivot negative, since its square, about 1.07 x 10^9 or more, exceeds
+the largest ``(R_ii + load) 2^12`` of about 4.03 x 10^8, so the factor needs no
+flag of its own.
 
 Whitening
 ~~~~~~~~~
@@ -672,8 +737,8 @@ estimate ``s0 = ((g11 + 16) z0 - g01 z1) / den0``, and likewise
 folded into the combining coefficients, the lane output has unit gain, and
 the slicer uses the nominal levels.
 
-Six operands go to the reciprocal square root together: den0, den1, g00, g11,
-g11 + 16 and g00 + 16, each limited as above. For user 0 the row values
+Four operands go to the reciprocal square root together: den0, den1, g00 and
+g11, each limited to 1 to 2^48 - 1. For user 0 the row values
 g11 + 16, -Re g01 and -Im g01 are multiplied by ``q0 = y^2`` of den0. With n
 the bit length of the largest of the three products less 15 (at least 0), each
 mantissa is ``sat(rnd(product, n), 16)`` and the shift is
@@ -689,18 +754,119 @@ is 2^8 / den, so the estimates come out in Q.8.
      - formula (user 1 swaps the indexes)
    * - inverse norm
      - mantissa ``rnd(y^2, 15)`` of g00 and shift ``53 - 2k``, which is 256 / g00
-   * - reliability, feedback on
-     - ``usat(g00 >> 4, 8)``
-   * - reliability, feedback off
-     - ``usat(rnd((den >> e) p, 65 - 2k - e), 8)``, with den = max(den0, 0),
-       ``e = max(0, bit length of den - 16)``, and p = ``rnd(y^2, 15)`` and k
-       of g11 + 16
 
-The feedback-off reliability is den0 / (16 (g11 + 16)) and the feedback-on one
-g00 / 16. Each is the SINR of the estimate that it goes with, as a plain ratio
-(not 4 times it), and saturates at 255. A coefficient set holds the factor,
-the reciprocals, w0 and w1, g01, the combining mantissas and shifts, the
-inverse norms and both pairs of reliabilities.
+Usable tiles and users
+~~~~~~~~~~~~~~~~~~~~~~
+
+A tile is unusable when its R_new was limited, when a pivot ``D_j`` is 0 or
+less before the floor, when ``scale`` limited its 24-bit operand or its 18-bit
+result for any part of w0 or w1, or when ``usat`` or ``sat`` changed g00, g11
+or a part of g01. User u is unusable when the tile is, when ``den_u`` is 0 or
+less, when ``g_uu`` is 0, or when its row shift ``68 - 2k - n`` is negative
+before the limit to 0 to 63 (den0 positive but below about (g11 + 16) / 128,
+for example). User 1 of an unpaired tile has g11 = 0 and is therefore
+unusable.
+
+An unusable user has a row of three zero mantissas, an inverse norm mantissa
+of 0, both reliabilities 0 and cancel flag 0, and the other user's cancel flag
+is 0 too, so nobody is cancelled against it. Its estimate is 0 and its output
+word is 0 with either setting. The shifts keep their formulas. Parallel
+channels with a weak user 0 give such a case, for example a true G00 of 1.38
+that rounds to g00 = 1 with g11 = 16,003 and g01 = 145 - j, so that
+den0 = 16,019 - 21,026 is negative.
+
+Reliability
+~~~~~~~~~~~
+
+Reliabilities are computed in the logarithm domain, in steps of 1/64 of an
+octave, with three tables that are generated from their formulas (the model's
+``LOG_TABLE``, ``LOGSUM_TABLE`` and ``MSE_TABLE``). ``round`` is to the nearest
+integer, halves up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - value
+     - formula
+   * - ``log(x)``, x >= 1
+     - ``64 n + LOG_TABLE[m]``, with n the bit length of x less 1 and m the 7
+       bits below the top bit (``x << (7 - n)`` when n < 7). ``LOG_TABLE[m] =
+       round(64 log2(1 + (2m + 1) / 256))`` for m = 0 to 127
+   * - ``logsum(a, b)``
+     - ``max(a, b) + LOGSUM_TABLE[|a - b| >> 2]`` for ``|a - b| < 512``, else
+       ``max(a, b)``. ``LOGSUM_TABLE[i] = round(64 log2(1 + 2^(-(4i + 1.5) / 64)))``
+       for i = 0 to 127
+   * - ``code(L)``
+     - ``usat(80 + rnd(3083 L, 14), 8)``, since 3083 / 2^14 is 4 x 10 log10(2)
+       / 64 codes a step
+   * - ``MSE_TABLE[c][i]``
+     - ``max(-2048, round(64 log2 E))``, with E the mean ``|x - d|^2`` of the
+       slicer's decision d on x + n, for the points x of constellation c (0
+       QPSK, 1 16-QAM, 2 64-QAM) with unit mean power, equally likely, and
+       complex Gaussian noise n of variance 1 / S, where
+       ``S = 10^((i - 20.125) / 10)`` for i = 0 to 63. The levels are the exact
+       ones, with thresholds midway, and E sums over both axes
+
+With o the other user, the reliabilities of a usable user u are
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - value
+     - formula
+   * - feedback off
+     - ``rel_off_u = code(log(den_u) - log(g_oo + 16) - 256)``
+   * - feedback on
+     - ``rel_on_u = code(-logsum(256 - log(g_uu), log(|g01|^2) - 2 log(g_uu) +
+       MSE_TABLE[c_o][rel_off_o >> 2]))``, or ``code(log(g_uu) - 256)`` when
+       g01 is 0, with ``c_o`` the other user's constellation (code 3 as 2)
+   * - cancel flag
+     - ``cancel_u = 1`` when user o is usable and ``rel_on_u >= rel_off_u``
+
+The feedback-off code is den_u / (16 (g_oo + 16)), the SINR of the unbiased
+estimate s_u. The feedback-on code is
+``1 / (16 / g_uu + |g01|^2 MSE(d_o) / g_uu^2)``, the SINR of the cancelled
+output, in which the other user's wrong decisions leave an error of
+``g_uo (x_o - d_o) / g_uu``. The decision error is looked up from the other
+user's feedback-off code at the low end of its 1 dB bin, so it errs toward
+the larger error. A user is cancelled only where that beats its own
+feedback-off code, and is otherwise sent as s_u with ``rel_off_u``. An
+unpaired tile's user 0 therefore reads the same code with either setting. Each
+step of the logarithms is within 0.05 dB, and the model's check finds every
+code within 1 code of the floating-point SINR of the same formula.
+
+A coefficient set holds the factor, the reciprocals, w0 and w1, g01, the
+combining mantissas and shifts, the inverse norms, both pairs of reliabilities
+and both cancel flags.
+
+Gain and accuracy
+~~~~~~~~~~~~~~~~~
+
+The combining is unbiased for the estimated channels, not for the true ones.
+A user's channel estimate is the sum of its two pilots, whose noise has half
+the variance of a data RE's, so the whitened estimate carries noise of about
+4 x 2048 / 256 = 32 in units of g. g_uu thus exceeds the true value by about
+32, and the mean gain of the output against the sent symbol is about
+g_uu / (g_uu + 32), or 1 - 2 / SINR. The gain limit is 0.95 for each user and
+either setting once the record has history, and 0.93 in the first slot after
+a clean history, at the workload's SNR. The model study measures 0.959 to
+0.965 after the first slot and 0.943 to 0.948 in it, for 16-QAM and 64-QAM.
+At a gain of 0.96 the outer 64-QAM level of 277 arrives at 266 against the
+threshold of 237, a margin of 29 codes instead of 40.
+
+The same noise makes the reliabilities too high. The error of an estimate
+holds a term of x times the channel estimate's error, which raises its power
+by about half for a unit-power symbol (1.8 dB). Once a record has history the
+study measures the reliabilities 1.5 dB (feedback off) and 1.7 dB (on) above
+the SINR measured against the sent symbols on average, 0.6 to 2.9 dB in its
+groups up to 20 dB and 1.8 to 3.7 dB above 20 dB, where the covariance's own
+estimation error adds. The offset is much the same with either setting and at
+every correlation of the two users, so the feedback-on code does follow the
+other user's wrong decisions, but the 1 dB that the study requires is missed
+(see Model figures). In the first slot the reliabilities are about 6 dB high
+(see Scales).
 
 Lane
 ~~~~
@@ -728,9 +894,12 @@ estimates s0, s1 to the feedback unit.
 Feedback
 ~~~~~~~~
 
-With feedback on, each user's estimate is sliced on each axis to the level of
-the band that it falls in, and a value exactly on a threshold goes to the
-upper band. Constellation code 3 is sliced as 64-QAM.
+With feedback on, the choice is made for each user by its cancel flag (see
+Reliability). A user whose flag is set has the other user's decision cancelled
+and is sent with ``rel_on``. Any other user is sent as its estimate s_u with
+``rel_off``, as with feedback off. Each user's estimate is sliced on each axis
+to the level of the band that it falls in, and a value exactly on a threshold
+goes to the upper band. Constellation code 3 is sliced as 64-QAM.
 
 .. list-table::
    :header-rows: 1
@@ -771,10 +940,11 @@ with ``g_uo = w_u^H w_o`` for the other user o, and in fixed point the two
 differ only in rounding. The scales agree, since z and g01 are both sums over
 2^8 and d is Q.8. Both cancellations use the decisions
 made from s0 and s1, so they are independent. With feedback off, out_u is
-s_u. The output word of a user is {reliability, ``sat(Q, 12)``,
-``sat(I, 12)``} with the reliability that goes with the setting. An unpaired
-tile has w1 = 0 and therefore g01 = 0, so nothing is cancelled from user 0,
-and user 1's word is 0.
+s_u for both users. The output word of a user is {reliability,
+``sat(Q, 12)``, ``sat(I, 12)``} with the reliability of the output that it
+holds. An unpaired tile has w1 = 0, so user 1 is unusable, user 0's cancel
+flag is 0 and user 0 reads the same word with either setting, and user 1's
+word is 0.
 
 Memories
 --------
@@ -1253,7 +1423,7 @@ output beat with the model's expected output for the test case that it sends
      - sustained peak workload, bit exact. Prints ``FIGURE
        tile_interval_cycles`` (at most 96), checks that no 30 tiles in steady
        state take more than 30 x 90 + 45 cycles, and gives the activity for
-       power.
+       power. From sent.hex, prints the mean gain of each user.
    * - ``latency``
      - short, workload
      - tiles spaced so that none waits. Prints ``FIGURE latency_cycles`` (at
@@ -1289,56 +1459,93 @@ output beat with the model's expected output for the test case that it sends
      - a start at every beat position of a tile under traffic, a second start
        while active, a partial tile left idle with and without a start, the
        noise-free case after BIST, and a core reset during BIST
+   * - ``cases``
+     - every case folder
+     - each case bit exact in turn, and again after a core reset with
+       ``CTRL.fb_en`` inverted where its meta.txt holds ``alt_rerun 1``.
+       Covers the limited record and the 16 slots after it, unusable tiles
+       and users, low-SINR unpaired tiles, strongly correlated pairs, LOAD 0
+       at k 0 and 64-QAM (directed, loadzero, qam64). With sent.hex, prints
+       the mean gain of each user and setting
 
 A BIST start under back-pressure on the symbol port and a BIST fail bit are
-not yet covered by a bench run.
+not yet covered by a bench run. The ``cases`` run and the gain figure are new
+with the logarithmic reliability and have not yet been run on the RTL.
 
 Model figures
 ~~~~~~~~~~~~~
 
-The model's symbol error rate study (``make model-study``, which runs
-``model/ser_study.py --slots 12``) uses the workload case's channel and seed
-over 12 slots of both sectors, every tile paired, 16-QAM, k of 2 and a LOAD
-of 39. Each user arrives at 300 LSB RMS per antenna, a QPSK interferer at 250
-and noise at 50. Feedback off and on are the two output words of the same
-tiles, and the gain is the mean projection of the soft symbol on the sent
-point.
+The model's study (``make model-study``, which runs ``model/ser_study.py``
+with its defaults of 32 slots of 16-QAM and 16 of 64-QAM) uses the workload
+case's channel and seed with both sectors, every tile paired, k of 2 and a
+LOAD of 39. Each user arrives at 300 LSB RMS per antenna, a QPSK interferer at
+250 and noise at 50. Feedback off and on are the two output words of the same
+tiles. The reported SINR of a set of REs is 1 / mean(1 / SINR) of their codes,
+the measured SINR is sum ``|x|^2`` / sum ``|out - x|^2`` against the sent
+point x, and the gain is sum ``Re(out conj(x))`` / sum ``|x|^2``. The figures
+below are from the run on commit 3a999fb.
 
-.. list-table::
+.. list-table:: 16-QAM
    :header-rows: 1
 
    * - slots
-     - error rate, feedback off
-     - error rate, feedback on
-     - gain off
-     - gain on
+     - error rate, off
+     - error rate, on
+     - reported / measured SINR, off
+     - reported / measured SINR, on
    * - first (no history)
      - 0.1690
-     - 0.1555
-     - 0.947
-     - 0.945
+     - 0.1571
+     - 15.5 / 9.7 dB
+     - 16.8 / 10.0 dB
    * - second
      - 0.1195
-     - 0.0967
-     - 0.969
-     - 0.964
+     - 0.0972
+     - 14.4 / 11.6 dB
+     - 15.4 / 12.1 dB
    * - third
      - 0.1183
-     - 0.0985
-     - 0.960
-     - 0.956
-   * - 8 to 11, settled
-     - 0.0973
-     - 0.0791
-     - 0.960
-     - 0.956
+     - 0.0976
+     - 14.2 / 11.8 dB
+     - 15.0 / 12.2 dB
+   * - 8 to 31, settled
+     - 0.0931
+     - 0.0744
+     - 13.8 / 12.5 dB
+     - 14.6 / 13.1 dB
 
-Both settings keep the gain within 6% of unity, so the bias correction holds
-with and without feedback. The shortfall comes from the estimated channel and
-covariance, not from the combining. Smoothing lowers the error rate after the
-first slot, and feedback lowers it by about a fifth once settled. The earlier
-scheme, which scaled the slicer thresholds instead of the estimates, was not
-run.
+With 64-QAM the error rate after the first slot is 0.432 with feedback off and
+0.430 with it on, and the reported and measured SINR are 13.8 and 12.2 dB off,
+13.9 and 12.2 dB on. Feedback gains little at that SINR, and the cancel rule
+sends many users without cancellation. Smoothing lowers the error rate after
+the first slot, and with 16-QAM feedback lowers it by about a fifth once
+settled.
+
+.. list-table:: gain, each user and setting
+   :header-rows: 1
+
+   * - run
+     - first slot
+     - after the first
+     - limit, first and after
+   * - 16-QAM
+     - 0.944 to 0.948
+     - 0.962 to 0.965
+     - 0.93, 0.95
+   * - 64-QAM
+     - 0.943 to 0.947
+     - 0.959 to 0.964
+     - 0.93, 0.95
+
+The study also groups the REs after the first slot by setting, by the
+correlation ``|g01|^2 / (g00 g11)`` (below 0.5, 0.5 to 0.7, 0.7 to 0.9, and
+0.9 or more) and by code in 2 dB bins, and requires the measured SINR within
+1 dB of the reported one in every group of 400 REs or more. It fails. Of the
+85 groups of that size, 83 miss, all with the reliability too high: 22 with
+feedback off and 23 on at 16-QAM, 19 and 19 at 64-QAM (see Gain and
+accuracy). Only the two groups at a correlation of 0.9 or more and 6 to 8 dB
+pass. The gain limits hold. The first slot's groups are reported without a
+verdict, 5 to 10 dB high. The study's output lists every miss.
 
 The following cannot be shown by the testbench and are covered elsewhere:
 
@@ -1353,5 +1560,7 @@ The following cannot be shown by the testbench and are covered elsewhere:
 * Scan, which the RTL does not contain. A project script simulates shift
   through every chain on the final netlist.
 * Lane counts other than the one built.
-* The symbol error rate at the workload's SNR, which is a figure of the model
-  (see Model figures) and not of the testbench.
+* The symbol error rate, the accuracy of the reliabilities and the gain at the
+  workload's SNR over many slots, which are figures of the model (see Model
+  figures) and not of the testbench. The testbench checks the reliability
+  codes bit for bit.
