@@ -292,7 +292,7 @@ def normalize_row(values, q, k):
 # 43.75 dB or more; logarithms are in 1/64 of an octave
 LOG_STEPS = 64
 CODE_ZERO_DB = 80
-CODE_SCALE = 3083  # 4 x 20 log10(2) / 64 x 2^14, codes per log step
+CODE_SCALE = 3083  # 4 x 10 log10(2) / 64 x 2^14, codes per log step, SINR being a power ratio
 
 
 def log_table_entry(m):
