@@ -100,9 +100,10 @@ valid and ready, with the payload held while valid is high and ready is low.
      - 12 a tile, and 2 for each bank-gap crossing
      - 13 from ``est_valid`` to ``cs_valid``, crossing included
    * - solver
-     - ``irc_solver``, ``irc_rsqrt``
+     - ``irc_solver``, ``irc_rsqrt``, ``irc_reliability``
      - diagonal load, Cholesky factor, whitened channels, Gram matrix, unbiased
-       combining rows, inverse norms and reliabilities
+       combining rows, inverse norms, unusable tiles and users, reliability codes
+       and cancel flags
      - 90 latency, 90 interval
      - 72 latency (83 back to back), 73 interval
    * - lanes
@@ -206,8 +207,14 @@ The store handles one tile at a time. It reads the tile's four words from the
 sector's banks, smooths them against the new covariance when the valid bit is
 set (or takes the new covariance when it is not), writes the result back, sets
 the valid bit and forwards the smoothed record and the channel estimates to the
-solver. The next tile's read starts only after this write, so two tiles with
-the same sector and index see each other's update. A pending history clear is
+solver. When the estimator limited any value of the new record, the record is
+forwarded as usual but written back with R00 = -32768, a value that no record
+can hold since the diagonal is never negative. The next tile of that sector
+and index reads the mark and takes its own new record alone, as if the valid
+bit were clear, so a limited record never enters the smoothing. The mark costs
+one multiplexer on a bank word, where clearing one of the 420 valid bits would
+need one on every bit. The next tile's read starts only after this write, so
+two tiles with the same sector and index see each other's update. A pending history clear is
 applied in the gap between one tile's write and the next tile's read.
 
 The store is split by sector. The half for sector 0 sits in band A beside
@@ -230,7 +237,11 @@ its other entries can be scaled. Row j of both whitened channels needs only
 that value and the rows above, so the two forward substitutions run inside
 the column loop, and the Gram matrix accumulates as the rows appear. The
 reciprocal square root unit has four pipeline stages and takes one operand a
-cycle, so the six operands of the 2x2 stage are issued together.
+cycle, so the four operands of the 2x2 stage (den0, den1, g00 and g11) are
+issued together. The reliability unit works inside the same steps with one
+logarithm unit and one constant multiplier, and takes |g01|^2 from the
+multiplier array at steps 51 and 52, which were free. Its codes and cancel
+flags are final at the end of step 70, with the last row entry.
 
 A tile takes 71 steps on one array of four multipliers, which does the
 complex multiply-accumulates, the scaling, the wide 2x2 products and the
@@ -263,10 +274,11 @@ the other user's matched-filter output through the Gram matrix (see
 Arithmetic, Feedback), so it needs neither the whitened data nor the whitened
 channels. Its copy of each lane's set, loaded with the lane's coefficient
 set, holds g01, the inverse norms and their shifts, the reliabilities, the
-cancel flags, the constellations, paired, fb_en and the sequence number. It
-takes an RE every 8 cycles and writes it to the symbol buffer 13 cycles later.
-A lane is free for its next tile only when the feedback unit has retired the
-lane's last RE, so
+constellations, paired, each user's cancel flag (fb_en and the solver's cancel
+flag) with the reliability already chosen for the setting, and the sequence
+number. It takes an RE every 8 cycles and writes it to the symbol buffer 13
+cycles later. A lane is free for its next tile only when the feedback unit has
+retired the lane's last RE, so
 a lane is held for about 8 x 26 + 13 = 220 cycles a tile (218 to 222
 measured). No unit but the store reads the covariance banks.
 
@@ -673,9 +685,9 @@ The result lies between R_old and R_new, so it needs no saturation. When the
 valid bit is clear the record is R_new.
 
 A limited R_new is not kept. The store hands the smoothed record to the
-solver with the flag, which makes the tile unusable, and leaves the tile's
-valid bit clear (clearing it if it was set), so the next tile of that sector
-and index takes its own R_new alone.
+solver with the flag, which makes the tile unusable, and writes it back with
+R00 marked as -32768, so the next tile of that sector and index takes its own
+R_new alone, as with a clear valid bit (see Covariance store).
 
 Cholesky factor
 ~~~~~~~~~~~~~~~
