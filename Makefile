@@ -14,6 +14,7 @@ NETLIST := $(BUILD)/synth/$(TOP).v
 include flow/settings.mk
 include tools/tools.mk
 include mk/backend.mk
+include mk/handoff.mk
 include mk/model.mk
 
 .PHONY: help
@@ -28,6 +29,9 @@ help:
 	@echo "early        sign-off's constraint and tap checks on the placed DEF"
 	@echo "function     sign-off's lock, design, bench, mutant and coverage checks"
 	@echo "ci           all of the above that CI runs, with a count of passes and failures"
+	@echo "handoff      GDS, abstract, timing models, netlists, parasitics and constraints in $(BUILD)/handoff, with a manifest"
+	@echo "check-timing-model   the timing models against the block at each port group, mode and corner"
+	@echo "integration-tables   the integration notes' pin, timing model and power tables and drop maps (SIGNOFF_BUILD=)"
 
 .PHONY: synth
 synth: $(NETLIST)
