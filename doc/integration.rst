@@ -861,9 +861,10 @@ Sign-off measured the power of the testbench's sustained workload (both
 sectors loaded, every tile paired, 16-QAM, feedback on) on the final netlist
 with extracted parasitics at the typical corner only: 60.96 mW in func mode
 (``signoff run --only power,ir`` on the layout of 35e19af). Its drop analysis
-ran at that corner and power, fed at the ten taps. Tap currents and the worst
-drop below come from that analysis (``make drop-map``). Both scale with the
-power, so the 1.25 times figures are the analysed ones multiplied by 1.25.
+ran at that corner (``typ_1p20V_25C``) and power, fed at the ten taps. Tap
+currents and the worst drop below come from that analysis (``make
+drop-map``). Both scale with the power, so the 1.25 times figures are the
+analysed ones multiplied by 1.25.
 
 .. generated power, by make drop-map from sign-off's drop analysis
 
