@@ -19,10 +19,11 @@ foreach inst [$block getInsts] {
 }
 
 # a synchronizer's first stage takes its data from another domain, a port or a constant,
-# also through buffers and inverters
+# also through buffers and inverters; placement's repair can string over a dozen of them on a
+# constant net
 proc first_stage {inst clock} {
     set net [[$inst findITerm D] getNet]
-    for {set depth 0} {$depth < 8} {incr depth} {
+    for {set depth 0} {$depth < 64} {incr depth} {
         if {[llength [$net getBTerms]]} { return 1 }
         set driver ""
         foreach iterm [$net getITerms] {

@@ -292,6 +292,11 @@ def normalize_row(values, q, k):
 # 43.75 dB or more; logarithms are in 1/64 of an octave
 LOG_STEPS = 64
 CODE_ZERO_DB = 80
+
+# each channel estimate is the sum of two pilot pairs, so its error lifts g by about 32 and the
+# combiner loses up to 10 log10(1.5) = 1.76 dB against what the coefficients promise; the study
+# finds the codes 1.5 dB high on average in both settings, so 6 codes are taken off
+ESTIMATION_LOSS_CODES = 6
 CODE_SCALE = 3083  # 4 x 10 log10(2) / 64 x 2^14, codes per log step, SINR being a power ratio
 
 
@@ -327,7 +332,7 @@ def log_add(a, b):
 
 def reliability_code(log_sinr):
     """Code of an SINR given as 64 log2(SINR)."""
-    return usat(CODE_ZERO_DB + rnd(log_sinr * CODE_SCALE, 14), 8)
+    return usat(CODE_ZERO_DB - ESTIMATION_LOSS_CODES + rnd(log_sinr * CODE_SCALE, 14), 8)
 
 
 def decision_mse(sinr, constellation):

@@ -282,9 +282,10 @@ module irc_reliability (
         end
     end
 
-    // code usat(80 + rnd(3083 argument, 14), 8), with 80 and the rounding half as one constant;
-    // the rounded value lies in -113 to 273
-    wire signed [24:0] code_scaled = $signed({{14{argument[10]}}, argument}) * 25'sd3083 + 25'sd1318912;
+    // code usat(74 + rnd(3083 argument, 14), 8), with 74 and the rounding half as one constant;
+    // 74 is the 0 dB code 80 less the 1.5 dB that estimating each channel from two pilot pairs
+    // costs the combiner. The rounded value lies in -119 to 267
+    wire signed [24:0] code_scaled = $signed({{14{argument[10]}}, argument}) * 25'sd3083 + 25'sd1220608;
     /* verilator lint_off UNUSEDSIGNAL */
     wire signed [24:0] code_shifted = code_scaled >>> 14;
     /* verilator lint_on UNUSEDSIGNAL */
