@@ -211,7 +211,8 @@ def code_of(sinr):
     """Reliability code of a floating-point SINR, limited as the code is."""
     if sinr <= 0:
         return 0.0
-    return min(255.0, max(0.0, arith.CODE_ZERO_DB + 40 * math.log10(sinr)))
+    code = arith.CODE_ZERO_DB - arith.ESTIMATION_LOSS_CODES + 40 * math.log10(sinr)
+    return min(255.0, max(0.0, code))
 
 
 def table_mse(code, constellation):
@@ -221,7 +222,7 @@ def table_mse(code, constellation):
 
 def check_float(check, results):
     worst = {"factor": 0.0, "w": 0.0, "s": 0.0, "feedback": 0.0, "rel_off": 0.0, "rel_on": 0.0,
-             "rel_on_exact": 0.0}
+             "rel_on_exact": 0.0, "rel_on_exact_below": 0.0}
     for result in results:
         coef = result.coef
         if not coef["tile_usable"]:
@@ -250,7 +251,9 @@ def check_float(check, results):
         cons = [result.con0, result.con1]
 
         # codes against the SINR in dB; feedback on with the table's decision error of the other
-        # user, and once more with the exact decision error at that user's own SINR
+        # user, and once more with the exact decision error at that user's own SINR, less the
+        # estimation loss that its code carries
+        loss = 10 ** (-arith.ESTIMATION_LOSS_CODES / 40)
         for user in range(1 + result.paired):
             if not coef["usable"][user]:
                 continue
@@ -258,10 +261,16 @@ def check_float(check, results):
             worst["rel_off"] = max(worst["rel_off"], abs(coef["rel_off"][user] - code_of(off[user])))
             if not coef["cancel"][user]:
                 continue
-            for name, mse in (("rel_on", table_mse(coef["rel_off"][other], cons[other])),
-                              ("rel_on_exact", arith.decision_mse(off[other], cons[other]))):
-                sinr = 1 / (16 / gains[user] + abs(g01) ** 2 * mse / gains[user] ** 2)
-                worst[name] = max(worst[name], abs(coef["rel_on"][user] - code_of(sinr)))
+            sinr = 1 / (16 / gains[user] + abs(g01) ** 2 * table_mse(coef["rel_off"][other], cons[other])
+                        / gains[user] ** 2)
+            worst["rel_on"] = max(worst["rel_on"], abs(coef["rel_on"][user] - code_of(sinr)))
+
+            # the table takes the decision error at the low end of a bin, so against the exact
+            # error a code may only be lower
+            exact = arith.decision_mse(off[other] * loss, cons[other])
+            sinr = 1 / (16 / gains[user] + abs(g01) ** 2 * exact / gains[user] ** 2)
+            worst["rel_on_exact"] = max(worst["rel_on_exact"], coef["rel_on"][user] - code_of(sinr))
+            worst["rel_on_exact_below"] = max(worst["rel_on_exact_below"], code_of(sinr) - coef["rel_on"][user])
 
         for res in result.res:
             whitened = [8 * z for z in forward(lower, complex_of(res["sample"]))]
@@ -293,7 +302,7 @@ def check_float(check, results):
     # whitened channels lose up to 2 per cent there; reliabilities are in codes of 0.25 dB, and the
     # table takes the decision error at the low end of a 1 dB bin of the other user's code
     limits = {"factor": 0.02, "w": 0.02, "s": 0.02, "feedback": 0.02, "rel_off": 1, "rel_on": 1,
-              "rel_on_exact": 6}
+              "rel_on_exact": 1}
     for name, limit in limits.items():
         check.expect(worst[name] <= limit, "float comparison of %s: %.3g over %.3g" % (
             name, worst[name], limit))
