@@ -74,7 +74,8 @@
       "+test=resets",
       "+test=bist",
       "+test=errors",
-      "+test=noisefree"
+      "+test=noisefree",
+      "+test=bistdrain"
     ]
   },
   "spec": "doc/specification.rst",

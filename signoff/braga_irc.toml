@@ -106,3 +106,11 @@ sources.VSS = [["TopMetal2", 483.215, 625], ["TopMetal2", 1449.65, 625], ["TopMe
 # release leaves them out as well
 [decks]
 extra_rules = false
+
+# The collars compare nothing, so BIST passes a faulty macro. The runs of design.json see the
+# ports alone and cannot plant a macro fault, so the probe bench's bistfault run must catch it.
+[[fault]]
+name = "bist_compare_off"
+patch = "tests/cases/bist_compare/never_flags.patch"
+command = "tclsh tb/probe_bench.tcl -threads 4 -out build/probe_fault bistfault"
+says = "BIST_STATUS 00000003, expected 00000011"

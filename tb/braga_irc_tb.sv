@@ -1,5 +1,23 @@
 `timescale 1ns/1ps
 
+// Shared with the white-box probes of tb/braga_irc_probes.sv, which tb/probe_bench.tcl binds into
+// the design. The runs of design.json see the ports alone, so there every count here stays 0.
+package braga_irc_tb_probe;
+  int macro_probes = 0;
+  int design_probes = 0;
+  string fault_target = "";
+  int fault_kind = 0;
+  int fault_bit = 0;
+  bit fault_value = 1'b0;
+  int fault_serial = 0;
+  int fault_hits = 0;
+  bit lane_busy [3] = '{1'b0, 1'b0, 1'b0};
+  int lane_holds [3] = '{0, 0, 0};
+  longint lane_hold_sum [3] = '{0, 0, 0};
+  int lane_hold_min [3] = '{0, 0, 0};
+  int lane_hold_max [3] = '{0, 0, 0};
+endpackage
+
 module braga_irc_tb;
 
   localparam int MAX_IN = 16384;
@@ -114,6 +132,26 @@ module braga_irc_tb;
 
   always @(posedge clk_core) core_cycle <= core_cycle + 1;
 
+  // clk_core runs through every core reset for at least 13 edges (100 ns), so a flip-flop that
+  // only loads a value held at 0 in reset is cleared by it; +core_reset_ns shortens the bench's resets
+  int reset_edges;
+  int reset_edges_min;
+
+  initial begin
+    reset_edges = 0;
+    reset_edges_min = 13;
+  end
+
+  always @(negedge rst_core_n) reset_edges = 0;
+
+  always @(posedge clk_core) if (rst_core_n === 1'b0) reset_edges++;
+
+  always @(posedge rst_core_n) begin
+    if (monitors_on)
+      assert (reset_edges >= reset_edges_min)
+        else $error("core reset held for %0d clk_core edges, fewer than %0d", reset_edges, reset_edges_min);
+  end
+
   // Each run is a process of its own, because the simulator compiles a process with every task
   // it calls inlined, and one process for all runs takes the compiler most of an hour.
   event run_start;
@@ -138,7 +176,8 @@ module braga_irc_tb;
     join_none
     bench_init();
     case (test_name)
-      "workload", "latency", "mixed", "backpressure", "regs", "resets", "bist", "errors", "noisefree":
+      "workload", "latency", "mixed", "backpressure", "regs", "resets", "bist", "errors", "noisefree",
+      "bistdrain", "bistfault":
         -> run_start;
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
@@ -215,6 +254,22 @@ module braga_irc_tb;
     @(run_start);
     if (test_name == "noisefree") begin
       run_noisefree();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "bistdrain") begin
+      run_bistdrain();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "bistfault") begin
+      run_bistfault();
       finish_run();
     end
   end

@@ -8,6 +8,7 @@
     logic [107:0] beats [$];
     logic [75:0]  outs [$];
     logic [75:0]  alts [$];
+    logic [47:0]  sents [$];
     logic [15:0]  cfg_addr [$];
     logic [31:0]  cfg_data [$];
     int           meta [string];
@@ -18,6 +19,7 @@
   logic [108:0] in_file [MAX_IN];
   logic [76:0]  out_file [MAX_OUT];
   logic [32:0]  cfg_file [MAX_CFG];
+  logic [48:0]  sent_file [MAX_OUT];
 
   // expected tile at the symbol port
   class exp_tile;
@@ -26,6 +28,10 @@
     bit          has_alt;
     int          tile_id;
     string       what;
+    logic [47:0] sent [OUT_BEATS];
+    bit          has_sent;
+    string       setting_main;
+    string       setting_alt;
   endclass
 
   typedef struct packed {
@@ -104,6 +110,19 @@
   bit          cfg_prev_ack;
   logic [31:0] cfg_prev_rdata;
 
+  // gain against the sent symbols, by case and setting
+  class gain_tally;
+    real projection [2];
+    real power [2];
+    int  count [2];
+  endclass
+
+  gain_tally   gains [string];
+  real         tile_projection [2];
+  real         tile_power [2];
+  int          tile_count [2];
+  real         core_reset_ns;
+
   // bist watch on smp_ready
   bit          bist_watch;
   realtime     bist_ready_high_time;
@@ -120,6 +139,8 @@
       "bist": return 900000;
       "errors": return 100000;
       "noisefree": return 100000;
+      "bistdrain": return 200000;
+      "bistfault": return 400000;
       default: return 10000;
     endcase
   endfunction
@@ -155,6 +176,7 @@
   task automatic finish_run();
     wait_drained(20000, "end of run");
     repeat (10) @(posedge clk_core);
+    report_gain();
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -225,6 +247,12 @@
     bist_watch = 1'b0;
     bist_ready_high_time = 0;
     bist_ready_high_cycle = 0;
+    gains.delete();
+    tile_projection = '{0.0, 0.0};
+    tile_power = '{0.0, 0.0};
+    tile_count = '{0, 0};
+    core_reset_ns = 0;
+    void'($value$plusargs("core_reset_ns=%f", core_reset_ns));
     for (int i = 0; i < MAX_IN; i++) in_file[i] = '0;
     for (int i = 0; i < MAX_OUT; i++) out_file[i] = '0;
     for (int i = 0; i < MAX_CFG; i++) cfg_file[i] = '0;
@@ -240,6 +268,9 @@
     #(21.7);
     rst_core_n = 1'b1;
     repeat (4) @(posedge clk_cfg);
+    if (braga_irc_tb_probe::macro_probes != 0 || braga_irc_tb_probe::design_probes != 0)
+      note($sformatf("probes bound in: %0d macros, %0d design modules", braga_irc_tb_probe::macro_probes,
+                     braga_irc_tb_probe::design_probes));
   endtask
 
   // vector files
@@ -289,6 +320,13 @@
       for (int i = 0; i < MAX_OUT && out_file[i][76] == 1'b0; i++) c.alts.push_back(out_file[i][75:0]);
     end
 
+    path = {dir, "sent.hex"};
+    if (file_exists(path)) begin
+      for (int i = 0; i < MAX_OUT; i++) sent_file[i] = {1'b1, 48'd0};
+      $readmemh(path, sent_file);
+      for (int i = 0; i < MAX_OUT && sent_file[i][48] == 1'b0; i++) c.sents.push_back(sent_file[i][47:0]);
+    end
+
     path = {dir, "cfg.hex"};
     if (file_exists(path)) begin
       for (int i = 0; i < MAX_CFG; i++) cfg_file[i] = {1'b1, 32'd0};
@@ -320,11 +358,14 @@
     check_meta(c, "out_beats", c.outs.size());
     if (c.alts.size() != 0 && c.alts.size() != c.outs.size())
       fail($sformatf("%s: out_alt.hex has %0d beats, out.hex %0d", name, c.alts.size(), c.outs.size()));
+    if (c.sents.size() != 0 && c.sents.size() != c.outs.size())
+      fail($sformatf("%s: sent.hex has %0d lines, out.hex %0d", name, c.sents.size(), c.outs.size()));
     classify_case(c);
     line = $sformatf("case %s: %0d beats, %0d output beats, %0d register writes", name, c.beats.size(),
                      c.outs.size(), c.cfg_addr.size());
     if (c.clean) line = {line, ", whole tiles"};
     if (c.alts.size() != 0) line = {line, ", alternative outputs"};
+    if (c.sents.size() != 0) line = {line, ", sent symbols"};
     note(line);
   endtask
 
@@ -394,14 +435,43 @@
 
   // sending
 
+  function automatic logic [31:0] case_ctrl(bench_case c);
+    logic [31:0] ctrl;
+    ctrl = CTRL_RESET;
+    foreach (c.cfg_addr[i])
+      if (c.cfg_addr[i] == A_CTRL) ctrl = c.cfg_data[i];
+    return ctrl;
+  endfunction
+
+  function automatic int case_load(bench_case c);
+    int load;
+    load = LOAD_RESET;
+    foreach (c.cfg_addr[i])
+      if (c.cfg_addr[i] == A_LOAD) load = c.cfg_data[i][15:0];
+    return load;
+  endfunction
+
+  // the setting that out.hex holds, and the one of out_alt.hex
+  function automatic string case_setting(bench_case c, bit alternative);
+    logic fb_en;
+    fb_en = case_ctrl(c) >> 1;
+    if (c.meta.exists("alt_load"))
+      return $sformatf("%s LOAD %0d", c.name, alternative ? c.meta["alt_load"] : case_load(c));
+    return $sformatf("%s fb_en %0d", c.name, alternative ? !fb_en : fb_en);
+  endfunction
+
   function automatic exp_tile make_exp(bench_case c, int t, int id, bit swap);
     exp_tile e;
     e = new();
     for (int b = 0; b < OUT_BEATS; b++) begin
       e.main[b] = swap ? c.alts[OUT_BEATS * t + b] : c.outs[OUT_BEATS * t + b];
       e.alt[b] = swap ? c.outs[OUT_BEATS * t + b] : (c.alts.size() != 0 ? c.alts[OUT_BEATS * t + b] : 'x);
+      e.sent[b] = c.sents.size() != 0 ? c.sents[OUT_BEATS * t + b] : '0;
     end
     e.has_alt = 1'b0;
+    e.has_sent = c.sents.size() != 0;
+    e.setting_main = case_setting(c, swap);
+    e.setting_alt = case_setting(c, !swap);
     e.tile_id = id;
     e.what = $sformatf("%s tile %0d", c.name, t);
     return e;
@@ -432,7 +502,7 @@
   endtask
 
   // the whole stream as it is, expected output in groups of 8
-  task automatic send_raw(bench_case c);
+  task automatic send_raw(bench_case c, bit swap = 1'b0);
     drive_item_t item;
     for (int b = 0; b < c.beats.size(); b++) begin
       item.beat = c.beats[b];
@@ -443,7 +513,7 @@
     end
     for (int t = 0; t < c.outs.size() / OUT_BEATS; t++) begin
       exp_tile e;
-      e = make_exp(c, t, -1, 1'b0);
+      e = make_exp(c, t, -1, swap);
       e.what = $sformatf("%s output tile %0d", c.name, t);
       exp_q.push_back(e);
     end
@@ -606,6 +676,7 @@
       return;
     end
     e = exp_q[0];
+    if (e.has_sent) add_gain(got, e.sent[out_beat]);
     if (!e.has_alt) begin
       if (got !== e.main[out_beat])
         fail($sformatf("%s beat %0d: expected %019h got %019h", e.what, out_beat, e.main[out_beat], got));
@@ -619,6 +690,7 @@
     out_beat++;
     if (out_beat == OUT_BEATS) begin
       if (e.has_alt) judge_window(e);
+      if (e.has_sent) commit_gain(e.has_alt && match_alt && !match_main ? e.setting_alt : e.setting_main);
       if (latency_on && e.tile_id >= 0 && tile_last_cycle.exists(e.tile_id)) begin
         longint latency;
         latency = core_cycle - tile_last_cycle[e.tile_id];
@@ -633,6 +705,56 @@
       match_main = 1'b1;
       match_alt = 1'b1;
     end
+  endtask
+
+  // Re(out conj(sent)) and |sent|^2 of each user, both Q.8; user 1 is 0 in an unpaired tile
+  function automatic real soft_part(logic [11:0] value);
+    return real'($signed(value));
+  endfunction
+
+  task automatic add_gain(logic [75:0] got, logic [47:0] sent);
+    for (int u = 0; u < 2; u++) begin
+      real out_i, out_q, sent_i, sent_q, power;
+      out_i = soft_part(got[32 * u +: 12]);
+      out_q = soft_part(got[32 * u + 12 +: 12]);
+      sent_i = soft_part(sent[24 * u +: 12]);
+      sent_q = soft_part(sent[24 * u + 12 +: 12]);
+      power = sent_i * sent_i + sent_q * sent_q;
+      if (power != 0.0) begin
+        tile_projection[u] += out_i * sent_i + out_q * sent_q;
+        tile_power[u] += power;
+        tile_count[u]++;
+      end
+    end
+  endtask
+
+  task automatic commit_gain(string setting);
+    gain_tally g;
+    if (!gains.exists(setting)) begin
+      g = new();
+      g.projection = '{0.0, 0.0};
+      g.power = '{0.0, 0.0};
+      g.count = '{0, 0};
+      gains[setting] = g;
+    end
+    g = gains[setting];
+    for (int u = 0; u < 2; u++) begin
+      g.projection[u] += tile_projection[u];
+      g.power[u] += tile_power[u];
+      g.count[u] += tile_count[u];
+      tile_projection[u] = 0.0;
+      tile_power[u] = 0.0;
+      tile_count[u] = 0;
+    end
+  endtask
+
+  // mean of Re(out conj(sent)) over mean of |sent|^2, as the model's study takes it
+  task automatic report_gain();
+    foreach (gains[setting])
+      for (int u = 0; u < 2; u++)
+        if (gains[setting].count[u] != 0)
+          $display("figure gain_user%0d %0.4f %s, %0d REs", u, gains[setting].projection[u] / gains[setting].power[u],
+                   setting, gains[setting].count[u]);
   endtask
 
   // either expected file per tile, old setting before the write and new one after
@@ -786,16 +908,18 @@
   endfunction
 
   // configuration of a case, read back; enable is set last, once the table holds the case
-  task automatic setup_case(bench_case c, bit check_blocked = 1'b0, longint blocked_base = 0);
+  task automatic setup_case(bench_case c, bit check_blocked = 1'b0, longint blocked_base = 0,
+                            logic [31:0] ctrl_flip = 32'd0);
     cfg_op_t ops [$];
     logic [31:0] rdata [$];
     logic [31:0] expect_data [logic [15:0]];
     logic [31:0] ctrl;
-    ctrl = CTRL_RESET;
+    ctrl = CTRL_RESET ^ ctrl_flip;
     foreach (c.cfg_addr[i]) begin
       logic [31:0] data;
       data = c.cfg_data[i];
       if (c.cfg_addr[i] == A_CTRL) begin
+        data = data ^ ctrl_flip;
         ctrl = data;
         data = data & ~32'd1;
       end
@@ -853,6 +977,9 @@
     drive_q.delete();
     exp_q.delete();
     out_beat = 0;
+    tile_projection = '{0.0, 0.0};
+    tile_power = '{0.0, 0.0};
+    tile_count = '{0, 0};
     match_main = 1'b1;
     match_alt = 1'b1;
     track_open = 1'b0;
@@ -860,6 +987,7 @@
 
   // a reset release counts as an acknowledge for the latency bound of the next transfer
   task automatic core_reset(real length);
+    if (core_reset_ns > 0) length = core_reset_ns;
     rst_core_n = 1'b0;
     flush_core_side();
     #(length);

@@ -1,6 +1,44 @@
-  task automatic send_case(bench_case c);
-    if (c.clean) send_tiles(c, 0, c.tiles);
-    else send_raw(c);
+  task automatic send_case(bench_case c, bit swap = 1'b0);
+    if (c.clean) send_tiles(c, 0, c.tiles, 1'b0, swap);
+    else send_raw(c, swap);
+  endtask
+
+  // A case whose meta.txt holds alt_rerun 1 runs a second time after a core reset with
+  // CTRL.fb_en inverted, and is then expected as out_alt.hex. The cases run calls this for
+  // each case folder.
+  task automatic send_case_both(bench_case c);
+    setup_case(c);
+    send_case(c);
+    wait_drained(5000, $sformatf("%s as out.hex", c.name));
+    if (!c.meta.exists("alt_rerun") || c.meta["alt_rerun"] == 0) return;
+    if (c.alts.size() != c.outs.size()) begin
+      fail($sformatf("%s: alt_rerun 1 without an out_alt.hex of %0d beats", c.name, c.outs.size()));
+      return;
+    end
+    #(2.3);
+    core_reset(RESET_MIN_NS);
+    setup_case(c, 1'b0, 0, 32'h2);
+    send_case(c, 1'b1);
+    wait_drained(5000, $sformatf("%s with fb_en inverted, as out_alt.hex", c.name));
+  endtask
+
+  // cycles from a lane's coefficient load to its release, seen by the probes
+  task automatic report_lane_hold();
+    if (braga_irc_tb_probe::design_probes == 0) begin
+      note("lane hold not measured, since the probes are not bound in (tb/probe_bench.tcl binds them)");
+      return;
+    end
+    for (int lane = 0; lane < 3; lane++) begin
+      int count;
+      count = braga_irc_tb_probe::lane_holds[lane];
+      if (count == 0) begin
+        fail($sformatf("lane %0d took no tile", lane));
+        continue;
+      end
+      $display("figure lane%0d_hold_cycles min %0d mean %0.1f max %0d, %0d tiles", lane,
+               braga_irc_tb_probe::lane_hold_min[lane], real'(braga_irc_tb_probe::lane_hold_sum[lane]) / count,
+               braga_irc_tb_probe::lane_hold_max[lane], count);
+    end
   endtask
 
   task automatic wait_input_stalled(int quiet, int limit, string what);
@@ -60,6 +98,7 @@
                    window_max));
     if (window_max > 30 * 90 + 45)
       fail($sformatf("30 tiles took %0d cycles in steady state, more than 30 x 90 + 45", window_max));
+    report_lane_hold();
     check_rest(c.tiles, "workload");
   endtask
 
@@ -887,8 +926,9 @@
   // bist
 
   realtime bist_last_busy_poll;
+  logic [31:0] bist_last_status;
 
-  task automatic bist_wait_done(string what, int limit_polls = 400);
+  task automatic bist_wait_done(string what, int limit_polls = 400, logic [31:0] expected = 32'h00000003);
     logic [31:0] status;
     logic [31:0] bist;
     int polls;
@@ -899,7 +939,9 @@
       cfg_read(A_BIST_STATUS, bist);
       if (bist[0] === 1'b1) break;
       bist_last_busy_poll = cfg_last_raise_time;
-      if (bist !== 32'd0) fail($sformatf("%s: BIST_STATUS %08h while running", what, bist));
+      // a macro's fail bit is set as its own test ends, before done
+      if ((bist & ~(expected & 32'h0000FFFC)) !== 32'd0)
+        fail($sformatf("%s: BIST_STATUS %08h while running", what, bist));
       cfg_read(A_STATUS, status);
       if (status[17] !== 1'b1 || status[18] !== 1'b1)
         fail($sformatf("%s: STATUS %08h while BIST runs", what, status));
@@ -909,7 +951,8 @@
       fail($sformatf("%s: BIST not done after %0d polls", what, polls));
       return;
     end
-    if (bist !== 32'h00000003) fail($sformatf("%s: BIST_STATUS %08h, expected done and pass", what, bist));
+    bist_last_status = bist;
+    if (bist !== expected) fail($sformatf("%s: BIST_STATUS %08h, expected %08h", what, bist, expected));
     cfg_expect(A_STATUS, 32'd0, STATUS_BIST, $sformatf("%s: bist_active after done", what));
   endtask
 
@@ -1040,4 +1083,123 @@
     send_case(nf);
     wait_drained(5000, "noisefree after BIST");
 
+  endtask
+
+  // BIST started with the symbol port held, the output ring full and the lanes busy
+  task automatic run_bistdrain();
+    bench_case c;
+    logic [31:0] status;
+    logic [31:0] bist;
+    longint window;
+    longint held_last;
+    bit all_busy;
+    int count;
+    load_case("workload", c);
+    require_clean(c);
+    count = 40;
+    setup_case(c);
+
+    // 32 tiles fill the ring, the 8 after them wait at the port until BIST has run
+    sym_hold = 1'b1;
+    send_tiles(c, 0, count);
+    wait_accepted(32 * TILE_BEATS, "ring fill");
+    cfg_write(A_BIST_CTRL, 32'd1);
+    all_busy = braga_irc_tb_probe::lane_busy[0] && braga_irc_tb_probe::lane_busy[1] &&
+               braga_irc_tb_probe::lane_busy[2];
+    if (braga_irc_tb_probe::design_probes != 0 && !all_busy)
+      fail($sformatf("a lane was free at the BIST start acknowledge (busy %b%b%b)", braga_irc_tb_probe::lane_busy[2],
+                     braga_irc_tb_probe::lane_busy[1], braga_irc_tb_probe::lane_busy[0]));
+    if (tiles_done != 0 || sym_valid_seen !== 1'b1) fail("symbol port not held with tiles done at the BIST start");
+
+    // the wait has no time-out, and nothing leaves or enters
+    for (int poll = 0; poll < 6; poll++) begin
+      idle_cycles(500);
+      cfg_read(A_BIST_STATUS, bist);
+      cfg_read(A_STATUS, status);
+      if (bist !== 32'd0) fail($sformatf("BIST_STATUS %08h while the drain waits", bist));
+      if (status !== (STATUS_BUSY | STATUS_BIST | STATUS_BLOCKED))
+        fail($sformatf("STATUS %08h while the drain waits, expected %08h", status, STATUS_BUSY | STATUS_BIST | STATUS_BLOCKED));
+    end
+    if (beats_accepted != 32 * TILE_BEATS)
+      fail($sformatf("%0d beats taken with the ring full and BIST pending, expected %0d", beats_accepted, 32 * TILE_BEATS));
+    if (braga_irc_tb_probe::design_probes != 0) note("BIST pending with 32 tiles held, all lanes busy at its start");
+    else note("BIST pending with 32 tiles held");
+
+    // every held beat leaves in order, then BIST runs and the waiting tiles go through
+    bist_ready_high_time = 0;
+    bist_watch = 1'b1;
+    bist_last_busy_poll = 0;
+    sym_hold = 1'b0;
+    wait_tiles_done(32, "held tiles after release");
+    held_last = last_out_cycle;
+    bist_wait_done("BIST after the drain");
+    bist_watch = 1'b0;
+    window = bist_ready_high_time == 0 ? 0 : bist_ready_high_cycle - held_last;
+    note($sformatf("BIST from the last held output beat to smp_ready: %0d cycles", window));
+    if (window < 14 * 2560 || window > 36360)
+      fail($sformatf("%0d cycles from the last held output beat to smp_ready, not 35840 to 36360", window));
+    if (bist_ready_high_time != 0 && bist_ready_high_time < bist_last_busy_poll)
+      fail($sformatf("smp_ready high at %0.3fns while BIST ran", bist_ready_high_time));
+    wait_drained(5000, "tiles after BIST");
+    check_rest(count, "bistdrain");
+  endtask
+
+  // a stuck bit at one macro, set in the simulation by the probes
+  typedef struct {
+    string target;
+    int    kind;
+    int    position;
+    bit    value;
+    int    macro;
+    string what;
+  } macro_fault_t;
+
+  task automatic set_macro_fault(macro_fault_t f, bit on);
+    braga_irc_tb_probe::fault_hits = 0;
+    braga_irc_tb_probe::fault_target = f.target;
+    braga_irc_tb_probe::fault_kind = on ? f.kind : 0;
+    braga_irc_tb_probe::fault_bit = f.position;
+    braga_irc_tb_probe::fault_value = f.value;
+    braga_irc_tb_probe::fault_serial++;
+    idle_cycles(2);
+    if (braga_irc_tb_probe::fault_hits != 1)
+      fail($sformatf("%s: %0d macro probes took the fault, expected 1", f.what, braga_irc_tb_probe::fault_hits));
+  endtask
+
+  task automatic run_bistfault();
+    bench_case c;
+    macro_fault_t faults [$];
+    int lead;
+    load_case("short", c);
+    require_clean(c);
+    if (braga_irc_tb_probe::macro_probes != 14) begin
+      fail($sformatf("%0d of 14 macros have a fault probe; this run needs tb/braga_irc_probes.sv bound in",
+                     braga_irc_tb_probe::macro_probes));
+      return;
+    end
+    faults.push_back('{"u_tile_buffer.g_macro[2].u_sram.u_ram", 1, 5, 1'b1, 2, "tbuf2 read data bit 5 stuck at 1"});
+    faults.push_back('{"u_cov_store.u_cov5.u_ram", 1, 40, 1'b0, 9, "cov5 read data bit 40 stuck at 0"});
+    faults.push_back('{"u_symbol_buffer.u_sbuf1.u_ram", 1, 17, 1'b1, 13, "sbuf1 read data bit 17 stuck at 1"});
+    faults.push_back('{"u_cov_store.u_cov2.u_ram", 2, 3, 1'b0, 6, "cov2 address bit 3 stuck at 0"});
+    lead = first_repeat(c);
+    setup_case(c);
+    send_tiles(c, 0, c.tiles);
+    wait_drained(5000, "short before the faults");
+
+    // Each BIST must flag exactly its macro, which also shows the fail bits of the one before
+    // cleared at the start. The fault is then released and the tiles after BIST must come out
+    // as from a clean history.
+    foreach (faults[i]) begin
+      set_macro_fault(faults[i], 1'b1);
+      cfg_write(A_BIST_CTRL, 32'd1);
+      bist_wait_done(faults[i].what, 400, 32'h00000001 | (32'd1 << (2 + faults[i].macro)));
+      note($sformatf("BIST with %s: BIST_STATUS %08h", faults[i].what, bist_last_status));
+      cfg_expect(A_STATUS, 32'd0, STATUS_BIST | STATUS_BLOCKED, $sformatf("%s: STATUS after BIST", faults[i].what));
+      set_macro_fault(faults[i], 1'b0);
+      send_tiles(c, 0, lead);
+      wait_drained(5000, $sformatf("traffic after BIST with %s", faults[i].what));
+      cfg_expect(A_BIST_STATUS, 32'h00000001 | (32'd1 << (2 + faults[i].macro)), '1,
+                 $sformatf("%s: BIST_STATUS after the traffic", faults[i].what));
+    end
+    check_rest(c.tiles + faults.size() * lead, "bistfault");
   endtask
