@@ -188,8 +188,12 @@ see Framing), and it is held low there:
 * from a BIST start until BIST has finished,
 * while the block has no room for another tile (all 16 tile buffer slots in
   use, 32 tiles between completion at the sample port and their last output
-  beat, or a later unit not yet ready for the tile). With three lanes at most
-  8 tiles hold a slot at once, so the slot limit is not reached.
+  beat, or a later unit not yet ready for the tile). A tile holds a slot
+  from its beat 0 until its lane's last read. With three lanes at most 9
+  tiles could hold one (two at the input, one each in the estimator and the
+  covariance store, two in the solver and three in the lanes), and no
+  testbench run has more than 8, which the testbench asserts in every run
+  through its probes. The slot limit is therefore not reached.
 
 The block never discards a complete tile because of back-pressure.
 ``STATUS.input_blocked`` shows ``smp_ready`` low for any reason other than the
@@ -296,6 +300,10 @@ Each tile that is not discarded gives exactly 8 beats, data RE 0 to 7 in that
 order, each with the tile's 12-bit tag on ``sym_tag``. Tiles leave in the
 order in which they completed at the sample port, so beats of two tiles never
 interleave.
+
+A BIST start does not stop the symbol port. Every tile accepted before it
+leaves as above, however long ``sym_ready`` is held, and BIST runs only after
+the last of them has been transferred (see BIST).
 
 Format
 ~~~~~~
@@ -580,6 +588,50 @@ covariance valid bits, so that the first tile of each (sector, index) after
 BIST takes R_new alone. ``smp_ready`` then returns if ``CTRL.enable`` is 1.
 Register accesses are served normally during BIST. A core reset during BIST
 ends it with BIST_STATUS at 0.
+
+A macro's fail bit is set as soon as its own test ends, so fail bits may be
+read while ``done`` is still 0. A macro fails when any read of its march
+returns a value other than the one written, whether from a stuck data bit or
+a stuck address bit.
+
+A failing BIST ends exactly as a passing one, with ``pass`` at 0. The block
+does not stop and does not take a flagged macro out of use, so the tiles that
+follow are accepted and processed through the macros as they are, and their
+outputs are correct only if the fault is gone. ``done``, ``pass`` and the fail
+bits hold through that traffic until the next start or a core reset.
+
+A start while ``sym_ready`` is held waits with ``bist_active`` at 1, and
+BIST_STATUS at 0, until the consumer has taken every accepted tile. There is
+no time-out on this wait. No soft symbol is lost, repeated or reordered, and
+the time from the transfer of the last beat to the return of ``smp_ready`` is
+that of BIST alone (35,971 cycles in the bench run bistdrain).
+
+The testbench plants a stuck bit in one macro at a time in simulation, on the
+RTL and on the final netlist, and removes it once ``done`` is read. The
+outcomes are these.
+
+.. list-table:: BIST outcomes, bench runs bistfault, bist and bistdrain on the working tree after commit d116dba
+   :header-rows: 1
+   :widths: 50 18 32
+
+   * - fault
+     - BIST_STATUS
+     - tiles after BIST
+   * - none
+     - 0x00000003
+     - as the reference model from a cleared history
+   * - tbuf2 read data bit 5 stuck at 1
+     - 0x00000011
+     - as the reference model from a cleared history
+   * - cov5 read data bit 40 stuck at 0
+     - 0x00000801
+     - as the reference model from a cleared history
+   * - sbuf1 read data bit 17 stuck at 1
+     - 0x00008001
+     - as the reference model from a cleared history
+   * - cov2 address bit 3 stuck at 0
+     - 0x00000101
+     - as the reference model from a cleared history
 
 Resets
 ------
