@@ -75,7 +75,8 @@
       "+test=bist",
       "+test=errors",
       "+test=noisefree",
-      "+test=bistdrain"
+      "+test=bistdrain",
+      "+test=cases"
     ]
   },
   "spec": "doc/specification.rst",

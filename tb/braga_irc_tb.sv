@@ -177,7 +177,7 @@ module braga_irc_tb;
     bench_init();
     case (test_name)
       "workload", "latency", "mixed", "backpressure", "regs", "resets", "bist", "errors", "noisefree",
-      "bistdrain", "bistfault":
+      "bistdrain", "bistfault", "cases":
         -> run_start;
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
@@ -262,6 +262,14 @@ module braga_irc_tb;
     @(run_start);
     if (test_name == "bistdrain") begin
       run_bistdrain();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "cases") begin
+      run_cases();
       finish_run();
     end
   end

@@ -141,6 +141,7 @@
       "noisefree": return 100000;
       "bistdrain": return 200000;
       "bistfault": return 400000;
+      "cases": return 200000;
       default: return 10000;
     endcase
   endfunction

@@ -233,6 +233,22 @@
     check_rest(2 * c.outs.size() / OUT_BEATS, "noisefree");
   endtask
 
+  // directed cases of the review's solver findings and 64-QAM traffic, each after a core reset
+  // and with both feedback settings
+  task automatic run_cases();
+    string names [3] = '{"directed", "loadzero", "qam64"};
+    foreach (names[i]) begin
+      bench_case c;
+      if (i > 0) begin
+        #(2.3);
+        core_reset(RESET_MIN_NS);
+      end
+      load_case(names[i], c);
+      send_case_both(c);
+      check_rest(c.outs.size() / OUT_BEATS, names[i]);
+    end
+  endtask
+
   // register map
 
   logic [4:0] table_model [512];
