@@ -278,38 +278,41 @@ constellations, paired, each user's cancel flag (fb_en and the solver's cancel
 flag) with the reliability already chosen for the setting, and the sequence
 number. It takes an RE every 8 cycles and writes it to the symbol buffer 13
 cycles later. A lane is free for its next tile only when the feedback unit has
-retired the lane's last RE, so
-a lane is held for about 8 x 26 + 13 = 220 cycles a tile (218 to 222
-measured). No unit but the store reads the covariance banks.
+retired the lane's last RE. The plan counted 8 x 26 + 13 = 220 cycles a
+tile for that hold, but the probe bench measures 233 to 239 from a lane's
+coefficient load to its release in the workload run (means 239, 236 and 234
+for lanes 0 to 2, on commit a220211), since the REs of the three lanes queue
+for the shared feedback unit. The table below uses the measured 236. No unit
+but the store reads the covariance banks.
 
 .. list-table:: tile interval by lane count
    :header-rows: 1
 
    * - ``LANES``
-     - lane limit (220 / LANES)
+     - lane limit (236 / LANES)
      - solver limit
      - interval
      - requirement
    * - 2
-     - 110
+     - 118
      - 73
-     - 110
+     - 118
      - 144, one sector
    * - 3
-     - 74
+     - 79
      - 73
-     - 74, and 80 measured by the workload run
+     - 79, and 80 measured by the workload run
      - 96, both sectors
    * - 4
-     - 55
+     - 59
      - 73
      - 73
      - the solver is the limit
 
 The plan had a lane limit of 82 and a solver limit of 90 at three lanes. Both
 came out shorter and now nearly meet. The workload run measures 80 cycles
-(sign-off bench run on commit 8111fd6, and 80 on commit aa01f04 before the
-estimator change), which leaves 16 of the 96 in hand.
+(sign-off bench run on commit a220211, as on commits 8111fd6 and aa01f04),
+which leaves 16 of the 96 in hand.
 
 Size
 ~~~~
@@ -1480,9 +1483,23 @@ output beat with the model's expected output for the test case that it sends
        at k 0 and 64-QAM (directed, loadzero, qam64). With sent.hex, prints
        the mean gain of each user and setting
 
-A BIST start under back-pressure on the symbol port and a BIST fail bit are
-not yet covered by a bench run. The ``cases`` run and the gain figure are new
-with the logarithmic reliability and have not yet been run on the RTL.
+   * - ``bistdrain``
+     - workload
+     - a BIST start with ``sym_ready`` held, the output ring full and every
+       lane busy. BIST waits for the drain, passes, and every tile leaves in
+       order, bit exact
+
+The sign-off bench sees only the ports. A probe bench (``make probe-bench``,
+``tb/probe_bench.tcl``) compiles the same testbench with
+``tb/braga_irc_probes.sv`` bound into the design, on the RTL or on the final
+netlist (``make check-bist-netlist``). Its probes assert the invariants that
+three surviving mutants rest on (at most 8 tile buffer slots in use, the BIST
+sequencer's extra writes only outside its march, the estimator's last scaling
+flag clear through a reset), measure each lane's hold, and plant macro faults
+in its own run ``bistfault``: a stuck read data bit in a tile buffer, a
+covariance bank and a symbol buffer macro, and a stuck address bit in a
+covariance bank. Each ends with BIST done and exactly that macro flagged (see
+the BRAGA-IRC interface, Memory BIST).
 
 Model figures
 ~~~~~~~~~~~~~
@@ -1568,7 +1585,6 @@ The following cannot be shown by the testbench and are covered elsewhere:
   testbench varies the phase between the clocks.
 * Timing, hold into the macros, IR drop, current density, DRC and LVS, which
   the sign-off judges on the layout.
-* A macro fault. The macro models have none, so BIST is shown passing only.
 * Scan, which the RTL does not contain. A project script simulates shift
   through every chain on the final netlist.
 * Lane counts other than the one built.
