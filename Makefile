@@ -104,11 +104,11 @@ function:
 .PHONY: signoff
 signoff: $(BUILD)/final.def $(BUILD)/final.gds
 	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) --record || status=1; \
-	$(MAKE) --no-print-directory check check-backend check-backend-fails || status=1; \
+	$(MAKE) --no-print-directory check check-backend check-backend-fails check-bist-netlist || status=1; \
 	exit $$status
 
 # CI: every step runs, and the last line counts them
-CI_STEPS := function detail equivalence early check check-fails
+CI_STEPS := function probe-bench detail equivalence early check check-fails
 .PHONY: ci
 ci:
 	@mkdir -p $(BUILD)/logs; passed=0; failed=0; \

@@ -163,3 +163,13 @@ STAGE ?= final
 report-modes: $(BUILD)/$(STAGE).odb
 	for mode in func bist; do REPORT_STAGE=$(STAGE) REPORT_MODE=$$mode $(call layout_run,report_modes,report_$(STAGE)_$$mode); \
 		grep "^$(STAGE) $$mode" $(BUILD)/logs/report_$(STAGE)_$$mode.log; done
+
+# the probe bench binds BIST faults into the macros and the assertions behind three surviving
+# mutants into the design, which the sign-off bench may not reach; on the RTL every run, and on
+# the final netlist the BIST runs
+.PHONY: probe-bench check-bist-netlist
+probe-bench:
+	tclsh tb/probe_bench.tcl -threads $(THREADS) -out $(BUILD)/probe_bench
+
+check-bist-netlist: $(BUILD)/final.v
+	tclsh tb/probe_bench.tcl -netlist $< -threads $(THREADS) -out $(BUILD)/probe_netlist bist bistfault bistdrain
