@@ -4,7 +4,7 @@ KLAYOUT_PYTHON ?= python3
 OPENROAD ?= openroad
 export LIBS_TYP
 
-BACKEND_STAGES := cts repair droute antenna balance eco rebalance fill
+BACKEND_STAGES := cts repair droute antenna balance eco rebalance rebalance2 fill
 CORNERS := slow typ fast
 corner_libs.slow := $(LIBS_SLOW)
 corner_libs.typ := $(LIBS_TYP)
@@ -21,7 +21,8 @@ $(BUILD)/antenna.odb: $(BUILD)/droute.odb
 $(BUILD)/balance.odb: $(BUILD)/antenna.odb
 $(BUILD)/eco.odb: $(BUILD)/balance.odb
 $(BUILD)/rebalance.odb: $(BUILD)/eco.odb flow/balance.tcl
-$(BUILD)/fill.odb: $(BUILD)/rebalance.odb
+$(BUILD)/rebalance2.odb: $(BUILD)/rebalance.odb flow/balance.tcl
+$(BUILD)/fill.odb: $(BUILD)/rebalance2.odb
 $(BUILD)/final.odb: $(BUILD)/fill.odb
 $(addprefix $(BUILD)/,$(addsuffix .odb,$(BACKEND_STAGES) groute final)): flow/backend.tcl
 
