@@ -13,10 +13,10 @@ them.
 
 Severity S marks a fault that breaks function or a sign-off target, and minor
 marks one that costs margin or leaves a gap in a budget. Testbench runs are
-named as selected with ``+test``. All nine runs pass on commit
-8111fd6 in the sign-off's bench check. The ``cases`` run and the gain figure
-named for DR-23 to DR-29 have not yet been run on the RTL. The model's check
-and study named there were run on commit 3a999fb.
+named as selected with ``+test``. All eleven runs pass on commit a220211 in
+the sign-off's bench check, the ``cases`` run and its gain figure named for
+DR-23 to DR-29 included. The model's check and study named there were run on
+commit 2ecc55e.
 
 .. list-table::
    :header-rows: 1
@@ -300,15 +300,22 @@ and study named there were run on commit 3a999fb.
        than feedback off. The overstatement grows with the correlation.
      - S
      - Fixed. The feedback-on reliability is
-       1 / (16 / g_uu + ``|g01|^2`` MSE(d_o) / g_uu^2), with MSE(d_o) the
-       decision error of the other user from a table of its feedback-off code
-       and constellation, and a user is cancelled only where that beats its
-       feedback-off code. The study shows the same offset for both settings
-       at every correlation, but misses its 1 dB bound (see DR-26).
+       1 / (16 / g_uu + ``|g01|^2`` MSE(d_o) / g_uu^2), less 1.5 dB like
+       every code (see DR-26), with MSE(d_o) the decision error of the other
+       user from a table of its feedback-off code and constellation, and a
+       user is cancelled only where that beats its feedback-off code. The
+       study meets its 1 dB bound in 81 of 84 groups, with both settings at
+       every correlation. The 3 misses, at 18 to 22 dB by 1.05 to 1.32 dB,
+       are listed and left open.
      - Model study, groups by code and correlation with feedback on and
-       off (83 of 85 groups miss by 1.0 to 3.7 dB, listed). Run ``cases``:
-       directed case, 16-QAM pairs at correlations 0.90 (g near 1,152) and
-       0.95 (g near 640), both settings.
+       off (3 of 84 groups miss, listed). Model check, every feedback-on
+       code at most 1 code above the one from the exact decision error
+       (worst 0.73 above, up to 7.0 below). Run ``cases``: directed case,
+       16-QAM pairs at correlations 0.90 (g near 1,152) and 0.95 (g near
+       640), both settings. Their feedback-on codes (103 and 90) fall below
+       the feedback-off ones (110 to 111 and 92 to 93), so none is
+       cancelled. The users that are cancelled there have correlations of
+       0.19 to 0.50.
    * - DR-25
      - The lane hold figures disagree: the latency table gives 218 cycles to
        the 8th RE plus 13 in the feedback unit, while Lanes and feedback
@@ -327,10 +334,14 @@ and study named there were run on commit 3a999fb.
      - minor
      - LOAD is defined as the noise variance in covariance codes (39 for 50
        LSB), with a usable range of that value to twice it. No change of the
-       arithmetic. The study finds the first slot's reliabilities about 6 dB
-       high at LOAD 39 and 12 dB high at LOAD 8, and those after the first
-       slot about 1.5 dB high, mostly from the pilots' estimation noise.
-       Both stand as stated limits, and the 1 dB bound is missed.
+       arithmetic for LOAD. The study on commit f7e2405 found the
+       reliabilities after the first slot 1.5 dB (feedback off) and 1.7 dB
+       (on) high on average, mostly from the pilots' estimation noise, so
+       every code now has 1.5 dB (6 codes) taken off as the estimation loss,
+       and they come within 0.2 dB of the measured SINR on average. The first
+       slot's reliabilities remain high, by 4.3 dB (feedback off) and 4.7 dB
+       (on) at LOAD 39 and by 10.4 and 12.6 dB at LOAD 8. That overstatement
+       stands as a stated limit.
      - Model study, first slot by LOAD (1, 8, 39, 78) and groups after the
        first slot.
    * - DR-27
@@ -344,8 +355,9 @@ and study named there were run on commit 3a999fb.
        tables. An unpaired user is never cancelled, so both settings give the
        same code.
      - Run ``cases``: directed case, unpaired tiles at g00 = 8, 13, 24 and
-       4,077 (codes 68, 76, 87, 176), both settings. The model's check
-       compares every code with the floating-point SINR (worst 0.77 code).
+       4,077 (codes 62, 70, 81, 170), both settings. The model's check
+       compares every code with the floating-point SINR less 1.5 dB (worst
+       0.77 code).
    * - DR-28
      - The combining gain was not measured. The model's 0.945 to 0.969 comes
        from the channel estimates, and at 0.945 the 64-QAM decision margin
@@ -353,12 +365,14 @@ and study named there were run on commit 3a999fb.
      - minor
      - The specification states a gain limit, 0.95 after the first slot and
        0.93 in it, caused by the pilots' estimation noise (about
-       g / (g + 32)). Removing that share from g00 and g11 was not adopted
-       in this change. Cases workload, fbwindow and qam64 carry the sent
-       symbols (sent.hex).
+       g / (g + 32)). Removing that share from g00 and g11 was not adopted.
+       The reliabilities take the same loss off as 1.5 dB (see DR-26), and
+       only the first slot's overstatement remains. Cases workload, fbwindow
+       and qam64 carry the sent symbols (sent.hex).
      - Model study, gain of each user and setting at 16-QAM and 64-QAM
-       (0.959 to 0.965 after the first slot). Runs ``workload`` and
-       ``cases`` (qam64) print the mean gain from sent.hex.
+       (0.962 to 0.966 after the first slot, 0.945 to 0.951 in it). Runs
+       ``workload`` and ``cases`` (qam64) print the mean gain from sent.hex,
+       0.9598 to 0.9621 for both users and settings in ``cases``.
    * - DR-29
      - A negative den_u or g_uu = 0 reached the reciprocal square root with
        no defined result. A true G00 of 1.49 rounds to g00 = 1 beside

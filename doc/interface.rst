@@ -340,7 +340,9 @@ Format
 
 The combining is unbiased for the estimated channel with feedback on or off,
 so a constellation point lands at its nominal level apart from estimation
-error, and the code is the SINR of the symbol that the word holds. With
+error, and the code is the SINR of the symbol that the word holds. The code
+is taken 1.5 dB below the SINR that the combining coefficients give, to allow
+for the error of channel estimates made from two pilot pairs. With
 feedback on, a user is sent with the other user's decision cancelled where
 that gives a code at least as high as its unbiased estimate's, and is
 otherwise sent as that estimate, so both settings give the same word for a

@@ -527,8 +527,10 @@ to it, so that a point of a unit-power constellation has x of magnitude near 1.
    * - reliability
      - 8, unsigned
      - SINR of the symbol sent, 0.25 dB a step with code 80 at 0 dB, so code c
-       stands for (c - 80) / 4 dB. 0 stands for -20 dB or less and for a user
-       without an estimate, 255 for 43.75 dB or more
+       stands for (c - 80) / 4 dB. It is the SINR that the coefficients give
+       less 1.5 dB, the loss from estimating each channel from two pilot
+       pairs. 0 stands for -20 dB or less and for a user without an estimate,
+       255 for 43.75 dB or more
 
 The whitened noise in Y has a complex variance of 4096 on each antenna, so the
 noise in z has covariance 16 G, with G the Gram matrix. With symbols of unit
@@ -539,9 +541,9 @@ interference, so LOAD must stand for the noise.
 LOAD is set to the noise variance of one antenna in covariance codes. Noise of
 50 LSB RMS, as in the workload, is 2,500 codes squared and a LOAD of 39. The
 reset value 8 stands for 23 LSB RMS. Once a record has history it holds the
-noise as well, and the load adds to it. The reliabilities are then about 1.5 dB
-above the SINR measured against the sent symbols, for the reasons given in Gain
-and accuracy. A record without history has rank 2 when paired (rank 3 when
+noise as well, and the load adds to it. The reliabilities are then within
+0.2 dB of the SINR measured against the sent symbols on average (see Gain and
+accuracy). A record without history has rank 2 when paired (rank 3 when
 unpaired), so in the first slot after a reset, BIST or a history clear, and in
 every slot at k = 0, the other directions are whitened by LOAD alone. A LOAD
 below the noise then makes the reliabilities of those tiles overstate the SINR
@@ -557,30 +559,31 @@ workload. The register takes 0 to 65535, and 0 acts as 1.
      - reported, feedback on
      - measured, feedback on
    * - 1 (and 0)
-     - 27.6 dB
+     - 26.1 dB
      - 6.1 dB
-     - 32.8 dB
+     - 31.2 dB
      - 6.5 dB
    * - 8
-     - 20.6 dB
+     - 19.1 dB
      - 8.7 dB
-     - 23.5 dB
+     - 21.4 dB
      - 8.9 dB
    * - 39
-     - 15.5 dB
+     - 14.0 dB
      - 9.7 dB
-     - 16.8 dB
+     - 14.7 dB
      - 10.0 dB
    * - 78
-     - 13.2 dB
+     - 11.7 dB
      - 9.8 dB
-     - 13.9 dB
-     - 10.1 dB
+     - 12.0 dB
+     - 10.0 dB
 
-Even at the noise variance the first slot's reliabilities are about 6 dB high,
-because two residuals give a poor estimate of the interference (with a QPSK
-interferer, neither residual holds it in one tile of 16). A decoder should
-therefore weight the first slot after a clean history below the others.
+Even at the noise variance the first slot's reliabilities are 4.3 dB (feedback
+off) and 4.7 dB (on) high, because two residuals give a poor estimate of the
+interference (with a QPSK interferer, neither residual holds it in one tile of
+16). A decoder should therefore weight the first slot after a clean history
+below the others.
 
 Reciprocal square root
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -813,8 +816,9 @@ integer, halves up.
        ``max(a, b)``. ``LOGSUM_TABLE[i] = round(64 log2(1 + 2^(-(4i + 1.5) / 64)))``
        for i = 0 to 127
    * - ``code(L)``
-     - ``usat(80 + rnd(3083 L, 14), 8)``, since 3083 / 2^14 is 4 x 10 log10(2)
-       / 64 codes a step
+     - ``usat(74 + rnd(3083 L, 14), 8)``, since 3083 / 2^14 is 4 x 10 log10(2)
+       / 64 codes a step. 74 is the 0 dB code 80 less 6 codes (1.5 dB) for the
+       channel estimation loss (see Gain and accuracy)
    * - ``MSE_TABLE[c][i]``
      - ``max(-2048, round(64 log2 E))``, with E the mean ``|x - d|^2`` of the
        slicer's decision d on x + n, for the points x of constellation c (0
@@ -841,16 +845,20 @@ With o the other user, the reliabilities of a usable user u are
      - ``cancel_u = 1`` when user o is usable and ``rel_on_u >= rel_off_u``
 
 The feedback-off code is den_u / (16 (g_oo + 16)), the SINR of the unbiased
-estimate s_u. The feedback-on code is
+estimate s_u, less 1.5 dB. The feedback-on code is
 ``1 / (16 / g_uu + |g01|^2 MSE(d_o) / g_uu^2)``, the SINR of the cancelled
-output, in which the other user's wrong decisions leave an error of
-``g_uo (x_o - d_o) / g_uu``. The decision error is looked up from the other
-user's feedback-off code at the low end of its 1 dB bin, so it errs toward
-the larger error. A user is cancelled only where that beats its own
-feedback-off code, and is otherwise sent as s_u with ``rel_off_u``. An
-unpaired tile's user 0 therefore reads the same code with either setting. Each
-step of the logarithms is within 0.05 dB, and the model's check finds every
-code within 1 code of the floating-point SINR of the same formula.
+output, less 1.5 dB, in which the other user's wrong decisions leave an error
+of ``g_uo (x_o - d_o) / g_uu``. The decision error is looked up from the other
+user's feedback-off code, which already has the loss taken off, at the low
+end of its 1 dB bin, so it errs toward the larger error. A user is cancelled
+only where that beats its own feedback-off code, and is otherwise sent as s_u
+with ``rel_off_u``. An unpaired tile's user 0 therefore reads the same code
+with either setting. Each step of the logarithms is within 0.05 dB. The
+model's check finds every code within 1 code of the floating-point SINR of the
+same formula less 1.5 dB (worst 0.77 code). Against the exact decision error
+at the other user's SINR less 1.5 dB, every feedback-on code is at most 1 code
+higher (worst 0.73) and up to 7.0 codes lower, because of the table's bins
+(model's check on commit 2ecc55e).
 
 A coefficient set holds the factor, the reciprocals, w0 and w1, g01, the
 combining mantissas and shifts, the inverse norms, both pairs of reliabilities
@@ -866,22 +874,24 @@ the variance of a data RE's, so the whitened estimate carries noise of about
 32, and the mean gain of the output against the sent symbol is about
 g_uu / (g_uu + 32), or 1 - 2 / SINR. The gain limit is 0.95 for each user and
 either setting once the record has history, and 0.93 in the first slot after
-a clean history, at the workload's SNR. The model study measures 0.959 to
-0.965 after the first slot and 0.943 to 0.948 in it, for 16-QAM and 64-QAM.
+a clean history, at the workload's SNR. The model study measures 0.962 to
+0.966 after the first slot and 0.945 to 0.951 in it, for 16-QAM and 64-QAM.
 At a gain of 0.96 the outer 64-QAM level of 277 arrives at 266 against the
 threshold of 237, a margin of 29 codes instead of 40.
 
-The same noise makes the reliabilities too high. The error of an estimate
-holds a term of x times the channel estimate's error, which raises its power
-by about half for a unit-power symbol (1.8 dB). Once a record has history the
-study measures the reliabilities 1.5 dB (feedback off) and 1.7 dB (on) above
-the SINR measured against the sent symbols on average, 0.6 to 2.9 dB in its
-groups up to 20 dB and 1.8 to 3.7 dB above 20 dB, where the covariance's own
-estimation error adds. The offset is much the same with either setting and at
-every correlation of the two users, so the feedback-on code does follow the
-other user's wrong decisions, but the 1 dB that the study requires is missed
-(see Model figures). In the first slot the reliabilities are about 6 dB high
-(see Scales).
+The same noise makes the SINR that the coefficients give too high. The error
+of an estimate holds a term of x times the channel estimate's error, which
+raises its power by up to half for a unit-power symbol (1.8 dB). Every code
+therefore has 1.5 dB (6 codes) taken off for this estimation loss. Once a
+record has history the study then measures the reliabilities within 0.2 dB of
+the SINR measured against the sent symbols on average, with either setting
+and constellation. In its groups up to 18 dB they lie between 0.65 dB below
+and 0.48 dB above the measured SINR. From 18 to 22 dB every group reads 0.18
+to 1.32 dB high, where the covariance's own estimation error adds, and three
+of them miss the 1 dB that the study requires (see Model figures). The offset
+is much the same with either setting and at every correlation of the two
+users, so the feedback-on code does follow the other user's wrong decisions.
+In the first slot the reliabilities are still about 4.5 dB high (see Scales).
 
 Lane
 ~~~~
@@ -1512,7 +1522,7 @@ LOAD of 39. Each user arrives at 300 LSB RMS per antenna, a QPSK interferer at
 tiles. The reported SINR of a set of REs is 1 / mean(1 / SINR) of their codes,
 the measured SINR is sum ``|x|^2`` / sum ``|out - x|^2`` against the sent
 point x, and the gain is sum ``Re(out conj(x))`` / sum ``|x|^2``. The figures
-below are from the run on commit 3a999fb.
+below are from the run on commit 2ecc55e.
 
 .. list-table:: 16-QAM
    :header-rows: 1
@@ -1524,30 +1534,30 @@ below are from the run on commit 3a999fb.
      - reported / measured SINR, on
    * - first (no history)
      - 0.1690
-     - 0.1571
-     - 15.5 / 9.7 dB
-     - 16.8 / 10.0 dB
+     - 0.1555
+     - 14.0 / 9.7 dB
+     - 14.7 / 10.0 dB
    * - second
      - 0.1195
-     - 0.0972
-     - 14.4 / 11.6 dB
-     - 15.4 / 12.1 dB
+     - 0.1009
+     - 12.9 / 11.6 dB
+     - 13.4 / 12.0 dB
    * - third
      - 0.1183
-     - 0.0976
-     - 14.2 / 11.8 dB
-     - 15.0 / 12.2 dB
+     - 0.1004
+     - 12.7 / 11.8 dB
+     - 13.0 / 12.2 dB
    * - 8 to 31, settled
      - 0.0931
-     - 0.0744
-     - 13.8 / 12.5 dB
-     - 14.6 / 13.1 dB
+     - 0.0792
+     - 12.3 / 12.5 dB
+     - 12.6 / 12.9 dB
 
 With 64-QAM the error rate after the first slot is 0.432 with feedback off and
-0.430 with it on, and the reported and measured SINR are 13.8 and 12.2 dB off,
-13.9 and 12.2 dB on. Feedback gains little at that SINR, and the cancel rule
-sends many users without cancellation. Smoothing lowers the error rate after
-the first slot, and with 16-QAM feedback lowers it by about a fifth once
+0.431 with it on, and the reported and measured SINR are 12.3 and 12.2 dB with
+either setting. Feedback gains little at that SINR, and the cancel rule sends
+many users without cancellation. Smoothing lowers the error rate after the
+first slot, and with 16-QAM feedback lowers it from 0.093 to 0.079 once
 settled.
 
 .. list-table:: gain, each user and setting
@@ -1558,23 +1568,57 @@ settled.
      - after the first
      - limit, first and after
    * - 16-QAM
-     - 0.944 to 0.948
-     - 0.962 to 0.965
+     - 0.946 to 0.951
+     - 0.964 to 0.966
      - 0.93, 0.95
    * - 64-QAM
-     - 0.943 to 0.947
-     - 0.959 to 0.964
+     - 0.945 to 0.947
+     - 0.962 to 0.964
      - 0.93, 0.95
+
+On the RTL, the ``cases`` run measures the mean gain of the qam64 case (3
+slots of the workload's channel at 64-QAM, the first included) as 0.9617 to
+0.9621 for user 0 and 0.9598 to 0.9599 for user 1, with feedback off and on
+(sign-off bench run on commit a220211).
 
 The study also groups the REs after the first slot by setting, by the
 correlation ``|g01|^2 / (g00 g11)`` (below 0.5, 0.5 to 0.7, 0.7 to 0.9, and
 0.9 or more) and by code in 2 dB bins, and requires the measured SINR within
 1 dB of the reported one in every group of 400 REs or more. It fails. Of the
-85 groups of that size, 83 miss, all with the reliability too high: 22 with
-feedback off and 23 on at 16-QAM, 19 and 19 at 64-QAM (see Gain and
-accuracy). Only the two groups at a correlation of 0.9 or more and 6 to 8 dB
-pass. The gain limits hold. The first slot's groups are reported without a
-verdict, 5 to 10 dB high. The study's output lists every miss.
+84 groups of that size, 81 pass and 3 miss, all with the reliability too high
+(see Gain and accuracy). The misses are left open.
+
+.. list-table:: groups that miss the 1 dB bound
+   :header-rows: 1
+
+   * - constellation
+     - feedback
+     - correlation
+     - code
+     - REs
+     - reported / measured SINR
+   * - 16-QAM
+     - on
+     - 0.5 to 0.7
+     - 18 to 20 dB
+     - 488
+     - 18.64 / 17.58 dB
+   * - 64-QAM
+     - off
+     - below 0.5
+     - 20 to 22 dB
+     - 1,240
+     - 20.45 / 19.13 dB
+   * - 64-QAM
+     - on
+     - below 0.5
+     - 20 to 22 dB
+     - 1,240
+     - 20.45 / 19.14 dB
+
+The gain limits hold. The first slot's groups are reported without a verdict,
+and those of 400 REs or more read 3.7 to 9.6 dB high. The study's output lists
+every miss.
 
 The following cannot be shown by the testbench and are covered elsewhere:
 
@@ -1591,4 +1635,5 @@ The following cannot be shown by the testbench and are covered elsewhere:
 * The symbol error rate, the accuracy of the reliabilities and the gain at the
   workload's SNR over many slots, which are figures of the model (see Model
   figures) and not of the testbench. The testbench checks the reliability
-  codes bit for bit.
+  codes bit for bit and prints the mean gain of the few slots that its cases
+  carry with their sent symbols.
