@@ -231,8 +231,8 @@ commit 2ecc55e.
        nominal thresholds and the lane output is already unbiased.
      - Runs ``regs`` (fbwindow case, feedback switched under traffic, both
        settings) and ``mixed`` (feedback off), bit exact against the model.
-       The gain itself (0.945 to 0.969 with either setting) is a figure of
-       the model's error rate study and is not measured by a bench run.
+       The gain is measured by the model's error rate study and, from the
+       sent symbols, by runs ``workload`` and ``cases`` (see DR-28).
    * - DR-21
      - The diagonal load of DR-1 had no register, so its value could be
        neither set nor verified.
@@ -322,10 +322,13 @@ commit 2ecc55e.
        counts about 220 until the last RE retires, so the lane limits would
        be about 77 and 116 cycles, not 74 and 110.
      - minor
-     - No target is broken. The lane limits in Lanes and feedback are to
-       follow the hold measured from a lane's coefficient load to its
-       release.
-     - Run ``workload``, which is to print that hold.
+     - No target is broken. The probe bench measures the hold from a lane's
+       coefficient load to its release at 233 to 239 cycles in the workload
+       run, longer than both counts, because the three lanes' REs queue for
+       the shared feedback unit. The interval table now takes 236 cycles,
+       giving lane limits of 118, 79 and 59 cycles for 2, 3 and 4 lanes.
+     - Probe bench, run ``workload`` (``make probe-bench``, commit 174b8b8),
+       which prints each lane's hold.
    * - DR-26
      - The reliabilities are right only when LOAD matches the noise. A
        record without history has rank 2, so at k = 0 or in the first slot
