@@ -420,11 +420,12 @@ an empty block.
      - 376
      - 351 paired, 359 unpaired
 
-The latency run prints the worst tile, 359 cycles (sign-off bench run on
-commit 8111fd6). Before the estimator was halved it measured 348 (sign-off
-bench run on commit aa01f04). The halved estimator takes 8 cycles more on a
-paired tile and 12 more on an unpaired one, and the latency stays 41 cycles
-inside the limit.
+The latency run prints the worst tile, 360 cycles over 36 tiles that range
+from 352 to 360 (sign-off bench run on commit a220211, with the reliability
+unit; 359 on commit 8111fd6, one cycle apart from the itemized sum). Before
+the estimator was halved it measured 348 (sign-off bench run on commit
+aa01f04). The halved estimator takes 8 cycles more on a paired tile and 12
+more on an unpaired one, and the latency stays 40 cycles inside the limit.
 
 Arithmetic
 ----------
@@ -1261,35 +1262,36 @@ Placement by unit
          the west end and the three lanes east of the macro rows
 
    Placed standard cells by unit (``make picture-units`` on the placed layout
-   of run 15, built by commit e209103). Each square of about 8 um shows the
+   of run 17, built by commit 81001a1). Each square of about 8 um shows the
    unit with the most cell area in it, and the scale is in um. A cell whose
-   instance name carries a unit's name belongs to that unit. The 70,809 cells
-   that synthesis numbered (of 107,468) take the unit of the registers that
+   instance name carries a unit's name belongs to that unit. The 71,081 cells
+   that synthesis numbered (of 107,799) take the unit of the registers that
    they feed, nearest first, or else of the logic that feeds them. Grey marks
-   the 17,984 buffers and inverters that placement and repair added and the
+   the 18,043 buffers and inverters that placement and repair added and the
    two reset synchronizers.
 
 The register block takes the west 560 um. The floorplan places no macro there
 and puts the register port, ``clk_cfg``, ``rst_cfg_n`` and the scan and test
 pins on the west edge, so the register port and the configuration table (420
 entries in 2,100 flip-flops) were placed beside those pins. The register block
-has 99.9% of its cell area there, and it makes up 87% of the cell area west of
-the macro rows (0.188 of 0.217 mm2). The rest is repair buffers and the west
-end of the symbol buffer, input, tile buffer and BIST logic, and both reset
+has 99.9% of its cell area there, and it makes up 82% of the cell area west of
+the macro rows (0.187 of 0.228 mm2). The rest is repair buffers and the west
+end of the input, tile buffer, estimator and BIST logic, and both reset
 synchronizers lie there too. Most of the BIST controller, which drives the
 collars in all 14 macro wrappers, lies among the macro rows, not in the west
 end.
 
 The outline is set by the cell and macro area at 52% and by the 4:1 aspect,
 and the west end and the macro rows take only 3,831 um of its 4,832 um, so the
-east 1,000 um holds no macro. The placer filled it with the three lanes, 78%
+east 1,000 um holds no macro. The placer filled it with the three lanes, 77%
 to 81% of each lane's cell area, beside 43% of the feedback unit and the east
 end of the solver (3% of its area). The cells there cover 43% of the area,
-against 32% in the west end. The lanes connect to no macro pin. They take
+against 34% in the west end. The lanes connect to no macro pin. They take
 their samples from the tile buffer's read port and their coefficients from the
 solver, so they could leave the bands, while the input and tile buffer, the
-covariance store and the symbol buffer, which connect to macro pins, have no
-cells east of the macro rows. Note that the estimator was placed mostly in
+covariance store and the symbol buffer, which connect to macro pins, have
+almost no cells east of the macro rows (0.4 of 93 thousand um2 of the input
+and tile buffer). Note that the estimator was placed mostly in
 band B, below the banks, not in band A as the table of rows plans.
 
 Gaps and pins
