@@ -86,7 +86,9 @@ check-current-density-fails:
 # targets of the specification's clock tree: 150 ps of skew in a domain at slow, 2.5 ns of insertion
 SKEW_LIMIT := 0.150
 INSERTION_LIMIT := 2.5
-clock_tree_run = CHECK_DEF=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/final.spef CHECK_SDC="$(2)" CHECK_CORNER=$(1) \
+# each corner reads the final extraction with sign-off's capacitance factor of that corner, since
+# the platform's rules are nominal only
+clock_tree_run = CHECK_DEF=$(BUILD)/final.def CHECK_SPEF=$(CHECKS)/final_$(1).spef CHECK_SDC="$(2)" CHECK_CORNER=$(1) \
 	CHECK_LIBS="$(corner_libs.$(1))" CHECK_OUT=$(3) CHECK_SKEW_LIMIT=$(SKEW_LIMIT) CHECK_INSERTION_LIMIT=$(INSERTION_LIMIT) \
 	$(OPENROAD) -exit -no_init -no_splash -log $(3:.tsv=.log) flow/checks/clock_tree.tcl
 CLOCK_TREE_RESULTS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(CHECKS)/clock_tree_$(mode)_$(corner).tsv))
@@ -95,14 +97,18 @@ check-clock-tree: $(CLOCK_TREE_RESULTS)
 	! grep -q "	fail	" $^
 
 # a failing session leaves its table, so that the summary shows every mode and corner
+$(CHECKS)/final_%.spef: $(BUILD)/final.spef flow/scale_spef.py
+	@mkdir -p $(@D)
+	python3 flow/scale_spef.py $< $@ --capacitance $(RC_FACTOR.$*)
+
 define clock_tree_rule
-$(CHECKS)/clock_tree_$(1)_$(2).tsv: $(BUILD)/final.def $(BUILD)/final.spef flow/checks/clock_tree.tcl $(SDC_$(1))
+$(CHECKS)/clock_tree_$(1)_$(2).tsv: $(BUILD)/final.def $(CHECKS)/final_$(2).spef flow/checks/clock_tree.tcl $(SDC_$(1))
 	@mkdir -p $$(@D)
 	$$(call clock_tree_run,$(2),$(SDC_$(1)),$$@) > /dev/null || grep -q "	fail	" $$@
 endef
 $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call clock_tree_rule,$(mode),$(corner)))))
 
-check-clock-tree-fails: $(BUILD)/final.def $(BUILD)/final.spef
+check-clock-tree-fails: $(BUILD)/final.def $(CHECKS)/final_slow.spef
 	$(call expect_failure,clock_tree,FAIL skew clk_core,$(call clock_tree_run,slow,$(SDC_func) \
 		tests/cases/clock_tree/late_leaf.sdc,$(CHECKS)/clock_tree_fails.tsv))
 	grep -q "^slew	clk_core	.*	fail	" $(CHECKS)/clock_tree_fails.tsv
