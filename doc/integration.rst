@@ -9,11 +9,13 @@ test it. What is seen at the ports and registers is specified in the BRAGA-IRC
 interface, and the block's own floorplan, grid and clock tree in the
 BRAGA-IRC specification.
 
-Every figure here comes from the layout of commit 35e19af, which sign-off
-passed in full (run 14 in the run table). The views and the figures drawn from
+Every figure here comes from the layout of run 17 in the run table, built
+with the scripts of commit 81001a1. Sign-off passed it in full (run 17's
+sign-off with --record, SIGNOFF PASS). The views and the figures drawn from
 them were made by ``make handoff`` and the targets named beside each figure,
-with the scripts of commit 6a8dc49. Sign-off's power, drop and bench figures
-come from its checks run on the working tree after commit d116dba.
+on commit 1db6afa, which is the commit that the manifest names. Sign-off's
+timing, power, drop and bench figures come from run 17's sign-off with
+--record.
 
 Views
 -----
@@ -57,9 +59,10 @@ fast (1.32 V, -40 C) libraries. The parasitics are the flow's extraction of the
 routed layout with the platform's rules. These rules are nominal only, so the
 slow and fast files carry every capacitance multiplied by 1.12 and 0.88, the
 factors that sign-off applies to the same rules, and the same resistance at
-every corner. Sign-off extracts afresh with its own extractor, which gives the
-worst paths about 3% more delay than the flow's, so timing on these files reads
-slightly better than sign-off's.
+every corner. Sign-off extracts afresh with its own extractor, which gave the
+worst paths about 3% more delay than the flow's on the layout of run 14 (not
+measured again on run 17), so timing on these files reads slightly better than
+sign-off's.
 
 The abstract is the router's abstract with its pins checked against the routed
 layout and the supply taps, and with new obstructions. The router's abstract
@@ -96,7 +99,7 @@ towards the FFT.
      - sample port, ``clk_core`` and ``rst_core_n``, x = 2029.9 to 2198.4 um
    * - south
      - channel decoder
-     - symbol port, x = 2009.8 to 2137.4 um
+     - symbol port, x = 2009.8 to 2101.0 um
    * - west
      - the chip's register bus and test control
      - register port, ``clk_cfg``, ``rst_cfg_n``, ``scan_en``, ``test_mode``
@@ -142,7 +145,7 @@ abuts the block must leave at least this distance plus the layer's spacing.
      -
    * - pSD
      - 0.180
-     - 0.160 west, 0.070 east
+     - 0.070
    * - NWell
      -
      - 0.240
@@ -176,7 +179,7 @@ load.
      - output
      - west
      - Metal3
-     - 610.26
+     - 461.58
      - clk_cfg
      - 12.5 / 0
      - 12.5 / 0
@@ -184,7 +187,7 @@ load.
      - input
      - west
      - Metal3
-     - 429.66 to 476.70
+     - 412.02 to 434.70
      - clk_cfg
      - 12.5 / 0
      - 12.5 / 0
@@ -192,7 +195,7 @@ load.
      - output
      - west
      - Metal3
-     - 534.66 to 602.70
+     - 453.18 to 501.90
      - clk_cfg
      - 12.5 / 0
      - 12.5 / 0
@@ -200,7 +203,7 @@ load.
      - input
      - west
      - Metal3
-     - 609.42
+     - 462.42
      - clk_cfg
      - 12.5 / 0
      - 12.5 / 0
@@ -216,7 +219,7 @@ load.
      - input
      - west
      - Metal3
-     - 503.58 to 575.82
+     - 422.10 to 459.06
      - clk_cfg
      - 12.5 / 0
      - 12.5 / 0
@@ -224,7 +227,7 @@ load.
      - input
      - west
      - Metal3
-     - 496.02
+     - 429.66
      - clk_cfg
      - 12.5 / 0
      - 12.5 / 0
@@ -232,7 +235,7 @@ load.
      - input
      - west
      - Metal3
-     - 608.58
+     - 463.26
      - 
      - clock, 25 ns
      - clock, 40 ns
@@ -248,7 +251,7 @@ load.
      - input
      - west
      - Metal3
-     - 614.46
+     - 469.98
      - 
      - bound 7.518 ns
      - bound 40 ns
@@ -264,7 +267,7 @@ load.
      - input
      - west
      - Metal3
-     - 436.38
+     - 409.50
      - 
      - held at 0
      - held at 1
@@ -296,23 +299,23 @@ load.
      - output
      - west
      - Metal3
-     - 533.82
+     - 588.42
      - clk_cfg
      - 10 / 0
      - 16 / 0
-   * - ``scan_out[6,4,1:0]``
+   * - ``scan_out[6,4,2:1]``
      - output
      - west
      - Metal3
-     - 640.50 to 653.94
+     - 640.50 to 645.54
      - clk_core
      - 3.0072 / 0
      - 16 / 0
-   * - ``scan_out[5,3:2]``
+   * - ``scan_out[5,3,0]``
      - output
      - west
      - Metal3
-     - 540.54 to 550.62
+     - 578.34 to 596.82
      - clk_core
      - 3.0072 / 0
      - 16 / 0
@@ -320,7 +323,7 @@ load.
      - input
      - north
      - Metal4
-     - 2029.92 to 2156.64
+     - 2029.92 to 2189.28
      - clk_core
      - 3 / 0
      - 3 / 0
@@ -336,7 +339,7 @@ load.
      - input
      - north
      - Metal4
-     - 2085.60 to 2114.40
+     - 2085.60 to 2098.08
      - clk_core
      - 3 / 0
      - 3 / 0
@@ -344,7 +347,7 @@ load.
      - input
      - north
      - Metal4
-     - 2119.20
+     - 2099.04
      - clk_core
      - 3 / 0
      - 3 / 0
@@ -352,7 +355,7 @@ load.
      - output
      - south
      - Metal4
-     - 2031.84 to 2137.44
+     - 2009.76 to 2087.52
      - clk_core
      - 3.4 / 0
      - 3.4 / 0
@@ -360,7 +363,7 @@ load.
      - input
      - south
      - Metal4
-     - 2020.32
+     - 2088.48
      - clk_core
      - 3.4 / 0
      - 3.4 / 0
@@ -368,7 +371,7 @@ load.
      - output
      - south
      - Metal4
-     - 2009.76 to 2030.88
+     - 2089.44 to 2100.00
      - clk_core
      - 3.4 / 0
      - 3.4 / 0
@@ -376,7 +379,7 @@ load.
      - output
      - south
      - Metal4
-     - 2029.92
+     - 2100.96
      - clk_core
      - 3.4 / 0
      - 3.4 / 0
@@ -384,7 +387,7 @@ load.
      - input
      - west
      - Metal3
-     - 620.34
+     - 506.94
      - 
      - held at 0
      - held at 1
@@ -400,10 +403,11 @@ Clocks
 Both clocks have a 50% duty cycle and are asynchronous to each other. The
 insertion delay is the latest register's clock arrival from the clock port,
 with the board driver of the constraints, in every mode (``make
-check-clock-tree``, flow extraction at every corner). The model's clock tree
-arcs give the arrival at zero input slew without a driver, from the corner's
-parasitics. Budgets count from the mean arrival, which the lines of ``make
-handoff`` give at each corner.
+check-clock-tree`` on the layout of run 17, with the flow's nominal extraction
+at every corner). The model's clock tree arcs give the arrival at zero input
+slew without a driver, from the corner's scaled parasitics. Budgets count from
+the mean arrival, which the lines of ``make handoff`` give at each corner from
+the same scaled parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -420,57 +424,57 @@ handoff`` give at each corner.
      - north, x = 2193.60
      - 7.518 (func, bist), 40 (shift)
      - slow
-     - 2.148
-     - 0.142
-     - 2.039
-     - 1.875 to 2.038
+     - 2.144
+     - 0.136
+     - 2.0535
+     - 1.885 to 2.037
    * -
      -
      -
      - typ
-     - 1.436
-     - 0.103
-     - 1.325
-     - 1.216 to 1.314
+     - 1.464
+     - 0.133
+     - 1.3378
+     - 1.217 to 1.343
    * -
      -
      -
      - fast
-     - 1.037
-     - 0.093
-     - 0.916
-     - 0.836 to 0.920
+     - 1.072
+     - 0.132
+     - 0.9280
+     - 0.834 to 0.952
    * - ``clk_cfg``
-     - west, y = 608.58
+     - west, y = 463.26
      - 25 (func, bist), 40 (shift)
      - slow
-     - 0.999
-     - 0.013
-     - 0.961
-     - 0.787 to 0.802
+     - 0.866
+     - 0.005
+     - 0.8332
+     - 0.698 to 0.703
    * -
      -
      -
      - typ
-     - 0.649
-     - 0.013
-     - 0.611
-     - 0.507 to 0.519
+     - 0.561
+     - 0.011
+     - 0.5305
+     - 0.445 to 0.455
    * -
      -
      -
      - fast
-     - 0.442
-     - 0.012
-     - 0.407
-     - 0.348 to 0.358
+     - 0.380
+     - 0.011
+     - 0.3536
+     - 0.302 to 0.313
 
 The chip's registers that drive and take the block's ports should see their
 clock edge at the block's mean arrival, so that the budgets hold as stated.
 Only the register port crosses between the clocks, inside the block, through
 two-flop synchronizers. Its paths are bounded to one ``clk_core`` period
 (7.518 ns, 40 ns in shift) with the clock latencies left out. The slew in the
-clock trees is at most 0.213 ns at slow.
+clock trees is at most 0.228 ns at slow.
 
 Resets
 ------
@@ -486,11 +490,11 @@ synchronizer.
 
 In func and bist the reset pins need no timing against the clocks, because each
 release passes a synchronizer. The block bounds its own paths from each pin to
-one ``clk_core`` period with clock latencies left out, and uses 4.09 ns of it at
+one ``clk_core`` period with clock latencies left out, and uses 4.36 ns of it at
 slow (the reset rows of the model comparison below). In shift and capture
 ``test_mode`` takes the pins straight to every register's reset, so a release
 must meet the recovery that the shift model gives against the clock at the
-block's pin, 8.01 ns before the edge at slow, well inside the 40 ns shift
+block's pin, 8.95 ns before the edge at slow, well inside the 40 ns shift
 period.
 
 Modes
@@ -528,9 +532,9 @@ driver is counted once. Their clock-to-output arcs are written without the
 block's 5% on-chip variation, while their setup and hold arcs already contain
 it. The chip applies its derates to the block's instance as to any cell, and
 then reads the block's own figures. (Checked once by hand on ``sym_valid`` at
-slow, the wrapper gave 2.96 ns without derates and 3.11 ns with them, against
-3.106 ns for the block.) Path exceptions inside the block are not carried into
-the model.
+slow on the layout of run 17, the wrapper gave 3.09 ns without derates and
+3.24 ns with them, against 3.241 ns for the block.) Path exceptions inside
+the block are not carried into the model.
 
 The bist mode has the ports and budgets of func, and its case values act only
 on paths inside the block. The functional model serves it: timed under the
@@ -560,92 +564,92 @@ check-timing-model-fails``, which shows it failing on a model without
      - fast
    * - ``smp_*``
      - setup
-     - 1.712 / 1.712
-     - 1.066 / 1.064
-     - 0.735 / 0.734
+     - 1.891 / 1.888
+     - 1.153 / 1.152
+     - 0.724 / 0.723
    * - ``smp_*``
      - hold
-     - 1.437 / 1.440
-     - 0.992 / 0.995
-     - 0.728 / 0.730
+     - 1.359 / 1.362
+     - 0.943 / 0.945
+     - 0.699 / 0.701
    * - ``sym_ready``
      - setup
-     - 1.209 / 1.207
-     - 0.787 / 0.786
-     - 0.537 / 0.535
+     - 0.993 / 0.990
+     - 0.581 / 0.578
+     - 0.348 / 0.346
    * - ``sym_ready``
      - hold
-     - 1.391 / 1.394
-     - 0.932 / 0.934
-     - 0.676 / 0.678
+     - 1.283 / 1.286
+     - 0.917 / 0.920
+     - 0.694 / 0.696
    * - ``cfg_*``
      - setup
-     - 1.185 / 1.182
-     - 0.760 / 0.757
-     - 0.529 / 0.525
+     - 0.844 / 0.840
+     - 0.569 / 0.566
+     - 0.427 / 0.425
    * - ``cfg_*``
      - hold
-     - 0.730 / 0.735
-     - 0.484 / 0.488
-     - 0.341 / 0.345
+     - 0.575 / 0.579
+     - 0.386 / 0.390
+     - 0.278 / 0.281
    * - ``scan_in*``
      - setup
-     - 1.056 / 1.054
-     - 0.588 / 0.587
-     - 0.338 / 0.337
+     - 1.319 / 1.343
+     - 0.758 / 0.779
+     - 0.445 / 0.462
    * - ``scan_in*``
      - hold
-     - 1.234 / 1.237
-     - 0.899 / 0.902
-     - 0.692 / 0.694
+     - 1.238 / 1.229
+     - 0.904 / 0.904
+     - 0.700 / 0.702
    * - resets
      - setup
-     - 4.092 / 2.223
-     - 2.490 / 1.273
-     - 1.597 / 0.743
+     - 4.363 / 2.489
+     - 2.650 / 1.435
+     - 1.719 / 0.868
    * - ``sym_*``
      - output max
-     - 3.454 / 3.457
-     - 2.162 / 2.165
-     - 1.432 / 1.434
+     - 3.597 / 3.601
+     - 2.263 / 2.266
+     - 1.509 / 1.511
    * - ``sym_*``
      - output min
-     - 2.621 / 2.624
-     - 1.665 / 1.667
-     - 1.130 / 1.131
+     - 2.587 / 2.590
+     - 1.676 / 1.678
+     - 1.159 / 1.160
    * - ``smp_ready``
      - output max
-     - 5.054 / 5.060
-     - 3.106 / 3.111
-     - 2.026 / 2.029
+     - 4.566 / 4.569
+     - 2.810 / 2.812
+     - 1.831 / 1.832
    * - ``smp_ready``
      - output min
-     - 4.472 / 4.475
-     - 2.767 / 2.768
-     - 1.824 / 1.825
+     - 4.074 / 4.076
+     - 2.499 / 2.501
+     - 1.634 / 1.635
    * - ``cfg_*``
      - output max
-     - 1.927 / 1.933
-     - 1.189 / 1.194
-     - 0.776 / 0.781
+     - 1.728 / 1.732
+     - 1.075 / 1.079
+     - 0.699 / 0.703
    * - ``cfg_*``
      - output min
-     - 1.387 / 1.392
-     - 0.876 / 0.880
-     - 0.582 / 0.586
+     - 1.315 / 1.319
+     - 0.827 / 0.830
+     - 0.548 / 0.551
    * - ``scan_out*``
      - output max
-     - 5.345 / 5.355
-     - 3.311 / 3.315
-     - 2.159 / 2.162
+     - 4.903 / 4.906
+     - 3.065 / 3.068
+     - 2.035 / 2.037
    * - ``scan_out*``
      - output min
-     - 1.578 / 1.582
-     - 0.985 / 0.988
-     - 0.649 / 0.653
+     - 1.390 / 1.393
+     - 0.866 / 0.868
+     - 0.568 / 0.571
 
-Largest difference in func mode: -1.869 ns for a bound in place of a check (resets setup at slow),
-and +0.010 ns for a clocked check (``scan_out*`` output max at slow).
+Largest difference in func mode: -1.873 ns for a bound in place of a check (resets setup at slow),
+and +0.025 ns for a clocked check (``scan_in*`` setup at slow).
 
 .. list-table:: bist mode, block / model in ns
    :header-rows: 1
@@ -657,92 +661,92 @@ and +0.010 ns for a clocked check (``scan_out*`` output max at slow).
      - fast
    * - ``smp_*``
      - setup
-     - 1.712 / 1.712
-     - 1.066 / 1.064
-     - 0.735 / 0.734
+     - 1.891 / 1.888
+     - 1.153 / 1.152
+     - 0.724 / 0.723
    * - ``smp_*``
      - hold
-     - 1.437 / 1.440
-     - 0.992 / 0.995
-     - 0.728 / 0.730
+     - 1.359 / 1.362
+     - 0.943 / 0.945
+     - 0.699 / 0.701
    * - ``sym_ready``
      - setup
-     - 1.209 / 1.207
-     - 0.787 / 0.786
-     - 0.537 / 0.535
+     - 0.993 / 0.990
+     - 0.581 / 0.578
+     - 0.348 / 0.346
    * - ``sym_ready``
      - hold
-     - 1.391 / 1.394
-     - 0.932 / 0.934
-     - 0.676 / 0.678
+     - 1.283 / 1.286
+     - 0.917 / 0.920
+     - 0.694 / 0.696
    * - ``cfg_*``
      - setup
-     - 1.185 / 1.182
-     - 0.760 / 0.757
-     - 0.529 / 0.525
+     - 0.844 / 0.840
+     - 0.569 / 0.566
+     - 0.427 / 0.425
    * - ``cfg_*``
      - hold
-     - 0.730 / 0.735
-     - 0.484 / 0.488
-     - 0.341 / 0.345
+     - 0.575 / 0.579
+     - 0.386 / 0.390
+     - 0.278 / 0.281
    * - ``scan_in*``
      - setup
-     - 1.056 / 1.054
-     - 0.588 / 0.587
-     - 0.338 / 0.337
+     - 1.319 / 1.343
+     - 0.758 / 0.779
+     - 0.445 / 0.462
    * - ``scan_in*``
      - hold
-     - 1.234 / 1.237
-     - 0.899 / 0.902
-     - 0.692 / 0.694
+     - 1.238 / 1.229
+     - 0.904 / 0.904
+     - 0.700 / 0.702
    * - resets
      - setup
-     - 4.092 / 2.223
-     - 2.490 / 1.273
-     - 1.597 / 0.743
+     - 4.363 / 2.489
+     - 2.650 / 1.435
+     - 1.719 / 0.868
    * - ``sym_*``
      - output max
-     - 3.454 / 3.457
-     - 2.162 / 2.165
-     - 1.432 / 1.434
+     - 3.597 / 3.601
+     - 2.263 / 2.266
+     - 1.509 / 1.511
    * - ``sym_*``
      - output min
-     - 2.621 / 2.624
-     - 1.665 / 1.667
-     - 1.130 / 1.131
+     - 2.587 / 2.590
+     - 1.676 / 1.678
+     - 1.159 / 1.160
    * - ``smp_ready``
      - output max
-     - 5.054 / 5.060
-     - 3.106 / 3.111
-     - 2.026 / 2.029
+     - 4.566 / 4.569
+     - 2.810 / 2.812
+     - 1.831 / 1.832
    * - ``smp_ready``
      - output min
-     - 4.472 / 4.475
-     - 2.767 / 2.768
-     - 1.824 / 1.825
+     - 4.074 / 4.076
+     - 2.499 / 2.501
+     - 1.634 / 1.635
    * - ``cfg_*``
      - output max
-     - 1.927 / 1.933
-     - 1.189 / 1.194
-     - 0.776 / 0.781
+     - 1.728 / 1.732
+     - 1.075 / 1.079
+     - 0.699 / 0.703
    * - ``cfg_*``
      - output min
-     - 1.387 / 1.392
-     - 0.876 / 0.880
-     - 0.582 / 0.586
+     - 1.315 / 1.319
+     - 0.827 / 0.830
+     - 0.548 / 0.551
    * - ``scan_out*``
      - output max
-     - 5.345 / 5.355
-     - 3.311 / 3.315
-     - 2.159 / 2.162
+     - 4.903 / 4.906
+     - 3.065 / 3.068
+     - 2.035 / 2.037
    * - ``scan_out*``
      - output min
-     - 1.578 / 1.582
-     - 0.985 / 0.988
-     - 0.649 / 0.653
+     - 1.390 / 1.393
+     - 0.866 / 0.868
+     - 0.568 / 0.571
 
-Largest difference in bist mode: -1.869 ns for a bound in place of a check (resets setup at slow),
-and +0.010 ns for a clocked check (``scan_out*`` output max at slow).
+Largest difference in bist mode: -1.873 ns for a bound in place of a check (resets setup at slow),
+and +0.025 ns for a clocked check (``scan_in*`` setup at slow).
 
 .. list-table:: shift mode, block / model in ns
    :header-rows: 1
@@ -754,97 +758,101 @@ and +0.010 ns for a clocked check (``scan_out*`` output max at slow).
      - fast
    * - ``smp_*``
      - setup
-     - 1.712 / 1.712
-     - 1.066 / 1.064
-     - 0.735 / 0.734
+     - 1.891 / 1.888
+     - 1.153 / 1.152
+     - 0.724 / 0.723
    * - ``smp_*``
      - hold
-     - 1.437 / 1.440
-     - 0.992 / 0.995
-     - 0.728 / 0.730
+     - 1.359 / 1.362
+     - 0.943 / 0.945
+     - 0.699 / 0.701
    * - ``sym_ready``
      - setup
-     - 1.209 / 1.207
-     - 0.787 / 0.786
-     - 0.537 / 0.535
+     - 0.993 / 0.990
+     - 0.581 / 0.578
+     - 0.348 / 0.346
    * - ``sym_ready``
      - hold
-     - 1.391 / 1.394
-     - 0.932 / 0.934
-     - 0.676 / 0.678
+     - 1.283 / 1.286
+     - 0.917 / 0.920
+     - 0.694 / 0.696
    * - ``cfg_*``
      - setup
-     - 1.185 / 1.182
-     - 0.760 / 0.757
-     - 0.529 / 0.525
+     - 0.844 / 0.840
+     - 0.569 / 0.566
+     - 0.427 / 0.425
    * - ``cfg_*``
      - hold
-     - 0.730 / 0.735
-     - 0.484 / 0.488
-     - 0.341 / 0.345
+     - 0.575 / 0.579
+     - 0.386 / 0.390
+     - 0.278 / 0.281
    * - ``scan_in*``
      - setup
-     - 1.056 / 1.054
-     - 0.588 / 0.587
-     - 0.338 / 0.337
+     - 1.319 / 1.343
+     - 0.758 / 0.779
+     - 0.445 / 0.462
    * - ``scan_in*``
      - hold
-     - 1.234 / 1.237
-     - 0.899 / 0.902
-     - 0.692 / 0.694
+     - 1.238 / 1.229
+     - 0.904 / 0.904
+     - 0.700 / 0.702
    * - resets
      - setup
-     - 9.570 / 8.006
-     - 5.895 / 4.735
-     - 3.861 / 3.034
+     - 10.842 / 8.950
+     - 6.670 / 5.444
+     - 4.399 / 3.543
    * - ``sym_*``
      - output max
-     - 3.454 / 3.457
-     - 2.162 / 2.165
-     - 1.432 / 1.434
+     - 3.597 / 3.601
+     - 2.263 / 2.266
+     - 1.509 / 1.511
    * - ``sym_*``
      - output min
-     - 2.621 / 2.624
-     - 1.665 / 1.667
-     - 1.130 / 1.131
+     - 2.587 / 2.590
+     - 1.676 / 1.678
+     - 1.159 / 1.160
    * - ``smp_ready``
      - output max
-     - 5.054 / 5.060
-     - 3.106 / 3.111
-     - 2.026 / 2.029
+     - 4.566 / 4.569
+     - 2.810 / 2.812
+     - 1.831 / 1.832
    * - ``smp_ready``
      - output min
-     - 4.472 / 4.475
-     - 2.767 / 2.768
-     - 1.824 / 1.825
+     - 4.074 / 4.077
+     - 2.499 / 2.501
+     - 1.634 / 1.635
    * - ``cfg_*``
      - output max
-     - 1.927 / 1.933
-     - 1.189 / 1.194
-     - 0.776 / 0.781
+     - 1.727 / 1.732
+     - 1.075 / 1.079
+     - 0.699 / 0.703
    * - ``cfg_*``
      - output min
-     - 1.387 / 1.392
-     - 0.876 / 0.880
-     - 0.582 / 0.586
+     - 1.315 / 1.319
+     - 0.827 / 0.830
+     - 0.548 / 0.551
    * - ``scan_out*``
      - output max
-     - 5.345 / 5.355
-     - 3.311 / 3.315
-     - 2.159 / 2.161
+     - 4.903 / 4.906
+     - 3.065 / 3.068
+     - 2.035 / 2.037
    * - ``scan_out*``
      - output min
-     - 1.578 / 1.582
-     - 0.985 / 0.988
-     - 0.649 / 0.653
+     - 1.390 / 1.393
+     - 0.866 / 0.868
+     - 0.568 / 0.571
 
-Largest difference in shift mode: -1.565 ns for a bound in place of a check (resets setup at slow),
-and +0.010 ns for a clocked check (``scan_out*`` output max at slow).
+Largest difference in shift mode: -1.891 ns for a bound in place of a check (resets setup at slow),
+and +0.025 ns for a clocked check (``scan_in*`` setup at slow).
 
 .. end of generated timing-model
 
-Every clocked check agrees within 10 ps. The reset rows differ by the clock
-latency: the block's bound leaves the clock latency out, while the model's
+Every clocked check agrees within 25 ps (``make check-timing-model`` on the
+layout of run 17). The largest differences are at ``scan_in*``, whose setup
+the model puts 17 to 25 ps above the block's at every corner, and whose hold
+it puts 9 ps below the block's at slow. That hold is the only clocked check
+that differs by more than 5 ps with the model the less strict. The reset rows
+differ by the clock latency: the block's bound leaves the clock latency out, while the model's
 recovery arcs count it, so the model allows the reset release about one
 insertion delay later than the block's bound does.
 
@@ -859,8 +867,8 @@ grid must feed each tap as a source on TopMetal2.
 
 Sign-off measured the power of the testbench's sustained workload (both
 sectors loaded, every tile paired, 16-QAM, feedback on) on the final netlist
-with extracted parasitics at the typical corner only: 60.96 mW in func mode
-(``signoff run --only power,ir`` on the layout of 35e19af). Its drop analysis
+with extracted parasitics at the typical corner only: 59.19 mW in func mode
+(run 17's sign-off with --record). Its drop analysis
 ran at that corner (``typ_1p20V_25C``) and power, fed at the ten taps. Tap
 currents and the worst drop below come from that analysis (``make
 drop-map``). Both scale with the power, so the 1.25 times figures are the
@@ -873,94 +881,94 @@ analysed ones multiplied by 1.25.
 
    * - rail
      - tap, um
-     - mA at 60.96 mW
+     - mA at 59.19 mW
      - mA at 1.25 times
    * - VDD
      - TopMetal2 (483.215, 575.000)
-     - 7.92
-     - 9.90
+     - 7.72
+     - 9.65
    * - VDD
      - TopMetal2 (1449.650, 575.000)
-     - 8.33
-     - 10.41
+     - 8.07
+     - 10.08
    * - VDD
      - TopMetal2 (2416.080, 575.000)
-     - 9.78
-     - 12.23
+     - 9.39
+     - 11.74
    * - VDD
      - TopMetal2 (3382.510, 575.000)
-     - 11.55
-     - 14.44
+     - 11.13
+     - 13.92
    * - VDD
      - TopMetal2 (4348.945, 575.000)
-     - 13.22
-     - 16.52
+     - 13.02
+     - 16.28
    * - VSS
      - TopMetal2 (483.215, 625.000)
-     - 7.73
-     - 9.66
+     - 7.51
+     - 9.39
    * - VSS
      - TopMetal2 (1449.650, 625.000)
-     - 8.57
-     - 10.72
+     - 8.27
+     - 10.34
    * - VSS
      - TopMetal2 (2416.080, 625.000)
-     - 10.00
-     - 12.50
+     - 9.59
+     - 11.99
    * - VSS
      - TopMetal2 (3382.510, 625.000)
-     - 10.93
-     - 13.66
+     - 10.55
+     - 13.18
    * - VSS
      - TopMetal2 (4348.945, 625.000)
-     - 13.57
-     - 16.96
+     - 13.41
+     - 16.76
 
 .. list-table:: worst static drop
    :header-rows: 1
 
    * - rail
-     - at 60.96 mW
+     - at 59.19 mW
      - at 1.25 times
      - pin
      - place, um
    * - VDD
-     - 4.14 mV, 0.345%
-     - 5.18 mV, 0.431%
-     - ``_112776_``
-     - (4240.06, 1076.96)
+     - 3.65 mV, 0.305%
+     - 4.57 mV, 0.381%
+     - ``rebuffer331``
+     - (4417.41, 87.11)
    * - VSS
-     - 4.05 mV, 0.337%
-     - 5.06 mV, 0.422%
-     - ``clkbuf_0__001437_``
-     - (3844.08, 906.81)
+     - 3.95 mV, 0.329%
+     - 4.94 mV, 0.411%
+     - ``clkbuf_leaf_5_clock_gate_copy_27_net``
+     - (3864.18, 1179.05)
 
 .. end of generated power
 
 .. figure:: drop_VDD.png
    :alt: static drop of VDD over the block, darkest at the east end
 
-   VDD static drop at 60.96 mW, white for none to dark red for 4.14 mV, grey
+   VDD static drop at 59.19 mW, white for none to dark red for 3.65 mV, grey
    where no cell pin lies (the SRAMs), taps in black; the bar below runs over
-   the same scale. ``make drop-map`` from sign-off's drop analysis of the
-   layout of 35e19af.
+   the same scale. ``make drop-map`` from the drop analysis of run 17's
+   sign-off with --record.
 
 .. figure:: drop_VSS.png
    :alt: static drop of VSS over the block, darkest at the east end
 
-   VSS static drop at 60.96 mW, white for none to dark red for 4.05 mV, drawn
+   VSS static drop at 59.19 mW, white for none to dark red for 3.95 mV, drawn
    as for VDD from the same run.
 
 The specification's limit is 2% at 1.25 times the workload's power, counted
 from the chip's supply to the cells, and the drops of the chip's grid and the
-block's add. The block takes 0.43% of it, so the chip's grid may drop at most
-1.57% (18.8 mV) at the taps at 1.25 times the power, 76.2 mW. The east taps
+block's add. The block takes 0.41% of it (VSS), so the chip's grid may drop at
+most 1.59% (19.1 mV) at the taps at 1.25 times the power, 74.0 mW. The east taps
 carry the most current, and the worst drop of both rails lies in the east part
 of the strip.
 
 The current density of every strap and via at 1.25 times the power, against
 the technology's DC limit, is as follows (``make check-current-density`` on
-the same analysis). The limit is 70%.
+the currents of the same analysis, PASS). The limit is 70%.
 
 .. list-table::
    :header-rows: 1
@@ -970,32 +978,32 @@ the same analysis). The limit is 70%.
      - share of the DC limit
      - place, um
    * - Metal1
-     - 0.169 mA/um
-     - 16.9%
-     - 0.44 um rail at (3737.63, 506.52)
+     - 0.171 mA/um
+     - 17.1%
+     - 0.44 um rail at (3673.3, 948.78)
    * - Via1 to Via4
-     - 0.00783 mA a cut
-     - 2.0%
-     - 10 cuts at (3725, 975.24)
+     - 0.00633 mA a cut
+     - 1.6%
+     - 10 cuts at (1675, 268.38)
    * - Metal5
-     - 0.0793 mA/um
-     - 4.0%
+     - 0.0761 mA/um
+     - 3.8%
      - 2 um strap at (2422.57, 673.07)
    * - TopVia1
-     - 0.0713 mA a cut
-     - 5.1%
+     - 0.0683 mA a cut
+     - 4.9%
      - 4 cuts at (2425, 673.07)
    * - TopMetal1
-     - 0.568 mA/um
-     - 3.8%
+     - 0.545 mA/um
+     - 3.6%
      - 4 um strap at (4325, 619.92)
    * - TopVia2
-     - 0.728 mA a cut
-     - 7.3%
+     - 0.719 mA a cut
+     - 7.2%
      - 6 cuts at (4325, 625)
    * - TopMetal2
-     - 1.63 mA/um
-     - 10.2%
+     - 1.6 mA/um
+     - 10.0%
      - 6 um strap at (4325, 625), beside the east VSS tap
 
 The block holds no decoupling cells, because the kit's decap cells break its
@@ -1033,22 +1041,19 @@ The block is fully scanned in eight chains. During shift ``test_mode`` and
 reset pins act on the registers directly), and ``clk_core`` and ``clk_cfg``
 run at 25 MHz or slower. Each chain runs from ``scan_in[i]`` to
 ``scan_out[i]`` without inversion. Chains 0 to 6 hold ``clk_core`` registers
-and chain 7 the ``clk_cfg`` registers, so a load takes 2,230 shift cycles,
-89.2 us at 25 MHz. For capture ``scan_en`` goes to 0 with ``test_mode`` still
+and chain 7 the ``clk_cfg`` registers, so a load takes 2,240 shift cycles,
+89.6 us at 25 MHz. For capture ``scan_en`` goes to 0 with ``test_mode`` still
 1; every clock gate then follows its functional enable.
 
-.. list-table:: chain lengths (``flow/checks/scan_chains.py`` on the final netlist)
+.. list-table:: chain lengths (the stitch stage of run 17, and ``flow/checks/scan_chains.py`` on its final netlist)
    :header-rows: 1
 
    * - chain
      - clock
      - flip-flops
-   * - 0 to 5
+   * - 0 to 6
      - ``clk_core``
-     - 2,229 each
-   * - 6
-     - ``clk_core``
-     - 2,230
+     - 2,240 each
    * - 7
      - ``clk_cfg``
      - 81
@@ -1056,8 +1061,9 @@ and chain 7 the ``clk_cfg`` registers, so a load takes 2,230 shift cycles,
 Shift is timed in the shift mode at every corner. Capture is not timed as a
 mode of its own. Its paths are those of func at a longer period, apart from the
 reset pins, which the shift mode times. The project's scan-shift simulation
-shifts every chain of the final netlist (run record Clock tree skew and
-insertion delay, Sign-off).
+(``make check-scan-shift``) shifted every chain of the final netlist of run 14
+(run record Clock tree skew and insertion delay, Sign-off). It has not been
+run on the netlist of run 17.
 
 BIST
 ~~~~
@@ -1073,8 +1079,9 @@ register port.
 3. It runs March C- on the 14 SRAMs in turn, tbuf0 to tbuf3, cov0 to cov7,
    sbuf0 and sbuf1, at 133 MHz. From the last output beat to the return of
    ``smp_ready`` this took 35,971 ``clk_core`` cycles (270 us) in the
-   testbench's bist run on the RTL (sign-off's bench check, on the working
-   tree after commit d116dba).
+   testbench's bist run, on the RTL in the bench check of run 17's sign-off
+   with --record and on the final netlist of run 17 (``make
+   check-bist-netlist``).
 4. Poll BIST_STATUS until ``done`` (bit 0) is 1. A good block reads
    0x00000003 (``done`` and ``pass``), and STATUS.bist_active is back at 0.
 
@@ -1098,14 +1105,35 @@ A failing macro sets its fail bit, bit 2 + i, and leaves ``pass`` at 0.
 
 A core reset during BIST ends it with BIST_STATUS at 0, and BIST must then be
 started again. The testbench starts BIST from every beat position of a tile and
-through a core reset, and expects 0x00000003 each time. No run yet forces a
-failing macro.
+through a core reset, and expects 0x00000003 each time.
 
-**Gate-level BIST runs with faults (to be added).** Runs of BIST on the final
-netlist with a fault planted in each macro are being added. Their results,
-and the BIST_STATUS that each fault gives, will be recorded here. Until then
-the failing-macro values above follow from the BRAGA-IRC interface, BIST, and
-have not been shown by simulation.
+The probe bench plants a stuck bit in one macro at a time and removes it once
+``done`` is read. Its BIST runs on the final netlist of run 17 (``make
+check-bist-netlist`` on commit 1db6afa, runs bist, bistfault and bistdrain,
+each BENCH PASS) gave the values below. Each has ``done`` set, ``pass`` clear
+and the faulty macro's fail bit alone, as the table above gives them. The runs
+bist and bistdrain read 0x00000003 after 35,971 cycles. The fail values of the
+other ten macros follow from the BRAGA-IRC interface, BIST, and have not been
+shown by simulation.
+
+.. list-table:: bistfault on the final netlist of run 17
+   :header-rows: 1
+
+   * - fault
+     - fail bit
+     - BIST_STATUS
+   * - tbuf2 read data bit 5 stuck at 1
+     - 4
+     - 0x00000011
+   * - cov5 read data bit 40 stuck at 0
+     - 11
+     - 0x00000801
+   * - sbuf1 read data bit 17 stuck at 1
+     - 15
+     - 0x00008001
+   * - cov2 address bit 3 stuck at 0
+     - 8
+     - 0x00000101
 
 Runs at each corner
 -------------------
@@ -1117,10 +1145,14 @@ Runs at each corner
      - slow
      - typ
      - fast
-   * - sign-off setup and hold, every mode (run 14)
-     - run
-     - run
-     - run
+   * - sign-off worst setup slack, every mode (run 17's sign-off with --record)
+     - +0.126 ns
+     - +1.972 ns
+     - +2.809 ns
+   * - sign-off worst hold slack, every mode (the same run)
+     - +0.213 ns
+     - +0.118 ns
+     - +0.054 ns
    * - timing models, func and shift
      - made
      - made
