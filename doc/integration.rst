@@ -407,7 +407,10 @@ check-clock-tree`` on the layout of run 17, with the flow's nominal extraction
 at every corner). The model's clock tree arcs give the arrival at zero input
 slew without a driver, from the corner's scaled parasitics. Budgets count from
 the mean arrival, which the lines of ``make handoff`` give at each corner from
-the same scaled parasitics.
+the same scaled parasitics. With the scaled parasitics, which the clock tree
+script now reads, clk_core's skew is 0.159 ns at slow, 0.133 ns at typ and
+0.124 ns at fast, and its insertion 2.226 ns at slow. The slow skew is over the
+specification's 0.150 ns and stands as an open item of the block.
 
 .. list-table::
    :header-rows: 1

@@ -159,3 +159,43 @@ standard-cell area of the netlist named in the stage column, macros aside.
      - 0 (KLayout main rules)
      - 112,862 placed
      - 011_clock_balance.rst
+   * - 15
+     - e209103
+     - whole sign-off, crossings failed (chain end); clk_core skew 0.127 (nominal RC)
+     - +0.158 (sign-off, slow)
+     - 0
+     - +0.073 (sign-off, fast)
+     - none after detailed route
+     - 0 (KLayout main rules)
+     - 91,683 synthesized
+     - 012_solver_findings.rst
+   * - 16
+     - 568a67b
+     - final; clock tree script failed, skew 0.153 and 0.158 (nominal RC)
+     - +0.265 (flow, slow)
+     - 0
+     - +0.057 (flow, fast)
+     - none after detailed route
+     - not run
+     - 91,796 synthesized
+     - 012_solver_findings.rst
+   * - 17
+     - 81001a1
+     - whole sign-off and release, SIGNOFF PASS; skew 0.136 (nominal), 0.159 (max RC, open)
+     - +0.126 (sign-off, slow)
+     - 0
+     - +0.054 (sign-off, fast)
+     - none after detailed route
+     - 0 (KLayout main rules)
+     - 114,505 placed
+     - 012_solver_findings.rst
+   * - 18
+     - experiment on 81001a1
+     - final; balancing on maximum-RC wires, skew 0.158 (max RC)
+     - +0.265 (flow, slow)
+     - 0
+     - +0.057 (flow, fast)
+     - none after detailed route
+     - not run
+     - 114,505 placed
+     - 012_solver_findings.rst
