@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
 
 # the first pass follows antenna repair; a second, short pass takes up what the ECO moved
 if {![info exists balance_from]} {
@@ -16,96 +17,9 @@ extract_routed $build/parasitics/${balance_stage}_before.spef
 set balance_aim 0.10
 set balance_paths 12
 set clock_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set balance_slew_limit 0.15
+set tree_slew_limit 0.15
 set block [ord::get_db_block]
 set sizes [lmap name $clock_buffer_sizes { [ord::get_db] findMaster $name }]
-
-# the tree below a clock port: each cell's driver, its loads in the tree and its sinks
-proc read_tree {port} {
-    set ::tree_driver [dict create]
-    set ::tree_loads [dict create]
-    set ::tree_sinks [dict create]
-    set ::sink_pins {}
-    set root [[[ord::get_db_block] findBTerm $port] getNet]
-    set nets [list [list $root ""]]
-    while {[llength $nets]} {
-        set nets [lassign $nets item]
-        lassign $item net driver
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            set pin [get_pins [$iterm getName]]
-            if {[$inst isBlock] || [get_property $pin is_register_clock]} {
-                dict lappend ::tree_sinks $driver $pin
-                lappend ::sink_pins $pin
-                continue
-            }
-            dict set ::tree_driver $inst $driver
-            dict lappend ::tree_loads $driver $inst
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend nets [list [$output getNet] $inst]
-                }
-            }
-        }
-    }
-}
-
-# every sink below a cell of the tree
-proc sinks_below {inst} {
-    set pins {}
-    if {[dict exists $::tree_sinks $inst]} {
-        set pins [dict get $::tree_sinks $inst]
-    }
-    if {[dict exists $::tree_loads $inst]} {
-        foreach load [dict get $::tree_loads $inst] {
-            lappend pins {*}[sinks_below $load]
-        }
-    }
-    return $pins
-}
-
-# the cells from a sink's driver up to the port
-proc path_to {pin} {
-    set path {}
-    set inst [dict get $::sink_driver $pin]
-    while {$inst ne ""} {
-        lappend path $inst
-        set inst [dict get $::tree_driver $inst]
-    }
-    return $path
-}
-
-proc update_arrivals {pins} {
-    foreach pin $pins {
-        dict set ::arrivals $pin [get_property $pin arrival_max_rise]
-    }
-}
-
-proc extremes {} {
-    set early ""
-    set late ""
-    dict for {pin arrival} $::arrivals {
-        if {$early eq "" || $arrival < $early_time} {
-            set early $pin
-            set early_time $arrival
-        }
-        if {$late eq "" || $arrival > $late_time} {
-            set late $pin
-            set late_time $arrival
-        }
-    }
-    list $early $early_time $late $late_time
-}
-
-proc slew_within {pins} {
-    foreach pin $pins {
-        if {[get_property $pin slew_max] > $::balance_slew_limit} {
-            return 0
-        }
-    }
-    return 1
-}
 
 # the squared distance of each sink outside the window, summed
 proc excess {arrival} {
@@ -217,48 +131,10 @@ set changed [lsort -unique $changed]
 puts "$balance_stage: [llength $changed] clock buffers resized"
 
 # only the resized cells move; their nets are routed again
-if {[llength $changed]} {
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    foreach inst $changed {
-        $inst setPlacementStatus PLACED
-    }
-    global_route -start_incremental
-    detailed_placement
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-    foreach inst $changed {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-    }
-    global_route -end_incremental
-    set report $build/reports/${balance_stage}_drc.rpt
-    file delete $report
-    detailed_route -output_drc $report -verbose 1
-    puts "$balance_stage: [drc_markers $report] violations left"
-}
+reroute_resized $changed $balance_stage
 
 # the database is written before extraction, which drops the router's patches
 save_stage $balance_stage
 extract_routed $build/parasitics/$balance_stage.spef
-foreach clock [all_clocks] {
-    set sources [get_property $clock sources]
-    if {![llength $sources]} continue
-    read_tree [get_name [lindex $sources 0]]
-    set ::arrivals [dict create]
-    update_arrivals $::sink_pins
-    lassign [extremes] early early_time late late_time
-    puts [format "%s: %s routed, %d sinks from %.4f to %.4f ns, spread %.4f ns" $balance_stage [get_name $clock] \
-        [llength $::sink_pins] $early_time $late_time [expr {$late_time - $early_time}]]
-}
+report_tree_spread "$balance_stage: %s routed"
 report_stage $balance_stage

@@ -4,7 +4,7 @@ KLAYOUT_PYTHON ?= python3
 OPENROAD ?= openroad
 export LIBS_TYP
 
-BACKEND_STAGES := cts repair droute antenna balance eco rebalance rebalance2 fill
+BACKEND_STAGES := cts repair droute antenna balance eco rebalance rebalance2 trim fill
 CORNERS := slow typ fast
 corner_libs.slow := $(LIBS_SLOW)
 corner_libs.typ := $(LIBS_TYP)
@@ -20,9 +20,13 @@ $(BUILD)/droute.odb: $(BUILD)/groute.odb
 $(BUILD)/antenna.odb: $(BUILD)/droute.odb
 $(BUILD)/balance.odb: $(BUILD)/antenna.odb
 $(BUILD)/eco.odb: $(BUILD)/balance.odb
-$(BUILD)/rebalance.odb: $(BUILD)/eco.odb flow/balance.tcl
-$(BUILD)/rebalance2.odb: $(BUILD)/rebalance.odb flow/balance.tcl
-$(BUILD)/fill.odb: $(BUILD)/rebalance2.odb
+$(BUILD)/balance.odb: flow/clock_tree.tcl
+$(BUILD)/rebalance.odb: $(BUILD)/eco.odb flow/balance.tcl flow/clock_tree.tcl
+$(BUILD)/rebalance2.odb: $(BUILD)/rebalance.odb flow/balance.tcl flow/clock_tree.tcl
+# the last pass times the tree at the slow corner's capacitance factor, as the clock tree check does
+$(BUILD)/trim.odb: $(BUILD)/rebalance2.odb flow/clock_tree.tcl flow/scale_spef.py
+$(BUILD)/trim.odb: export TRIM_CAPACITANCE = $(RC_FACTOR.slow)
+$(BUILD)/fill.odb: $(BUILD)/trim.odb
 $(BUILD)/final.odb: $(BUILD)/fill.odb
 $(addprefix $(BUILD)/,$(addsuffix .odb,$(BACKEND_STAGES) groute final)): flow/backend.tcl
 
