@@ -198,6 +198,34 @@ endmodule
 
 bind irc_estimator irc_probe_estimator u_probe (.clk(clk), .rst_n(rst_n), .finish(finish), .gain_last(gain_last));
 
+// Mutant 15 takes the reset off a collar's check_q, which only the fail flag's update reads. The
+// collar's clock runs outside a reset only while BIST selects the macro or one cycle after, and
+// the first edge of each selection clears the fail flag and loads check_q, so check_q's reset
+// value is never read.
+module irc_probe_collar (
+  input wire collar_clk,
+  input wire rst_n,
+  input wire first
+);
+  bit loaded;
+
+  initial begin
+    braga_irc_tb_probe::design_probes++;
+    loaded = 1'b0;
+  end
+
+  always @(posedge collar_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loaded <= 1'b0;
+    end else begin
+      assert (loaded || first) else $error("collar: check_q read before a BIST selection loaded it");
+      loaded <= 1'b1;
+    end
+  end
+endmodule
+
+bind irc_mbist_collar irc_probe_collar u_probe (.collar_clk(collar_clk), .rst_n(rst_n), .first(bist_en && !selected));
+
 // lane hold, from the cycle of coef_load to the first cycle with lane_free high again
 module irc_probe_lane #(
   parameter LANE = 0
