@@ -199,3 +199,13 @@ standard-cell area of the netlist named in the stage column, macros aside.
      - not run
      - 114,505 placed
      - 012_solver_findings.rst
+   * - 19
+     - 61bf77a
+     - whole sign-off and release, SIGNOFF PASS; trim stage, skew 0.137 (max RC), 0.122 (nominal); clean clone same final DEF
+     - +0.126 (sign-off, slow)
+     - 0
+     - +0.054 (sign-off, fast)
+     - none after detailed route
+     - 0 (KLayout main rules)
+     - 114,522 placed
+     - 013_clock_trim_and_release.rst
