@@ -9,13 +9,14 @@ test it. What is seen at the ports and registers is specified in the BRAGA-IRC
 interface, and the block's own floorplan, grid and clock tree in the
 BRAGA-IRC specification.
 
-Every figure here comes from the layout of run 17 in the run table, built
-with the scripts of commit 81001a1. Sign-off passed it in full (run 17's
-sign-off with --record, SIGNOFF PASS). The views and the figures drawn from
-them were made by ``make handoff`` and the targets named beside each figure,
-on commit 1db6afa, which is the commit that the manifest names. Sign-off's
-timing, power, drop and bench figures come from run 17's sign-off with
---record.
+Every figure here comes from the layout of run 19 in the run table, built
+with the scripts of commit 61bf77a, which is release 1.0. Sign-off passed it in
+full, with --record and with --release (SIGNOFF PASS). The views and the
+figures drawn from them were made by ``make handoff`` and the targets named
+beside each figure on that layout, with the scripts of commit 4fc5712, which the
+manifest names, marked dirty since the working tree then held documentation not
+yet committed. Sign-off's timing,
+power, drop and bench figures come from run 19's sign-off with --record.
 
 Views
 -----
@@ -61,7 +62,7 @@ slow and fast files carry every capacitance multiplied by 1.12 and 0.88, the
 factors that sign-off applies to the same rules, and the same resistance at
 every corner. Sign-off extracts afresh with its own extractor, which gave the
 worst paths about 3% more delay than the flow's on the layout of run 14 (not
-measured again on run 17), so timing on these files reads slightly better than
+measured again on runs 17 and 19), so timing on these files reads slightly better than
 sign-off's.
 
 The abstract is the router's abstract with its pins checked against the routed
@@ -403,14 +404,14 @@ Clocks
 Both clocks have a 50% duty cycle and are asynchronous to each other. The
 insertion delay is the latest register's clock arrival from the clock port,
 with the board driver of the constraints, in every mode (``make
-check-clock-tree`` on the layout of run 17, with the flow's nominal extraction
-at every corner). The model's clock tree arcs give the arrival at zero input
-slew without a driver, from the corner's scaled parasitics. Budgets count from
-the mean arrival, which the lines of ``make handoff`` give at each corner from
-the same scaled parasitics. With the scaled parasitics, which the clock tree
-script now reads, clk_core's skew is 0.159 ns at slow, 0.133 ns at typ and
-0.124 ns at fast, and its insertion 2.226 ns at slow. The slow skew is over the
-specification's 0.150 ns and stands as an open item of the block.
+check-clock-tree`` on the layout of run 19, which times each corner on the
+final extraction with sign-off's capacitance factor of that corner: 1.12 at
+slow, 0.88 at fast). The model's clock tree arcs give the arrival at zero input
+slew without a driver, rising edge, from the corner's scaled parasitics.
+Budgets count from the mean arrival, which the lines of ``make handoff`` give
+at each corner from the same scaled parasitics. The skew meets the
+specification's 0.150 ns at slow with 0.0135 ns in hand; before the trim stage
+(run 17) it read 0.159 ns there.
 
 .. list-table::
    :header-rows: 1
@@ -427,31 +428,31 @@ specification's 0.150 ns and stands as an open item of the block.
      - north, x = 2193.60
      - 7.518 (func, bist), 40 (shift)
      - slow
-     - 2.144
-     - 0.136
+     - 2.223
+     - 0.137
      - 2.0535
-     - 1.885 to 2.037
+     - 1.904 to 2.034
    * -
      -
      -
      - typ
      - 1.464
-     - 0.133
+     - 0.121
      - 1.3378
-     - 1.217 to 1.343
+     - 1.227 to 1.343
    * -
      -
      -
      - fast
-     - 1.072
-     - 0.132
-     - 0.9280
+     - 1.033
+     - 0.124
+     - 0.9281
      - 0.834 to 0.952
    * - ``clk_cfg``
      - west, y = 463.26
      - 25 (func, bist), 40 (shift)
      - slow
-     - 0.866
+     - 0.877
      - 0.005
      - 0.8332
      - 0.698 to 0.703
@@ -467,7 +468,7 @@ specification's 0.150 ns and stands as an open item of the block.
      -
      -
      - fast
-     - 0.380
+     - 0.375
      - 0.011
      - 0.3536
      - 0.302 to 0.313
@@ -477,7 +478,8 @@ clock edge at the block's mean arrival, so that the budgets hold as stated.
 Only the register port crosses between the clocks, inside the block, through
 two-flop synchronizers. Its paths are bounded to one ``clk_core`` period
 (7.518 ns, 40 ns in shift) with the clock latencies left out. The slew in the
-clock trees is at most 0.228 ns at slow.
+clock trees is at most 0.250 ns at slow with the scaled parasitics, at the input
+of one buffer near the root (clock tree script, run 19).
 
 Resets
 ------
@@ -535,8 +537,9 @@ driver is counted once. Their clock-to-output arcs are written without the
 block's 5% on-chip variation, while their setup and hold arcs already contain
 it. The chip applies its derates to the block's instance as to any cell, and
 then reads the block's own figures. (Checked once by hand on ``sym_valid`` at
-slow on the layout of run 17, the wrapper gave 3.09 ns without derates and
-3.24 ns with them, against 3.241 ns for the block.) Path exceptions inside
+slow on the layout of run 17, one run before the release layout, the wrapper
+gave 3.09 ns without derates and 3.24 ns with them, against 3.241 ns for the
+block.) Path exceptions inside
 the block are not carried into the model.
 
 The bist mode has the ports and budgets of func, and its case values act only
@@ -851,7 +854,7 @@ and +0.025 ns for a clocked check (``scan_in*`` setup at slow).
 .. end of generated timing-model
 
 Every clocked check agrees within 25 ps (``make check-timing-model`` on the
-layout of run 17). The largest differences are at ``scan_in*``, whose setup
+layout of run 19). The largest differences are at ``scan_in*``, whose setup
 the model puts 17 to 25 ps above the block's at every corner, and whose hold
 it puts 9 ps below the block's at slow. That hold is the only clocked check
 that differs by more than 5 ps with the model the less strict. The reset rows
@@ -870,8 +873,8 @@ grid must feed each tap as a source on TopMetal2.
 
 Sign-off measured the power of the testbench's sustained workload (both
 sectors loaded, every tile paired, 16-QAM, feedback on) on the final netlist
-with extracted parasitics at the typical corner only: 59.19 mW in func mode
-(run 17's sign-off with --record). Its drop analysis
+with extracted parasitics at the typical corner only: 59.21 mW in func mode
+(run 19's sign-off with --record). Its drop analysis
 ran at that corner (``typ_1p20V_25C``) and power, fed at the ten taps. Tap
 currents and the worst drop below come from that analysis (``make
 drop-map``). Both scale with the power, so the 1.25 times figures are the
@@ -884,7 +887,7 @@ analysed ones multiplied by 1.25.
 
    * - rail
      - tap, um
-     - mA at 59.19 mW
+     - mA at 59.21 mW
      - mA at 1.25 times
    * - VDD
      - TopMetal2 (483.215, 575.000)
@@ -900,11 +903,11 @@ analysed ones multiplied by 1.25.
      - 11.74
    * - VDD
      - TopMetal2 (3382.510, 575.000)
-     - 11.13
+     - 11.14
      - 13.92
    * - VDD
      - TopMetal2 (4348.945, 575.000)
-     - 13.02
+     - 13.03
      - 16.28
    * - VSS
      - TopMetal2 (483.215, 625.000)
@@ -916,12 +919,12 @@ analysed ones multiplied by 1.25.
      - 10.34
    * - VSS
      - TopMetal2 (2416.080, 625.000)
-     - 9.59
-     - 11.99
+     - 9.60
+     - 12.00
    * - VSS
      - TopMetal2 (3382.510, 625.000)
      - 10.55
-     - 13.18
+     - 13.19
    * - VSS
      - TopMetal2 (4348.945, 625.000)
      - 13.41
@@ -931,18 +934,18 @@ analysed ones multiplied by 1.25.
    :header-rows: 1
 
    * - rail
-     - at 59.19 mW
+     - at 59.21 mW
      - at 1.25 times
      - pin
      - place, um
    * - VDD
-     - 3.65 mV, 0.305%
+     - 3.66 mV, 0.305%
      - 4.57 mV, 0.381%
      - ``rebuffer331``
      - (4417.41, 87.11)
    * - VSS
      - 3.95 mV, 0.329%
-     - 4.94 mV, 0.411%
+     - 4.94 mV, 0.412%
      - ``clkbuf_leaf_5_clock_gate_copy_27_net``
      - (3864.18, 1179.05)
 
@@ -951,15 +954,15 @@ analysed ones multiplied by 1.25.
 .. figure:: drop_VDD.png
    :alt: static drop of VDD over the block, darkest at the east end
 
-   VDD static drop at 59.19 mW, white for none to dark red for 3.65 mV, grey
+   VDD static drop at 59.21 mW, white for none to dark red for 3.66 mV, grey
    where no cell pin lies (the SRAMs), taps in black; the bar below runs over
-   the same scale. ``make drop-map`` from the drop analysis of run 17's
+   the same scale. ``make drop-map`` from the drop analysis of run 19's
    sign-off with --record.
 
 .. figure:: drop_VSS.png
    :alt: static drop of VSS over the block, darkest at the east end
 
-   VSS static drop at 59.19 mW, white for none to dark red for 3.95 mV, drawn
+   VSS static drop at 59.21 mW, white for none to dark red for 3.95 mV, drawn
    as for VDD from the same run.
 
 The specification's limit is 2% at 1.25 times the workload's power, counted
@@ -1048,7 +1051,7 @@ and chain 7 the ``clk_cfg`` registers, so a load takes 2,240 shift cycles,
 89.6 us at 25 MHz. For capture ``scan_en`` goes to 0 with ``test_mode`` still
 1; every clock gate then follows its functional enable.
 
-.. list-table:: chain lengths (the stitch stage of run 17, and ``flow/checks/scan_chains.py`` on its final netlist)
+.. list-table:: chain lengths (the stitch stage of run 19, and ``flow/checks/scan_chains.py`` on its final netlist)
    :header-rows: 1
 
    * - chain
@@ -1064,9 +1067,9 @@ and chain 7 the ``clk_cfg`` registers, so a load takes 2,240 shift cycles,
 Shift is timed in the shift mode at every corner. Capture is not timed as a
 mode of its own. Its paths are those of func at a longer period, apart from the
 reset pins, which the shift mode times. The project's scan-shift simulation
-(``make check-scan-shift``) shifted every chain of the final netlist of run 14
-(run record Clock tree skew and insertion delay, Sign-off). It has not been
-run on the netlist of run 17.
+(``make check-scan-shift``) shifted every chain of the final netlist of run 19
+and compared 256 bits of each clk_core chain and 2,415 of the clk_cfg chain
+(runs, record 013).
 
 BIST
 ~~~~
@@ -1082,8 +1085,8 @@ register port.
 3. It runs March C- on the 14 SRAMs in turn, tbuf0 to tbuf3, cov0 to cov7,
    sbuf0 and sbuf1, at 133 MHz. From the last output beat to the return of
    ``smp_ready`` this took 35,971 ``clk_core`` cycles (270 us) in the
-   testbench's bist run, on the RTL in the bench check of run 17's sign-off
-   with --record and on the final netlist of run 17 (``make
+   testbench's bist run, on the RTL in the bench check of run 19's sign-off
+   with --record and on the final netlist of run 19 (``make
    check-bist-netlist``).
 4. Poll BIST_STATUS until ``done`` (bit 0) is 1. A good block reads
    0x00000003 (``done`` and ``pass``), and STATUS.bist_active is back at 0.
@@ -1111,15 +1114,15 @@ started again. The testbench starts BIST from every beat position of a tile and
 through a core reset, and expects 0x00000003 each time.
 
 The probe bench plants a stuck bit in one macro at a time and removes it once
-``done`` is read. Its BIST runs on the final netlist of run 17 (``make
-check-bist-netlist`` on commit 1db6afa, runs bist, bistfault and bistdrain,
+``done`` is read. Its BIST runs on the final netlist of run 19 (``make
+check-bist-netlist`` with the scripts of commit 32ccb28, runs bist, bistfault and bistdrain,
 each BENCH PASS) gave the values below. Each has ``done`` set, ``pass`` clear
 and the faulty macro's fail bit alone, as the table above gives them. The runs
 bist and bistdrain read 0x00000003 after 35,971 cycles. The fail values of the
 other ten macros follow from the BRAGA-IRC interface, BIST, and have not been
 shown by simulation.
 
-.. list-table:: bistfault on the final netlist of run 17
+.. list-table:: bistfault on the final netlist of run 19
    :header-rows: 1
 
    * - fault
@@ -1148,7 +1151,7 @@ Runs at each corner
      - slow
      - typ
      - fast
-   * - sign-off worst setup slack, every mode (run 17's sign-off with --record)
+   * - sign-off worst setup slack, every mode (run 19's sign-off with --record)
      - +0.126 ns
      - +1.972 ns
      - +2.809 ns
@@ -1165,9 +1168,9 @@ Runs at each corner
      - run
      - run
    * - clock tree skew, insertion and slew, every mode
+     - run, flow extraction, capacitance x1.12
      - run, flow extraction
-     - run, flow extraction
-     - run, flow extraction
+     - run, flow extraction, capacitance x0.88
    * - power at the workload
      - not run
      - run

@@ -1429,6 +1429,17 @@ aim's width, each to the size that brings them in most, and routes the resized
 cells' nets again. The window's width is kept well under the target, because
 the ECO that follows moves the arrivals by a further 0.01 to 0.06 ns.
 
+The balancing passes time the nominal extraction, while the target is
+measured at the slow corner with every capacitance 1.12 times, as sign-off
+extracts that corner. There the long trunk wires slow down more than the short
+leaf wires, and a few small clock gate copies, each driving three to five
+registers through a large buffer, end up earliest. A last trim stage times the
+tree that way and narrows the spread itself, the earliest sink against the
+latest: it resizes a cell with at most 64 sinks below it, or adds a buffer
+after one on the paths to the earliest sinks, where every size of the cells
+there would make them earlier still. Only short nets are routed again, so the
+trunks keep their wires.
+
 Verification
 ------------
 
