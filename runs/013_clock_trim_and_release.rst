@@ -187,6 +187,23 @@ Clean clone
 -----------
 
 A clean clone of commit 32ccb28 ran ``make signoff`` from an empty build folder. Its layout
-reproduced run 19: the same checksums of the ``rebalance2``, ``trim`` and final DEF
-(final e405fc20). Its sign-off run was stopped by the machine's memory limit while the release
-run below shared the machine, and was run again alone; see the release section.
+reproduced run 19: the same checksums of the ``rebalance2``, ``trim`` and final DEF (final
+e405fc20). Its first sign-off run was killed by the machine's memory limit while the release run
+above shared the machine; ``make signoff`` was then run again in the clone alone and ended with
+exit status 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS braga_irc: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+   floorplan and scan check passed
+   PASS utilization
+   PASS current density
+   3 pass skew clk_core 0.1365 ns limit 0.15 15720 sinks, u_solver.part1_low[17]$_DFF_P_/CLK to u_solver.in_cov[213]$_DFF_P_/CLK
+   SCAN SHIFT PASS
+   FOUR STATE PASS: 463 samples of smp_ready, sym_valid and cfg_ack known
+   PROBE BENCH PASS: 3 runs
+
+Its ``runs/signoff.csv`` equals the one committed from run 19. The lock check is not applicable
+there only because the clone's folder has no copy of the locked limits' source beside it; CI's
+lock check passes on the same files. Each ``-fails`` target failed on its bad input in the clone
+too.
