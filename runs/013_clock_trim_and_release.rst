@@ -207,3 +207,13 @@ Its ``runs/signoff.csv`` equals the one committed from run 19. The lock check is
 there only because the clone's folder has no copy of the locked limits' source beside it; CI's
 lock check passes on the same files. Each ``-fails`` target failed on its bad input in the clone
 too.
+
+``make handoff check-timing-model`` then ran in the same clone. Its abstract, timing models,
+netlists and constraints are byte for byte those of the hand-off built in the working folder
+(``cmp`` on the LEF, the func models at slow and fast, the func SDC and both netlists); its GDS
+differs only in the date fields of the library and structure records (one BGNLIB and 385 BGNSTR
+records, found by walking the stream's records). The timing model check passed with the same
+largest differences, +0.025 ns for a clocked check (``scan_in*`` setup, func, slow) and -1.891 ns
+for a bound in place of a check (reset setup, shift, slow). Its manifest is marked dirty because
+the record run had rewritten the clone's ``runs/signoff.csv`` (to the contents committed from
+run 19).
