@@ -100,6 +100,38 @@ proc reroute_resized {changed stage} {
     foreach inst $changed {
         $inst setPlacementStatus PLACED
     }
+
+    # Decap cells give way to a changed cell: those within twice its width, in its row and the
+    # rows beside, are removed, since the decap stage fills most free sites and a grown buffer
+    # was otherwise legalized up to 80 um away. Removing a decap cell leaves no wire to mend.
+    set decaps [dict create]
+    foreach other [$block getInsts] {
+        if {[string match sg13g2_decap_* [[$other getMaster] getName]]} {
+            set near [$other getBBox]
+            dict lappend decaps [$near yMin] [list $other [$near xMin] [$near xMax]]
+        }
+    }
+    set removed 0
+    foreach inst $changed {
+        set box [$inst getBBox]
+        set reach [expr {2 * ([$box xMax] - [$box xMin])}]
+        set height [expr {[$box yMax] - [$box yMin]}]
+        foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [$box yMax]] {
+            if {![dict exists $decaps $y]} continue
+            set kept {}
+            foreach item [dict get $decaps $y] {
+                lassign $item other x0 x1
+                if {$x1 > [$box xMin] - $reach && $x0 < [$box xMax] + $reach} {
+                    odb::dbInst_destroy $other
+                    incr removed
+                } else {
+                    lappend kept $item
+                }
+            }
+            dict set decaps $y $kept
+        }
+    }
+    puts "$stage: $removed decap cells removed beside [llength $changed] changed cells"
     global_route -start_incremental
     detailed_placement
     foreach inst [$block getInsts] {

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] backend.tcl]
-open_clocked_stage groute
+open_clocked_stage decap
 
 # the router runs on the global routes of the previous stage, with the session's threads
 file mkdir $build/reports

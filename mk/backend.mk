@@ -4,7 +4,7 @@ KLAYOUT_PYTHON ?= python3
 OPENROAD ?= openroad
 export LIBS_TYP
 
-BACKEND_STAGES := cts repair droute antenna balance eco rebalance rebalance2 trim fill
+BACKEND_STAGES := cts repair decap droute antenna balance eco rebalance rebalance2 trim fill
 CORNERS := slow typ fast
 corner_libs.slow := $(LIBS_SLOW)
 corner_libs.typ := $(LIBS_TYP)
@@ -16,7 +16,8 @@ $(BACKEND_STAGES): %: $(BUILD)/%.odb
 $(BUILD)/cts.odb: $(BUILD)/detail.odb
 $(BUILD)/repair.odb: $(BUILD)/cts.odb
 $(BUILD)/groute.odb: $(BUILD)/repair.odb
-$(BUILD)/droute.odb: $(BUILD)/groute.odb
+$(BUILD)/decap.odb: $(BUILD)/groute.odb flow/clock_tree.tcl
+$(BUILD)/droute.odb: $(BUILD)/decap.odb
 $(BUILD)/antenna.odb: $(BUILD)/droute.odb
 $(BUILD)/balance.odb: $(BUILD)/antenna.odb
 $(BUILD)/eco.odb: $(BUILD)/balance.odb
@@ -56,7 +57,8 @@ CHECKS := $(BUILD)/checks
 expect_failure = mkdir -p $(CHECKS); if ( $(3) ) > $(CHECKS)/$(1)_fails.txt 2>&1; then cat $(CHECKS)/$(1)_fails.txt; \
 	echo "$(1): passed on a bad input"; exit 1; fi; cat $(CHECKS)/$(1)_fails.txt; grep -q "$(2)" $(CHECKS)/$(1)_fails.txt
 
-BACKEND_CHECKS := check-utilization check-current-density check-clock-tree check-scan-shift check-four-state
+BACKEND_CHECKS := check-utilization check-current-density check-clock-tree check-scan-shift check-four-state \
+	check-decap-capacitance
 .PHONY: check-backend check-backend-fails $(BACKEND_CHECKS) $(addsuffix -fails,$(BACKEND_CHECKS))
 check-backend: $(BACKEND_CHECKS)
 check-backend-fails: $(addsuffix -fails,$(BACKEND_CHECKS))
@@ -70,8 +72,18 @@ check-utilization-fails:
 	$(call expect_failure,utilization,is not the planned,python3 flow/checks/utilization.py \
 		--target $(UTILIZATION_TARGET) tests/cases/utilization/sparse.def tests/cases/utilization/sparse.def $(LEFS))
 
+# the decap stage's capacitance per cell against the circuit simulator's at the typical corner
+DECAP_STATED := $(shell awk '$$1 == "set" && $$2 == "decap_capacitance_ff" { gsub(/[{}]/, ""); for (i = 3; i < NF; i += 2) print $$i "=" $$(i + 1) }' flow/decap.tcl)
+check-decap-capacitance:
+	python3 flow/decap_capacitance.py --out $(CHECKS)/decap_capacitance.tsv --expect $(DECAP_STATED)
+
+check-decap-capacitance-fails:
+	$(call expect_failure,decap_capacitance,measures,python3 flow/decap_capacitance.py \
+		--expect $(foreach item,$(DECAP_STATED),$(firstword $(subst =, ,$(item)))=3.0))
+
 # supply current density at 1.25 times the workload's power, within 70% of the DC limit,
-# from the currents of sign-off's drop analysis, which runs at the workload's power
+# from the currents of sign-off's drop analysis, which runs at the workload's power at the corner where
+# that power is highest
 SIGNOFF_BUILD ?= build/signoff/$(TOP)
 POWER_SCALE := 1.25
 CURRENT_SHARE := 0.70
