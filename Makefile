@@ -20,7 +20,7 @@ include mk/model.mk
 .PHONY: help
 help:
 	@echo "synth floorplan scan_replace pdn place stitch detail   placement stages, each with its checkpoint in $(BUILD)"
-	@echo "cts repair groute droute antenna balance eco fill final   clock tree to hand-off views and GDS"
+	@echo "cts repair groute decap droute antenna balance eco rebalance rebalance2 trim fill final   clock tree to hand-off views and GDS"
 	@echo "equivalence  the last layout netlist against the RTL"
 	@echo "check        floorplan and scan check on the placed layout; check-fails shows it failing"
 	@echo "report       slow-corner setup and fast-corner hold by mode, before the clock tree"
@@ -31,7 +31,8 @@ help:
 	@echo "ci           all of the above that CI runs, with a count of passes and failures"
 	@echo "handoff      GDS, abstract, timing models, netlists, parasitics and constraints in $(BUILD)/handoff, with a manifest"
 	@echo "check-timing-model   the timing models against the block at each port group, mode and corner"
-	@echo "integration-tables   the integration notes' pin, timing model and power tables and drop maps (SIGNOFF_BUILD=)"
+	@echo "power-corners        sign-off's power and drop at the two corners that the signed configuration leaves out"
+	@echo "integration-tables   the integration notes' pin, timing model, power and decap tables and drop maps (SIGNOFF_BUILD=)"
 
 .PHONY: synth
 synth: $(NETLIST)
@@ -105,6 +106,7 @@ function:
 signoff: $(BUILD)/final.def $(BUILD)/final.gds
 	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) --record || status=1; \
 	$(MAKE) --no-print-directory check check-backend check-backend-fails check-bist-netlist || status=1; \
+	$(MAKE) --no-print-directory power-corners || status=1; \
 	exit $$status
 
 # CI: every step runs, and the last line counts them

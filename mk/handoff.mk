@@ -140,8 +140,8 @@ check-timing-model-fails: $(TIMING_MODEL)/block_func_slow.tsv $(HANDOFF)/$(TOP)_
 # the generated parts of the integration notes: pin table, timing model against the block, and the
 # power, tap currents, drop and drop maps of a sign-off run with the power and ir checks
 INTEGRATION := doc/integration.rst
-.PHONY: integration-tables pin-table timing-model-table drop-map
-integration-tables: pin-table timing-model-table drop-map
+.PHONY: integration-tables pin-table timing-model-table drop-map decoupling-table
+integration-tables: pin-table timing-model-table drop-map decoupling-table
 
 pin-table: $(BUILD)/final.def $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc flow/pin_table.py flow/doc_section.py
 	python3 flow/pin_table.py --def $(BUILD)/final.def --sdc func=$(HANDOFF)/$(TOP)_func.sdc \
@@ -150,6 +150,35 @@ pin-table: $(BUILD)/final.def $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift
 
 timing-model-table: check-timing-model
 	python3 flow/doc_section.py $(INTEGRATION) timing-model $(TIMING_MODEL)/table.rst
+
+# the workload's power at each corner: the signed configuration takes the corner of highest power,
+# so that its drop check binds the grid; the other two run in folders of their own
+POWER_CORNER := $(shell awk -F'"' '$$1 ~ /^power_corner *= *$$/ { print $$2 }' $(SIGNOFF_CONFIG))
+POWER_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+corner_short = $(firstword $(subst _, ,$(1)))
+POWER_RUNS := $(foreach corner,$(filter-out $(POWER_CORNER),$(POWER_CORNERS)),$(call corner_short,$(corner))=build/signoff/power_$(call corner_short,$(corner))) \
+	$(call corner_short,$(POWER_CORNER))=$(SIGNOFF_BUILD)
+.PHONY: power-corners decoupling-table
+power-corners: $(BUILD)/final.def $(BUILD)/final.gds
+	status=0; for corner in $(filter-out $(POWER_CORNER),$(POWER_CORNERS)); do \
+		$(SIGNOFF) run $(SIGNOFF_CONFIG) --only power,ir -D power_corner=$$corner \
+			--out build/signoff/power_$$(echo $$corner | cut -d_ -f1) || status=1; \
+	done; exit $$status
+
+# decap by fifth, power at each corner and the droop estimate, from the runs above and the signal
+# nets' capacitance at the signed corner
+$(CHECKS)/node_capacitance.tsv: $(BUILD)/final.def $(CHECKS)/final_$(call corner_short,$(POWER_CORNER)).spef flow/checks/node_capacitance.tcl
+	CHECK_DEF=$(BUILD)/final.def CHECK_SPEF=$(CHECKS)/final_$(call corner_short,$(POWER_CORNER)).spef \
+		CHECK_LIBS="$(corner_libs.$(call corner_short,$(POWER_CORNER)))" CHECK_SDC=$(SDC_func) CHECK_OUT=$@ \
+		$(OPENROAD) -exit -no_init -no_splash -log $(@:.tsv=.log) flow/checks/node_capacitance.tcl > /dev/null
+
+decoupling-table: $(BUILD)/final.def $(CHECKS)/node_capacitance.tsv check-decap-capacitance flow/decoupling_summary.py flow/doc_section.py
+	mkdir -p $(HANDOFF)
+	python3 flow/decoupling_summary.py --def $(BUILD)/final.def --capacitance $(CHECKS)/decap_capacitance.tsv \
+		--nodes $(CHECKS)/node_capacitance.tsv --sdc $(SDC_func) --runs $(POWER_RUNS) \
+		--rst-corners $(HANDOFF)/power_corners.rst --rst-decap $(HANDOFF)/decoupling.rst
+	python3 flow/doc_section.py $(INTEGRATION) power-corners $(HANDOFF)/power_corners.rst
+	python3 flow/doc_section.py $(INTEGRATION) decoupling $(HANDOFF)/decoupling.rst
 
 drop-map: $(BUILD)/final.def flow/power_summary.py flow/doc_section.py
 	python3 flow/power_summary.py --signoff $(SIGNOFF_BUILD) --def $(BUILD)/final.def --scale $(POWER_SCALE) \

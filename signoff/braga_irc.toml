@@ -4,6 +4,7 @@ design = "design.json"
 # the flow's build folder; another layout is judged with -D build=FOLDER
 [vars]
 build = "build/flow"
+power_corner = "fast_1p32V_m40C"
 
 [files]
 synth = "$build/synth/braga_irc.v"
@@ -99,6 +100,7 @@ reason = "flops are swapped for scan flops and stitched into chains after synthe
 # five taps a rail on TopMetal2, from the grid's build/flow/taps.txt
 [power]
 workload = "test=workload"
+corner = "$power_corner"
 sources.VDD = [["TopMetal2", 483.215, 575], ["TopMetal2", 1449.65, 575], ["TopMetal2", 2416.08, 575], ["TopMetal2", 3382.51, 575], ["TopMetal2", 4348.945, 575]]
 sources.VSS = [["TopMetal2", 483.215, 625], ["TopMetal2", 1449.65, 625], ["TopMetal2", 2416.08, 625], ["TopMetal2", 3382.51, 625], ["TopMetal2", 4348.945, 625]]
 
