@@ -4,6 +4,10 @@ import json
 import re
 import sys
 
+import numpy
+
+from png_image import write_png
+
 parser = argparse.ArgumentParser(
     description="Decap cells by fifth of the strip, power at each corner with the decap's leakage, and an estimate "
     "of the supply droop from one cycle's charge against the capacitance inside the outline.")
@@ -14,6 +18,9 @@ parser.add_argument("--sdc", required=True, help="constraints that give clk_core
 parser.add_argument("--runs", nargs="+", required=True, metavar="CORNER=FOLDER",
                     help="sign-off runs with the power check, one a corner (slow, typ, fast)")
 parser.add_argument("--rst-corners", help="file that gets the power table as reStructuredText")
+parser.add_argument("--map", help="picture of the decap capacitance over the block, PNG")
+parser.add_argument("--lef", nargs="*", default=[], help="the macros' LEF, for their outlines in the picture")
+parser.add_argument("--pixel", type=float, default=10.0, help="microns a pixel of the picture")
 parser.add_argument("--rst-decap", help="file that gets the decap table and the droop estimate as reStructuredText")
 arguments = parser.parse_args()
 
@@ -51,12 +58,14 @@ dbu = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
 die = [float(value) / dbu for value in re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M).groups()]
 fifth = (die[2] - die[0]) / 5
 counts = [dict() for _ in range(5)]
+places = []
 components = text[text.index("\nCOMPONENTS "):text.index("\nEND COMPONENTS")]
 for found in re.finditer(r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", components):
     master = found.group(2)
     if DECAP.fullmatch(master):
         index = min(4, int((float(found.group(3)) / dbu - die[0]) / fifth))
         counts[index][master] = counts[index].get(master, 0) + 1
+        places.append((float(found.group(3)) / dbu, float(found.group(4)) / dbu, master))
 cells = sorted({master for count in counts for master in count}, reverse=True)
 if not cells:
     fail(f"{arguments.def_file} holds no decap cells")
@@ -112,6 +121,37 @@ own_pf = node_pf - switched_pf
 decap_pf = sum(capacitance_pf(count, highest) for count in counts)
 droop_mv = charge_pc / (decap_pf + own_pf) * 1000
 bare_mv = charge_pc / own_pf * 1000
+
+# the picture: each pixel's decap capacitance at typ, white for none to dark green for the most,
+# the macros in grey and the taps' columns marked under the strip
+if arguments.map:
+    width = int((die[2] - die[0]) / arguments.pixel + 0.5)
+    height = int((die[3] - die[1]) / arguments.pixel + 0.5)
+    density = numpy.zeros((height, width))
+    for x, y, master in places:
+        column = min(width - 1, int((x - die[0]) / arguments.pixel))
+        row = min(height - 1, max(0, height - 1 - int((y - die[1]) / arguments.pixel)))
+        density[row, column] += measured[("typ", master)][0]
+    share = numpy.clip(density / max(density.max(), 1e-9), 0, 1)[..., None]
+    image = (numpy.array([255, 255, 255]) * (1 - share) + numpy.array([0, 90, 40]) * share).astype(numpy.uint8)
+    sizes = {}
+    for path in arguments.lef:
+        for found in re.finditer(r"^MACRO (\S+).*?^\s*SIZE ([0-9.]+) BY ([0-9.]+)", read(path), re.M | re.S):
+            sizes[found.group(1)] = (float(found.group(2)), float(found.group(3)))
+    macro_boxes = []
+    for found in re.finditer(r"- \S+ (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", components):
+        if found.group(1) in sizes and sizes[found.group(1)][1] > 10:
+            x, y = float(found.group(2)) / dbu, float(found.group(3)) / dbu
+            macro_boxes.append((x, y, x + sizes[found.group(1)][0], y + sizes[found.group(1)][1]))
+    for box in macro_boxes:
+        x0, y0, x1, y1 = box
+        image[max(0, height - int((y1 - die[1]) / arguments.pixel)):height - int((y0 - die[1]) / arguments.pixel),
+              int((x0 - die[0]) / arguments.pixel):int((x1 - die[0]) / arguments.pixel)] = (200, 200, 200)
+    marks = numpy.full((12, width, 3), 255, dtype=numpy.uint8)
+    for index in range(5):
+        x = int((index + 0.5) * fifth / arguments.pixel)
+        marks[:, max(0, x - 2):x + 3] = (0, 0, 0)
+    write_png(arguments.map, numpy.concatenate([image, marks]))
 
 lines = [f"decap: {sum(sum(count.values()) for count in counts)} cells, "
          f"{sum(capacitance_pf(count, 'typ') for count in counts):.0f} pF at typ"]

@@ -2,11 +2,11 @@ import argparse
 import csv
 import json
 import re
-import struct
 import sys
-import zlib
 
 import numpy
+
+from png_image import write_png
 
 parser = argparse.ArgumentParser(
     description="Power, tap currents and static drop of each supply rail from sign-off's drop analysis at the "
@@ -137,19 +137,6 @@ for net, pins in sorted(taps.items()):
     rails[net] = {"volts": volts, "worst": worst, "points": points, "pins": pins, "currents": currents, "rail": rail}
 
 
-def png(path, pixels):
-    """An RGB image from an array of height by width by 3 bytes."""
-    height, width, _ = pixels.shape
-    raw = b"".join(b"\x00" + pixels[row].tobytes() for row in range(height))
-
-    def chunk(kind, data):
-        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
-
-    with open(path, "wb") as out:
-        out.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0))
-                  + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
-
-
 # drop maps: each pixel the worst drop of the pins in it, white for none to dark red for the rail's
 # worst, grey where no pin lies; taps in black, and a scale bar under the map
 if arguments.maps:
@@ -181,7 +168,7 @@ if arguments.maps:
             image[max(y - 3, 0):y + 4, max(x - 3, 0):x + 4] = (0, 0, 0)
         bar = numpy.tile(colour(numpy.linspace(0, 1, width))[None, :, :], (12, 1, 1))
         gap = numpy.full((4, width, 3), 255, dtype=numpy.uint8)
-        png(f"{arguments.maps}/drop_{net}.png", numpy.concatenate([image, gap, bar]))
+        write_png(f"{arguments.maps}/drop_{net}.png", numpy.concatenate([image, gap, bar]))
 
 # report
 lines = [f"power: {power_mw:.2f} mW on the run {run}, mode {mode}, at the {corner} corner, in {arguments.signoff}"]

@@ -172,15 +172,15 @@ $(CHECKS)/node_capacitance.tsv: $(BUILD)/final.def $(CHECKS)/final_$(call corner
 		CHECK_LIBS="$(corner_libs.$(call corner_short,$(POWER_CORNER)))" CHECK_SDC=$(SDC_func) CHECK_OUT=$@ \
 		$(OPENROAD) -exit -no_init -no_splash -log $(@:.tsv=.log) flow/checks/node_capacitance.tcl > /dev/null
 
-decoupling-table: $(BUILD)/final.def $(CHECKS)/node_capacitance.tsv check-decap-capacitance flow/decoupling_summary.py flow/doc_section.py
+decoupling-table: $(BUILD)/final.def $(CHECKS)/node_capacitance.tsv check-decap-capacitance flow/decoupling_summary.py flow/png_image.py flow/doc_section.py
 	mkdir -p $(HANDOFF)
 	python3 flow/decoupling_summary.py --def $(BUILD)/final.def --capacitance $(CHECKS)/decap_capacitance.tsv \
 		--nodes $(CHECKS)/node_capacitance.tsv --sdc $(SDC_func) --runs $(POWER_RUNS) \
-		--rst-corners $(HANDOFF)/power_corners.rst --rst-decap $(HANDOFF)/decoupling.rst
+		--rst-corners $(HANDOFF)/power_corners.rst --rst-decap $(HANDOFF)/decoupling.rst --map doc/decap.png --lef $(MACRO_LEFS)
 	python3 flow/doc_section.py $(INTEGRATION) power-corners $(HANDOFF)/power_corners.rst
 	python3 flow/doc_section.py $(INTEGRATION) decoupling $(HANDOFF)/decoupling.rst
 
-drop-map: $(BUILD)/final.def flow/power_summary.py flow/doc_section.py
+drop-map: $(BUILD)/final.def flow/power_summary.py flow/png_image.py flow/doc_section.py
 	python3 flow/power_summary.py --signoff $(SIGNOFF_BUILD) --def $(BUILD)/final.def --scale $(POWER_SCALE) \
 		--maps doc --rst $(HANDOFF)/power.rst
 	python3 flow/doc_section.py $(INTEGRATION) power $(HANDOFF)/power.rst
