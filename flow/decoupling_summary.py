@@ -20,7 +20,8 @@ parser.add_argument("--runs", nargs="+", required=True, metavar="CORNER=FOLDER",
 parser.add_argument("--rst-corners", help="file that gets the power table as reStructuredText")
 parser.add_argument("--map", help="picture of the decap capacitance over the block, PNG")
 parser.add_argument("--lef", nargs="*", default=[], help="the macros' LEF, for their outlines in the picture")
-parser.add_argument("--pixel", type=float, default=10.0, help="microns a pixel of the picture")
+parser.add_argument("--pixel", type=float, default=5.0, help="microns a pixel of the picture")
+parser.add_argument("--bin", type=float, default=40.0, help="microns a side of the squares whose decap the picture shades")
 parser.add_argument("--rst-decap", help="file that gets the decap table and the droop estimate as reStructuredText")
 arguments = parser.parse_args()
 
@@ -122,16 +123,19 @@ decap_pf = sum(capacitance_pf(count, highest) for count in counts)
 droop_mv = charge_pc / (decap_pf + own_pf) * 1000
 bare_mv = charge_pc / own_pf * 1000
 
-# the picture: each pixel's decap capacitance at typ, white for none to dark green for the most,
+# the picture: each square's decap capacitance at typ, white for none to dark green for the most,
 # the macros in grey and the taps' columns marked under the strip
 if arguments.map:
     width = int((die[2] - die[0]) / arguments.pixel + 0.5)
     height = int((die[3] - die[1]) / arguments.pixel + 0.5)
-    density = numpy.zeros((height, width))
+    columns = int((die[2] - die[0]) / arguments.bin) + 1
+    rows = int((die[3] - die[1]) / arguments.bin) + 1
+    squares = numpy.zeros((rows, columns))
     for x, y, master in places:
-        column = min(width - 1, int((x - die[0]) / arguments.pixel))
-        row = min(height - 1, max(0, height - 1 - int((y - die[1]) / arguments.pixel)))
-        density[row, column] += measured[("typ", master)][0]
+        squares[int((y - die[1]) / arguments.bin), int((x - die[0]) / arguments.bin)] += measured[("typ", master)][0]
+    centres_x = (numpy.arange(width) + 0.5) * arguments.pixel
+    centres_y = (height - numpy.arange(height) - 0.5) * arguments.pixel
+    density = squares[(centres_y // arguments.bin).astype(int)[:, None], (centres_x // arguments.bin).astype(int)[None, :]]
     share = numpy.clip(density / max(density.max(), 1e-9), 0, 1)[..., None]
     image = (numpy.array([255, 255, 255]) * (1 - share) + numpy.array([0, 90, 40]) * share).astype(numpy.uint8)
     sizes = {}
@@ -169,10 +173,10 @@ if arguments.rst_decap:
     out += ["     - pF at typ", f"     - pF at {highest}"]
     for index, count in enumerate(counts):
         x0 = die[0] + index * fifth
-        out += [f"   * - {x0:.0f} to {x0 + fifth:.0f}", f"     - {x0 + fifth / 2:.3f}"]
+        out += [f"   * - {x0:.0f} to {x0 + fifth:.0f}", f"     - {x0 + fifth / 2:.1f}"]
         out += [f"     - {count.get(cell, 0)}" for cell in cells]
         out += [f"     - {capacitance_pf(count, 'typ'):.0f}", f"     - {capacitance_pf(count, highest):.0f}"]
-    out += ["   * - block", "     - "]
+    out += ["   * - block", "     - all ten"]
     out += [f"     - {sum(count.get(cell, 0) for count in counts)}" for cell in cells]
     out += [f"     - {sum(capacitance_pf(count, 'typ') for count in counts):.0f}", f"     - {decap_pf:.0f}"]
     out += ["", ".. list-table:: supply droop estimate", "   :header-rows: 1", "",

@@ -80,7 +80,8 @@ volts = max(levels.values())
 if volts <= 0 or any(levels[net] != 0 for net in grounds):
     fail(f"the analyses give supplies of {levels}")
 
-# instances that draw power at the workload
+# instances that draw power at the workload; the decap cells' leakage alone is left out, so that
+# the worst drop names a cell that switches
 drawing = {}
 with open(f"{arguments.signoff}/power/instances.tsv") as source:
     rows = csv.reader(source, delimiter="\t")
@@ -88,6 +89,8 @@ with open(f"{arguments.signoff}/power/instances.tsv") as source:
     if "instance" not in header or "total_w" not in header:
         fail("power/instances.tsv has no instance and total_w columns")
     for row in rows:
+        if "cell" in header and re.fullmatch(r"sg13g2_decap_\d+", row[header.index("cell")]):
+            continue
         drawing[row[header.index("instance")]] = float(row[header.index("total_w")])
 
 rails = {}

@@ -181,6 +181,7 @@ decoupling-table: $(BUILD)/final.def $(CHECKS)/node_capacitance.tsv check-decap-
 	python3 flow/doc_section.py $(INTEGRATION) decoupling $(HANDOFF)/decoupling.rst
 
 drop-map: $(BUILD)/final.def flow/power_summary.py flow/png_image.py flow/doc_section.py
+	mkdir -p $(HANDOFF)
 	python3 flow/power_summary.py --signoff $(SIGNOFF_BUILD) --def $(BUILD)/final.def --scale $(POWER_SCALE) \
 		--maps doc --rst $(HANDOFF)/power.rst
 	python3 flow/doc_section.py $(INTEGRATION) power $(HANDOFF)/power.rst
