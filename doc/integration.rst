@@ -9,14 +9,15 @@ test it. What is seen at the ports and registers is specified in the BRAGA-IRC
 interface, and the block's own floorplan, grid and clock tree in the
 BRAGA-IRC specification.
 
-Every figure here comes from the layout of run 19 in the run table, built
-with the scripts of commit 61bf77a, which is release 1.0. Sign-off passed it in
+Every figure here comes from the layout of run 20 in the run table, built
+with the scripts of commit a86187a, which is release 1.1. Sign-off passed it in
 full, with --record and with --release (SIGNOFF PASS). The views and the
 figures drawn from them were made by ``make handoff`` and the targets named
-beside each figure on that layout, with the scripts of commit 4fc5712, which the
-manifest names, marked dirty since the working tree then held documentation not
-yet committed. Sign-off's timing,
-power, drop and bench figures come from run 19's sign-off with --record.
+beside each figure on that layout, in a clean clone of commit eaed61f, which
+the manifest names (the hand-off scripts are those of a86187a). Sign-off's timing, power, drop and bench figures come from run
+20's sign-off with --record, which runs the power and drop analysis at the fast
+corner, and from the runs of ``make power-corners`` at the slow and typical
+corners.
 
 Views
 -----
@@ -62,7 +63,7 @@ slow and fast files carry every capacitance multiplied by 1.12 and 0.88, the
 factors that sign-off applies to the same rules, and the same resistance at
 every corner. Sign-off extracts afresh with its own extractor, which gave the
 worst paths about 3% more delay than the flow's on the layout of run 14 (not
-measured again on runs 17 and 19), so timing on these files reads slightly better than
+measured again on runs 17, 19 and 20), so timing on these files reads slightly better than
 sign-off's.
 
 The abstract is the router's abstract with its pins checked against the routed
@@ -404,14 +405,13 @@ Clocks
 Both clocks have a 50% duty cycle and are asynchronous to each other. The
 insertion delay is the latest register's clock arrival from the clock port,
 with the board driver of the constraints, in every mode (``make
-check-clock-tree`` on the layout of run 19, which times each corner on the
+check-clock-tree`` on the layout of run 20, which times each corner on the
 final extraction with sign-off's capacitance factor of that corner: 1.12 at
 slow, 0.88 at fast). The model's clock tree arcs give the arrival at zero input
 slew without a driver, rising edge, from the corner's scaled parasitics.
 Budgets count from the mean arrival, which the lines of ``make handoff`` give
 at each corner from the same scaled parasitics. The skew meets the
-specification's 0.150 ns at slow with 0.0135 ns in hand; before the trim stage
-(run 17) it read 0.159 ns there.
+specification's 0.150 ns at slow with 0.0076 ns in hand (release 1.0: 0.137 ns).
 
 .. list-table::
    :header-rows: 1
@@ -428,33 +428,33 @@ specification's 0.150 ns at slow with 0.0135 ns in hand; before the trim stage
      - north, x = 2193.60
      - 7.518 (func, bist), 40 (shift)
      - slow
-     - 2.223
-     - 0.137
-     - 2.0535
-     - 1.904 to 2.034
+     - 2.229
+     - 0.142
+     - 2.0558
+     - 1.904 to 2.040
    * -
      -
      -
      - typ
-     - 1.464
-     - 0.121
-     - 1.3378
-     - 1.227 to 1.343
+     - 1.465
+     - 0.124
+     - 1.3394
+     - 1.226 to 1.344
    * -
      -
      -
      - fast
      - 1.033
-     - 0.124
-     - 0.9281
-     - 0.834 to 0.952
+     - 0.125
+     - 0.9292
+     - 0.834 to 0.953
    * - ``clk_cfg``
      - west, y = 463.26
      - 25 (func, bist), 40 (shift)
      - slow
      - 0.877
      - 0.005
-     - 0.8332
+     - 0.8333
      - 0.698 to 0.703
    * -
      -
@@ -462,7 +462,7 @@ specification's 0.150 ns at slow with 0.0135 ns in hand; before the trim stage
      - typ
      - 0.561
      - 0.011
-     - 0.5305
+     - 0.5306
      - 0.445 to 0.455
    * -
      -
@@ -470,7 +470,7 @@ specification's 0.150 ns at slow with 0.0135 ns in hand; before the trim stage
      - fast
      - 0.375
      - 0.011
-     - 0.3536
+     - 0.3537
      - 0.302 to 0.313
 
 The chip's registers that drive and take the block's ports should see their
@@ -479,7 +479,7 @@ Only the register port crosses between the clocks, inside the block, through
 two-flop synchronizers. Its paths are bounded to one ``clk_core`` period
 (7.518 ns, 40 ns in shift) with the clock latencies left out. The slew in the
 clock trees is at most 0.250 ns at slow with the scaled parasitics, at the input
-of one buffer near the root (clock tree script, run 19).
+of one buffer near the root (clock tree script, run 20).
 
 Resets
 ------
@@ -537,7 +537,7 @@ driver is counted once. Their clock-to-output arcs are written without the
 block's 5% on-chip variation, while their setup and hold arcs already contain
 it. The chip applies its derates to the block's instance as to any cell, and
 then reads the block's own figures. (Checked once by hand on ``sym_valid`` at
-slow on the layout of run 17, one run before the release layout, the wrapper
+slow on the layout of run 17, two runs before release 1.0, the wrapper
 gave 3.09 ns without derates and 3.24 ns with them, against 3.241 ns for the
 block.) Path exceptions inside
 the block are not carried into the model.
@@ -570,91 +570,91 @@ check-timing-model-fails``, which shows it failing on a model without
      - fast
    * - ``smp_*``
      - setup
-     - 1.891 / 1.888
-     - 1.153 / 1.152
-     - 0.724 / 0.723
+     - 1.895 / 1.891
+     - 1.154 / 1.154
+     - 0.725 / 0.724
    * - ``smp_*``
      - hold
-     - 1.359 / 1.362
-     - 0.943 / 0.945
+     - 1.356 / 1.359
+     - 0.941 / 0.943
      - 0.699 / 0.701
    * - ``sym_ready``
      - setup
-     - 0.993 / 0.990
-     - 0.581 / 0.578
-     - 0.348 / 0.346
+     - 0.992 / 0.989
+     - 0.579 / 0.577
+     - 0.347 / 0.345
    * - ``sym_ready``
      - hold
-     - 1.283 / 1.286
-     - 0.917 / 0.920
-     - 0.694 / 0.696
+     - 1.289 / 1.292
+     - 0.921 / 0.924
+     - 0.697 / 0.699
    * - ``cfg_*``
      - setup
-     - 0.844 / 0.840
-     - 0.569 / 0.566
-     - 0.427 / 0.425
+     - 0.846 / 0.843
+     - 0.570 / 0.567
+     - 0.428 / 0.425
    * - ``cfg_*``
      - hold
-     - 0.575 / 0.579
-     - 0.386 / 0.390
-     - 0.278 / 0.281
+     - 0.578 / 0.582
+     - 0.388 / 0.391
+     - 0.279 / 0.282
    * - ``scan_in*``
      - setup
-     - 1.319 / 1.343
-     - 0.758 / 0.779
-     - 0.445 / 0.462
+     - 1.325 / 1.349
+     - 0.761 / 0.782
+     - 0.446 / 0.464
    * - ``scan_in*``
      - hold
-     - 1.238 / 1.229
-     - 0.904 / 0.904
-     - 0.700 / 0.702
+     - 1.238 / 1.240
+     - 0.909 / 0.912
+     - 0.706 / 0.708
    * - resets
      - setup
-     - 4.363 / 2.489
-     - 2.650 / 1.435
-     - 1.719 / 0.868
+     - 4.369 / 2.496
+     - 2.654 / 1.438
+     - 1.721 / 0.868
    * - ``sym_*``
      - output max
-     - 3.597 / 3.601
-     - 2.263 / 2.266
-     - 1.509 / 1.511
+     - 3.607 / 3.611
+     - 2.269 / 2.272
+     - 1.512 / 1.515
    * - ``sym_*``
      - output min
-     - 2.587 / 2.590
-     - 1.676 / 1.678
-     - 1.159 / 1.160
+     - 2.594 / 2.597
+     - 1.681 / 1.683
+     - 1.162 / 1.163
    * - ``smp_ready``
      - output max
-     - 4.566 / 4.569
-     - 2.810 / 2.812
-     - 1.831 / 1.832
+     - 4.565 / 4.568
+     - 2.809 / 2.811
+     - 1.830 / 1.832
    * - ``smp_ready``
      - output min
-     - 4.074 / 4.076
-     - 2.499 / 2.501
-     - 1.634 / 1.635
+     - 4.071 / 4.074
+     - 2.498 / 2.499
+     - 1.633 / 1.634
    * - ``cfg_*``
      - output max
-     - 1.728 / 1.732
-     - 1.075 / 1.079
-     - 0.699 / 0.703
+     - 1.730 / 1.734
+     - 1.076 / 1.080
+     - 0.700 / 0.703
    * - ``cfg_*``
      - output min
-     - 1.315 / 1.319
+     - 1.315 / 1.318
      - 0.827 / 0.830
-     - 0.548 / 0.551
+     - 0.548 / 0.550
    * - ``scan_out*``
      - output max
-     - 4.903 / 4.906
-     - 3.065 / 3.068
-     - 2.035 / 2.037
+     - 4.907 / 4.910
+     - 3.067 / 3.071
+     - 2.036 / 2.038
    * - ``scan_out*``
      - output min
-     - 1.390 / 1.393
-     - 0.866 / 0.868
-     - 0.568 / 0.571
+     - 1.385 / 1.389
+     - 0.863 / 0.866
+     - 0.567 / 0.570
 
-Largest difference in func mode: -1.873 ns for a bound in place of a check (resets setup at slow),
+Largest difference in func mode: -1.872 ns for a bound in place of a check (resets setup at slow),
 and +0.025 ns for a clocked check (``scan_in*`` setup at slow).
 
 .. list-table:: bist mode, block / model in ns
@@ -667,91 +667,91 @@ and +0.025 ns for a clocked check (``scan_in*`` setup at slow).
      - fast
    * - ``smp_*``
      - setup
-     - 1.891 / 1.888
-     - 1.153 / 1.152
-     - 0.724 / 0.723
+     - 1.895 / 1.891
+     - 1.154 / 1.154
+     - 0.725 / 0.724
    * - ``smp_*``
      - hold
-     - 1.359 / 1.362
-     - 0.943 / 0.945
+     - 1.356 / 1.359
+     - 0.941 / 0.943
      - 0.699 / 0.701
    * - ``sym_ready``
      - setup
-     - 0.993 / 0.990
-     - 0.581 / 0.578
-     - 0.348 / 0.346
+     - 0.992 / 0.989
+     - 0.579 / 0.577
+     - 0.347 / 0.345
    * - ``sym_ready``
      - hold
-     - 1.283 / 1.286
-     - 0.917 / 0.920
-     - 0.694 / 0.696
+     - 1.289 / 1.292
+     - 0.921 / 0.924
+     - 0.697 / 0.699
    * - ``cfg_*``
      - setup
-     - 0.844 / 0.840
-     - 0.569 / 0.566
-     - 0.427 / 0.425
+     - 0.846 / 0.843
+     - 0.570 / 0.567
+     - 0.428 / 0.425
    * - ``cfg_*``
      - hold
-     - 0.575 / 0.579
-     - 0.386 / 0.390
-     - 0.278 / 0.281
+     - 0.578 / 0.582
+     - 0.388 / 0.391
+     - 0.279 / 0.282
    * - ``scan_in*``
      - setup
-     - 1.319 / 1.343
-     - 0.758 / 0.779
-     - 0.445 / 0.462
+     - 1.325 / 1.349
+     - 0.761 / 0.782
+     - 0.446 / 0.464
    * - ``scan_in*``
      - hold
-     - 1.238 / 1.229
-     - 0.904 / 0.904
-     - 0.700 / 0.702
+     - 1.238 / 1.240
+     - 0.909 / 0.912
+     - 0.706 / 0.708
    * - resets
      - setup
-     - 4.363 / 2.489
-     - 2.650 / 1.435
-     - 1.719 / 0.868
+     - 4.369 / 2.496
+     - 2.654 / 1.438
+     - 1.721 / 0.868
    * - ``sym_*``
      - output max
-     - 3.597 / 3.601
-     - 2.263 / 2.266
-     - 1.509 / 1.511
+     - 3.607 / 3.611
+     - 2.269 / 2.272
+     - 1.512 / 1.515
    * - ``sym_*``
      - output min
-     - 2.587 / 2.590
-     - 1.676 / 1.678
-     - 1.159 / 1.160
+     - 2.594 / 2.597
+     - 1.681 / 1.683
+     - 1.162 / 1.163
    * - ``smp_ready``
      - output max
-     - 4.566 / 4.569
-     - 2.810 / 2.812
-     - 1.831 / 1.832
+     - 4.565 / 4.568
+     - 2.809 / 2.811
+     - 1.830 / 1.832
    * - ``smp_ready``
      - output min
-     - 4.074 / 4.076
-     - 2.499 / 2.501
-     - 1.634 / 1.635
+     - 4.071 / 4.074
+     - 2.498 / 2.499
+     - 1.633 / 1.634
    * - ``cfg_*``
      - output max
-     - 1.728 / 1.732
-     - 1.075 / 1.079
-     - 0.699 / 0.703
+     - 1.730 / 1.734
+     - 1.076 / 1.080
+     - 0.700 / 0.703
    * - ``cfg_*``
      - output min
-     - 1.315 / 1.319
+     - 1.315 / 1.318
      - 0.827 / 0.830
-     - 0.548 / 0.551
+     - 0.548 / 0.550
    * - ``scan_out*``
      - output max
-     - 4.903 / 4.906
-     - 3.065 / 3.068
-     - 2.035 / 2.037
+     - 4.907 / 4.910
+     - 3.067 / 3.071
+     - 2.036 / 2.038
    * - ``scan_out*``
      - output min
-     - 1.390 / 1.393
-     - 0.866 / 0.868
-     - 0.568 / 0.571
+     - 1.385 / 1.389
+     - 0.863 / 0.866
+     - 0.567 / 0.570
 
-Largest difference in bist mode: -1.873 ns for a bound in place of a check (resets setup at slow),
+Largest difference in bist mode: -1.872 ns for a bound in place of a check (resets setup at slow),
 and +0.025 ns for a clocked check (``scan_in*`` setup at slow).
 
 .. list-table:: shift mode, block / model in ns
@@ -764,100 +764,99 @@ and +0.025 ns for a clocked check (``scan_in*`` setup at slow).
      - fast
    * - ``smp_*``
      - setup
-     - 1.891 / 1.888
-     - 1.153 / 1.152
-     - 0.724 / 0.723
+     - 1.895 / 1.891
+     - 1.154 / 1.154
+     - 0.725 / 0.724
    * - ``smp_*``
      - hold
-     - 1.359 / 1.362
-     - 0.943 / 0.945
+     - 1.356 / 1.359
+     - 0.941 / 0.943
      - 0.699 / 0.701
    * - ``sym_ready``
      - setup
-     - 0.993 / 0.990
-     - 0.581 / 0.578
-     - 0.348 / 0.346
+     - 0.992 / 0.989
+     - 0.579 / 0.577
+     - 0.347 / 0.345
    * - ``sym_ready``
      - hold
-     - 1.283 / 1.286
-     - 0.917 / 0.920
-     - 0.694 / 0.696
+     - 1.289 / 1.292
+     - 0.921 / 0.924
+     - 0.697 / 0.699
    * - ``cfg_*``
      - setup
-     - 0.844 / 0.840
-     - 0.569 / 0.566
-     - 0.427 / 0.425
+     - 0.846 / 0.843
+     - 0.570 / 0.567
+     - 0.428 / 0.425
    * - ``cfg_*``
      - hold
-     - 0.575 / 0.579
-     - 0.386 / 0.390
-     - 0.278 / 0.281
+     - 0.578 / 0.582
+     - 0.388 / 0.391
+     - 0.279 / 0.282
    * - ``scan_in*``
      - setup
-     - 1.319 / 1.343
-     - 0.758 / 0.779
-     - 0.445 / 0.462
+     - 1.325 / 1.349
+     - 0.761 / 0.782
+     - 0.446 / 0.464
    * - ``scan_in*``
      - hold
-     - 1.238 / 1.229
-     - 0.904 / 0.904
-     - 0.700 / 0.702
+     - 1.238 / 1.240
+     - 0.909 / 0.912
+     - 0.706 / 0.708
    * - resets
      - setup
-     - 10.842 / 8.950
-     - 6.670 / 5.444
-     - 4.399 / 3.543
+     - 10.324 / 8.395
+     - 6.327 / 5.085
+     - 4.159 / 3.307
    * - ``sym_*``
      - output max
-     - 3.597 / 3.601
-     - 2.263 / 2.266
-     - 1.509 / 1.511
+     - 3.607 / 3.611
+     - 2.269 / 2.272
+     - 1.512 / 1.515
    * - ``sym_*``
      - output min
-     - 2.587 / 2.590
-     - 1.676 / 1.678
-     - 1.159 / 1.160
+     - 2.594 / 2.597
+     - 1.681 / 1.683
+     - 1.162 / 1.163
    * - ``smp_ready``
      - output max
-     - 4.566 / 4.569
-     - 2.810 / 2.812
-     - 1.831 / 1.832
+     - 4.565 / 4.568
+     - 2.809 / 2.811
+     - 1.830 / 1.832
    * - ``smp_ready``
      - output min
-     - 4.074 / 4.077
-     - 2.499 / 2.501
-     - 1.634 / 1.635
+     - 4.071 / 4.074
+     - 2.498 / 2.499
+     - 1.633 / 1.634
    * - ``cfg_*``
      - output max
-     - 1.727 / 1.732
-     - 1.075 / 1.079
-     - 0.699 / 0.703
+     - 1.729 / 1.734
+     - 1.076 / 1.080
+     - 0.700 / 0.703
    * - ``cfg_*``
      - output min
-     - 1.315 / 1.319
+     - 1.315 / 1.318
      - 0.827 / 0.830
-     - 0.548 / 0.551
+     - 0.548 / 0.550
    * - ``scan_out*``
      - output max
-     - 4.903 / 4.906
-     - 3.065 / 3.068
-     - 2.035 / 2.037
+     - 4.907 / 4.910
+     - 3.067 / 3.071
+     - 2.036 / 2.038
    * - ``scan_out*``
      - output min
-     - 1.390 / 1.393
-     - 0.866 / 0.868
-     - 0.568 / 0.571
+     - 1.385 / 1.389
+     - 0.863 / 0.866
+     - 0.567 / 0.570
 
-Largest difference in shift mode: -1.891 ns for a bound in place of a check (resets setup at slow),
+Largest difference in shift mode: -1.929 ns for a bound in place of a check (resets setup at slow),
 and +0.025 ns for a clocked check (``scan_in*`` setup at slow).
 
 .. end of generated timing-model
 
 Every clocked check agrees within 25 ps (``make check-timing-model`` on the
-layout of run 19). The largest differences are at ``scan_in*``, whose setup
-the model puts 17 to 25 ps above the block's at every corner, and whose hold
-it puts 9 ps below the block's at slow. That hold is the only clocked check
-that differs by more than 5 ps with the model the less strict. The reset rows
+layout of run 20). The largest differences are at ``scan_in*``, whose setup
+the model puts 17 to 25 ps above the block's at every corner, the model the
+stricter. Every other clocked check differs by 5 ps or less. The reset rows
 differ by the clock latency: the block's bound leaves the clock latency out, while the model's
 recovery arcs count it, so the model allows the reset release about one
 insertion delay later than the block's bound does.
@@ -873,12 +872,56 @@ grid must feed each tap as a source on TopMetal2.
 
 Sign-off measured the power of the testbench's sustained workload (both
 sectors loaded, every tile paired, 16-QAM, feedback on) on the final netlist
-with extracted parasitics at the typical corner only: 59.21 mW in func mode
-(run 19's sign-off with --record). Its drop analysis
-ran at that corner (``typ_1p20V_25C``) and power, fed at the ten taps. Tap
-currents and the worst drop below come from that analysis (``make
-drop-map``). Both scale with the power, so the 1.25 times figures are the
-analysed ones multiplied by 1.25.
+with extracted parasitics at each corner (``make power-corners`` for the slow
+and typical corners). The power is highest at the fast corner, 72.67 mW, from
+the supply of 1.32 V, so the signed configuration runs its drop analysis there,
+fed at the ten taps. Tap currents and the worst drop below come from that
+analysis (``make drop-map``). Both scale with the power, so the 1.25 times
+figures are the analysed ones multiplied by 1.25.
+
+.. generated power-corners, by make decoupling-table from sign-off's power checks
+
+.. list-table:: power of the workload at each corner, mW
+   :header-rows: 1
+
+   * - corner
+     - total
+     - internal
+     - switching
+     - leakage
+     - decap leakage
+     - clock
+     - macros
+     - sign-off run
+   * - slow_1p08V_125C
+     - 49.41
+     - 30.69
+     - 18.56
+     - 0.154
+     - 0.0193
+     - 13.66
+     - 1.63
+     - ``build/signoff/power_slow``
+   * - typ_1p20V_25C
+     - 59.38
+     - 36.89
+     - 22.39
+     - 0.106
+     - 0.0773
+     - 17.15
+     - 1.76
+     - ``build/signoff/power_typ``
+   * - fast_1p32V_m40C
+     - 72.67
+     - 45.70
+     - 26.61
+     - 0.351
+     - 0.2868
+     - 20.98
+     - 2.41
+     - signed configuration
+
+.. end of generated power-corners
 
 .. generated power, by make drop-map from sign-off's drop analysis
 
@@ -887,65 +930,65 @@ analysed ones multiplied by 1.25.
 
    * - rail
      - tap, um
-     - mA at 59.21 mW
+     - mA at 72.67 mW
      - mA at 1.25 times
    * - VDD
      - TopMetal2 (483.215, 575.000)
-     - 7.72
-     - 9.65
+     - 8.59
+     - 10.73
    * - VDD
      - TopMetal2 (1449.650, 575.000)
-     - 8.07
-     - 10.08
+     - 8.97
+     - 11.22
    * - VDD
      - TopMetal2 (2416.080, 575.000)
-     - 9.39
-     - 11.74
+     - 10.41
+     - 13.01
    * - VDD
      - TopMetal2 (3382.510, 575.000)
-     - 11.14
-     - 13.92
+     - 12.37
+     - 15.46
    * - VDD
      - TopMetal2 (4348.945, 575.000)
-     - 13.03
-     - 16.28
+     - 14.49
+     - 18.12
    * - VSS
      - TopMetal2 (483.215, 625.000)
-     - 7.51
-     - 9.39
+     - 8.37
+     - 10.46
    * - VSS
      - TopMetal2 (1449.650, 625.000)
-     - 8.27
-     - 10.34
+     - 9.21
+     - 11.51
    * - VSS
      - TopMetal2 (2416.080, 625.000)
-     - 9.60
-     - 12.00
+     - 10.65
+     - 13.31
    * - VSS
      - TopMetal2 (3382.510, 625.000)
-     - 10.55
-     - 13.19
+     - 11.72
+     - 14.65
    * - VSS
      - TopMetal2 (4348.945, 625.000)
-     - 13.41
-     - 16.76
+     - 14.88
+     - 18.60
 
 .. list-table:: worst static drop
    :header-rows: 1
 
    * - rail
-     - at 59.21 mW
+     - at 72.67 mW
      - at 1.25 times
      - pin
      - place, um
    * - VDD
-     - 3.66 mV, 0.305%
-     - 4.57 mV, 0.381%
-     - ``rebuffer331``
-     - (4417.41, 87.11)
+     - 4.13 mV, 0.313%
+     - 5.17 mV, 0.391%
+     - ``remap45937``
+     - (4134.48, 1191.08)
    * - VSS
-     - 3.95 mV, 0.329%
-     - 4.94 mV, 0.412%
+     - 4.42 mV, 0.335%
+     - 5.53 mV, 0.419%
      - ``clkbuf_leaf_5_clock_gate_copy_27_net``
      - (3864.18, 1179.05)
 
@@ -954,27 +997,57 @@ analysed ones multiplied by 1.25.
 .. figure:: drop_VDD.png
    :alt: static drop of VDD over the block, darkest at the east end
 
-   VDD static drop at 59.21 mW, white for none to dark red for 3.66 mV, grey
-   where no cell pin lies (the SRAMs), taps in black; the bar below runs over
-   the same scale. ``make drop-map`` from the drop analysis of run 19's
-   sign-off with --record.
+   VDD static drop at 72.67 mW (fast corner), white for none to dark red for
+   4.13 mV, grey where no cell pin lies (the SRAMs), taps in black; the bar
+   below runs over the same scale. ``make drop-map`` from the drop analysis of
+   run 20's sign-off with --record.
 
 .. figure:: drop_VSS.png
    :alt: static drop of VSS over the block, darkest at the east end
 
-   VSS static drop at 59.21 mW, white for none to dark red for 3.95 mV, drawn
+   VSS static drop at 72.67 mW, white for none to dark red for 4.42 mV, drawn
    as for VDD from the same run.
+
+The other corners' runs (``make power-corners``) gave the following worst
+drops, each at the pins named above.
+
+.. list-table:: worst static drop at each corner, at the workload's power
+   :header-rows: 1
+
+   * - corner
+     - power
+     - VDD
+     - VSS
+   * - slow_1p08V_125C
+     - 49.41 mW
+     - 3.47 mV, 0.321%
+     - 3.69 mV, 0.342%
+   * - typ_1p20V_25C
+     - 59.38 mW
+     - 3.71 mV, 0.310%
+     - 3.96 mV, 0.330%
+   * - fast_1p32V_m40C
+     - 72.67 mW
+     - 4.13 mV, 0.313%
+     - 4.42 mV, 0.335%
+
+The fast corner draws the most current (55 mA a rail), so it bounds the grid's
+drop in millivolts and its current density. As a share of the supply the slow
+corner reads 0.007 points more, because its supply is 18% lower while its
+current is 17% lower.
 
 The specification's limit is 2% at 1.25 times the workload's power, counted
 from the chip's supply to the cells, and the drops of the chip's grid and the
-block's add. The block takes 0.41% of it (VSS), so the chip's grid may drop at
-most 1.59% (19.1 mV) at the taps at 1.25 times the power, 74.0 mW. The east taps
-carry the most current, and the worst drop of both rails lies in the east part
-of the strip.
+block's add. The block takes 0.43% of it at the slow corner and 0.42% at the
+fast corner (VSS), so the chip's grid may drop at most 1.57% at the taps at
+1.25 times the power, 20.7 mV at the fast corner's 1.32 V and 90.8 mW. The east
+taps carry the most current, and the worst drop of both rails lies in the east
+part of the strip.
 
-The current density of every strap and via at 1.25 times the power, against
-the technology's DC limit, is as follows (``make check-current-density`` on
-the currents of the same analysis, PASS). The limit is 70%.
+The current density of every strap and via at 1.25 times the fast corner's
+power, against the technology's DC limit, is as follows (``make
+check-current-density`` on the currents of the same analysis, PASS). The limit
+is 70%.
 
 .. list-table::
    :header-rows: 1
@@ -984,37 +1057,140 @@ the currents of the same analysis, PASS). The limit is 70%.
      - share of the DC limit
      - place, um
    * - Metal1
-     - 0.171 mA/um
-     - 17.1%
-     - 0.44 um rail at (3673.3, 948.78)
+     - 0.184 mA/um
+     - 18.4%
+     - 0.44 um rail at (3674.47, 948.78)
    * - Via1 to Via4
-     - 0.00633 mA a cut
-     - 1.6%
-     - 10 cuts at (1675, 268.38)
+     - 0.00702 mA a cut
+     - 1.8%
+     - 10 cuts at (3925, 937.44)
    * - Metal5
-     - 0.0761 mA/um
-     - 3.8%
+     - 0.0845 mA/um
+     - 4.2%
      - 2 um strap at (2422.57, 673.07)
    * - TopVia1
-     - 0.0683 mA a cut
-     - 4.9%
+     - 0.0759 mA a cut
+     - 5.4%
      - 4 cuts at (2425, 673.07)
    * - TopMetal1
-     - 0.545 mA/um
-     - 3.6%
+     - 0.607 mA/um
+     - 4.0%
      - 4 um strap at (4325, 619.92)
    * - TopVia2
-     - 0.719 mA a cut
-     - 7.2%
+     - 0.799 mA a cut
+     - 8.0%
      - 6 cuts at (4325, 625)
    * - TopMetal2
-     - 1.6 mA/um
-     - 10.0%
+     - 1.78 mA/um
+     - 11.1%
      - 6 um strap at (4325, 625), beside the east VSS tap
 
-The block holds no decoupling cells, because the kit's decap cells break its
-Metal1 rule M1.b, so the chip provides the decoupling. The analysis is static:
-dynamic drop and the slow and fast corners' power were not measured.
+Decoupling
+~~~~~~~~~~
+
+The block holds 127,418 decap cells of the kit (sg13g2_decap_8 and
+sg13g2_decap_4), placed before detailed routing in the rows' free sites, from
+the bins of highest current down, with a share of each free run left for the
+later stages' buffers (BRAGA-IRC specification, Power grid). The capacitance of
+each cell was measured with the circuit simulator and the kit's MOS models on
+the kit's transistor netlist of the cell (35.5 fF for sg13g2_decap_8 and
+17.9 fF for sg13g2_decap_4 at the typical corner, ``make
+check-decap-capacitance``). The east fifth holds the most, since the banks end
+before it and its rows have the most free sites, and its taps carry the most
+current.
+
+.. figure:: decap.png
+   :alt: decap capacitance over the block, densest at the east end, none in the SRAMs
+
+   Decap capacitance at the typical corner in squares of 40 um, white for none
+   to dark green for the most, the SRAMs in grey and the five tap columns
+   marked below (``make decoupling-table``, run 20).
+
+.. generated decoupling, by make decoupling-table from the final layout and sign-off's power checks
+
+.. list-table:: decap cells by fifth of the strip
+   :header-rows: 1
+
+   * - fifth, x in um
+     - taps at x, um
+     - sg13g2_decap_8
+     - sg13g2_decap_4
+     - pF at typ
+     - pF at fast
+   * - 0 to 966
+     - 483.2
+     - 12078
+     - 10836
+     - 623
+     - 647
+   * - 966 to 1933
+     - 1449.6
+     - 10742
+     - 9080
+     - 544
+     - 565
+   * - 1933 to 2899
+     - 2416.1
+     - 10964
+     - 11019
+     - 586
+     - 609
+   * - 2899 to 3866
+     - 3382.5
+     - 11820
+     - 10973
+     - 616
+     - 640
+   * - 3866 to 4832
+     - 4348.9
+     - 22284
+     - 17622
+     - 1106
+     - 1150
+   * - block
+     - all ten
+     - 67888
+     - 59530
+     - 3475
+     - 3611
+
+.. list-table:: supply droop estimate
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - charge a clk_core cycle at fast_1p32V_m40C
+     - 414 pC (72.67 mW, 1.32 V, 7.518 ns)
+   * - decap
+     - 3611 pF
+   * - signal nets, wires and pins
+     - 1954 pF
+   * - less the charge over the supply
+     - 314 pF
+   * - cells' own, estimated
+     - 1641 pF
+   * - droop with the decap
+     - 79 mV (6.0%)
+   * - droop without it
+     - 252 mV (19.1%)
+
+.. end of generated decoupling
+
+The decap adds 287 uW of leakage at the fast corner, 77 uW at the typical and
+19 uW at the slow corner (sign-off's power of each instance). The kit's decap
+leakage is highest at the fast corner's 1.32 V and lowest at the slow corner's
+1.08 V, as its Liberty gives it.
+
+The droop figure is an estimate, since no dynamic analysis was run. It takes
+the whole charge of one clk_core cycle at the fast corner's workload as drawn
+before the chip's grid supplies any, against the decap and the cells' own
+capacitance. The cells' own is the capacitance of the signal nets (wires and
+pins, from the final extraction at the fast corner, ``flow/checks/node_capacitance.tcl``)
+less the charge's share that switches in the cycle (charge over supply), since
+a net that holds its level couples its load to a rail through its driver. The
+clock nets switch in every cycle and are left out, and so are the wells' and
+the SRAM arrays' own capacitance, which would lower the estimate. On these
+terms the decap takes the droop from about 19% of the supply to about 6%.
 
 Routing over the block
 ----------------------
@@ -1031,8 +1207,8 @@ Metal5 wiring. A chip strap may meet the block's straps only at the taps.
 Fill and density
 ----------------
 
-The block carries fill cells in its rows but no metal or active fill. Fill
-is left to the chip, and sign-off's DRC of the block ran the kit's main rules
+The block carries decap and fill cells in its rows but no metal or active
+fill. Fill is left to the chip, and sign-off's DRC of the block ran the kit's main rules
 without the density rules or the extra rules. The chip's fill must keep out of
 the block's pins and their openings in the abstract.
 
@@ -1051,7 +1227,7 @@ and chain 7 the ``clk_cfg`` registers, so a load takes 2,240 shift cycles,
 89.6 us at 25 MHz. For capture ``scan_en`` goes to 0 with ``test_mode`` still
 1; every clock gate then follows its functional enable.
 
-.. list-table:: chain lengths (the stitch stage of run 19, and ``flow/checks/scan_chains.py`` on its final netlist)
+.. list-table:: chain lengths (the stitch stage of run 20, and ``flow/checks/scan_chains.py`` on its final netlist)
    :header-rows: 1
 
    * - chain
@@ -1067,9 +1243,9 @@ and chain 7 the ``clk_cfg`` registers, so a load takes 2,240 shift cycles,
 Shift is timed in the shift mode at every corner. Capture is not timed as a
 mode of its own. Its paths are those of func at a longer period, apart from the
 reset pins, which the shift mode times. The project's scan-shift simulation
-(``make check-scan-shift``) shifted every chain of the final netlist of run 19
+(``make check-scan-shift``) shifted every chain of the final netlist of run 20
 and compared 256 bits of each clk_core chain and 2,415 of the clk_cfg chain
-(runs, record 013).
+(runs, record 014).
 
 BIST
 ~~~~
@@ -1085,8 +1261,8 @@ register port.
 3. It runs March C- on the 14 SRAMs in turn, tbuf0 to tbuf3, cov0 to cov7,
    sbuf0 and sbuf1, at 133 MHz. From the last output beat to the return of
    ``smp_ready`` this took 35,971 ``clk_core`` cycles (270 us) in the
-   testbench's bist run, on the RTL in the bench check of run 19's sign-off
-   with --record and on the final netlist of run 19 (``make
+   testbench's bist run, on the RTL in the bench check of run 20's sign-off
+   with --record and on the final netlist of run 20 (``make
    check-bist-netlist``).
 4. Poll BIST_STATUS until ``done`` (bit 0) is 1. A good block reads
    0x00000003 (``done`` and ``pass``), and STATUS.bist_active is back at 0.
@@ -1114,15 +1290,15 @@ started again. The testbench starts BIST from every beat position of a tile and
 through a core reset, and expects 0x00000003 each time.
 
 The probe bench plants a stuck bit in one macro at a time and removes it once
-``done`` is read. Its BIST runs on the final netlist of run 19 (``make
-check-bist-netlist`` with the scripts of commit 32ccb28, runs bist, bistfault and bistdrain,
-each BENCH PASS) gave the values below. Each has ``done`` set, ``pass`` clear
+``done`` is read. Its BIST runs on the final netlist of run 20 (``make
+check-bist-netlist`` with the scripts of commit a86187a, runs bist, bistfault and bistdrain,
+each passing) gave the values below. Each has ``done`` set, ``pass`` clear
 and the faulty macro's fail bit alone, as the table above gives them. The runs
 bist and bistdrain read 0x00000003 after 35,971 cycles. The fail values of the
 other ten macros follow from the BRAGA-IRC interface, BIST, and have not been
 shown by simulation.
 
-.. list-table:: bistfault on the final netlist of run 19
+.. list-table:: bistfault on the final netlist of run 20
    :header-rows: 1
 
    * - fault
@@ -1151,14 +1327,14 @@ Runs at each corner
      - slow
      - typ
      - fast
-   * - sign-off worst setup slack, every mode (run 19's sign-off with --record)
-     - +0.126 ns
-     - +1.972 ns
+   * - sign-off worst setup slack, every mode (run 20's sign-off with --record)
+     - +0.149 ns
+     - +1.970 ns
      - +2.809 ns
    * - sign-off worst hold slack, every mode (the same run)
      - +0.213 ns
-     - +0.118 ns
-     - +0.054 ns
+     - +0.113 ns
+     - +0.048 ns
    * - timing models, func and shift
      - made
      - made
@@ -1172,14 +1348,18 @@ Runs at each corner
      - run, flow extraction
      - run, flow extraction, capacitance x0.88
    * - power at the workload
-     - not run
-     - run
-     - not run
-   * - static drop and current density
-     - not run
+     - run (``make power-corners``)
+     - run (``make power-corners``)
+     - run (signed configuration)
+   * - static drop
+     - run (``make power-corners``)
+     - run (``make power-corners``)
      - run, and scaled to 1.25 times
+   * - current density
      - not run
+     - not run
+     - run at 1.25 times, the corner of highest power
    * - dynamic drop
-     - not run
+     - not run (estimate only, see Power)
      - not run
      - not run

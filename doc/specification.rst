@@ -1399,7 +1399,55 @@ strap and via.
      -
 
 A project script reads the analysis' current files and checks every strap and
-via against these limits.
+via against these limits. The workload's power is highest at the fast corner
+(1.32 V), so the drop analysis and this check run there.
+
+Decoupling
+~~~~~~~~~~
+
+At the workload the block draws about 370 pC from the supply in each clk_core
+cycle at the typical corner, most of it soon after the clock edge. Holding one
+cycle's charge within 5% of the supply (60 mV) by decap alone takes 6.2 nF.
+The rows' free sites hold about 3.5 nF once room is kept for the later stages,
+so the decap stage fills every part of the strip that has room. The chip's own
+decoupling lies beyond the taps, and the cells' own capacitance adds to the
+decap (BRAGA-IRC integration notes, Power).
+
+The decap stage runs after global routing and before detailed routing. The kit
+has sg13g2_decap_8 (7 sites) and sg13g2_decap_4 (4 sites). The router then keeps
+its Metal1 clear of their supply shapes, whereas decap cells dropped into a
+routed block break the kit's Metal1 spacing rule M1.b. The strip is divided into
+bins of 40 by 40 um, ranked by the timer's power of the cells within one bin of
+them, and filled from the highest current down until the target or the last bin
+is reached. A bank's power is spread over the bins round it, so its current
+also draws decap to the rows beside it. In each run of free sites the stage
+places the mix of the two cells that gives the most capacitance in 85% of the
+run, and leaves the rest free, split between the run's two ends.
+
+No decap is placed in the following places:
+
+- the last 15% of each free run, so that the antenna diodes, hold and repair
+  buffers, the balancing and trim stages' resized and added buffers and any
+  ECO cell find room beside the cells they serve
+- within 2 um of a clock tree buffer or clock gate, in its row and the rows
+  above and below, because the balancing and trim stages resize these cells
+  and add buffers after them
+- the blockages of the floorplan (the back-to-back gap between the bank rows,
+  and the bank gaps' mouths, where the long routes take their repair buffers)
+
+The decap cells are placed as fixed cells, so that later legalization moves
+only the cells that it adds or resizes. Where the balancing and trim stages
+resize or add a clock buffer, the decap cells within twice its width, in its
+row and the rows beside, are removed before it is legalized, because the
+buffer could otherwise be moved far from its net. A removed decap cell leaves
+no wire to mend. Plain fill takes what is left after the last routing stage.
+
+Each cell's capacitance was measured with the circuit simulator and the kit's
+MOS models, from the kit's transistor netlist of the cell, biased at the
+corner's supply: 35.5 fF for sg13g2_decap_8 and 17.9 fF for sg13g2_decap_4 at
+the typical corner, 33.8 and 17.1 fF at the slow corner, and 36.9 and 18.6 fF
+at the fast corner. The same run gives the leakage, which agrees with the
+Liberty's within 2%.
 
 Clock tree
 ----------

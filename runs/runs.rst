@@ -209,3 +209,13 @@ standard-cell area of the netlist named in the stage column, macros aside.
      - 0 (KLayout main rules)
      - 114,522 placed
      - 013_clock_trim_and_release.rst
+   * - 20
+     - a86187a
+     - whole sign-off and release, SIGNOFF PASS; decap stage (127,418 cells, 3.48 nF), power and drop at fast, skew 0.142 (max RC); clean clone same final DEF
+     - +0.149 (sign-off, slow)
+     - 0
+     - +0.048 (sign-off, fast)
+     - none after detailed route
+     - 0 (KLayout main rules)
+     - 114,455 placed, 127,418 decap
+     - 014_decap_and_power_corners.rst
