@@ -1413,20 +1413,21 @@ so the decap stage fills every part of the strip that has room. The chip's own
 decoupling lies beyond the taps, and the cells' own capacitance adds to the
 decap (BRAGA-IRC integration notes, Power).
 
-The decap stage runs after global routing and before detailed routing. The kit
-has sg13g2_decap_8 (7 sites) and sg13g2_decap_4 (4 sites). The router then keeps
-its Metal1 clear of their supply shapes, whereas decap cells dropped into a
-routed block break the kit's Metal1 spacing rule M1.b. The strip is divided into
-bins of 40 by 40 um, ranked by the timer's power of the cells within one bin of
-them, and filled from the highest current down until the target or the last bin
-is reached. A bank's power is spread over the bins round it, so its current
+The decap stage runs after global routing and before detailed routing, so
+that the router keeps its Metal1 clear of the cells' supply shapes. Decap cells
+dropped into a routed block break the kit's Metal1 spacing rule M1.b. The kit
+has sg13g2_decap_8 (7 sites) and sg13g2_decap_4 (4 sites). The strip is divided
+into bins of 40 by 40 um, ranked by the timer's power of the cells within one
+bin of them, and filled from the highest current down until the target or the
+last bin is reached. With the present room every bin is filled, so the order
+decides nothing yet. A bank's power is spread over the bins round it, so its current
 also draws decap to the rows beside it. In each run of free sites the stage
 places the mix of the two cells that gives the most capacitance in 85% of the
 run, and leaves the rest free, split between the run's two ends.
 
 No decap is placed in the following places:
 
-- the last 15% of each free run, so that the antenna diodes, hold and repair
+- 15% of each free run, split between its ends, so that the antenna diodes, hold and repair
   buffers, the balancing and trim stages' resized and added buffers and any
   ECO cell find room beside the cells they serve
 - within 2 um of a clock tree buffer or clock gate, in its row and the rows

@@ -239,7 +239,11 @@ A clean clone of commit a86187a, with ``../shared`` beside it and an empty build
 ``trim`` and final DEF as the working folder (final e9a2788a). In that clone, brought to commit
 eaed61f (scripts for the pictures only), ``make handoff check-timing-model`` built every view, the
 manifest naming eaed61f, and the timing model check passed (largest clocked difference +0.025 ns
-at ``scan_in*`` setup). ``make signoff`` was then run in the clone from its built layout.
+at ``scan_in*`` setup). ``make signoff`` was then run in the clone on its built layout and ended
+without an error: sign-off with --record gave SIGNOFF PASS (30 passed, lock included) and a
+``runs/signoff.csv`` identical to the one committed from the working folder, every project
+script and each ``-fails`` target behaved as above, and ``make power-corners`` gave 49.405 mW at
+slow and 59.385 mW at typical, as in the working folder.
 
 A worktree of commit 35b0aff (release 1.0) with an empty build folder ran ``make final`` on this
 machine and rebuilt run 19's final DEF (checksum e405fc20), with the trim stage's log as in record
