@@ -338,6 +338,21 @@ Format
    * - 255
      - SINR of 43.75 dB or more
 
+A tile is without history when its covariance record is the tile's own
+estimate alone: the first tile of each sector and index after a core reset, a
+BIST run or a history clear, the next tile of a sector and index after one
+whose covariance record was limited by the estimator, and every tile whose
+sampled ``k`` is 0. From release 1.2 each code c of such a tile other than 0 is
+replaced by c - d, held to 0 to 255, with d the FIRST field for a paired or
+an unpaired tile. A code of 0 stays 0. The soft symbols, and the choice with
+feedback on between the cancelled output and the unbiased estimate, are the
+same as without the drop. The fields are set with LOAD, as the BRAGA-IRC
+specification, Scales, gives them for a LOAD of once and twice the noise
+variance, so that the first slot's codes state its measured SINR within 1 dB
+on average. With FIRST at 0 the codes are release 1.1's. Release 1.1 reads
+FIRST as 0 and ignores writes to it. A core reset clears FIRST with every
+other register, so it is written with LOAD before ``CTRL.enable``.
+
 The combining is unbiased for the estimated channel with feedback on or off,
 so a constellation point lands at its nominal level apart from estimation
 error, and the code is the SINR of the symbol that the word holds. The code
@@ -460,6 +475,11 @@ changes on a read.
      - RW
      - 0x00000008
      - noise variance, the diagonal load
+   * - 0x001C
+     - FIRST
+     - RW
+     - 0x00000000
+     - reliability drop of tiles without history, from release 1.2
    * - 0x1000 + 4 (256 s + t)
      - TABLE
      - RW
@@ -559,6 +579,17 @@ The STATUS reset value is the value read after a reset, in which
        for values from the noise variance to twice it, and a lower value makes
        them overstate the SINR, most in the first slot after a clean history
        and at ``k`` = 0. Sampled at a tile's beat 0.
+   * - FIRST
+     - [5:0]
+     - 0
+     - ``drop_paired``, two's complement, in reliability codes (0.25 dB
+       each). Taken off each reliability code of a paired tile without
+       history (see Reliability codes), so a negative value raises the codes.
+       Read when the solver starts the tile (see Concurrent requests).
+   * -
+     - [13:8]
+     - 0
+     - ``drop_unpaired``, the same for an unpaired tile
    * - TABLE
      - [0]
      - 0
@@ -587,7 +618,8 @@ accepted tile has left the symbol port, BIST runs March C- on each of the 14
 macros in turn through its BIST port at 133 MHz. It then sets ``done``, sets
 ``pass`` if no fail bit is set, clears ``bist_active`` and clears all
 covariance valid bits, so that the first tile of each (sector, index) after
-BIST takes R_new alone. ``smp_ready`` then returns if ``CTRL.enable`` is 1.
+BIST takes R_new alone and is without history, so it takes the FIRST drop.
+``smp_ready`` then returns if ``CTRL.enable`` is 1.
 Register accesses are served normally during BIST. A core reset during BIST
 ends it with BIST_STATUS at 0.
 
@@ -718,6 +750,16 @@ resource, or says that their order is free.
        tile whose beat 0 is accepted after ``cfg_ack`` uses the new one. For a
        tile in between either is possible, but in input order, once one tile
        has the new value every later tile has it.
+   * - FIRST written while tiles are in flight
+     - FIRST is read when the solver starts a tile, not at beat 0. Every
+       tile whose beat 0 is accepted after ``cfg_ack`` uses the new value,
+       and every tile whose first output beat has left before ``cfg_req``
+       rises uses the old one. For a tile in between either is possible, but
+       in input order, once one tile has the new value every later tile has
+       it. A tile may therefore take an old LOAD with a new FIRST, or the
+       reverse, when both are changed under traffic. To change both for a
+       known tile, write ``CTRL.enable`` 0, wait for ``STATUS.busy`` 0, write
+       LOAD and FIRST, and write ``CTRL.enable`` 1.
    * - a CTRL write in the middle of a tile
      - The open tile completes with the ``k`` and ``fb_en`` sampled at its
        beat 0, and an ``enable`` of 0 takes effect at the boundary after it.
@@ -733,6 +775,8 @@ resource, or says that their order is free.
        each (sector, index) takes R_new alone, and later ones smooth against
        it). Every tile whose beat 0 is accepted after ``cfg_ack`` lies after
        the point. Clears requested before one is applied merge into one.
+       The same point decides which tiles are without history and take the
+       FIRST drop.
    * - a BIST start under traffic
      - The open tile is accepted in full and processed normally, then
        ``smp_ready`` falls. BIST starts after the last accepted tile has left
@@ -783,6 +827,6 @@ resource, or says that their order is free.
 In every case of a clk_cfg reset during a transfer, at most one access is
 made, only at the request's own address and with its own data. A master that
 did not see the acknowledge can repeat the transfer after the reset. A repeated
-read or table, CTRL, LOAD or BIST_CTRL write has the same effect as one, while
+read or table, CTRL, LOAD, FIRST or BIST_CTRL write has the same effect as one, while
 a repeated ERRORS clear or history clear also clears what was counted or
 stored in between.

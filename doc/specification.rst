@@ -217,11 +217,27 @@ need one on every bit. The next tile's read starts only after this write, so
 two tiles with the same sector and index see each other's update. A pending history clear is
 applied in the gap between one tile's write and the next tile's read.
 
+The store also tells the solver whether the tile's record has history. A tile
+is without history when its record is R_new alone: its valid bit was clear,
+its stored record carried the mark, or its k is 0. That covers the first slot
+after a core reset, a BIST run or a history clear, the tile after a limited
+one of the same sector and index, and every tile at k = 0. The band that
+smooths the tile decides the flag from the same signals that switch its
+smoothing off.
+
 The store is split by sector. The half for sector 0 sits in band A beside
 banks 0 to 3 and the half for sector 1 in band B beside banks 4 to 7. The
-link from band A to band B is 48 bits a beat, registered at both ends, and
+link from band A to band B is 49 bits a beat, registered at both ends, and
 crosses a bank gap. Every tile crosses it once, as 11 beats that carry the
-descriptor and clear flag, the channel estimates and the covariance record. A
+descriptor and clear flag, the channel estimates and the covariance record in
+bits 0 to 47. Bit 48 carries a sector 0 tile's history flag on beats 6 to 10,
+once the banks' read data is in the wrappers' registers, and band B takes it
+with the last beat. Band A writes the record back only after the last beat,
+and a pending history clear acts at the next tile's start, so the flag reads
+the valid bit as the tile's start sampled it and the mark that the tile
+itself read. The extra bit takes one more of the bank gap's north to south
+tracks (see Gaps and pins). Band B decides a sector 1 tile's flag itself, and holds
+either with the record until the solver takes it. A
 sector 0 tile is smoothed in band A before it crosses and a sector 1 tile in
 band B as its beats arrive, so the record is valid for the solver, in band B,
 13 cycles after the estimator's output for either sector. Data REs reach the lanes over a second 48-bit
@@ -583,8 +599,38 @@ workload. The register takes 0 to 65535, and 0 acts as 1.
 Even at the noise variance the first slot's reliabilities are 4.3 dB (feedback
 off) and 4.7 dB (on) high, because two residuals give a poor estimate of the
 interference (with a QPSK interferer, neither residual holds it in one tile of
-16). A decoder should therefore weight the first slot after a clean history
-below the others.
+16). An unpaired tile's record has three residuals, and its first slot reads
+about 1.0 dB high at a LOAD of 39 and 1.5 dB low at 78. From release 1.2 the
+FIRST register corrects the codes of tiles without history (see First slot).
+The overstatement follows the ratio of LOAD to the noise variance, so FIRST
+is set with LOAD as follows.
+
+.. list-table:: FIRST against LOAD over the noise variance
+   :header-rows: 1
+
+   * - LOAD
+     - ``drop_paired``
+     - ``drop_unpaired``
+     - FIRST
+   * - the noise variance (39 in the workload)
+     - 18 (4.5 dB)
+     - 4 (1.0 dB)
+     - 0x00000412
+   * - twice the noise variance (78)
+     - 8 (2.0 dB)
+     - -6 (-1.5 dB)
+     - 0x00003A08
+
+With these settings the first slot's reported SINR, 1 / mean(1 / SINR) of
+its codes, lies within 1 dB of the SINR measured against the sent symbols
+for paired and unpaired tiles and either feedback setting, on average over
+64 first slots of the workload's channel (see Model figures). A single first
+slot of 420 tiles scatters about that mean by 0.4 dB (one standard
+deviation). Each field falls by about 10 codes when LOAD doubles against the
+noise, so holding 1 dB needs the noise variance known within about 24%. The
+settings were measured with the workload's interference (a QPSK interferer
+14 dB above the noise), and the drop needed depends on how much of the
+interference two residuals miss.
 
 Reciprocal square root
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -865,6 +911,37 @@ A coefficient set holds the factor, the reciprocals, w0 and w1, g01, the
 combining mantissas and shifts, the inverse norms, both pairs of reliabilities
 and both cancel flags.
 
+First slot
+~~~~~~~~~~
+
+A tile without history (see Covariance store) whitens with a record of two
+residuals (three when unpaired) and LOAD, so its codes overstate the SINR
+(see Scales). From release 1.2 the solver corrects them by a drop d, in
+codes, which the FIRST register gives for paired and unpaired tiles
+(``drop_paired`` and ``drop_unpaired``, two's complement, -32 to 31). At step 0
+of a tile it loads ``tile_drop`` with the field that matches the tile's
+paired bit when the tile is without history, and with 0 otherwise. Each of
+the four codes c then enters the coefficient set as 0 when c is 0, and as
+``min(max(c - tile_drop, 0), 255)`` otherwise. A positive drop lowers the
+codes, and a negative one raises them, which unpaired tiles need at a LOAD of
+twice the noise (see Scales).
+
+The cancel flags and the decision-error lookup read the codes before the
+drop. The cancel decision and every soft symbol are therefore exactly those
+of release 1.1, and only the reliability byte of a tile without history
+changes. With the drop taken first, two codes at or below it would both read
+0 and cancel a user whose cancelled output is the worse one. The
+decision-error lookup takes the other user's code of the same tile, which is
+overstated by about as much as the user's own, and the drop is set on the
+final code that the lookup helps to form.
+
+A code of 0 stays 0, so it keeps its meaning (-20 dB or less, or no
+estimate), and a lowered code that would pass below 0 is held at 0. An
+unusable user keeps its word of 0. Tiles with history get the codes of
+release 1.1 exactly, and so does every tile while FIRST is 0, its reset
+value. FIRST is read when the solver starts the tile, not at beat 0 (see the
+BRAGA-IRC interface, Concurrent requests).
+
 Gain and accuracy
 ~~~~~~~~~~~~~~~~~
 
@@ -892,7 +969,8 @@ to 1.32 dB high, where the covariance's own estimation error adds, and three
 of them miss the 1 dB that the study requires (see Model figures). The offset
 is much the same with either setting and at every correlation of the two
 users, so the feedback-on code does follow the other user's wrong decisions.
-In the first slot the reliabilities are still about 4.5 dB high (see Scales).
+In the first slot the reliabilities are about 4.5 dB high before the drop of
+release 1.2 (see Scales and First slot).
 
 Lane
 ~~~~
@@ -1301,6 +1379,8 @@ Bank gaps are 40 um, with 20 um halos and soft blockages at the channel
 mouths. A gap has about 99 usable north to south tracks on Metal2 and Metal4
 together, so each crossing is at most 48 bits
 with a register stage at each end, and a 96-bit data RE crosses in two beats.
+From release 1.2 the covariance link has a 49th bit (see Covariance store),
+which leaves 2 of the 99 tracks.
 clk_core and rst_core_n enter in the middle of the sample pin gap, not at the
 centre of the north edge, which lies over tbuf1. The north gap holds 112
 pins (with clk_core and rst_core_n), the south gap 78 and the west edge 103. The first and second runs judge
@@ -1488,6 +1568,112 @@ latest: it resizes a cell with at most 64 sinks below it, or adds a buffer
 after one on the paths to the earliest sinks, where every size of the cells
 there would make them earlier still. Only short nets are routed again, so the
 trunks keep their wires.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 corrects the reliabilities of tiles whose covariance record has
+no history (see First slot). It is made as a functional ECO on the
+routed database of release 1.1, so that the frozen layout keeps its timing,
+clock tree and sign-off, and only the cones of the changed registers are
+touched. The RTL and the scripts of release 1.1 stay as they are, and
+``make`` still rebuilds its final database exactly.
+
+RTL patch
+~~~~~~~~~
+
+The RTL, testbench and model changes are patches in ``eco/``, which the build
+applies to a copy of the sources in ``build/eco/src``. The copy's synthesis,
+with release 1.1's script and settings, gives the netlist against which the
+ECO's netlist is proved equivalent.
+
+.. list-table:: flip-flops added by the patch
+   :header-rows: 1
+   :widths: 22 10 34 34
+
+   * - unit and register
+     - bits
+     - contents
+     - clock branch
+   * - ``irc_regs``, FIRST
+     - 12
+     - ``drop_paired`` and ``drop_unpaired``, reset 0
+     - ``clk_core`` with a plain enable, an exception to the rule of Scan
+       and clock gating, so that the ECO adds no clock gate
+   * - ``irc_cov_band_a``, link bit 48
+     - 1
+     - the sector 0 tile's flag, beats 6 to 10
+     - band A's link gate (``u_link_gate``)
+   * - ``irc_cov_band_b``, link bit 48
+     - 1
+     - the flag as band B receives it
+     - band B's link gate (``u_link_gate``)
+   * - ``irc_cov_band_b``, ``cs_fresh``
+     - 1
+     - the tile's flag, held with the record until the solver takes it
+     - the gate of record beat 10
+   * - ``irc_solver``, ``in_fresh``
+     - 1
+     - the flag in the solver's input register set
+     - the input set's gate
+   * - ``irc_solver``, ``tile_drop``
+     - 6
+     - the tile's drop, the FIRST field of its kind when the tile is without
+       history and 0 otherwise, loaded at step 0
+     - ``clk_core`` with a plain enable, as ``tile_fault``
+
+The drop itself is combinational between the reliability unit's code
+registers and the coefficient set's outputs, on each of the four codes, after
+the cancel flags have been formed. The three
+lanes copy the coefficient set unchanged, so their code registers receive a
+new fan-in cone and no new register.
+
+Netlist patch
+~~~~~~~~~~~~~
+
+No tool computes a functional patch, so the ECO script builds it from the two
+netlists. The equivalence checker compares release 1.1's final netlist with
+the patched RTL and lists the registers that differ. For each of these, and
+for each new register, the fan-in cone of the patched synthesis is copied
+into the routed database as far as registers, ports and macro pins, which
+keep their names in both netlists. The old cone's gates that then drive
+nothing are removed. New flip-flops become scan flip-flops, are stitched into
+the chain of the nearest flip-flop of their clock domain, and take their clock
+from the leaf net of the nearest flip-flop that the same clock gate drives, so
+the tree gains sinks and no buffer. A leaf takes a new flip-flop only while
+it has fewer than 8 sinks, the library's fanout limit (see Clock tree). The
+chains stay within the 10% balance (see Scan and clock gating).
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+Each new cell is placed at the centre of the pins that it connects. Where
+no free site lies beside that point, the decap cells nearest to it are
+removed to make room, and every start cell is held in place while the new
+cells are legalized. The decap removed (count and capacitance) is given in
+the run record. The touched nets lose their wires and are routed again by incremental
+global and detailed routing, then antenna repair and fill follow, as in the
+flow's last stages.
+
+Timing repair after the patch reads sign-off's extracted parasitics of each
+corner, from a sign-off timing run on the patched layout, so that the margin
+that it leaves is the one that sign-off reads. Release 1.1's fast-corner hold
+of +0.048 ns came from a repair to 0.05 ns on the nominal extraction. Setup
+and hold after the ECO are at least release 1.1's, or the loss is explained
+from the paths in the run record.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+The ECO has its own sign-off configuration with the same limits as release
+1.1 and a frozen table that starts from release 1.1's final database: ports,
+pins, pin order, outline, the clock tree and the placement of every start
+cell are kept. The removed decap cells, the removed gates and the new
+flip-flops are listed as exceptions with their reason. The added gates,
+repair buffers, antenna diodes and fill are new cells and move no start
+cell, and timing repair resizes no start cell. Its own goals are the cells added, no start
+cell moved, the nets rerouted, and the first slot's mean reliability error in
+dB, which the testbench prints from the firstslot run.
 
 Verification
 ------------
