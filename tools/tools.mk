@@ -30,12 +30,14 @@ layout_image = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_init -no_splash -lo
 # the checker refuses inputs in its own folder and paths through links, so it runs in the
 # real folder with its inputs one level below; where the reference holds an x, that x
 # may take any value
+EQUIVALENCE_HINTS ?= $(dir $(NETLIST))stages
+EQUIVALENCE_BUDGET ?= 1200
 $(BUILD)/equivalence_%/pass: $(BUILD)/%.v $(NETLIST) tools/remove_port.py
 	rm -rf $(@D) && mkdir -p $(@D)/in
 	$(SYNTHESIS) ref --top $(TOP) $(addprefix -I ,$(RTL_INC)) $(addprefix --lib ,$(LIBS_SLOW)) \
 		--remove-port scan_out --findings $(@D)/in/ref.found -o $(@D)/in/ref.v $(RTL_FILES) > $(@D)/ref.log 2>&1
 	python3 tools/remove_port.py $< $(@D)/in/net.v scan_out
-	cp -r $(dir $(NETLIST))stages $(@D)/in/stages
+	index=0; for hints in $(EQUIVALENCE_HINTS); do cp -r $$hints $(@D)/in/stages_$$index; index=$$((index + 1)); done
 	printf '%s\n' \
 		"input_paths:" \
 		"  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -49,14 +51,41 @@ $(BUILD)/equivalence_%/pass: $(BUILD)/%.v $(NETLIST) tools/remove_port.py
 		"clock: [clk_core, clk_cfg]" \
 		"control_rule: off" \
 		"constants: {scan_en: 0}" \
-		"hints: ['in/stages']" \
+		"hints: [$$(cd $(@D) && ls -d in/stages_* | sed "s/.*/'&'/" | paste -sd, | sed 's/,/, /g')]" \
 		"threads: $(THREADS)" \
-		"budget_wall_s: 1200" \
+		"budget_wall_s: $(EQUIVALENCE_BUDGET)" \
 		"report_json: report.json" \
 		"log_file: eqcheck.log" > $(@D)/job.yaml
 	cd "$$(realpath $(@D))" && /usr/bin/time -f "eqcheck %e s %M kB" -o time.txt \
 		$(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; cat time.txt; \
 		test $$status -eq 0 && touch pass
+
+# points where a layout netlist differs from a synthesis netlist, with registers paired by name
+# (clock gate copies taken as their originals) and scan held off: DIR/points/in/golden.v and
+# candidate.v give DIR/points/report.json. Differing points end the check without a verdict, so
+# only a missing report fails here; the report's reader judges the rest
+%points/report.json: %points/in/golden.v %points/in/candidate.v
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/golden.v']" \
+		"  - ['in/candidate.v']" \
+		"verilog_design1_top: $(TOP)" \
+		"verilog_design2_top: $(TOP)" \
+		"liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(LIBS_SLOW),'$(lib)'))]" \
+		"registers: paired" \
+		"cloned_gates: allow" \
+		"clock: [clk_core, clk_cfg]" \
+		"control_rule: off" \
+		"constants: {scan_en: 0}" \
+		"search: points" \
+		"max_reported_differences: 5000" \
+		"threads: $(THREADS)" \
+		"budget_wall_s: 1200" \
+		"report_json: report.json" \
+		"log_file: eqcheck.log" > $(@D)/job.yaml
+	rm -f $@
+	cd "$$(realpath $(@D))" && /usr/bin/time -f "eqcheck %e s %M kB" -o time.txt \
+		$(EQUIVALENCE) --config job.yaml > run.log 2>&1; tail -2 run.log | cut -c1-400; cat time.txt; test -s report.json
 
 # trial synthesis of each legal lane count, for the sizing record
 LANE_COUNTS := 2 3 4
