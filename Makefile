@@ -16,6 +16,7 @@ include tools/tools.mk
 include mk/backend.mk
 include mk/handoff.mk
 include mk/model.mk
+include mk/eco.mk
 
 .PHONY: help
 help:
@@ -33,6 +34,8 @@ help:
 	@echo "check-timing-model   the timing models against the block at each port group, mode and corner"
 	@echo "power-corners        sign-off's power and drop at the two corners that the signed configuration leaves out"
 	@echo "integration-tables   the integration notes' pin, timing model, power and decap tables and drop maps (SIGNOFF_BUILD=)"
+	@echo "eco-src eco-synth eco-points eco-patch eco-timing eco-repair eco-final   release 1.2's functional ECO in build/eco"
+	@echo "eco-equivalence eco-signoff   the ECO's netlist against the patched synthesis, and sign-off of the ECO's layout"
 
 .PHONY: synth
 synth: $(NETLIST)
@@ -110,7 +113,7 @@ signoff: $(BUILD)/final.def $(BUILD)/final.gds
 	exit $$status
 
 # CI: every step runs, and the last line counts them
-CI_STEPS := function probe-bench detail equivalence early check check-fails
+CI_STEPS := function probe-bench detail equivalence early check check-fails eco-model-check eco-bench
 .PHONY: ci
 ci:
 	@mkdir -p $(BUILD)/logs; passed=0; failed=0; \
