@@ -888,14 +888,15 @@ def main():
         extra[chosen] += 1
         return chosen
 
-    def nearest_with_room(candidates, point, pin):
+    def nearest_with_room(candidates, point, pin, most_new=None):
         ranked = []
         for other in candidates:
             if other in places:
                 x, y = centre(other)
                 ranked.append((math.hypot(x - point[0], y - point[1]), other))
         for distance, other in sorted(ranked):
-            if fanout(routed.instances[other][1][pin]) < args.max_fanout:
+            net = routed.instances[other][1][pin]
+            if fanout(net) < args.max_fanout and (most_new is None or extra[net] < most_new):
                 return distance, other
         return None
 
@@ -923,7 +924,9 @@ def main():
     pinned = {}
     for name in new_flops:
         net = patched.instances[name][1]["CLK"]
-        found = nearest_with_room(by_pin_net.get(("CLK", net), []), position[name], "CLK")
+        # one new register a leaf: six of FIRST's bits on one leaf made it the latest of the tree
+        # and took the skew at the slow corner from 142 to 155 ps
+        found = nearest_with_room(by_pin_net.get(("CLK", net), []), position[name], "CLK", most_new=1)
         if found is None:
             sys.exit(f"eco_patch: no clock leaf with room for {name} on its clock net {net}")
         distance, sibling = found

@@ -75,7 +75,7 @@ if {![llength $added] && ![llength $resized]} {
     puts "eco_timing: nothing missed, the patched layout passes unchanged"
     global_route -end_incremental
     finish_stage $to {}
-    return
+    exit
 }
 
 set targets [dict create]
