@@ -104,12 +104,16 @@ early: $(BUILD)/detail.def
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
-# the whole sign-off on the final layout, then the project's own checks on it
+# the whole sign-off on release 1.1's final layout and the project's own checks on it, then the
+# ECO of release 1.2 on that layout, its sign-off and the same checks on the ECO's layout
 .PHONY: signoff
 signoff: $(BUILD)/final.def $(BUILD)/final.gds
 	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) --record || status=1; \
 	$(MAKE) --no-print-directory check check-backend check-backend-fails check-bist-netlist || status=1; \
 	$(MAKE) --no-print-directory power-corners || status=1; \
+	$(MAKE) --no-print-directory eco-final || status=1; \
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --record || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # CI: every step runs, and the last line counts them

@@ -9,7 +9,9 @@ revised plan gave DR-17 to DR-21. DR-22 records a change of the architecture
 made after the first synthesis, with the argument that it keeps the function
 and the runs that cover it. A third reading, of the arithmetic of the solver
 and the reliabilities, gave DR-23 to DR-29, and the arithmetic was changed for
-them.
+them. A fourth reading, of the plan of release 1.2 (the FIRST register, the
+history flag and the ECO on release 1.1's routed database), gave DR-30 to
+DR-42 before the patch was written.
 
 Severity S marks a fault that breaks function or a sign-off target, and minor
 marks one that costs margin or leaves a gap in a budget. Testbench runs are
@@ -344,9 +346,20 @@ commit 2ecc55e.
        and they come within 0.2 dB of the measured SINR on average. The first
        slot's reliabilities remain high, by 4.3 dB (feedback off) and 4.7 dB
        (on) at LOAD 39 and by 10.4 and 12.6 dB at LOAD 8. That overstatement
-       stands as a stated limit.
+       stood as a stated limit in release 1.1. Release 1.2 corrects it: the
+       codes of a tile without history take a signed drop from the FIRST
+       register, one field for paired and one for unpaired tiles, after the
+       cancel decision, so symbols are unchanged. At the specification's
+       settings the first slot's reported SINR lies within 0.23 dB of the
+       measured one at LOAD 39 and 78, paired and unpaired, with either
+       feedback setting, over 64 first slots (DR-30 to DR-35 give its
+       limits).
      - Model study, first slot by LOAD (1, 8, 39, 78) and groups after the
-       first slot.
+       first slot. Release 1.2: the patched model's study of the first slot
+       after the drop; runs ``firstslot`` (the first slot's error, printed
+       as a figure that the ECO's sign-off bounds at 1 dB) and ``cases``
+       (freshmix, clearfresh, firstwindow, freshafter) on the patched
+       copy.
    * - DR-27
      - The linear reliability code lost the low-SINR range. On an unpaired
        tile at g00 = 13 (-0.9 dB) feedback on read 0 and off read 1, and
@@ -387,3 +400,122 @@ commit 2ecc55e.
        and nobody is cancelled against it.
      - Run ``cases``: directed case, tiles with den0 = -5,007, with
        den0 = 124 (shift negative) and with g11 = 0, both settings.
+   * - DR-30
+     - The FIRST settings were given for a LOAD of 39 and 78 alone. The
+       overstatement follows LOAD over the noise variance, so with noise of
+       35 LSB RMS (variance 19) a LOAD of 39 is twice the noise, and the
+       paired drop of 18 codes leaves the codes about 2.6 dB low. The drop
+       also depends on the interference that two residuals miss.
+     - S
+     - The specification's table gives FIRST against LOAD over the noise
+       variance, states that the noise must be known within about 24%, and
+       states the interference of the study as the limit of validity. The
+       claim that a decoder can weight every tile by its code alone was
+       removed. With no interferer the paired first slot reads 4.4 to
+       4.8 dB low after the drop, and with one 6 dB weaker 1.0 to 1.4 dB
+       low; both are listed as limits.
+     - Model study on the patched model: first slot after the drop at LOAD
+       39 and 78, and the two validity points.
+   * - DR-31
+     - The ECO hangs each new flip-flop on the leaf of the nearest
+       flip-flop. The 12 FIRST flip-flops share one nearest neighbour, so
+       that leaf would reach 13 sinks against the library's fanout limit of
+       8, and its other sinks would arrive later.
+     - S
+     - A leaf takes a new flip-flop only while it has fewer than 8 sinks,
+       the nearest such leaf of the same gate (or of the free clk_core tree)
+       being chosen.
+     - Sign-off of the ECO's layout (fanout, clock slew, frozen clock tree),
+       and the clock tree script on it.
+   * - DR-32
+     - The verification plan named no run for the new behaviour. With FIRST
+       at 0 every run is blind to the order of the drop and the cancel
+       decision, to a clear or BIST meeting a tile, to k = 0, to the clamp at
+       255 and to the rule that code 0 stays 0.
+     - S
+     - Runs added: ``firstslot`` (the workload with FIRST at the LOAD 39
+       setting), and cases freshmix, clearfresh, firstwindow and freshafter
+       in ``cases``; FIRST in ``regs`` and after BIST in ``bist``.
+     - Runs ``firstslot``, ``cases``, ``regs`` and ``bist`` on the patched
+       copy; each new check seen failing on a patched RTL with the fault.
+   * - DR-33
+     - The drop of -6 for unpaired tiles at twice the noise was chosen by
+       arithmetic and never run. Without the rule that code 0 stays 0, a
+       raise would give an unusable user 1 a code of 6.
+     - S
+     - The patched model takes signed drops, keeps code 0 and clamps at
+       255. Its study gives +0.01 dB for that row over 64 first slots.
+     - Model study and model check (a fault without the code 0 rule fails
+       it); case freshmix (user 1 under a negative drop).
+   * - DR-34
+     - One first slot scatters by about 0.4 dB, so a single slot misses
+       1 dB in a few percent of cases, and the mean of the codes in dB lies
+       above 1 / mean(1 / SINR) when the codes spread.
+     - minor
+     - The specification states the metric, 1 / mean(1 / SINR) of the codes
+       against the measured SINR, judged over 64 first slots, and gives the
+       single slot's spread. The study prints the plain mean code beside it.
+     - Model study; the bench's first-slot figure on the workload's slot.
+   * - DR-35
+     - The study shows tiles with history reading low: unpaired tiles by
+       2.2 dB at LOAD 39 and 4.0 dB at 78, paired tiles by 1.2 to 1.4 dB at
+       78. The first slot corrected to its measured SINR then reads above
+       the later slots.
+     - minor
+     - Listed as a limit, which release 1.1 already had and the ECO does not
+       change. The claims that the first slot then reads as later slots do
+       were removed.
+     - Model study, later slots of paired and unpaired tiles.
+   * - DR-36
+     - The frozen table listed removed decap, removed gates and new
+       flip-flops, while the ECO also adds gates, repair buffers, diodes and
+       fill, and a repair that resizes a start cell would move it.
+     - minor
+     - The specification names every class. Added cells move no start cell,
+       and the timing repair resizes no start cell.
+     - Sign-off of the ECO (frozen, cells_moved goal).
+   * - DR-37
+     - The rule for FIRST written under traffic was stated by when the
+       solver starts a tile, which the ports cannot see, and writing LOAD and
+       FIRST while busy is 0 races with a tile's beat 0.
+     - minor
+     - Stated at the ports: a tile whose beat 0 follows the acknowledge
+       takes the new value, one whose first output beat left before the
+       request the old, either in between, in input order. Pairing LOAD and
+       FIRST exactly needs ``enable`` at 0 and busy at 0.
+     - Case firstwindow in ``cases``.
+   * - DR-38
+     - FIRST's 12 flip-flops load on a plain enable against the rule that
+       groups of 8 or more are clock gated.
+     - minor
+     - Kept, and stated as an exception, so that the ECO adds no clock gate.
+     - Sign-off of the ECO (frozen clock tree).
+   * - DR-39
+     - The 49th link bit exceeds the 48 bits of a bank gap crossing.
+     - minor
+     - The gap has about 99 tracks and the two links now take 97. Stated in
+       Gaps and pins.
+     - Sign-off routing check of the ECO's layout.
+   * - DR-40
+     - The ECO removes decap for every new cell, while the decap stage kept
+       15% of each free run for ECO cells.
+     - minor
+     - A new cell takes a free site beside its target where there is one,
+       and decap is removed only where there is none.
+     - ECO run record (cells placed on free sites, decap removed).
+   * - DR-41
+     - Wording: a limited record was defined as a tile whose words are 0,
+       which other unusable tiles also give; k was not said to be the
+       tile's sampled k; FIRST returns to 0 after a core reset, which the
+       start-up order did not say.
+     - minor
+     - Fixed in the interface.
+     - Run ``regs`` (FIRST after a core reset).
+   * - DR-42
+     - If band A derived the flag live on beats 6 to 10, a history clear or
+       the tile's own write-back could change it within the tile.
+     - minor
+     - No change needed: band A writes back only after the last beat, a
+       clear acts at the next tile's start, and the flag reads the valid
+       bit as the start sampled it. Stated in Covariance store.
+     - Case clearfresh in ``cases`` (a clear requested mid-tile).

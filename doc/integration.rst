@@ -19,6 +19,29 @@ the manifest names (the hand-off scripts are those of a86187a). Sign-off's timin
 corner, and from the runs of ``make power-corners`` at the slow and typical
 corners.
 
+Release 1.2 at the soft output
+------------------------------
+
+Release 1.2 changes one thing at the ports: the reliability byte of a tile
+whose covariance record has no history (the first tile of each sector and
+index after a core reset, a BIST run or a history clear, the tile after a
+limited record, and every tile at k = 0). Each such code c other than 0 becomes
+c - d, held to 0 to 255, with d from the new register FIRST (0x001C), one
+signed field for paired and one for unpaired tiles. Soft symbols, cancel
+decisions and every other tile's codes are those of release 1.1, and with
+FIRST at 0, its reset value, the block behaves exactly as release 1.1. Software
+writes FIRST with LOAD before ``CTRL.enable``: 0x00000412 with LOAD at the
+noise variance, 0x00003A08 with LOAD at twice it (BRAGA-IRC specification,
+Scales). The channel decoder then reads the first slot's codes as the SINR of
+its symbols within 1 dB on average, at the workload's interference, and needs
+no weighting of its own. Release 1.1 reads FIRST as 0 and ignores the write.
+
+Release 1.2 is made as an ECO on release 1.1's routed database (BRAGA-IRC
+specification, Release 1.2 ECO). Its layout keeps the outline, pins, pin
+order and the place of every cell of release 1.1, so the views below hold for
+it as far as the abstract goes. Its timing views, power and drop are not yet
+signed off, and the figures in these notes are release 1.1's.
+
 Views
 -----
 

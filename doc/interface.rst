@@ -756,8 +756,8 @@ resource, or says that their order is free.
        and every tile whose first output beat has left before ``cfg_req``
        rises uses the old one. For a tile in between either is possible, but
        in input order, once one tile has the new value every later tile has
-       it. A tile may therefore take an old LOAD with a new FIRST, or the
-       reverse, when both are changed under traffic. To change both for a
+       it. Up to five tiles may therefore take an old LOAD with a new
+       FIRST, or the reverse, when both are changed under traffic. To change both for a
        known tile, write ``CTRL.enable`` 0, wait for ``STATUS.busy`` 0, write
        LOAD and FIRST, and write ``CTRL.enable`` 1.
    * - a CTRL write in the middle of a tile

@@ -1624,20 +1624,36 @@ ECO's netlist is proved equivalent.
 
 The drop itself is combinational between the reliability unit's code
 registers and the coefficient set's outputs, on each of the four codes, after
-the cancel flags have been formed. The three
-lanes copy the coefficient set unchanged, so their code registers receive a
-new fan-in cone and no new register.
+the cancel flags have been formed. The
+feedback unit's copies of the codes for each lane (48 flip-flops) therefore
+receive a new fan-in cone, and so do the 12 bits of the register port's read
+data register that FIRST adds to the read multiplexer. No other register
+changes.
 
 Netlist patch
 ~~~~~~~~~~~~~
 
 No tool computes a functional patch, so the ECO script builds it from the two
 netlists. The equivalence checker compares release 1.1's final netlist with
-the patched RTL and lists the registers that differ. For each of these, and
-for each new register, the fan-in cone of the patched synthesis is copied
-into the routed database as far as registers, ports and macro pins, which
-keep their names in both netlists. The old cone's gates that then drive
-nothing are removed. New flip-flops become scan flip-flops, are stitched into
+the patched synthesis, registers paired by name, and lists the registers
+whose inputs differ. For each of these, and for each new register, the
+fan-in cone of the patched synthesis is copied into the routed database. A
+cone ends at registers, ports and macro pins, which keep their names in both
+netlists, and at any net of release 1.1 that gives the same values as the
+copied net in 4,096 frames of bit-parallel simulation, because the names of
+inner nets do not survive synthesis. Copied back to registers, the register
+port's read data would bring the whole table multiplexer with it. The old
+cone's gates that then drive nothing are removed.
+
+A full synthesis of the patched copy restructures logic that the patch does
+not touch (lane 2's multiply-accumulate among it), and no checker relates
+those registers to the routed netlist. The ECO's synthesis netlist is
+therefore release 1.1's synthesized netlist with the same cones and new
+registers, as an incremental synthesis gives it. Sign-off proves the routed
+netlist against it (equiv) and pairs the routed netlist's registers with the
+patched RTL (rtl). The equivalence checker's own proof of that netlist
+against the patched RTL (``make eco-synth-equivalence``) left 697 points of
+the lanes' arithmetic undecided within its hour. New flip-flops become scan flip-flops, are stitched into
 the chain of the nearest flip-flop of their clock domain, and take their clock
 from the leaf net of the nearest flip-flop that the same clock gate drives, so
 the tree gains sinks and no buffer. A leaf takes a new flip-flop only while
@@ -1746,6 +1762,22 @@ output beat with the model's expected output for the test case that it sends
      - a BIST start with ``sym_ready`` held, the output ring full and every
        lane busy. BIST waits for the drain, passes, and every tile leaves in
        order, bit exact
+   * - ``firstslot`` (release 1.2)
+     - firstslot, workload
+     - the workload's first two slots with FIRST at the LOAD 39 setting, bit
+       exact against the patched model, and against release 1.1's workload
+       output: equal after the first slot, equal but for the dropped codes in
+       it. Prints ``FIGURE first_slot_error_db``, the first slot's reported
+       less measured SINR with feedback on, at most 1 dB
+
+From release 1.2 the runs ``regs``, ``resets``, ``bist`` and ``cases`` also
+cover FIRST: its map and reset value, a write in flight (by the port-level
+rule of the BRAGA-IRC interface, Concurrent requests), a history clear while a
+tile is open (clearfresh), the drop after BIST and after a core reset, and the
+cases freshmix (k = 0, the tile after a limited record, the floor at 0, the
+clamp at 255, code 0 kept under a raise, and the tile whose cancel decision
+shows the order of the drop) and firstwindow. These run on the patched copy
+(``make eco-bench``), whose bench reads its cases from ``build/eco/src``.
 
 The sign-off bench sees only the ports. A probe bench (``make probe-bench``,
 ``tb/probe_bench.tcl``) compiles the same testbench with
@@ -1800,6 +1832,62 @@ below are from the run on commit 2ecc55e.
      - 0.0792
      - 12.3 / 12.5 dB
      - 12.6 / 12.9 dB
+
+From release 1.2 the first slot's codes take the FIRST drop. The patched
+model's study (``make eco-model-study``, output in ``eco/ser_study.txt``)
+pools one first slot from each of 64 seeds of the workload's channel, with
+every tile paired or every tile unpaired. Reported is 1 / mean(1 / SINR) of
+the codes as above, and the table gives it after the drop against the
+measured SINR. Its rows after the first slot are those of the table above.
+
+.. list-table:: first slot with the FIRST settings, 16-QAM, 64 first slots
+   :header-rows: 1
+
+   * - LOAD
+     - tiles
+     - drop
+     - reported before / after, off
+     - measured, off
+     - reported before / after, on
+     - measured, on
+   * - 39
+     - paired
+     - 18
+     - 13.72 / 9.22 dB
+     - 9.45 dB
+     - 14.38 / 9.88 dB
+     - 9.68 dB
+   * - 39
+     - unpaired
+     - 4
+     - 15.66 / 14.66 dB
+     - 14.70 dB
+     - as off
+     - as off
+   * - 78
+     - paired
+     - 8
+     - 11.48 / 9.48 dB
+     - 9.57 dB
+     - 11.74 / 9.74 dB
+     - 9.74 dB
+   * - 78
+     - unpaired
+     - -6
+     - 13.33 / 14.83 dB
+     - 14.82 dB
+     - as off
+     - as off
+
+Every row lies within 0.23 dB of the measured SINR, and a single slot
+scatters by 0.39 to 0.44 dB about it. With no interferer the same settings
+leave the codes 2.9 to 4.8 dB low, and with the interferer 6 dB weaker 0.9 to
+1.4 dB low, which bounds the settings' validity (see Scales). The study also
+shows that tiles with history read low where the estimation loss of 1.5 dB,
+set on paired tiles at the noise variance, does not fit: unpaired tiles by
+2.2 dB at LOAD 39 and 4.0 dB at LOAD 78, and paired tiles by 1.2 to 1.4 dB at
+LOAD 78. Release 1.1 has the same figures, and the study lists them as
+weaknesses.
 
 With 64-QAM the error rate after the first slot is 0.432 with feedback off and
 0.431 with it on, and the reported and measured SINR are 12.3 and 12.2 dB with

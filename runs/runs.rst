@@ -219,3 +219,33 @@ standard-cell area of the netlist named in the stage column, macros aside.
      - 0 (KLayout main rules)
      - 114,455 placed, 127,418 decap
      - 014_decap_and_power_corners.rst
+   * - 21
+     - (clone, before a57fee4)
+     - release 1.2 ECO, attempt 1: cones copied back to registers (2,493 cells), two repair rounds; sign-off's equiv undecided on 195 lane 2 registers
+     - +0.056 (sign-off, slow)
+     -
+     - +0.048 (sign-off, fast)
+     - none
+     - 0 (router)
+     - 3,121 added, 85 removed
+     - 015_first_slot_eco.rst
+   * - 22
+     - a57fee4
+     - release 1.2 ECO: cones cut by simulation (457 cells), cells placed by their drivers; whole sign-off SIGNOFF PASS (--record); clock tree script skew 0.155 (fail)
+     - +0.186 (sign-off, slow)
+     - 0
+     - +0.048 (sign-off, fast)
+     - none
+     - 0 (KLayout main rules)
+     - 777 added, 84 removed, 470 decap removed
+     - 015_first_slot_eco.rst
+   * - 23
+     - 3cdb496
+     - release 1.2 ECO: one new register a clock leaf; repair rounds only; clock tree script skew 0.1501 (fail)
+     - +0.185 (sign-off slack run, slow)
+     -
+     - +0.048 (sign-off slack run, fast)
+     - none
+     -
+     -
+     - 015_first_slot_eco.rst
