@@ -49,6 +49,9 @@ STAGES := floorplan scan_replace pdn place stitch detail groute
 .PHONY: $(STAGES)
 $(STAGES): %: $(BUILD)/%.odb
 
+# AS_BUILT=1 takes the checkpoints and final views in $(BUILD) as they stand, with no rule to make
+# them: the project's checks and hand-off then run on a layout made by other rules (the ECO's)
+ifeq ($(AS_BUILT),)
 $(BUILD)/floorplan.odb: $(NETLIST)
 $(BUILD)/scan_replace.odb: $(BUILD)/floorplan.odb
 $(BUILD)/pdn.odb: $(BUILD)/scan_replace.odb
@@ -60,6 +63,7 @@ $(BUILD)/%.odb: flow/%.tcl $(FLOW_SCRIPTS) $(LAYOUT_HOOK_FILES)
 	$(call layout_stage,$*)
 
 $(BUILD)/%.def $(BUILD)/%.v: $(BUILD)/%.odb ;
+endif
 .SECONDARY:
 
 .PHONY: equivalence

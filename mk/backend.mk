@@ -13,6 +13,7 @@ corner_libs.fast := $(LIBS_FAST)
 .PHONY: $(BACKEND_STAGES) final gds views
 $(BACKEND_STAGES): %: $(BUILD)/%.odb
 
+ifeq ($(AS_BUILT),)
 $(BUILD)/cts.odb: $(BUILD)/detail.odb
 $(BUILD)/repair.odb: $(BUILD)/cts.odb
 $(BUILD)/groute.odb: $(BUILD)/repair.odb
@@ -50,6 +51,7 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/stream_gds.py
 	$(KLAYOUT_PYTHON) flow/stream_gds.py $(LYT) $< $@ --lef $(LEFS) --cells $(CELL_GDS) --allow-empty '$(EMPTY_CELLS)' \
 		> $(BUILD)/logs/stream_gds.log 2>&1 || { tail -5 $(BUILD)/logs/stream_gds.log; exit 1; }
 	tail -1 $(BUILD)/logs/stream_gds.log
+endif
 
 # project checks on the final layout; each check-*-fails target shows its check failing on a bad input
 CHECKS := $(BUILD)/checks

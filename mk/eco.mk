@@ -93,7 +93,9 @@ eco-synth-equivalence: $(ECO_NETLIST)
 		EQUIVALENCE_HINTS="$(dir $(ECO_RELEASE_SYNTH))stages $(dir $(ECO_FULL))stages" \
 		$(ECO_BUILD)/equivalence_synth/$(TOP)/pass
 
-# layout stages of the ECO, on a copy of release 1.1's final database
+# layout stages of the ECO, on a copy of release 1.1's final database; none of them stands in a make
+# that takes the layout as built
+ifeq ($(AS_BUILT),)
 ECO_STAGE_SCRIPTS := flow/backend.tcl $(FLOW_SCRIPTS) $(LAYOUT_HOOK_FILES)
 $(ECO_FLOW)/start.odb: $(ECO_RELEASE)/final.odb
 	mkdir -p $(@D) && cp $< $@
@@ -152,6 +154,11 @@ $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def flow/stream_gds.py
 		> $(ECO_FLOW)/logs/stream_gds.log 2>&1 || { tail -5 $(ECO_FLOW)/logs/stream_gds.log; exit 1; }
 	tail -1 $(ECO_FLOW)/logs/stream_gds.log
 
+# the ECO keeps release 1.1's grid, and so its taps
+$(ECO_FLOW)/taps.txt: $(ECO_RELEASE)/taps.txt
+	cp $< $@
+endif
+
 eco-final: $(foreach corner,$(CORNERS),$(ECO_FLOW)/final_$(corner).lib) $(ECO_FLOW)/final.gds
 	$(call eco_frozen,$(ECO_FLOW)/patch_removed.txt $(ECO_FLOW)/retime_removed.txt $(ECO_FLOW)/fill_removed.txt)
 
@@ -175,15 +182,18 @@ ECO_CHECKS ?= timing,placement,routing,antenna,frozen,equiv
 eco-signoff: eco-final
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only $(ECO_CHECKS) -j 8 --out build/signoff/eco_try
 
-# the project's checks on the ECO's layout; the inner make takes the ECO's final views as built,
-# so that none of release 1.1's stage rules runs in the ECO's folder
+# the project's checks and the hand-off on the ECO's layout; the inner make takes the ECO's final
+# views as built (AS_BUILT), so that no stage rule of either release runs in the ECO's folder
 ECO_SIGNOFF_BUILD := build/signoff/braga_irc_eco
-eco_on_layout = $(MAKE) --no-print-directory BUILD=$(ECO_FLOW) SIGNOFF_BUILD=$(ECO_SIGNOFF_BUILD) \
-	$(foreach view,odb def v spef gds,-o $(ECO_FLOW)/final.$(view))
+eco_on_layout = $(MAKE) --no-print-directory AS_BUILT=1 BUILD=$(ECO_FLOW) SIGNOFF_BUILD=$(ECO_SIGNOFF_BUILD)
 ECO_LAYOUT_CHECKS := check-clock-tree check-scan-shift check-four-state check-decap-capacitance check-current-density
-.PHONY: eco-checks eco-bist-netlist
+.PHONY: eco-checks eco-bist-netlist eco-handoff
 eco-checks: eco-bist-netlist
 	$(eco_on_layout) $(ECO_LAYOUT_CHECKS)
+
+# the hand-off views of release 1.2 and the timing model check on them, in build/eco/flow/handoff
+eco-handoff: eco-final $(ECO_FLOW)/taps.txt
+	$(eco_on_layout) handoff check-timing-model
 
 # the patched probe bench's BIST runs with planted macro faults on the ECO's final netlist
 eco-bist-netlist: $(ECO_SRC)/applied

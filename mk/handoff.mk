@@ -36,7 +36,9 @@ $(HANDOFF)/$(TOP).v: $(BUILD)/final.v
 	mkdir -p $(@D) && cp $< $@
 
 # the grid stage writes the taps beside its checkpoint
+ifeq ($(AS_BUILT),)
 $(BUILD)/taps.txt: $(BUILD)/pdn.odb ;
+endif
 
 # the layout tool's abstract, checked against the layout and the taps, with obstructions that
 # leave each pin and supply tap open
