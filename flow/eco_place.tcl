@@ -165,6 +165,321 @@ proc place_only {cells} {
     }
 }
 
+# The ECO's new wires keep one free track beside the clock tree's wires. Routed next to a clock wire,
+# a new net adds coupling to it: release 1.2's first layouts added 0.29 pF to the clock nets of
+# clk_core, most of it from the repair's hold buffers beside the leaves, and took the slow corner's
+# skew from 142 to 150 ps with no clock wire changed. Each free stretch of a track next to a clock
+# wire, on the signal layers, gets a blockage of the wire's width for the routing of the changed
+# nets, and the blockages go again before fill. A stretch stays open where any shape on the layer
+# lies within the spacing and one wire width of it, and on Metal2 over the cells whose pins are
+# routed, so that their pins keep their access.
+set guard_layers {Metal2 Metal3 Metal4 Metal5}
+set guard_shortest 1.0
+# the wire decoder's codes for a patch and for the end of a wire
+set guard_rect 8
+set guard_end_decode 12
+
+# blocked stretches along each track: dict {layer track index} -> list of {low high}
+proc guard_add {layer low_across high_across low_along high_along {kept ""}} {
+    lassign [dict get $::guard_geometry $layer] pitch width spacing
+    if {$kept ne ""} {
+        set spacing [expr {max($spacing, $kept)}]
+    }
+    set reach [expr {$width / 2 + $spacing}]
+    set first [expr {int(ceil(double($low_across - $reach) / $pitch))}]
+    set last [expr {int(floor(double($high_across + $reach) / $pitch))}]
+    for {set track $first} {$track <= $last} {incr track} {
+        set line [expr {$track * $pitch}]
+        if {$low_across < $line + $reach && $high_across > $line - $reach} {
+            dict lappend ::guard_blocked [list $layer $track] [list [expr {$low_along - $spacing - $width}] \
+                [expr {$high_along + $spacing + $width}]]
+        }
+    }
+}
+
+# a rectangle on a layer, across and along its tracks; kept: a wider spacing that its net keeps
+proc guard_box {layer x0 y0 x1 y1 {kept ""}} {
+    if {![dict exists $::guard_geometry $layer]} return
+    if {[dict get $::guard_direction $layer] eq "HORIZONTAL"} {
+        guard_add $layer $y0 $y1 $x0 $x1 $kept
+    } else {
+        guard_add $layer $x0 $x1 $y0 $y1 $kept
+    }
+}
+
+proc guard_via {via x y {spacings {}}} {
+    foreach box [$via getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        set kept [expr {[dict exists $spacings $layer] ? [dict get $spacings $layer] : ""}]
+        guard_box $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] $kept
+    }
+}
+
+# the spacing of each layer that a net's non-default rule keeps, as a dict (empty without a rule)
+proc guard_rule_spacings {net} {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} {
+        return {}
+    }
+    set spacings {}
+    foreach layer_rule [$rule getLayerRules] {
+        dict set spacings [[$layer_rule getLayer] getName] [$layer_rule getSpacing]
+    }
+    return $spacings
+}
+
+# blockages beside the clock wires; returns them. keep_clear: cells whose pins the router reaches.
+proc guard_clock_tracks {keep_clear} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set dbu [$block getDbUnitsPerMicron]
+    set ::guard_geometry [dict create]
+    set ::guard_direction [dict create]
+    set ::guard_blocked [dict create]
+    foreach name $::guard_layers {
+        set layer [$tech findLayer $name]
+        set direction [$layer getDirection]
+        set pitch [expr {round(($direction eq "HORIZONTAL" ? $::track_pitch_y : $::track_pitch_x) * $dbu)}]
+        dict set ::guard_geometry $name [list $pitch [$layer getWidth] [$layer getSpacing]]
+        dict set ::guard_direction $name $direction
+    }
+    # every routed shape, the supplies' shapes, the macros and cells with shapes on the layers
+    set itr [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    set clock_segments {}
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        # the tree's trunks keep their rule's wider spacing, so they need no blockage, and none may
+        # come nearer to them than that spacing
+        set spacings [guard_rule_spacings $net]
+        set clock [expr {[$net getSigType] eq "CLOCK" && ![llength $spacings]}]
+        $itr begin $wire
+        while {[$itr getNextPath $path]} {
+            while {[$itr getNextShape $path_shape]} {
+                set shape [odb::dbWirePathShape_shape_get $path_shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    guard_via $via {*}[$shape getViaXY] $spacings
+                } else {
+                    set layer [[$shape getTechLayer] getName]
+                    set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                    guard_box $layer {*}$box [expr {[dict exists $spacings $layer] ? [dict get $spacings $layer] : ""}]
+                    if {$clock && [dict exists $::guard_geometry $layer]} {
+                        lappend clock_segments [list $layer {*}$box]
+                    }
+                }
+            }
+        }
+    }
+    odb::delete_dbWirePathItr $itr
+    # the patches that the path iterator leaves out: a rectangle about the last point, on the path's layer
+    set decoder [odb::new_dbWireDecoder]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set spacings [guard_rule_spacings $net]
+        $decoder begin $wire
+        while {[set opcode [$decoder next]] != $::guard_end_decode} {
+            if {$opcode == $::guard_rect} {
+                lassign [$decoder getPoint] x y
+                lassign [$decoder getRect] x0 y0 x1 y1
+                set layer [[$decoder getLayer] getName]
+                guard_box $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}] \
+                    [expr {[dict exists $spacings $layer] ? [dict get $spacings $layer] : ""}]
+            }
+        }
+    }
+    odb::delete_dbWireDecoder $decoder
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$box getBlockVia]
+                    }
+                    guard_via $via {*}[$box getViaXY]
+                } else {
+                    guard_box [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                }
+            }
+        }
+    }
+    set shaped [dict create]
+    foreach master [[lindex [[ord::get_db] getLibs] 0] getMasters] {
+        foreach mterm [$master getMTerms] {
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    if {[$box getTechLayer] ne "NULL" && [dict exists $::guard_geometry [[$box getTechLayer] getName]]} {
+                        dict set shaped $master 1
+                    }
+                }
+            }
+        }
+        foreach box [$master getObstructions] {
+            if {[$box getTechLayer] ne "NULL" && [dict exists $::guard_geometry [[$box getTechLayer] getName]]} {
+                dict set shaped $master 1
+            }
+        }
+    }
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$inst isBlock] || [dict exists $shaped [$inst getMaster]]} {
+            foreach layer $::guard_layers {
+                guard_box $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                guard_box [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }
+        }
+    }
+    foreach inst $keep_clear {
+        set box [$inst getBBox]
+        guard_box Metal2 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+
+    # the stretches beside each clock segment that runs along its layer's tracks, less the blocked ones
+    set wanted [dict create]
+    foreach segment $clock_segments {
+        lassign $segment layer x0 y0 x1 y1
+        lassign [dict get $::guard_geometry $layer] pitch width spacing
+        if {[dict get $::guard_direction $layer] eq "HORIZONTAL"} {
+            lassign [list $y0 $y1 $x0 $x1] low_across high_across low_along high_along
+        } else {
+            lassign [list $x0 $x1 $y0 $y1] low_across high_across low_along high_along
+        }
+        if {$high_across - $low_across != $width || ($low_across + $high_across) % (2 * $pitch) != 0} continue
+        set track [expr {($low_across + $high_across) / (2 * $pitch)}]
+        foreach side {-1 1} {
+            dict lappend wanted [list $layer [expr {$track + $side}]] [list $low_along $high_along]
+        }
+    }
+    set die [$block getDieArea]
+    set guards {}
+    set length 0
+    set shortest [expr {round($::guard_shortest * $dbu)}]
+    dict for {key stretches} $wanted {
+        lassign $key layer track
+        lassign [dict get $::guard_geometry $layer] pitch width spacing
+        set blocked {}
+        if {[dict exists $::guard_blocked $key]} {
+            set blocked [lsort -integer -index 0 [dict get $::guard_blocked $key]]
+        }
+        set line [expr {$track * $pitch}]
+        set low [expr {$line - $width / 2}]
+        set high [expr {$line + $width / 2}]
+        if {[dict get $::guard_direction $layer] eq "HORIZONTAL"} {
+            lassign [list [$die yMin] [$die yMax] [$die xMin] [$die xMax]] die_low die_high die_from die_to
+        } else {
+            lassign [list [$die xMin] [$die xMax] [$die yMin] [$die yMax]] die_low die_high die_from die_to
+        }
+        if {$low < $die_low + $spacing || $high > $die_high - $spacing} continue
+        lappend blocked [list -1 [expr {$die_from + $spacing}]] [list [expr {$die_to - $spacing}] [expr {$die_to + 1}]]
+        set blocked [lsort -integer -index 0 $blocked]
+        # a sweep over the wanted stretches in order, the blocked ones in order beside them
+        set index 0
+        set count [llength $blocked]
+        set reach_end -1
+        foreach stretch [lsort -integer -index 0 $stretches] {
+            lassign $stretch from to
+            set from [expr {max($from, $reach_end)}]
+            while {$from < $to} {
+                # blocked stretches that end before the cursor play no part any more
+                while {$index < $count && [lindex $blocked $index 1] <= $from} {
+                    incr index
+                }
+                set piece_end $to
+                if {$index < $count} {
+                    lassign [lindex $blocked $index] blocked_from blocked_to
+                    if {$blocked_from <= $from} {
+                        set from $blocked_to
+                        continue
+                    }
+                    set piece_end [expr {min($to, $blocked_from)}]
+                }
+                if {$piece_end - $from >= $shortest} {
+                    if {[dict get $::guard_direction $layer] eq "HORIZONTAL"} {
+                        lappend guards [odb::dbObstruction_create $block [$tech findLayer $layer] $from $low $piece_end $high]
+                    } else {
+                        lappend guards [odb::dbObstruction_create $block [$tech findLayer $layer] $low $from $high $piece_end]
+                    }
+                    set length [expr {$length + $piece_end - $from}]
+                }
+                set from $piece_end
+            }
+            set reach_end [expr {max($reach_end, $to)}]
+        }
+    }
+    unset ::guard_blocked
+    puts [format "guard: %d blockages, %.0f um, beside %d clock segments" [llength $guards] \
+        [expr {double($length) / $dbu}] [llength $clock_segments]]
+    return $guards
+}
+
+# the Metal2 blockages over the given cells go, so that their pins keep their access; returns the rest
+proc release_guards {guards cells} {
+    set margin [expr {[[ord::get_db_block] getDbUnitsPerMicron]}]
+    set boxes [lmap inst $cells { $inst getBBox }]
+    set kept {}
+    foreach guard $guards {
+        set box [$guard getBBox]
+        set over 0
+        if {[[$box getTechLayer] getName] eq "Metal2"} {
+            foreach cell $boxes {
+                if {[$box xMin] < [$cell xMax] + $margin && [$box xMax] > [$cell xMin] - $margin &&
+                    [$box yMin] < [$cell yMax] + $margin && [$box yMax] > [$cell yMin] - $margin} {
+                    set over 1
+                    break
+                }
+            }
+        }
+        if {$over} {
+            odb::dbObstruction_destroy $guard
+        } else {
+            lappend kept $guard
+        }
+    }
+    return $kept
+}
+
+# each clock net's wire as its shapes in order, to count the clock nets that the router changed
+proc clock_wire_shapes {} {
+    set itr [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    set shapes [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+        set list {}
+        $itr begin [$net getWire]
+        while {[$itr getNextPath $path]} {
+            while {[$itr getNextShape $path_shape]} {
+                set shape [odb::dbWirePathShape_shape_get $path_shape]
+                lappend list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+            }
+        }
+        dict set shapes [$net getName] $list
+    }
+    odb::delete_dbWirePathItr $itr
+    return $shapes
+}
+
+proc drop_guards {guards} {
+    foreach guard $guards {
+        odb::dbObstruction_destroy $guard
+    }
+}
+
 # the nets of the given cells and the named nets lose their wires and are routed again, then
 # diodes go where the new routes break the antenna rules; returns the count of nets
 proc route_again {cells names stage} {
@@ -192,6 +507,15 @@ proc route_again {cells names stage} {
         incr count
     }
     puts "$stage: $count nets routed again"
+    set keep_clear [dict create]
+    foreach net [dict keys $nets] {
+        if {[$net isSpecial]} continue
+        foreach iterm [$net getITerms] {
+            dict set keep_clear [$iterm getInst] 1
+        }
+    }
+    set guards [guard_clock_tracks [dict keys $keep_clear]]
+    set clock_before [clock_wire_shapes]
     global_route -end_incremental
 
     set report $::build/reports/${stage}_drc.rpt
@@ -216,10 +540,23 @@ proc route_again {cells names stage} {
             }
         }
         place_only $diodes
+        set guards [release_guards $guards $diodes]
         detailed_route -output_drc $report -verbose 1
         set violations [check_antennas -report_file $antenna_report]
         puts "$stage: [llength $diodes] diodes, [drc_markers $report] violations left, $violations nets over the antenna rules"
     }
+    drop_guards $guards
+    set changed 0
+    set trunks 0
+    set routed_names [lmap net [dict keys $nets] { $net getName }]
+    dict for {name shapes} [clock_wire_shapes] {
+        if {$name in $routed_names || ![dict exists $clock_before $name] || [dict get $clock_before $name] eq $shapes} continue
+        incr changed
+        if {[[[ord::get_db_block] findNet $name] getNonDefaultRule] ne "NULL"} {
+            incr trunks
+        }
+    }
+    puts "$stage: the router changed the wires of $changed clock nets beside the routed ones, $trunks of them trunks"
     return $count
 }
 
