@@ -1663,13 +1663,25 @@ chains stay within the 10% balance (see Scan and clock gating).
 Placement and routing
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each new cell is placed at the centre of the pins that it connects. Where
+Each new cell is placed at the weighted centre of the pins that it connects,
+its drivers weighing 1 and its loads 0.05, so that a copied chain gathers
+beside its source and only its last nets run to distant loads. Where
 no free site lies beside that point, the decap cells nearest to it are
 removed to make room, and every start cell is held in place while the new
 cells are legalized. The decap removed (count and capacitance) is given in
 the run record. The touched nets lose their wires and are routed again by incremental
 global and detailed routing, then antenna repair and fill follow, as in the
 flow's last stages.
+
+While the touched nets are routed, every free stretch of a track beside a
+clock wire on Metal2 to Metal5 is blocked, so that no new wire runs on the
+track next to a clock wire; the blockages are removed before fill. New wires
+on those tracks added 0.29 pF of coupling to the clock nets of release 1.1
+and made the tree's latest sink 7.6 ps later with no clock wire moved, which
+took the skew at the slow corner from 0.142 to 0.150 ns. The trunks, whose
+non-default rule keeps double spacing, get no blockage and none nearer than
+that spacing; Metal2 over the cells being routed stays open for their pins.
+Each routing step counts the clock nets whose wires the router changed.
 
 Timing repair after the patch reads sign-off's extracted parasitics of each
 corner, from a sign-off timing run on the patched layout, so that the margin
