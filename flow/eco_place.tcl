@@ -165,15 +165,18 @@ proc place_only {cells} {
     }
 }
 
-# The ECO's new wires keep one free track beside the clock tree's wires. Routed next to a clock wire,
+# The ECO's new wires keep free tracks beside the clock tree's wires. Routed next to a clock wire,
 # a new net adds coupling to it: release 1.2's first layouts added 0.29 pF to the clock nets of
-# clk_core, most of it from the repair's hold buffers beside the leaves, and took the slow corner's
-# skew from 142 to 150 ps with no clock wire changed. Each free stretch of a track next to a clock
-# wire, on the signal layers, gets a blockage of the wire's width for the routing of the changed
-# nets, and the blockages go again before fill. A stretch stays open where any shape on the layer
-# lies within the spacing and one wire width of it, and on Metal2 over the cells whose pins are
-# routed, so that their pins keep their access.
+# clk_core, most of it from the patch's nets and the repair's buffers beside the leaves and
+# branches, and took the slow corner's skew from 142 to 150 ps with no clock wire changed. Each
+# free stretch of a track within the guard depth of a clock wire, on the signal layers, gets a
+# blockage of the wire's width for the routing of the changed nets, and the blockages go again
+# before fill. One track left 0.21 pF, most of it from two tracks off, hence two above Metal2. A
+# stretch stays open where any shape on the layer lies within the spacing and one wire width of
+# it, and on Metal2 over the cells whose pins are routed, so that their pins keep their access.
 set guard_layers {Metal2 Metal3 Metal4 Metal5}
+# tracks held free on each side of a clock wire
+set guard_depth {Metal2 1 Metal3 2 Metal4 2 Metal5 2}
 set guard_shortest 1.0
 # the wire decoder's codes for a patch and for the end of a wire
 set guard_rect 8
@@ -360,8 +363,10 @@ proc guard_clock_tracks {keep_clear} {
         }
         if {$high_across - $low_across != $width || ($low_across + $high_across) % (2 * $pitch) != 0} continue
         set track [expr {($low_across + $high_across) / (2 * $pitch)}]
-        foreach side {-1 1} {
-            dict lappend wanted [list $layer [expr {$track + $side}]] [list $low_along $high_along]
+        for {set offset 1} {$offset <= [dict get $::guard_depth $layer]} {incr offset} {
+            foreach side {-1 1} {
+                dict lappend wanted [list $layer [expr {$track + $side * $offset}]] [list $low_along $high_along]
+            }
         }
     }
     set die [$block getDieArea]
