@@ -17,7 +17,7 @@ braga_irc,wire_length_um,7.62314e+06
 braga_irc_eco,bench_first_slot_error_db,0.222
 braga_irc_eco,bench_latency_cycles,360
 braga_irc_eco,bench_tile_interval_cycles,80
-braga_irc_eco,cell_area_um2,1.98797e+06
+braga_irc_eco,cell_area_um2,1.98786e+06
 braga_irc_eco,core_area_um2,5.84498e+06
 braga_irc_eco,die_area_um2,5.84498e+06
 braga_irc_eco,excepted_endpoints,8660
@@ -25,8 +25,8 @@ braga_irc_eco,exceptions,13
 braga_irc_eco,hold_slack_ns,0.048251
 braga_irc_eco,max_delays_ns,47.518
 braga_irc_eco,period_ns,7.518
-braga_irc_eco,power_mw,72.8636
-braga_irc_eco,setup_slack_ns,0.185083
+braga_irc_eco,power_mw,72.8587
+braga_irc_eco,setup_slack_ns,0.186795
 braga_irc_eco,synth_cells,92169
 braga_irc_eco,timed_endpoints,114620
-braga_irc_eco,wire_length_um,7.73806e+06
+braga_irc_eco,wire_length_um,7.73905e+06
