@@ -36,6 +36,7 @@ help:
 	@echo "integration-tables   the integration notes' pin, timing model, power and decap tables and drop maps (SIGNOFF_BUILD=)"
 	@echo "eco-src eco-synth eco-points eco-patch eco-timing eco-repair eco-final   release 1.2's functional ECO in build/eco"
 	@echo "eco-equivalence eco-signoff   the ECO's netlist against the patched synthesis, and sign-off of the ECO's layout"
+	@echo "eco-checks eco-handoff eco-picture   the project's checks, hand-off views and picture of the ECO's layout"
 
 .PHONY: synth
 synth: $(NETLIST)

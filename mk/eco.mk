@@ -199,3 +199,9 @@ eco-handoff: eco-final $(ECO_FLOW)/taps.txt
 eco-bist-netlist: $(ECO_SRC)/applied
 	tclsh $(ECO_SRC)/tb/probe_bench.tcl -design eco/design.json -netlist $(ECO_FLOW)/final.v -threads $(THREADS) \
 		-out $(ECO_BUILD)/probe_netlist bist bistfault bistdrain
+
+# the README's picture of the ECO's cells over the outline, from the ECO's final layout
+.PHONY: eco-picture
+eco-picture: $(ECO_FLOW)/final.def flow/eco_picture.py
+	python3 flow/eco_picture.py --start $(ECO_RELEASE)/final.def --def $(ECO_FLOW)/final.def --edits $(ECO_FLOW)/edits.json \
+		--removed $(wildcard $(ECO_FLOW)/*_removed.txt) --lef $(LEFS) --out doc/eco_cells.png --width 1600
