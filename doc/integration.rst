@@ -37,10 +37,19 @@ its symbols within 1 dB on average, at the workload's interference, and needs
 no weighting of its own. Release 1.1 reads FIRST as 0 and ignores the write.
 
 Release 1.2 is made as an ECO on release 1.1's routed database (BRAGA-IRC
-specification, Release 1.2 ECO). Its layout keeps the outline, pins, pin
-order and the place of every cell of release 1.1, so the views below hold for
-it as far as the abstract goes. Its timing views, power and drop are not yet
-signed off, and the figures in these notes are release 1.1's.
+specification, Release 1.2 ECO), the layout of run 25, signed off in full in
+its own configuration with --record and with --release (SIGNOFF PASS). Its
+layout keeps the outline, pins, pin order, grid, taps and the place of every
+cell of release 1.1, and adds 790 cells on sites of 476 removed decap cells
+(11.99 pF, 0.3% of the decap) and free sites. ``make eco-handoff`` builds its
+views, the same files as below, in ``build/eco/flow/handoff``; the manifest of
+run 25's views names commit a7a7aab. The figures in these notes are release
+1.1's. Release 1.2's differ by these amounts (runs, record 015): the timing
+models' port figures by at most 0.025 ns (``cfg_*`` clock to output at slow),
+the block's setup slack +0.187 ns against +0.149 ns, hold +0.048 ns unchanged,
+clk_core insertion 2.231 ns against 2.229 ns and skew 0.145 ns against 0.142
+ns at slow, power at the fast corner 72.86 mW against 72.67 mW, and drop
+0.335% unchanged.
 
 Views
 -----

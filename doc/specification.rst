@@ -1673,12 +1673,14 @@ the run record. The touched nets lose their wires and are routed again by increm
 global and detailed routing, then antenna repair and fill follow, as in the
 flow's last stages.
 
-While the touched nets are routed, every free stretch of a track beside a
-clock wire on Metal2 to Metal5 is blocked, so that no new wire runs on the
-track next to a clock wire; the blockages are removed before fill. New wires
-on those tracks added 0.29 pF of coupling to the clock nets of release 1.1
-and made the tree's latest sink 7.6 ps later with no clock wire moved, which
-took the skew at the slow corner from 0.142 to 0.150 ns. The trunks, whose
+While the touched nets are routed, every free stretch of the two tracks on
+each side of a clock wire on Metal3 to Metal5, and of the one track on each
+side on Metal2, is blocked, so that no new wire runs that near a clock wire;
+the blockages are removed before fill. New wires beside the clock wires added
+0.29 pF of coupling to the clock nets of release 1.1 and made the tree's
+latest sink 7.6 ps later with no clock wire moved, which took the skew at the
+slow corner from 0.142 to 0.150 ns; with one track kept free 0.21 pF was left,
+most of it from two tracks off. The trunks, whose
 non-default rule keeps double spacing, get no blockage and none nearer than
 that spacing; Metal2 over the cells being routed stays open for their pins.
 Each routing step counts the clock nets whose wires the router changed.

@@ -249,3 +249,23 @@ standard-cell area of the netlist named in the stage column, macros aside.
      -
      -
      - 015_first_slot_eco.rst
+   * - 24
+     - c5d96f0
+     - release 1.2 ECO: new wires kept off the track beside each clock wire; whole sign-off SIGNOFF PASS (--record); clock tree script skew 0.1472 (pass, 0.1507 on sign-off's extraction); every project script passes; rebuilt byte for byte by a clean clone; --release stopped for run 25
+     - +0.185 (sign-off, slow)
+     - 0
+     - +0.048 (sign-off, fast)
+     - none
+     - 0 (KLayout main rules)
+     - 802 added, 84 removed, 476 decap removed
+     - 015_first_slot_eco.rst
+   * - 25
+     - a7a7aab
+     - release 1.2: two free tracks beside each clock wire above Metal2; whole sign-off SIGNOFF PASS (--record and --release); clock tree script skew 0.1446 (0.1479 on sign-off's extraction); every project script passes
+     - +0.187 (sign-off, slow)
+     - 0
+     - +0.048 (sign-off, fast)
+     - none
+     - 0 (KLayout main rules)
+     - 790 added, 84 removed, 476 decap removed
+     - 015_first_slot_eco.rst
