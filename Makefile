@@ -16,7 +16,6 @@ include tools/tools.mk
 include mk/backend.mk
 include mk/handoff.mk
 include mk/model.mk
-include mk/eco.mk
 
 .PHONY: help
 help:
@@ -34,9 +33,6 @@ help:
 	@echo "check-timing-model   the timing models against the block at each port group, mode and corner"
 	@echo "power-corners        sign-off's power and drop at the two corners that the signed configuration leaves out"
 	@echo "integration-tables   the integration notes' pin, timing model, power and decap tables and drop maps (SIGNOFF_BUILD=)"
-	@echo "eco-src eco-synth eco-points eco-patch eco-timing eco-repair eco-final   release 1.2's functional ECO in build/eco"
-	@echo "eco-equivalence eco-signoff   the ECO's netlist against the patched synthesis, and sign-off of the ECO's layout"
-	@echo "eco-checks eco-handoff eco-picture   the project's checks, hand-off views and picture of the ECO's layout"
 
 .PHONY: synth
 synth: $(NETLIST)
@@ -51,7 +47,8 @@ STAGES := floorplan scan_replace pdn place stitch detail groute
 $(STAGES): %: $(BUILD)/%.odb
 
 # AS_BUILT=1 takes the checkpoints and final views in $(BUILD) as they stand, with no rule to make
-# them: the project's checks and hand-off then run on a layout made by other rules (the ECO's)
+# them: the project's checks and hand-off then run on a layout made elsewhere, such as an earlier
+# release's rebuilt in a worktree
 ifeq ($(AS_BUILT),)
 $(BUILD)/floorplan.odb: $(NETLIST)
 $(BUILD)/scan_replace.odb: $(BUILD)/floorplan.odb
@@ -109,20 +106,16 @@ early: $(BUILD)/detail.def
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
-# the whole sign-off on release 1.1's final layout and the project's own checks on it, then the
-# ECO of release 1.2 on that layout, its sign-off and the same checks on the ECO's layout
+# the whole sign-off on the final layout and the project's own checks on it
 .PHONY: signoff
 signoff: $(BUILD)/final.def $(BUILD)/final.gds
 	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) --record || status=1; \
 	$(MAKE) --no-print-directory check check-backend check-backend-fails check-bist-netlist || status=1; \
 	$(MAKE) --no-print-directory power-corners || status=1; \
-	$(MAKE) --no-print-directory eco-final || status=1; \
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --record || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # CI: every step runs, and the last line counts them
-CI_STEPS := function probe-bench detail equivalence early check check-fails eco-model-check eco-bench
+CI_STEPS := function probe-bench detail equivalence early check check-fails model-check
 .PHONY: ci
 ci:
 	@mkdir -p $(BUILD)/logs; passed=0; failed=0; \

@@ -76,7 +76,8 @@
       "+test=errors",
       "+test=noisefree",
       "+test=bistdrain",
-      "+test=cases"
+      "+test=cases",
+      "+test=firstslot"
     ]
   },
   "spec": "doc/specification.rst",

@@ -19,4 +19,6 @@ model-check:
 	$(PYTHON) model/check_model.py --cases tests/cases
 
 model-study:
-	$(PYTHON) model/ser_study.py --out model/ser_study.txt
+	$(PYTHON) model/ser_study.py --out model/ser_study.txt --first-slot-seeds 64 --validity-seeds 64 \
+		--later-seeds 16 --drop 39 18 4 --drop 78 8 -6
+

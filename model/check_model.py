@@ -39,7 +39,7 @@ WIDTHS = {
 }
 
 # cases whose tiles are built to be unusable, so their pivots may fall below the floor
-DIRECTED = ("directed", "loadzero")
+DIRECTED = ("directed", "loadzero", "freshmix")
 
 
 class Checker:
@@ -169,6 +169,27 @@ def check_framing(check):
     # unpaired user 1 is zero
     block, results = run(sample_beats(3, 12, value=0x123456))
     check.expect(all(word >> 32 == 0 for _, word in results[0].out), "unpaired user 1 not zero")
+
+    # FIRST: two signed fields, and the tiles that take them
+    block = model.Block()
+    check.expect(block.read(model.REG_FIRST) == 0, "FIRST reset value")
+    block.write(model.REG_FIRST, 0xFFFFFFFF)
+    check.expect(block.read(model.REG_FIRST) == 0x3F3F, "FIRST does not hold two 6-bit fields")
+    for value, fields in ((0x3A08, (8, -6)), (0x2020, (-32, -32)), (0x1F1F, (31, 31)), (0x0412, (18, 4))):
+        block.write(model.REG_FIRST, value)
+        check.expect((block.drop_paired, block.drop_unpaired) == fields and block.read(model.REG_FIRST) == value,
+                     "FIRST %04x does not give the drops %r" % (value, fields))
+    entry = model.REG_TABLE + 4 * 6
+    events = sample_beats(5, 12) + [("write", model.REG_FIRST, 0x3A03)] + sample_beats(5, 12)
+    events += [("write", model.REG_CTRL, 0x01)] + sample_beats(5, 12) + [("clear",)] + sample_beats(5, 12)
+    events += [("write", entry, 1), ("write", model.REG_CTRL, 0x21)] + sample_beats(6, 12) + sample_beats(6, 12)
+    events += [("bist",)] + sample_beats(6, 12) + [("reset",), ("write", model.REG_CTRL, 0x21)]
+    events += sample_beats(7, 12)
+    block, results = run(events)
+    check.expect([(r.fresh, r.drop) for r in results] == [(True, 0), (False, 0), (True, -6), (True, -6),
+                                                          (True, 3), (False, 0), (True, 3), (True, 0)],
+                 "drops %r of tiles after a write, at k 0, after a clear, paired, with history, after "
+                 "BIST and after a reset" % [(r.fresh, r.drop) for r in results])
 
 
 # float reference of the fixed-point chain
@@ -422,7 +443,7 @@ def tile_widths(result, seen):
         sums.append(noise)
         if power:
             residual = logs["power"] - 2 * logs["g%d%d" % (user, user)] + arith.mse_log(
-                cons[other], coef["rel_off"][other])
+                cons[other], coef["rel_off_before_drop"][other])
             sums += [residual, arith.log_add(noise, residual)]
         for value in sums:
             note("reliability log sum", value)
@@ -531,6 +552,212 @@ def check_directed(check, summary):
         len(results) - len(usable)))
 
 
+def expected_code(code, drop):
+    # kept apart from the model's own rule, so that a fault there shows
+    if code == 0:
+        return 0
+    return max(0, min(255, code - drop))
+
+
+def first_fields(value):
+    """Signed drop_paired and drop_unpaired of a FIRST word."""
+    fields = []
+    for shift in (0, 8):
+        part = (value >> shift) & 0x3F
+        fields.append(part - 64 if part & 0x20 else part)
+    return fields
+
+
+def first_timeline(events, results):
+    """For each tile in input order, the FIRST fields at its beat 0 and whether it is without
+    history, from the events alone and the limited flag of each tile's record."""
+    table = [0] * 512
+    k = 2
+    first = 0
+    first_at_open = None
+    history = set()
+    tiles = []
+    beats = []
+    for event in events:
+        if event[0] == "write":
+            _, address, data = event
+            if beats and address == model.REG_FIRST:
+                raise ValueError("a FIRST write inside a tile leaves the expected drop open")
+            if address == model.REG_CTRL:
+                k = (data >> 4) & 7
+                if (data >> 8) & 1:
+                    history = set()
+            elif address == model.REG_FIRST:
+                first = data
+            elif model.REG_TABLE <= address < model.REG_TABLE + 0x800:
+                table[(address - model.REG_TABLE) // 4] = data & 0x1F
+        elif event[0] == "clear":
+            history = set()
+        elif event[0] == "beat":
+            if not beats:
+                tile_k, first_at_open = k, first
+            beats.append(event[1])
+            if len(beats) < model.TILE_BEATS:
+                continue
+            if len(set(beats)) != 1:
+                raise ValueError("a FIRST case with a framing error")
+            sector, index = (beats[0] >> 8) & 1, beats[0] & 0xFF
+            key = (sector, index)
+            result = results[len(tiles)]
+            fresh = key not in history or tile_k == 0
+            if result.saturated:
+                history.discard(key)
+            else:
+                history.add(key)
+            paired = table[256 * sector + index] & 1
+            drop = first_fields(first_at_open)[0 if paired else 1] if fresh else 0
+            tiles.append({"fresh": fresh, "drop": drop, "paired": paired,
+                          "fields": first_fields(first_at_open)})
+            beats = []
+        else:
+            raise ValueError("event %r in a FIRST case" % (event[0],))
+    return tiles
+
+
+def without_first(events):
+    return [("write", event[1], 0) if event[0] == "write" and event[1] == model.REG_FIRST else event
+            for event in events]
+
+
+def compare_with_release_11(check, label, events):
+    """Runs the events with FIRST and with every FIRST write at 0; every output word must agree
+    but for the codes of the tiles without history, which are those of release 1.1 dropped."""
+    results = model.Block().run(events)
+    base = model.Block().run(without_first(events))
+    timeline = first_timeline(events, base)
+    check.expect(len(results) == len(base) == len(timeline), "%s: tile counts differ" % label)
+    seen = []
+    for number, (result, old, tile) in enumerate(zip(results, base, timeline)):
+        name = "%s tile %d" % (label, number)
+        check.expect(result.fresh == tile["fresh"], "%s: without history %d, not %d" % (
+            name, result.fresh, tile["fresh"]))
+        check.expect(result.coef["cancel"] == old.coef["cancel"], "%s: cancel flags %r, not release "
+                     "1.1's %r" % (name, result.coef["cancel"], old.coef["cancel"]))
+        codes = []
+        for res, res_old in zip(result.res, old.res):
+            for key in ("words", "words_alt"):
+                for user in range(2):
+                    word, word_old = res[key][user], res_old[key][user]
+                    code = expected_code(word_old >> 24, tile["drop"])
+                    check.expect(word & 0xFFFFFF == word_old & 0xFFFFFF and word >> 24 == code,
+                                 "%s: user %d word %08x, not %08x with the code %d less %d" % (
+                                     name, user, word, word_old, word_old >> 24, tile["drop"]))
+                    codes.append((user, word_old >> 24))
+        seen.append((result, old, tile, codes))
+    return seen
+
+
+def check_drop(check, summary):
+    """FIRST against release 1.1: the register, the tiles that take the drop and the drop of
+    each code, in every case that sets FIRST."""
+    for code in range(256):
+        for drop in range(-32, 32):
+            check.expect(arith.drop_code(code, drop) == expected_code(code, drop),
+                         "code %d with a drop of %d gives %d" % (code, drop, arith.drop_code(code, drop)))
+
+    runs = {}
+    for name, builder in gen_cases.CASES.items():
+        case = builder()
+        events = [("write", address, data) for address, data in case.config_writes()] + case.events
+        if not any(event[0] == "write" and event[1] == model.REG_FIRST and event[2] for event in events):
+            continue
+        runs[name] = compare_with_release_11(check, name, events)
+        for label, extra in (("alternative", case.alternative_events), ("repeat", case.again_events)):
+            if extra is not None:
+                writes = [("write", address, data) for address, data in case.config_writes()]
+                runs[name + " " + label] = compare_with_release_11(check, name + " " + label, writes + extra)
+    check.expect(set(runs) >= {"firstslot", "freshmix", "clearfresh", "clearfresh alternative",
+                               "firstwindow", "firstwindow alternative", "freshafter",
+                               "freshafter repeat"}, "FIRST cases missing: %r" % sorted(runs))
+
+    # firstslot is the workload with its first slot dropped
+    slot_tiles = 2 * model.TILES_PER_SECTOR
+    workload = summary["workload"][0]
+    firstslot = runs["firstslot"]
+    check.expect([tile["fresh"] for _, _, tile, _ in firstslot] == [n < slot_tiles for n in range(len(workload))],
+                 "firstslot: the tiles without history are not the first slot")
+    check.expect([old.out for _, old, _, _ in firstslot] == [result.out for result in workload],
+                 "firstslot: with FIRST at 0 it is not the workload case")
+
+    # freshmix reaches every kind of tile and code
+    kinds = dict.fromkeys((
+        "k 0 with the valid bit set", "history after k 0", "after a limited record",
+        "paired code lowered to 0", "unpaired code lowered to 0", "unusable user lowered",
+        "paired code raised to 255", "unpaired code raised to 255", "usable code 0 under a raise",
+        "unpaired user 1 under a raise", "unusable user under a raise", "history under a raise"), False)
+    k_zero = set()
+    limited = set()
+    for result, old, tile, codes in runs["freshmix"]:
+        key = (result.sector, result.index)
+        if tile["fresh"] and result.k == 0 and result.history_valid:
+            kinds["k 0 with the valid bit set"] = True
+            k_zero.add(key)
+        if not tile["fresh"] and key in k_zero and result.k:
+            kinds["history after k 0"] = True
+        if tile["fresh"] and key in limited and result.k and old.coef["tile_usable"]:
+            kinds["after a limited record"] = True
+        if result.saturated:
+            limited.add(key)
+        if not tile["fresh"] and min(tile["fields"]) < 0:
+            kinds["history under a raise"] = True
+        drop = tile["drop"]
+        usable = old.coef["usable"]
+        for user, code in codes:
+            if not tile["fresh"]:
+                continue
+            kind = "paired" if tile["paired"] else "unpaired"
+            if 0 < code <= drop:
+                kinds[kind + " code lowered to 0"] = True
+            if code and code - drop > 255:
+                kinds[kind + " code raised to 255"] = True
+            if drop < 0 and code == 0 and usable[user]:
+                kinds["usable code 0 under a raise"] = True
+            if drop < 0 and user == 1 and not tile["paired"]:
+                kinds["unpaired user 1 under a raise"] = True
+            if tile["paired"] and old.coef["tile_usable"] and not usable[user]:
+                kinds["unusable user under a raise" if drop < 0 else "unusable user lowered"] = True
+    for kind, seen in kinds.items():
+        check.expect(seen, "freshmix: no tile of the kind %s" % kind)
+    results = summary["freshmix"][0]
+    for label, lookup, decision in (("decision-error lookup", True, False), ("cancel decision", False, True)):
+        sensitive = [r for r in results if r.fresh and gen_cases.order_sensitive(r, lookup, decision)]
+        check.expect(bool(sensitive), "freshmix: no tile shows a drop taken before the %s" % label)
+
+    # firstwindow: only the tiles without history before the write can take either value
+    case = gen_cases.firstwindow_case()
+    main, alternative = runs["firstwindow"], runs["firstwindow alternative"]
+    window = [number for number, (one, other) in enumerate(zip(main, alternative)) if one[0].out != other[0].out]
+    fresh_before = [number for number, (_, _, tile, _) in enumerate(main)
+                    if tile["fresh"] and number < case.first_write_tile]
+    check.expect(window == fresh_before and window and len(window) < case.first_write_tile,
+                 "firstwindow: the two files differ in tiles %r" % window)
+    check.expect(any(tile["fresh"] for _, _, tile, _ in main[case.first_write_tile:]) and
+                 any(not tile["fresh"] for _, _, tile, _ in main[:case.first_write_tile]),
+                 "firstwindow: no tile with history before the write or without after it")
+
+    # freshafter: every tile takes the drop from a clean history and none on a repeat
+    first_pass = runs["freshafter"]
+    repeat = runs["freshafter repeat"][len(first_pass):]
+    check.expect(all(tile["fresh"] and tile["drop"] for _, _, tile, _ in first_pass) and
+                 not any(tile["fresh"] for _, _, tile, _ in repeat),
+                 "freshafter: not every tile is without history once and with history on a repeat")
+    check.expect({tile["paired"] for _, _, tile, _ in first_pass} == {0, 1},
+                 "freshafter: not both paired and unpaired tiles")
+
+    # clearfresh splits at tile 24 either way
+    case = gen_cases.clearfresh_case()
+    main, alternative = runs["clearfresh"], runs["clearfresh alternative"]
+    differ = [number for number, (one, other) in enumerate(zip(main, alternative)) if one[0].out != other[0].out]
+    check.expect(differ == [case.clear_tile], "clearfresh: the two clear points differ in tiles %r" % differ)
+    fresh = [number for number, (_, _, tile, _) in enumerate(main) if tile["fresh"]]
+    check.expect(fresh == list(range(12)) + list(range(24, 36)), "clearfresh: tiles without history %r" % fresh)
+
+
 def fullscale_tiles(rng, count):
     block = model.Block()
     block.write(model.REG_CTRL, 0x01)
@@ -603,7 +830,8 @@ def check_cases(check, directory):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--cases", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
-    parser.add_argument("--fault", choices=("rsqrt", "framing", "load", "code"), help="break the model on purpose")
+    parser.add_argument("--fault", choices=("rsqrt", "framing", "load", "code", "drop", "drop-zero",
+                                            "drop-clamp", "drop-sign"), help="break the model on purpose")
     args = parser.parse_args()
     if args.fault == "rsqrt":
         arith.RSQRT_TABLE[40] += 300
@@ -614,12 +842,40 @@ def main():
     if args.fault == "code":
         arith.CODE_SCALE = 3200
 
+    # FIRST drop taken before the cancel decision and lookup, without the rule for 0, without the
+    # limit at 255, and with unsigned fields
+    if args.fault == "drop":
+        solve = arith.solve
+
+        def early_solve(cov, h0, h1, load, con, saturated=False, drop=0):
+            coef = solve(cov, h0, h1, load, con, saturated, drop)
+            on, off, cancel = gen_cases.early_drop_codes(coef, con)
+            coef.update(rel_on=on, rel_off=off, cancel=cancel)
+            return coef
+
+        arith.solve = early_solve
+    if args.fault == "drop-zero":
+        arith.drop_code = lambda code, drop: min(max(code - drop, 0), 255)
+    if args.fault == "drop-clamp":
+        arith.drop_code = lambda code, drop: max(code - drop, 0) & 0xFF if code else 0
+    if args.fault == "drop-sign":
+        write = model.Block.write
+
+        def unsigned_write(block, address, data):
+            write(block, address, data)
+            if address == model.REG_FIRST:
+                block.drop_paired = model.field(data, model.FIRST_WIDTH)
+                block.drop_unpaired = model.field(data >> model.FIRST_UNPAIRED_SHIFT, model.FIRST_WIDTH)
+
+        model.Block.write = unsigned_write
+
     check = Checker()
     rng = random.Random(SEED)
     worst_rsqrt = check_rsqrt(check, rng)
     check_framing(check)
     summary = check_cases(check, args.cases)
     check_directed(check, summary)
+    check_drop(check, summary)
     sample = summary["short"][0] + summary["workload"][0][:60] + summary["mixed"][0]
     sample += summary["directed"][0] + summary["qam64"][0][:60]
     worst_float = check_float(check, sample)

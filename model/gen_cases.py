@@ -42,6 +42,11 @@ class Case:
         self.alternative = False
         self.alternative_load = None
         self.write_sent = False
+        self.first = None
+        self.writes = []
+        self.write_fresh = False
+        self.alternative_events = None
+        self.again_events = None
 
     def entry(self, sector, index, value):
         self.entries[(sector, index)] = value
@@ -59,6 +64,11 @@ class Case:
     def send(self, tag, data):
         self.events.append(("beat", tag, data))
         self.beats.append((tag, data))
+
+    def write(self, address, data):
+        """A register write made before the next beat, with the input held until it is acknowledged."""
+        self.events.append(("write", address, data))
+        self.writes.append((len(self.beats), address, data))
 
     def tile(self, sector, index, passing=0, noise=channel.NOISE_LEVEL,
              interference=channel.INTERFERER_LEVEL, keep=None, extra=0):
@@ -125,27 +135,44 @@ class Case:
         writes = [(table_address(s, i), self.entries[(s, i)]) for s, i in sorted(self.entries)
                   if i < model.TILES_PER_SECTOR]
         writes.append((model.REG_LOAD, self.load if load is None else load))
+        if self.first is not None:
+            writes.append((model.REG_FIRST, self.first))
         writes.append((model.REG_CTRL, self.ctrl))
         return writes
 
-    def run(self, load=None):
+    def run(self, load=None, events=None):
         block = model.Block()
-        events = [("write", address, data) for address, data in self.config_writes(load)]
-        results = block.run(events + self.events)
+        writes = [("write", address, data) for address, data in self.config_writes(load)]
+        results = block.run(writes + (self.events if events is None else events))
         return block, results
 
 
 # cases
 
-def workload_case(slots=3, constellation=1, load=NOISE_LOAD):
-    case = Case("workload", 101, ctrl_value(fb_en=1, k=2), load)
+def first_value(paired, unpaired):
+    """FIRST register word of the signed drops of paired and unpaired tiles without history."""
+    limit = 1 << (model.FIRST_WIDTH - 1)
+    for value in (paired, unpaired):
+        if not -limit <= value < limit:
+            raise ValueError("drop %d does not fit the register" % value)
+    return model.field(paired, model.FIRST_WIDTH) | (
+        model.field(unpaired, model.FIRST_WIDTH) << model.FIRST_UNPAIRED_SHIFT)
+
+
+WORKLOAD_SEED = 101
+
+
+def workload_case(slots=3, constellation=1, load=NOISE_LOAD, paired=1, seed=WORKLOAD_SEED, first=None,
+                  interference=channel.INTERFERER_LEVEL):
+    case = Case("workload", seed, ctrl_value(fb_en=1, k=2), load)
+    case.first = first
     for sector in range(2):
         for index in range(model.TILES_PER_SECTOR):
-            case.entry(sector, index, channel.entry_value(1, constellation, constellation))
+            case.entry(sector, index, channel.entry_value(paired, constellation, constellation))
     for slot in range(slots):
         for index in range(model.TILES_PER_SECTOR):
             for sector in range(2):
-                case.tile(sector, index, passing=slot % 8)
+                case.tile(sector, index, passing=slot % 8, interference=interference)
         case.drift()
     case.write_sent = True
     case.meta.append(("slots", slots))
@@ -318,8 +345,23 @@ def gram_note(coef):
 
 
 def code_note(coef):
-    return "rel_off %d %d, rel_on %d %d, cancel %d %d" % tuple(
+    note = "rel_off %d %d, rel_on %d %d, cancel %d %d" % tuple(
         coef["rel_off"] + coef["rel_on"] + coef["cancel"])
+    if coef["drop"]:
+        note += " (drop %d from rel_off %d %d, rel_on %d %d)" % tuple(
+            [coef["drop"]] + coef["rel_off_before_drop"] + coef["rel_on_before_drop"])
+    return note
+
+
+def tile_ranges(numbers):
+    """Tile numbers as ranges, such as 0-11 24-35."""
+    ranges = []
+    for number in numbers:
+        if ranges and ranges[-1][1] == number - 1:
+            ranges[-1][1] = number
+        else:
+            ranges.append([number, number])
+    return " ".join("%d" % low if low == high else "%d-%d" % (low, high) for low, high in ranges)
 
 
 def amplitude_for(target, load):
@@ -543,6 +585,306 @@ def qam64_case(slots=3):
     return case
 
 
+# tiles without history and the FIRST drop
+
+FIRSTSLOT_DROPS = (18, 4)
+FRESHMIX_DROPS = (29, 30)
+FRESHMIX_RAISES = (-32, -6)
+FRESHMIX_HIGH_LOAD = 1
+CLEARFRESH_DROPS = (31, -9)
+FIRSTWINDOW_DROPS = ((18, 4), (8, -6))
+FRESHAFTER_DROPS = (8, -6)
+FRESHAFTER_LOAD = 2 * NOISE_LOAD
+
+
+def first_moved(events):
+    """The events with every FIRST write made before the first beat instead."""
+    writes = [event for event in events if event[0] == "write" and event[1] == model.REG_FIRST]
+    return writes + [event for event in events if event not in writes]
+
+
+def firstslot_case():
+    case = workload_case(first=first_value(*FIRSTSLOT_DROPS))
+    case.name = "firstslot"
+    case.write_fresh = True
+    case.meta = [("slots", 3), ("notes", "the workload case's in.hex with FIRST %08x (drop %d paired and "
+                                 "%d unpaired) at LOAD %d; the 420 tiles of the first slot are without "
+                                 "history, so out.hex differs from the workload case's only in their "
+                                 "reliability bytes" % ((case.first,) + FIRSTSLOT_DROPS + (NOISE_LOAD,)))]
+    return case
+
+
+def early_drop_codes(coef, con, lookup=True, decision=True):
+    """Codes and cancel flags had the drop been taken before the decision-error lookup (lookup) or
+    before the cancel decision (decision), both of which must read the codes before the drop."""
+    g00, g11, g01 = coef["gram"]
+    gains = [g00, g11]
+    power = g01[0] * g01[0] + g01[1] * g01[1]
+    drop = coef["drop"]
+    off = list(coef["rel_off_before_drop"])
+    dropped_off = [arith.drop_code(code, drop) for code in off]
+    on = [0, 0]
+    cancel = [0, 0]
+    for user in range(2):
+        other = 1 - user
+        if not coef["usable"][user]:
+            continue
+        noise = 4 * arith.LOG_STEPS - arith.log2_code(gains[user])
+        total = noise
+        if power:
+            index_code = dropped_off[other] if lookup else off[other]
+            residual = (arith.log2_code(power) - 2 * arith.log2_code(gains[user])
+                        + arith.mse_log(con[other], index_code))
+            total = arith.log_add(noise, residual)
+        on[user] = arith.reliability_code(-total)
+        if decision:
+            cancel[user] = int(coef["usable"][other] and arith.drop_code(on[user], drop) >= dropped_off[user])
+        else:
+            cancel[user] = int(coef["usable"][other] and on[user] >= off[user])
+    return [arith.drop_code(code, drop) for code in on], dropped_off, cancel
+
+
+def order_sensitive(result, lookup, decision):
+    """True where an early drop changes an output word of the tile with either feedback setting."""
+    con = (result.con0, result.con1)
+    on, off, cancel = early_drop_codes(result.coef, con, lookup, decision)
+    coef = dict(result.coef, rel_on=on, rel_off=off, cancel=cancel)
+    for res in result.res:
+        for fb_en, words in ((result.fb_en, res["words"]), (1 - result.fb_en, res["words_alt"])):
+            early = arith.feedback(coef, [res["z0"], res["z1"]], res["s0"], res["s1"], result.con0,
+                                   result.con1, result.paired, fb_en)
+            if early != words:
+                return True
+    return False
+
+
+def weak_pair(rng, load, target, correlation, con, condition):
+    """A directed pair near the target g and correlation whose codes meet the condition."""
+    for _ in range(200):
+        users, _ = correlated_users(rng, target, correlation, load)
+        coef = clean_coef(users, 1, load, con)
+        if all(coef["usable"]) and condition(coef):
+            return users
+    raise ValueError("no pair at g %d and correlation %.2f meets the condition" % (target, correlation))
+
+
+def strong_weak_pair(rng, load, strong, weak):
+    """User 0 at g near strong and user 1 at g near weak, in unrelated directions."""
+    first = unit_vector(rng)
+    second = unit_vector(rng, first)
+    return [rounded(first, amplitude_for(strong, load)), rounded(second, amplitude_for(weak, load))]
+
+
+def zero_code_pair(rng, load, con):
+    """A strong user 0 and a weak user 1 along nearly its channel, both usable, with user 1's
+    feedback-off code at 0 before the drop."""
+    for _ in range(500):
+        first = unit_vector(rng)
+        other = unit_vector(rng, first)
+        correlation = 0.90 + 0.09 * rng.random()
+        second = [math.sqrt(correlation) * a + math.sqrt(1 - correlation) * b for a, b in zip(first, other)]
+        weak = amplitude_for(1 + 3 * rng.random(), load)
+        users = [rounded(first, amplitude_for(2000, load)), rounded(second, weak)]
+        coef = clean_coef(users, 1, load, con)
+        if all(coef["usable"]) and coef["rel_off"][1] == 0:
+            return users
+    raise ValueError("no usable pair with a feedback-off code of 0")
+
+
+def freshmix_case():
+    load = NOISE_LOAD
+    paired_drop, unpaired_drop = FRESHMIX_DROPS
+    case = Case("freshmix", 112, ctrl_value(fb_en=1, k=2), load)
+    case.first = first_value(*FRESHMIX_DROPS)
+    case.alternative = True
+    case.write_fresh = True
+    labels = []
+    channel_keys = [(0, 11), (1, 11), (0, 57), (1, 57), (0, 123), (1, 123), (0, 198), (1, 198)]
+    entries = [(1, 1, 1), (1, 0, 2), (1, 2, 1), (1, 1, 0), (0, 1, 0), (0, 0, 0), (0, 2, 0), (0, 3, 0)]
+    for key, entry in zip(channel_keys, entries):
+        case.entry(*key, channel.entry_value(*entry))
+    limited_paired = (1, 30)
+    limited_unpaired = (0, 31)
+    case.entry(*limited_paired, QAM16_PAIRED)
+    case.entry(*limited_unpaired, channel.entry_value(0, 1, 0))
+    noise = directed_noise(load)
+    limited_users = {key: [rounded(unit_vector(case.rng), 360), rounded(unit_vector(case.rng), 360)]
+                     for key in (limited_paired, limited_unpaired)}
+    limited_users[limited_unpaired][1] = [0j] * 4
+
+    def channel_pass(passing, label):
+        for key in channel_keys:
+            case.tile(*key, passing=passing)
+            labels.append((key, label))
+
+    def limited_tile(key, passing, label, saturating=False):
+        options = {"interferer": interferer_channel(250), "pilot_noise": noise}
+        if saturating:
+            options = {"interferer": interferer_channel(1400), "pilot_symbols": SATURATING_PILOTS,
+                       "pilot_noise": noise}
+        case.directed_tile(*key, limited_users[key], passing=passing, **options)
+        labels.append((key, label))
+
+    def directed(key, entry, users, label, **options):
+        case.entry(*key, entry)
+        case.directed_tile(*key, users, **options)
+        labels.append((key, label))
+
+    # clean history
+    channel_pass(0, "first tile of its index, without history")
+    limited_tile(limited_paired, 0, "paired record limited by an interferer at 1,400 LSB", True)
+    limited_tile(limited_unpaired, 0, "unpaired record limited by an interferer at 1,400 LSB", True)
+
+    # directed tiles without history, lowered
+    def both_at_or_below(coef):
+        return any(coef["rel_on"][user] < coef["rel_off"][user] <= paired_drop for user in range(2))
+
+    directed((1, 150), channel.entry_value(1, 2, 2),
+             weak_pair(case.rng, load, 1, 0.7, (2, 2), both_at_or_below),
+             "64-QAM pair aimed at g 1 and correlation 0.7: rel_on below rel_off, both at or below "
+             "the drop, so a drop before the cancel decision would set the cancel flag")
+    directed((0, 151), QAM16_PAIRED, strong_weak_pair(case.rng, load, 400, 1),
+             "strong user 0 near g 400 and weak user 1 near g 1, whose codes fall to 0")
+    for key, target in (((1, 152), 1), ((0, 153), 2)):
+        directed(key, channel.entry_value(0, 1, 0), unpaired_users(case.rng, target, load)[0],
+                 "unpaired, g00 near %d, codes near the drop of %d" % (target, unpaired_drop))
+    directed((1, 154), QAM16_PAIRED, [rounded(unit_vector(case.rng), amplitude_for(300, load)), [0j] * 4],
+             "user 1 silent, so unusable, and its codes stay 0")
+
+    # history, and the tile after a limited record
+    case.drift()
+    channel_pass(1, "second tile, with history")
+    limited_tile(limited_paired, 1, "after the limited record, so without history")
+    limited_tile(limited_unpaired, 1, "after the limited record, so without history")
+
+    # k 0 takes R_new alone although the valid bits are set
+    case.write(model.REG_CTRL, ctrl_value(fb_en=1, k=0))
+    case.drift()
+    channel_pass(2, "k 0, so without history although the valid bit is set")
+    limited_tile(limited_paired, 2, "k 0, so without history although the valid bit is set")
+    case.write(model.REG_CTRL, ctrl_value(fb_en=1, k=2))
+    for passing in (3, 4):
+        case.drift()
+        channel_pass(passing, "k 2 again, with history")
+        limited_tile(limited_paired, passing, "k 2 again, with history")
+        limited_tile(limited_unpaired, passing, "with history")
+
+    # negative drops from here, after 20 tiles with history
+    case.first_write_tile = len(labels)
+    case.write(model.REG_FIRST, first_value(*FRESHMIX_RAISES))
+    case.drift()
+    channel_pass(5, "with history, so not raised")
+    directed((1, 160), QAM16_PAIRED, zero_code_pair(case.rng, load, (1, 1)),
+             "strong user 0 near g 2,000 and a weak user 1 along nearly its channel, usable with a "
+             "feedback-off code of 0, which a raise must leave at 0")
+    directed((0, 161), QAM16_PAIRED, [rounded(unit_vector(case.rng), amplitude_for(300, load)), [0j] * 4],
+             "user 1 silent, so unusable, and its codes stay 0 under a raise")
+    directed((1, 162), channel.entry_value(0, 1, 0), unpaired_users(case.rng, 300, load)[0],
+             "unpaired, g00 near 300, raised; user 1's code of 0 stays 0")
+
+    # codes near 255 need a low LOAD, which the tiles sample at beat 0
+    high = FRESHMIX_HIGH_LOAD
+    case.write(model.REG_LOAD, high)
+    high_noise = directed_noise(high)
+    directed((0, 163), channel.entry_value(0, 0, 0), unpaired_users(case.rng, 450000, high)[0],
+             "LOAD %d, unpaired, g00 near 450,000, code above 249, so the raise is held at 255" % high,
+             data_noise=high_noise)
+    directed((1, 164), QAM16_PAIRED, strong_weak_pair(case.rng, high, 230000, 300),
+             "LOAD %d, user 0 near g 230,000, whose codes are held at 255, and user 1 near g 300" % high,
+             data_noise=high_noise)
+
+    case.labels = labels
+    case.meta.append(("alt_rerun", 1))
+    case.meta.append(("notes", "LOAD %d, FIRST %08x (drop %d paired and %d unpaired), feedback on in "
+                      "out.hex and off in out_alt.hex (alt_rerun, which inverts CTRL.fb_en in "
+                      "writes.hex too); k 2, then k 0 for the third pass and k 2 again from writes.hex; "
+                      "before tile %d writes.hex sets FIRST %08x (drop %d paired and %d unpaired), and "
+                      "before tile %d LOAD %d; every write is made between two tiles" % (
+                          load, case.first, paired_drop, unpaired_drop, case.first_write_tile,
+                          first_value(*FRESHMIX_RAISES), FRESHMIX_RAISES[0], FRESHMIX_RAISES[1],
+                          len(labels) - 2, high)))
+    return case
+
+
+def clearfresh_case():
+    case = histclear_case()
+    case.name = "clearfresh"
+    case.first = first_value(*CLEARFRESH_DROPS)
+    case.write_fresh = True
+    keys = [(sector, index) for index in (5, 6, 77, 78, 160, 201) for sector in range(2)]
+    for sector, index in keys[1:]:
+        case.tile(sector, index, passing=3)
+
+    # the clear is written inside the first tile of the third pass
+    position = case.events.index(("clear",))
+    case.events.pop(position)
+    boundary = position
+    case.events.insert(position + 6, ("clear",))
+    case.alternative_events = list(case.events)
+    case.alternative_events.pop(position + 6)
+    case.alternative_events.insert(boundary + model.TILE_BEATS, ("clear",))
+    case.clear_beat = position + 6
+    return case
+
+
+def firstwindow_case():
+    old, new = FIRSTWINDOW_DROPS
+    case = Case("firstwindow", 113, ctrl_value(fb_en=1, k=2), NOISE_LOAD)
+    case.first = first_value(*old)
+    case.write_fresh = True
+    keys = [(sector, index) for index in range(9, 209, 8) for sector in range(2)][:24]
+    random_entries(case, keys, 0.6, (0, 1, 2))
+    earlier, later = keys[:12], keys[12:]
+    for key in earlier:
+        case.tile(*key)
+    case.drift()
+
+    # new indexes alternate with the second tile of the earlier ones, which has history
+    for number, (fresh_key, again_key) in enumerate(zip(later, earlier)):
+        if number == 6:
+            case.first_write_tile = 2 * len(earlier)
+            case.write(model.REG_FIRST, first_value(*new))
+        case.tile(*fresh_key)
+        case.tile(*again_key, passing=1)
+
+    # every tile with the new value, as if FIRST had been written before the first beat
+    case.alternative_events = first_moved(case.events)
+    case.meta.append(("notes", "LOAD %d, k 2, feedback on; cfg.hex sets FIRST %08x (drop %d paired and "
+                      "%d unpaired) and writes.hex writes FIRST %08x (drop %d paired and %d unpaired) "
+                      "before tile %d; out.hex takes the new value from that tile on, out_alt.hex for "
+                      "every tile; tiles 0 to 11 and every second tile after them are without history" % (
+                          NOISE_LOAD, case.first, old[0], old[1], first_value(*new), new[0], new[1],
+                          case.first_write_tile)))
+    return case
+
+
+def freshafter_case():
+    short = short_case()
+    tiles = len(short.beats) // (2 * model.TILE_BEATS)
+    case = Case("freshafter", short.seed, short.ctrl, FRESHAFTER_LOAD)
+    case.entries = short.entries
+    case.events = short.events[:tiles * model.TILE_BEATS]
+    case.beats = short.beats[:tiles * model.TILE_BEATS]
+    case.sent = short.sent[:tiles]
+    case.first = first_value(*FRESHAFTER_DROPS)
+    case.write_fresh = True
+
+    # the same beats sent again at once, so that every tile has history
+    case.again_events = case.events + case.events
+    case.meta.append(("notes", "the first %d tiles of the short case (its first pass, each with its own "
+                      "(sector, index), paired and unpaired) with LOAD %d and FIRST %08x (drop %d "
+                      "paired and %d unpaired), k 2, feedback on; every tile is without history when "
+                      "the case starts from a clean history, so out.hex has every code dropped; "
+                      "out_alt.hex holds the same beats sent a second time straight after the first, "
+                      "when every tile has history and no code is dropped" % (
+                          tiles, FRESHAFTER_LOAD, case.first, FRESHAFTER_DROPS[0], FRESHAFTER_DROPS[1])))
+    case.meta.append(("notes", "after BIST every tile of this case is without history again, so "
+                      "out.hex holds whatever was sent before; after a core reset FIRST and LOAD are 0 "
+                      "and 8 until cfg.hex is written again, and out.hex then holds as well; without "
+                      "either, a repeat gives out_alt.hex"))
+    return case
+
+
 CASES = {
     "workload": workload_case,
     "short": short_case,
@@ -555,6 +897,11 @@ CASES = {
     "directed": directed_case,
     "loadzero": loadzero_case,
     "qam64": qam64_case,
+    "firstslot": firstslot_case,
+    "freshmix": freshmix_case,
+    "clearfresh": clearfresh_case,
+    "firstwindow": firstwindow_case,
+    "freshafter": freshafter_case,
 }
 
 
@@ -606,8 +953,20 @@ def write_case(root, case):
     if case.alternative_load is not None:
         _, results_alt = case.run(case.alternative_load)
         write_lines(os.path.join(directory, "out_alt.hex"), out_lines(results_alt))
+    if case.alternative_events is not None:
+        _, results_alt = case.run(events=case.alternative_events)
+        write_lines(os.path.join(directory, "out_alt.hex"), out_lines(results_alt))
+    if case.again_events is not None:
+        _, both = case.run(events=case.again_events)
+        results_alt = both[len(results):]
+        write_lines(os.path.join(directory, "out_alt.hex"), out_lines(results_alt))
     if case.write_sent:
         write_lines(os.path.join(directory, "sent.hex"), sent_lines(case, results))
+    if case.writes:
+        write_lines(os.path.join(directory, "writes.hex"),
+                    ["%05x %04x %08x" % write for write in case.writes])
+    if case.write_fresh:
+        write_lines(os.path.join(directory, "fresh.hex"), ["%d" % result.fresh for result in results])
 
     meta = [
         ("generated", GENERATED),
@@ -642,6 +1001,62 @@ def write_case(root, case):
                  8 * case.clear_tile - 1, beats_before - 1, case.clear_tile,
                  len(results) - case.clear_tile)),
         ]
+    if case.name == "clearfresh":
+        differ = [number for number, (result, other) in enumerate(zip(results, results_alt))
+                  if result.out != other.out]
+        meta += [
+            ("clear_before_tile", case.clear_tile),
+            ("clear_before_beat", case.clear_beat),
+            ("clear_after_out_beats", 8 * case.clear_tile),
+            ("clear_write", "%04x %08x" % (model.REG_CTRL, case.ctrl | (1 << 8))),
+            ("alt_tiles", tile_ranges(differ)),
+            ("notes", "the bench sends beats 0 to %d, so that tile %d is open at the sample port, "
+             "waits until all %d earlier tiles have left, writes clear_write (CTRL with hist_clear), "
+             "then sends the rest; tile %d was in flight when the clear was written, so its lines may "
+             "match out.hex (after the clear, taken when the covariance store starts it) or "
+             "out_alt.hex (before it), and every other line is the same in both files; FIRST "
+             "%08x (drop %d paired and %d unpaired); the last pass leaves out the index of tile %d "
+             "and has history again" % (case.clear_beat - 1, case.clear_tile, case.clear_tile,
+                                        case.clear_tile, case.first, CLEARFRESH_DROPS[0],
+                                        CLEARFRESH_DROPS[1], case.clear_tile)),
+        ]
+    if case.write_fresh:
+        meta.append(("fresh_tiles", tile_ranges([number for number, result in enumerate(results)
+                                                 if result.fresh])))
+    if case.writes:
+        meta.append(("writes", len(case.writes)))
+        meta.append(("notes", "writes.hex holds register writes made during the run, one a line: the "
+                     "in.hex line that they come before, the address and the data"))
+    if case.name == "freshmix":
+        for name, lookup, decision in (("order_lookup_tiles", True, False),
+                                       ("order_cancel_tiles", False, True)):
+            meta.append((name, tile_ranges([number for number, result in enumerate(results)
+                                            if result.fresh and order_sensitive(result, lookup, decision)])))
+        meta.append(("notes", "order_lookup_tiles and order_cancel_tiles list the tiles whose output "
+                     "would change, with either setting, had the drop been taken before the "
+                     "decision-error lookup or before the cancel decision"))
+        _, moved = case.run(events=first_moved(case.events))
+        waits = [number for number, (result, other) in enumerate(zip(results, moved))
+                 if number < case.first_write_tile and (result.out, result.out_alt) != (other.out, other.out_alt)]
+        meta.append(("first_wait_tiles", tile_ranges(waits)))
+        meta.append(("notes", "a tile that the solver starts after a FIRST write may take the new value, "
+                     "so the FIRST write of writes.hex is made only once the first output beat of every "
+                     "tile in first_wait_tiles has left; those are the earlier tiles whose output the new "
+                     "value would change, and the %d tiles between the last of them and the write have "
+                     "history" % (case.first_write_tile - 1 - waits[-1])))
+    if case.name == "firstwindow":
+        window = [number for number, (result, other) in enumerate(zip(results, results_alt))
+                  if result.out != other.out]
+        if window[-1] >= case.first_write_tile:
+            raise ValueError("firstwindow: tile %d after the write differs" % window[-1])
+        meta.append(("first_window_tiles", tile_ranges(window)))
+        meta.append(("notes", "the bench makes the FIRST write of writes.hex under traffic; a tile in "
+                     "first_window_tiles may match out.hex (the old value) or out_alt.hex (the new "
+                     "one), a tile whose first output beat left before cfg_req rose must match out.hex, "
+                     "and in input order once a tile has the new value every later tile has it; every "
+                     "other line is the same in both files"))
+    if case.again_events is not None:
+        meta.append(("alt_repeat", 1))
     meta += case.meta
     for number, (result, (key, label)) in enumerate(zip(results, getattr(case, "labels", []))):
         meta.append(("notes", "tile %d (sector %d, index %d): %s; %s; %s" % (

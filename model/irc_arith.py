@@ -412,9 +412,17 @@ def reliabilities(gram, dens, usable, con):
     return on, off, cancel
 
 
-def solve(cov, h0, h1, load, con, saturated=False):
-    """Coefficient set of one tile; con holds both users' constellation codes, and saturated tells
-    that the tile's new covariance record was limited."""
+def drop_code(code, drop):
+    """A code after the FIRST drop, signed; 0 keeps its meaning and the rest stays in 8 bits."""
+    if code == 0:
+        return 0
+    return min(max(code - drop, 0), 255)
+
+
+def solve(cov, h0, h1, load, con, saturated=False, drop=0):
+    """Coefficient set of one tile; con holds both users' constellation codes, saturated tells
+    that the tile's new covariance record was limited, and drop is the signed FIRST drop of a
+    tile without history in reliability codes (0 for a tile with history)."""
     pivots = []
     limits = []
     factor, recip = cholesky(cov, load, pivots)
@@ -445,6 +453,9 @@ def solve(cov, h0, h1, load, con, saturated=False):
     if not usable[1]:
         row1, norm1 = [0, 0, 0], 0
     rel_on, rel_off, cancel = reliabilities((g00, g11, g01), (den0, den1), usable, con)
+
+    # the cancel flags and the decision error have read the codes before the drop, so only the
+    # reliability bytes of a tile without history change
     return {
         "factor": factor,
         "recip": recip,
@@ -457,8 +468,11 @@ def solve(cov, h0, h1, load, con, saturated=False):
         "m10": (row1[1], row1[2]),
         "t1": t1,
         "norm": [(norm0, 53 - 2 * kn0), (norm1, 53 - 2 * kn1)],
-        "rel_on": rel_on,
-        "rel_off": rel_off,
+        "rel_on": [drop_code(code, drop) for code in rel_on],
+        "rel_off": [drop_code(code, drop) for code in rel_off],
+        "rel_on_before_drop": rel_on,
+        "rel_off_before_drop": rel_off,
+        "drop": drop,
         "cancel": cancel,
         "usable": usable,
         "tile_usable": tile_usable,

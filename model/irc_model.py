@@ -17,6 +17,9 @@ REG_ERRORS = 0x000C
 REG_BIST_CTRL = 0x0010
 REG_BIST_STATUS = 0x0014
 REG_LOAD = 0x0018
+REG_FIRST = 0x001C
+FIRST_WIDTH = 6
+FIRST_UNPAIRED_SHIFT = 8
 REG_TABLE = 0x1000
 COUNTER_LIMIT = 255
 
@@ -184,6 +187,8 @@ class Block:
         self.fb_en = 1
         self.k = 2
         self.load = 8
+        self.drop_paired = 0
+        self.drop_unpaired = 0
         self.table = [0] * 512
         self.history = {}
         self.errors = [0, 0, 0]
@@ -213,6 +218,9 @@ class Block:
                 self.start_bist()
         elif address == REG_LOAD:
             self.load = data & 0xFFFF
+        elif address == REG_FIRST:
+            self.drop_paired = signed(data, FIRST_WIDTH)
+            self.drop_unpaired = signed(data >> FIRST_UNPAIRED_SHIFT, FIRST_WIDTH)
         elif REG_TABLE <= address < REG_TABLE + 0x800 and address % 4 == 0:
             entry = (address - REG_TABLE) // 4
             if entry % 256 < TILES_PER_SECTOR:
@@ -232,6 +240,9 @@ class Block:
             return self.bist_status
         if address == REG_LOAD:
             return self.load
+        if address == REG_FIRST:
+            return field(self.drop_paired, FIRST_WIDTH) | (
+                field(self.drop_unpaired, FIRST_WIDTH) << FIRST_UNPAIRED_SHIFT)
         if REG_TABLE <= address < REG_TABLE + 0x800 and address % 4 == 0:
             return self.table[(address - REG_TABLE) // 4]
         return 0
@@ -321,18 +332,28 @@ class Block:
         valid = key in self.history
         cov = arith.smooth(self.history.get(key), cov_new, tile["k"], valid)
 
+        # at k 0 the smoothing returns R_new, so such a tile is without history too. The RTL reads
+        # FIRST when the solver starts the tile; the model takes it at the tile's last beat, in
+        # input order, which is one of the outcomes that the interface allows.
+        fresh = not valid or tile["k"] == 0
+        drop = 0
+        if fresh:
+            drop = self.drop_paired if tile["paired"] else self.drop_unpaired
+
         # a limited record is used once and not kept, so the next slot starts from its own record
         if saturated:
             self.history.pop(key, None)
         else:
             self.history[key] = cov
-        coef = arith.solve(cov, h0, h1, tile["load"], (tile["con0"], tile["con1"]), saturated)
+        coef = arith.solve(cov, h0, h1, tile["load"], (tile["con0"], tile["con1"]), saturated, drop)
         pivots, operands = solver_operands(coef)
 
         result.pilots = pilots
         result.cov_new = cov_new
         result.cov = cov
         result.history_valid = valid
+        result.fresh = fresh
+        result.drop = drop
         result.saturated = saturated
         result.h0 = h0
         result.h1 = h1
@@ -396,9 +417,10 @@ class Block:
 def coef_dump(result):
     """Readable coefficient set of one tile and the lane and feedback values of its REs."""
     lines = ["tile %d seq %d tag %03x sector %d index %d paired %d con %d %d fb_en %d k %d load %d "
-             "history %d" % (result.input_position // TILE_BEATS, result.seq, result.tag,
-                             result.sector, result.index, result.paired, result.con0, result.con1,
-                             result.fb_en, result.k, result.load, result.history_valid)]
+             "history %d fresh %d drop %d" % (
+                 result.input_position // TILE_BEATS, result.seq, result.tag, result.sector,
+                 result.index, result.paired, result.con0, result.con1, result.fb_en, result.k,
+                 result.load, result.history_valid, result.fresh, result.drop)]
     lines.append("  cs_cov %064x" % pack_cov(result.cov))
     lines.append("  cs_h0 %028x" % pack_complex_list(result.h0, 14))
     lines.append("  cs_h1 %028x" % pack_complex_list(result.h1, 14))
@@ -414,7 +436,8 @@ def coef_dump(result):
 
 
 def read_case(directory):
-    """Events of a case folder: its register writes, then its beats with any history clear."""
+    """Events of a case folder: its register writes, then its beats with any history clear and
+    the writes of writes.hex."""
     meta = {}
     with open(os.path.join(directory, "meta.txt")) as handle:
         for line in handle:
@@ -426,10 +449,18 @@ def read_case(directory):
             address, data = line.split()
             events.append(("write", int(address, 16), int(data, 16)))
     clear_beat = int(meta.get("clear_before_beat", -1))
+    writes = {}
+    path = os.path.join(directory, "writes.hex")
+    if os.path.exists(path):
+        with open(path) as handle:
+            for line in handle:
+                beat, address, data = (int(value, 16) for value in line.split())
+                writes.setdefault(beat, []).append(("write", address, data))
     with open(os.path.join(directory, "in.hex")) as handle:
         for number, line in enumerate(handle):
             if number == clear_beat:
                 events.append(("clear",))
+            events += writes.get(number, [])
             word = int(line, 16)
             events.append(("beat", word >> 96, word & ((1 << 96) - 1)))
     return events

@@ -55,6 +55,8 @@ module braga_irc #(
     wire        ctrl_fb_en;
     wire [2:0]  ctrl_k;
     wire [15:0] load;
+    wire [5:0]  drop_paired;
+    wire [5:0]  drop_unpaired;
     wire        hist_clear;
     wire        bist_start;
     wire        lookup_request;
@@ -90,6 +92,8 @@ module braga_irc #(
         .ctrl_fb_en(ctrl_fb_en),
         .ctrl_k(ctrl_k),
         .load(load),
+        .drop_paired(drop_paired),
+        .drop_unpaired(drop_unpaired),
         .hist_clear_pulse(hist_clear),
         .bist_start_pulse(bist_start),
         .lookup_request(lookup_request),
@@ -284,6 +288,7 @@ module braga_irc #(
     wire [111:0] cs_h0;
     wire [111:0] cs_h1;
     wire         cs_saturated;
+    wire         cs_fresh;
 
     irc_cov_store u_cov_store (
         .clk(clk_core),
@@ -303,6 +308,7 @@ module braga_irc #(
         .cs_h0(cs_h0),
         .cs_h1(cs_h1),
         .cs_saturated(cs_saturated),
+        .cs_fresh(cs_fresh),
         .hist_clear(hist_clear),
         .bist_clear(bist_clear),
         .bist_sel(bist_sel[11:4]),
@@ -350,6 +356,9 @@ module braga_irc #(
         .cs_h0(cs_h0),
         .cs_h1(cs_h1),
         .cs_saturated(cs_saturated),
+        .cs_fresh(cs_fresh),
+        .drop_paired(drop_paired),
+        .drop_unpaired(drop_unpaired),
         .lane_free(lane_free),
         .coef_load(coef_load),
         .coef_factor(coef_factor),

@@ -21,7 +21,7 @@ module irc_cov_band_a (
     input  wire [255:0] ram_rdata,
 
     output reg          link_valid,
-    output reg  [47:0]  link_data,
+    output reg  [48:0]  link_data,
     input  wire         link_release
 );
 
@@ -183,6 +183,10 @@ module irc_cov_band_a (
     // diagonal is never negative, so the next tile of its index takes R_new alone
     wire history_kept = (ram_rdata[15:0] != NO_HISTORY);
 
+    // a tile is without history when its smoothing is off or k is 0. The flag is final from beat 3,
+    // once the banks' read data is in the wrappers' registers, and band B takes it with beat 10
+    wire fresh = ~(tile_smooth & history_kept) | (shift == 3'd0);
+
     genvar lane;
     generate
         for (lane = 0; lane < 3; lane = lane + 1) begin : smooth_lane
@@ -221,7 +225,7 @@ module irc_cov_band_a (
     );
 
     always @(posedge link_clk)
-        link_data <= beat_data;
+        link_data <= {fresh, beat_data};
 
     // smoothed covariance of a sector 0 tile, kept for the write-back
     wire [255:0] smoothed;

@@ -4,7 +4,7 @@ module irc_cov_band_b (
     input  wire         scan_en,
 
     input  wire         link_valid,
-    input  wire [47:0]  link_data,
+    input  wire [48:0]  link_data,
     output reg          link_release,
 
     input  wire         bist_clear,
@@ -21,7 +21,8 @@ module irc_cov_band_b (
     output wire [255:0] cs_cov,
     output wire [111:0] cs_h0,
     output wire [111:0] cs_h1,
-    output reg          cs_saturated
+    output reg          cs_saturated,
+    output reg          cs_fresh
 );
 
     `include "irc_defs.vh"
@@ -31,7 +32,7 @@ module irc_cov_band_b (
 
     // link register at the band B end
     reg         beat_valid;
-    reg  [47:0] beat_data;
+    reg  [48:0] beat_data;
     reg  [3:0]  beat;
     wire        beat_clk;
 
@@ -158,6 +159,7 @@ module irc_cov_band_b (
 
     // a limited record is written back with R00 = -32768, as in band A
     wire history_kept = (ram_rdata[15:0] != NO_HISTORY);
+    wire fresh = ~(tile_smooth & history_kept) | (shift == 3'd0);
 
     genvar lane;
     generate
@@ -204,11 +206,17 @@ module irc_cov_band_b (
 
             always @(posedge record_clk) begin
                 if (BEAT < 4'd5)
-                    value <= beat_data;
+                    value <= beat_data[47:0];
                 else if (BEAT == 4'd5)
                     value <= {lane_result[32 +: 16], beat_data[0 +: 32]};
                 else
                     value <= lane_result;
+            end
+
+            // the history flag comes with the last beat, band A's for a sector 0 tile
+            if (part == 10) begin : fresh_capture
+                always @(posedge record_clk)
+                    cs_fresh <= tile_sector1 ? fresh : beat_data[48];
             end
 
             assign record[48*part +: 48] = value;

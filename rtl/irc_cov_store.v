@@ -18,6 +18,7 @@ module irc_cov_store (
     output wire [111:0] cs_h0,
     output wire [111:0] cs_h1,
     output wire         cs_saturated,
+    output wire         cs_fresh,
 
     input  wire         hist_clear,
     input  wire         bist_clear,
@@ -41,7 +42,7 @@ module irc_cov_store (
 
     // band A to band B link, registered at both ends
     wire         link_valid;
-    wire [47:0]  link_data;
+    wire [48:0]  link_data;
     wire         link_release;
 
     irc_cov_band_a u_band_a (
@@ -86,7 +87,8 @@ module irc_cov_store (
         .cs_cov(cs_cov),
         .cs_h0(cs_h0),
         .cs_h1(cs_h1),
-        .cs_saturated(cs_saturated)
+        .cs_saturated(cs_saturated),
+        .cs_fresh(cs_fresh)
     );
 
     irc_sram_1p u_cov0 (

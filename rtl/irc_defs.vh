@@ -40,6 +40,7 @@ localparam REG_ERRORS_ADDR = 16'h000C;
 localparam REG_BIST_CTRL_ADDR = 16'h0010;
 localparam REG_BIST_STATUS_ADDR = 16'h0014;
 localparam REG_LOAD_ADDR = 16'h0018;
+localparam REG_FIRST_ADDR = 16'h001C;
 localparam REG_TABLE_BASE = 16'h1000;
 localparam REG_TABLE_SPAN = 16'h0800;
 
@@ -66,6 +67,9 @@ localparam BIST_STATUS_PASS_BIT = 1;
 localparam BIST_STATUS_FAIL_LSB = 2;
 localparam LOAD_WIDTH = 16;
 localparam LOAD_RESET = 16'd8;
+localparam FIRST_PAIRED_LSB = 0;
+localparam FIRST_UNPAIRED_LSB = 8;
+localparam FIRST_FIELD_WIDTH = 6;
 
 // table entry
 localparam ENTRY_WIDTH = 5;

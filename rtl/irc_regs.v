@@ -17,6 +17,8 @@ module irc_regs (
     output wire        ctrl_fb_en,
     output wire [2:0]  ctrl_k,
     output wire [15:0] load,
+    output wire [5:0]  drop_paired,
+    output wire [5:0]  drop_unpaired,
     output wire        hist_clear_pulse,
     output wire        bist_start_pulse,
     input  wire        lookup_request,
@@ -75,6 +77,8 @@ module irc_regs (
     reg         fb_en_q;
     reg  [2:0]  k_q;
     reg  [15:0] load_q;
+    reg  [5:0]  drop_paired_q;
+    reg  [5:0]  drop_unpaired_q;
     reg         hist_clear_q;
     reg         bist_start_q;
     reg  [15:0] tiles_out_q;
@@ -97,6 +101,7 @@ module irc_regs (
     wire        hit_errors;
     wire        hit_bist_ctrl;
     wire        hit_load;
+    wire        hit_first;
     wire        hit_table;
     wire        clear_tag_drops;
     wire        clear_index_drops;
@@ -224,6 +229,7 @@ module irc_regs (
     assign hit_errors = access_addr == REG_ERRORS_ADDR;
     assign hit_bist_ctrl = access_addr == REG_BIST_CTRL_ADDR;
     assign hit_load = access_addr == REG_LOAD_ADDR;
+    assign hit_first = access_addr == REG_FIRST_ADDR;
     assign hit_table = (access_addr[15:11] == REG_TABLE_BASE[15:11]) && (access_addr[1:0] == 2'b00);
     assign write_strobe = access_done & access_we;
     assign table_write = write_strobe & hit_table;
@@ -261,6 +267,10 @@ module irc_regs (
             end
             REG_LOAD_ADDR: begin
                 read_value[LOAD_WIDTH-1:0] = load_q;
+            end
+            REG_FIRST_ADDR: begin
+                read_value[FIRST_PAIRED_LSB +: FIRST_FIELD_WIDTH] = drop_paired_q;
+                read_value[FIRST_UNPAIRED_LSB +: FIRST_FIELD_WIDTH] = drop_unpaired_q;
             end
             default: begin
                 if (hit_table) begin
@@ -316,10 +326,23 @@ module irc_regs (
         end
     end
 
+    // a plain enable on 12 flip-flops, so that the ECO adds no clock gate to the routed layout
+    always @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            drop_paired_q <= 6'd0;
+            drop_unpaired_q <= 6'd0;
+        end else if (write_strobe && hit_first) begin
+            drop_paired_q <= access_wdata[FIRST_PAIRED_LSB +: FIRST_FIELD_WIDTH];
+            drop_unpaired_q <= access_wdata[FIRST_UNPAIRED_LSB +: FIRST_FIELD_WIDTH];
+        end
+    end
+
     assign ctrl_enable = enable_q;
     assign ctrl_fb_en = fb_en_q;
     assign ctrl_k = k_q;
     assign load = load_q;
+    assign drop_paired = drop_paired_q;
+    assign drop_unpaired = drop_unpaired_q;
     assign hist_clear_pulse = hist_clear_q;
     assign bist_start_pulse = bist_start_q;
 

@@ -12,6 +12,9 @@ module irc_solver #(
     input  wire [111:0]     cs_h0,
     input  wire [111:0]     cs_h1,
     input  wire             cs_saturated,
+    input  wire             cs_fresh,
+    input  wire [5:0]       drop_paired,
+    input  wire [5:0]       drop_unpaired,
 
     input  wire [LANES-1:0] lane_free,
     output reg  [LANES-1:0] coef_load,
@@ -336,6 +339,7 @@ module irc_solver #(
     reg [111:0] in_h0;
     reg [111:0] in_h1;
     reg in_saturated;
+    reg in_fresh;
 
     always @(posedge input_clk) begin
         in_desc <= cs_desc;
@@ -343,6 +347,7 @@ module irc_solver #(
         in_h0 <= cs_h0;
         in_h1 <= cs_h1;
         in_saturated <= cs_saturated;
+        in_fresh <= cs_fresh;
     end
 
     wire signed [15:0] r00 = in_cov[15:0];
@@ -1586,6 +1591,9 @@ module irc_solver #(
         endcase
     end
 
+    wire [15:0] rel_on;
+    wire [15:0] rel_off;
+
     irc_reliability u_reliability (
         .clk(clk),
         .scan_en(scan_en),
@@ -1594,10 +1602,41 @@ module irc_solver #(
         .constellations({desc[DESC_CON1_LSB +: DESC_CON_WIDTH], desc[DESC_CON0_LSB +: DESC_CON_WIDTH]}),
         .usable0(usable0),
         .usable1(usable1),
-        .rel_on(coef_rel_on),
-        .rel_off(coef_rel_off),
+        .rel_on(rel_on),
+        .rel_off(rel_off),
         .cancel(coef_cancel)
     );
+
+    // a tile without history takes the signed drop of its kind, read at its start. The cancel flags
+    // and the decision errors use the codes before the drop
+    wire [5:0] drop_kind = in_desc[DESC_PAIRED_BIT] ? drop_paired : drop_unpaired;
+    reg  [5:0] tile_drop;
+
+    always @(posedge clk) begin
+        if (step == 7'd0) begin
+            tile_drop <= in_fresh ? drop_kind : 6'd0;
+        end
+    end
+
+    // a code of 0 stays 0, and others are held to 0 to 255
+    function [7:0] dropped;
+        input [7:0] code;
+        input [5:0] drop;
+        reg [9:0] difference;
+        begin
+            difference = {2'b00, code} - {{4{drop[5]}}, drop};
+            if (code == 8'd0 || difference[9]) begin
+                dropped = 8'd0;
+            end else if (difference[8]) begin
+                dropped = 8'd255;
+            end else begin
+                dropped = difference[7:0];
+            end
+        end
+    endfunction
+
+    assign coef_rel_on = {dropped(rel_on[15:8], tile_drop), dropped(rel_on[7:0], tile_drop)};
+    assign coef_rel_off = {dropped(rel_off[15:8], tile_drop), dropped(rel_off[7:0], tile_drop)};
 
     assign coef_factor = factor_bus;
     assign coef_recip_y = recip_y_bus;

@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// folder of the case folders, relative to the folder the bench runs in
+`ifndef CASE_DIR
+`define CASE_DIR "tests/cases/"
+`endif
+
 // Shared with the white-box probes of tb/braga_irc_probes.sv, which tb/probe_bench.tcl binds into
 // the design. The runs of design.json see the ports alone, so there every count here stays 0.
 package braga_irc_tb_probe;
@@ -38,12 +43,17 @@ module braga_irc_tb;
   localparam logic [15:0] A_BIST_CTRL = 16'h0010;
   localparam logic [15:0] A_BIST_STATUS = 16'h0014;
   localparam logic [15:0] A_LOAD = 16'h0018;
+  localparam logic [15:0] A_FIRST = 16'h001C;
   localparam logic [15:0] A_TABLE = 16'h1000;
 
   localparam logic [31:0] ID_VALUE = 32'h49524301;
   localparam logic [31:0] CTRL_RESET = 32'h00000022;
   localparam logic [31:0] STATUS_RESET = 32'h00040000;
   localparam logic [31:0] LOAD_RESET = 32'h00000008;
+  localparam logic [31:0] FIRST_RESET = 32'h00000000;
+  localparam logic [31:0] FIRST_MASK = 32'h00003F3F;
+  // FIRST for LOAD 39, the specification's setting at the workload's noise
+  localparam logic [31:0] FIRST_LOAD39 = 32'h00000412;
   localparam logic [31:0] CTRL_MASK = 32'h00000073;
   localparam logic [31:0] STATUS_BUSY = 32'h00010000;
   localparam logic [31:0] STATUS_BIST = 32'h00020000;
@@ -177,7 +187,7 @@ module braga_irc_tb;
     bench_init();
     case (test_name)
       "workload", "latency", "mixed", "backpressure", "regs", "resets", "bist", "errors", "noisefree",
-      "bistdrain", "bistfault", "cases":
+      "bistdrain", "bistfault", "cases", "firstslot":
         -> run_start;
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
@@ -270,6 +280,14 @@ module braga_irc_tb;
     @(run_start);
     if (test_name == "cases") begin
       run_cases();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "firstslot") begin
+      run_firstslot();
       finish_run();
     end
   end

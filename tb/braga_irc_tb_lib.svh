@@ -1,5 +1,6 @@
   string test_name;
   int errors;
+  int errors_max = 20;
   bit monitors_on;
 
   // test vectors
@@ -12,14 +13,23 @@
     logic [15:0]  cfg_addr [$];
     logic [31:0]  cfg_data [$];
     int           meta [string];
+    int           meta_last [string];
+    string        meta_line [string];
     bit           clean;
     int           tiles;
+    logic [4:0]   entries [logic [8:0]];
+    bit           lower;
+    int           write_line [$];
+    logic [15:0]  write_addr [$];
+    logic [31:0]  write_data [$];
+    bit           fresh [$];
   endclass
 
   logic [108:0] in_file [MAX_IN];
   logic [76:0]  out_file [MAX_OUT];
   logic [32:0]  cfg_file [MAX_CFG];
   logic [48:0]  sent_file [MAX_OUT];
+  logic [1:0]   fresh_file [MAX_OUT];
 
   // expected tile at the symbol port
   class exp_tile;
@@ -32,6 +42,12 @@
     bit          has_sent;
     string       setting_main;
     string       setting_alt;
+    logic [75:0] second [OUT_BEATS];
+    bit          has_second;
+    string       second_what;
+    bit          fresh;
+    bit          first_slot;
+    realtime     first_out;
   endclass
 
   typedef struct packed {
@@ -128,6 +144,18 @@
   realtime     bist_ready_high_time;
   longint      bist_ready_high_cycle;
 
+  // FIRST as last written, and the (sector, index) pairs that have history
+  logic [31:0] first_now;
+  bit          hist_seen [logic [8:0]];
+  int          window_kind;
+
+  // first slot's reported and measured SINR, by feedback setting
+  int          slot_setting;
+  real         slot_inverse [2];
+  real         slot_signal [2];
+  real         slot_error [2];
+  int          slot_count [2];
+
   function automatic longint watchdog_cycles(string name);
     case (name)
       "workload": return 400000;
@@ -142,6 +170,7 @@
       "bistdrain": return 200000;
       "bistfault": return 400000;
       "cases": return 200000;
+      "firstslot": return 300000;
       default: return 10000;
     endcase
   endfunction
@@ -164,7 +193,7 @@
   task automatic fail(string message);
     errors++;
     $display("BENCH FAIL %s t=%0.3fns cycle=%0d: %s", test_name, $realtime, core_cycle, message);
-    if (errors >= 20) begin
+    if (errors >= errors_max) begin
       $display("BENCH FAIL %s: stopped after %0d errors", test_name, errors);
       $finish;
     end
@@ -187,6 +216,7 @@
 
   task automatic bench_init();
     errors = 0;
+    void'($value$plusargs("errors_max=%d", errors_max));
     monitors_on = 1'b0;
     rst_core_n = 1'b1;
     rst_cfg_n = 1'b1;
@@ -248,6 +278,14 @@
     bist_watch = 1'b0;
     bist_ready_high_time = 0;
     bist_ready_high_cycle = 0;
+    first_now = FIRST_RESET;
+    hist_seen.delete();
+    window_kind = 0;
+    slot_setting = 0;
+    slot_inverse = '{0.0, 0.0};
+    slot_signal = '{0.0, 0.0};
+    slot_error = '{0.0, 0.0};
+    slot_count = '{0, 0};
     gains.delete();
     tile_projection = '{0.0, 0.0};
     tile_power = '{0.0, 0.0};
@@ -294,7 +332,7 @@
     int n;
     c = new();
     c.name = name;
-    dir = {"tests/cases/", name, "/"};
+    dir = {`CASE_DIR, name, "/"};
 
     path = {dir, "in.hex"};
     if (!file_exists(path)) begin
@@ -341,6 +379,33 @@
         c.cfg_data.push_back(cfg_file[i + 1][31:0]);
       end
     end
+    foreach (c.cfg_addr[i])
+      if (c.cfg_addr[i] >= A_TABLE && c.cfg_addr[i] < A_TABLE + 16'h0800)
+        c.entries[9'((c.cfg_addr[i] - A_TABLE) / 4)] = c.cfg_data[i][4:0];
+
+    // writes during the run: the in.hex line that each comes before, address and data
+    path = {dir, "writes.hex"};
+    if (file_exists(path)) begin
+      for (int i = 0; i < MAX_CFG; i++) cfg_file[i] = {1'b1, 32'd0};
+      $readmemh(path, cfg_file);
+      for (int i = 0; i + 2 < MAX_CFG && cfg_file[i][32] == 1'b0; i += 3) begin
+        if (cfg_file[i + 1][32] || cfg_file[i + 2][32]) begin
+          fail($sformatf("%s: not three fields a line", path));
+          break;
+        end
+        c.write_line.push_back(int'(cfg_file[i][31:0]));
+        c.write_addr.push_back(cfg_file[i + 1][15:0]);
+        c.write_data.push_back(cfg_file[i + 2][31:0]);
+      end
+    end
+
+    // tiles without history, one flag a tile
+    path = {dir, "fresh.hex"};
+    if (file_exists(path)) begin
+      for (int i = 0; i < MAX_OUT; i++) fresh_file[i] = 2'b10;
+      $readmemh(path, fresh_file);
+      for (int i = 0; i < MAX_OUT && fresh_file[i][1] == 1'b0; i++) c.fresh.push_back(fresh_file[i][0]);
+    end
 
     path = {dir, "meta.txt"};
     fd = $fopen(path, "r");
@@ -351,7 +416,11 @@
     while (!$feof(fd)) begin
       line = "";
       n = $fgets(line, fd);
-      if (n > 0 && $sscanf(line, "%s %d", key, value) == 2) c.meta[key] = value;
+      if (n > 0 && $sscanf(line, "%s %d", key, value) == 2) begin
+        c.meta[key] = value;
+        c.meta_last[key] = last_number(line);
+        c.meta_line[key] = line;
+      end
     end
     $fclose(fd);
 
@@ -361,14 +430,64 @@
       fail($sformatf("%s: out_alt.hex has %0d beats, out.hex %0d", name, c.alts.size(), c.outs.size()));
     if (c.sents.size() != 0 && c.sents.size() != c.outs.size())
       fail($sformatf("%s: sent.hex has %0d lines, out.hex %0d", name, c.sents.size(), c.outs.size()));
+    if (c.fresh.size() != 0 && c.fresh.size() != c.outs.size() / OUT_BEATS)
+      fail($sformatf("%s: fresh.hex has %0d lines for %0d output tiles", name, c.fresh.size(), c.outs.size() / OUT_BEATS));
+    if (c.write_line.size() != 0) check_meta(c, "writes", c.write_line.size());
     classify_case(c);
-    line = $sformatf("case %s: %0d beats, %0d output beats, %0d register writes", name, c.beats.size(),
+    line = $sformatf("case %s in %s: %0d beats, %0d output beats, %0d register writes", name, dir, c.beats.size(),
                      c.outs.size(), c.cfg_addr.size());
+    if (c.write_line.size() != 0) line = {line, $sformatf(" and %0d during the run", c.write_line.size())};
     if (c.clean) line = {line, ", whole tiles"};
     if (c.alts.size() != 0) line = {line, ", alternative outputs"};
     if (c.sents.size() != 0) line = {line, ", sent symbols"};
     note(line);
   endtask
+
+  // last number of a meta.txt line, such as 33 of "first_wait_tiles 0-7 10-14 23-33"
+  function automatic int last_number(string line);
+    int value;
+    int scale;
+    int i;
+    i = line.len() - 1;
+    while (i >= 0 && (line.getc(i) < "0" || line.getc(i) > "9")) i--;
+    value = 0;
+    scale = 1;
+    while (i >= 0 && line.getc(i) >= "0" && line.getc(i) <= "9") begin
+      value += scale * (line.getc(i) - "0");
+      scale *= 10;
+      i--;
+    end
+    return value;
+  endfunction
+
+  // whether a meta.txt line such as "first_window_tiles 0-12 14 16" lists tile t
+  function automatic bit meta_lists(string line, int t);
+    int i;
+    int low;
+    int value;
+    bit range;
+    i = 0;
+    while (i < line.len() && line.getc(i) != " ") i++;
+    low = -1;
+    value = -1;
+    range = 1'b0;
+    for (; i <= line.len(); i++) begin
+      byte c;
+      c = i < line.len() ? line.getc(i) : " ";
+      if (c >= "0" && c <= "9") begin
+        value = (value < 0 ? 0 : 10 * value) + (c - "0");
+      end else if (c == "-" && value >= 0) begin
+        low = value;
+        value = -1;
+        range = 1'b1;
+      end else if (value >= 0) begin
+        if (range ? (t >= low && t <= value) : t == value) return 1'b1;
+        value = -1;
+        range = 1'b0;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   task automatic check_meta(bench_case c, string key, int actual);
     if (!c.meta.exists(key))
@@ -444,6 +563,49 @@
     return ctrl;
   endfunction
 
+  function automatic logic [31:0] case_first(bench_case c);
+    logic [31:0] first;
+    first = FIRST_RESET;
+    foreach (c.cfg_addr[i])
+      if (c.cfg_addr[i] == A_FIRST) first = c.cfg_data[i] & FIRST_MASK;
+    return first;
+  endfunction
+
+  function automatic bit tile_paired(bench_case c, int t);
+    return c.entries.exists(tile_key(c, t)) ? c.entries[tile_key(c, t)][0] : 1'b0;
+  endfunction
+
+  // both codes of a word of a tile without history under FIRST; a code of 0 stays 0
+  function automatic logic [75:0] drop_word(logic [75:0] word, logic [31:0] first, bit paired);
+    int drop;
+    int code;
+    drop = paired ? int'($signed(first[5:0])) : int'($signed(first[13:8]));
+    for (int u = 0; u < 2; u++) begin
+      code = int'(word[32 * u + 24 +: 8]);
+      if (code != 0) begin
+        code = code - drop;
+        if (code < 0) code = 0;
+        if (code > 255) code = 255;
+        word[32 * u + 24 +: 8] = 8'(code);
+      end
+    end
+    return word;
+  endfunction
+
+  // The bench follows the history in input order but cannot tell a limited record, which leaves
+  // its words at 0, so a case with such a tile at k above 0 is refused.
+  task automatic lower_case(bench_case c);
+    c.lower = 1'b1;
+    if (!c.clean) fail($sformatf("%s: the bench cannot drop the codes of a case that is not made of whole tiles", c.name));
+    if (case_ctrl(c)[6:4] == 3'd0) return;
+    for (int t = 0; t < c.tiles; t++) begin
+      bit silent;
+      silent = 1'b1;
+      for (int b = 0; b < OUT_BEATS; b++) if (c.outs[OUT_BEATS * t + b][63:0] != 64'd0) silent = 1'b0;
+      if (silent) fail($sformatf("%s: tile %0d has words of 0, so the bench cannot follow its history", c.name, t));
+    end
+  endtask
+
   function automatic int case_load(bench_case c);
     int load;
     load = LOAD_RESET;
@@ -475,6 +637,24 @@
     e.setting_alt = case_setting(c, !swap);
     e.tile_id = id;
     e.what = $sformatf("%s tile %0d", c.name, t);
+    e.has_second = 1'b0;
+    e.first_slot = 1'b0;
+
+    // a case of release 1.1 sent with FIRST set, dropped where the tile is without history
+    e.fresh = 1'b0;
+    if (c.clean) begin
+      e.fresh = !hist_seen.exists(tile_key(c, t)) || case_ctrl(c)[6:4] == 3'd0;
+      hist_seen[tile_key(c, t)] = 1'b1;
+    end
+    if (c.lower) begin
+      if (e.fresh) begin
+        for (int b = 0; b < OUT_BEATS; b++) begin
+          e.main[b] = drop_word(e.main[b], first_now, tile_paired(c, t));
+          if (c.alts.size() != 0) e.alt[b] = drop_word(e.alt[b], first_now, tile_paired(c, t));
+        end
+        e.what = {e.what, $sformatf(" (without history, FIRST %08h)", first_now)};
+      end
+    end
     return e;
   endfunction
 
@@ -677,7 +857,11 @@
       return;
     end
     e = exp_q[0];
+    if (out_beat == 0) e.first_out = $realtime;
     if (e.has_sent) add_gain(got, e.sent[out_beat]);
+    if (e.first_slot && e.has_sent) add_slot(got, e.sent[out_beat]);
+    if (e.has_second && got !== e.second[out_beat])
+      fail($sformatf("%s beat %0d: %s %019h, got %019h", e.what, out_beat, e.second_what, e.second[out_beat], got));
     if (!e.has_alt) begin
       if (got !== e.main[out_beat])
         fail($sformatf("%s beat %0d: expected %019h got %019h", e.what, out_beat, e.main[out_beat], got));
@@ -729,6 +913,24 @@
     end
   endtask
 
+  // 1 / SINR of the code, and the sent and error power, of each user with a sent symbol
+  task automatic add_slot(logic [75:0] got, logic [47:0] sent);
+    for (int u = 0; u < 2; u++) begin
+      real out_i, out_q, sent_i, sent_q, power;
+      out_i = soft_part(got[32 * u +: 12]);
+      out_q = soft_part(got[32 * u + 12 +: 12]);
+      sent_i = soft_part(sent[24 * u +: 12]);
+      sent_q = soft_part(sent[24 * u + 12 +: 12]);
+      power = sent_i * sent_i + sent_q * sent_q;
+      if (power != 0.0) begin
+        slot_inverse[slot_setting] += $pow(10.0, -(real'(got[32 * u + 24 +: 8]) - 80.0) / 40.0);
+        slot_signal[slot_setting] += power;
+        slot_error[slot_setting] += (out_i - sent_i) * (out_i - sent_i) + (out_q - sent_q) * (out_q - sent_q);
+        slot_count[slot_setting]++;
+      end
+    end
+  endtask
+
   task automatic commit_gain(string setting);
     gain_tally g;
     if (!gains.exists(setting)) begin
@@ -764,11 +966,16 @@
     first = tile_first_time.exists(e.tile_id) ? tile_first_time[e.tile_id] : 0;
     if (!match_main && !match_alt) begin
       fail($sformatf("%s mixes beats of both settings", e.what));
+    end else if (window_kind == 2) begin
+      if (match_alt && !match_main) window_new_tiles++;
+      if (match_main && !match_alt) window_old_tiles++;
     end else if (match_alt && !match_main) begin
       window_switched = 1'b1;
       window_new_tiles++;
-      if (!window_on || first < window_req_time)
+      if (window_kind == 0 && (!window_on || first < window_req_time))
         fail($sformatf("%s has the new setting though its beat 0 came before the write", e.what));
+      if (window_kind == 1 && (!window_on || e.first_out < window_req_time))
+        fail($sformatf("%s has the new setting though its first output beat left before the write", e.what));
     end else if (match_main && !match_alt) begin
       window_old_tiles++;
       if (window_switched) fail($sformatf("%s has the old setting after a tile with the new one", e.what));
@@ -941,12 +1148,14 @@
       mask = 32'd0;
       if (a == A_CTRL) mask = CTRL_MASK;
       else if (a == A_LOAD) mask = 32'h0000FFFF;
+      else if (a == A_FIRST) mask = FIRST_MASK;
       else if (a >= A_TABLE && a < A_TABLE + 16'h0800 && a[1:0] == 2'b00 && a[9:2] < 8'd210) mask = 32'h1F;
       if (i < rdata.size() && (rdata[i] & mask) !== (expect_data[a] & mask))
         fail($sformatf("%s configuration: %04h reads %08h, written %08h", c.name, a, rdata[i], expect_data[a]));
     end
     if (check_blocked && beats_accepted != blocked_base)
       fail($sformatf("%0d beats taken after a core reset before enable was written", beats_accepted - blocked_base));
+    if (expect_data.exists(A_FIRST)) first_now = expect_data[A_FIRST] & FIRST_MASK;
     cfg_write(A_CTRL, (ctrl & ~32'h100) | 32'd1);
   endtask
 
@@ -960,16 +1169,24 @@
     entry_addr = table_addr(tile_key(c, t) >> 8, tile_key(c, t) & 9'hFF);
     foreach (c.cfg_addr[i]) begin
       if (c.cfg_addr[i] == A_CTRL) ctrl = c.cfg_data[i];
-      else if (c.cfg_addr[i] == A_LOAD || c.cfg_addr[i] == entry_addr) ops.push_back({1'b1, c.cfg_addr[i], c.cfg_data[i]});
+      else if (c.cfg_addr[i] == A_LOAD || c.cfg_addr[i] == A_FIRST || c.cfg_addr[i] == entry_addr)
+        ops.push_back({1'b1, c.cfg_addr[i], c.cfg_data[i]});
     end
     ops.push_back({1'b1, A_CTRL, (ctrl & ~32'h100) | 32'd1});
     cfg_run(ops, rdata);
   endtask
 
+  // at rest, or the bench's view of the history is lost
   task automatic history_clear();
     logic [31:0] ctrl;
     cfg_read(A_CTRL, ctrl);
     cfg_write(A_CTRL, ctrl | 32'h100);
+    hist_seen.delete();
+  endtask
+
+  task automatic first_write(logic [31:0] value);
+    cfg_write(A_FIRST, value);
+    first_now = value & FIRST_MASK;
   endtask
 
   // resets, asynchronous to both clocks
@@ -984,6 +1201,8 @@
     match_main = 1'b1;
     match_alt = 1'b1;
     track_open = 1'b0;
+    first_now = FIRST_RESET;
+    hist_seen.delete();
   endtask
 
   // a reset release counts as an acknowledge for the latency bound of the next transfer

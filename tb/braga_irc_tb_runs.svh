@@ -7,9 +7,16 @@
   // CTRL.fb_en inverted, and is then expected as out_alt.hex. The cases run calls this for
   // each case folder.
   task automatic send_case_both(bench_case c);
+    longint base;
+    longint done_base;
     setup_case(c);
+    base = beats_accepted;
+    done_base = tiles_done;
     send_case(c);
+    window_open(c);
+    case_writes(c, base, done_base, 32'd0);
     wait_drained(5000, $sformatf("%s as out.hex", c.name));
+    window_close(c);
     if (!c.meta.exists("alt_rerun") || c.meta["alt_rerun"] == 0) return;
     if (c.alts.size() != c.outs.size()) begin
       fail($sformatf("%s: alt_rerun 1 without an out_alt.hex of %0d beats", c.name, c.outs.size()));
@@ -18,8 +25,58 @@
     #(2.3);
     core_reset(RESET_MIN_NS);
     setup_case(c, 1'b0, 0, 32'h2);
+    base = beats_accepted;
+    done_base = tiles_done;
     send_case(c, 1'b1);
+    case_writes(c, base, done_base, 32'h2);
     wait_drained(5000, $sformatf("%s with fb_en inverted, as out_alt.hex", c.name));
+  endtask
+
+  // The tiles of first_window_tiles may take the FIRST value of cfg.hex (out.hex) or the one
+  // that writes.hex writes under traffic (out_alt.hex), and never the old one after the new.
+  task automatic window_open(bench_case c);
+    if (!c.meta_line.exists("first_window_tiles")) return;
+    if (c.alts.size() != c.outs.size() || !c.clean || exp_q.size() < c.tiles) begin
+      fail($sformatf("%s: first_window_tiles without an out_alt.hex of its size or whole tiles", c.name));
+      return;
+    end
+    for (int t = 0; t < c.tiles; t++)
+      if (meta_lists(c.meta_line["first_window_tiles"], t)) exp_q[exp_q.size() - c.tiles + t].has_alt = 1'b1;
+    window_on = 1'b1;
+    window_kind = 1;
+    window_switched = 1'b0;
+    window_req_time = 1.0e18;
+    window_ack_time = 1.0e18;
+    window_new_tiles = 0;
+    window_old_tiles = 0;
+  endtask
+
+  task automatic window_close(bench_case c);
+    if (!c.meta_line.exists("first_window_tiles")) return;
+    note($sformatf("%s: %0d tiles of the window with the old FIRST, %0d with the new", c.name, window_old_tiles,
+                   window_new_tiles));
+    if (window_req_time > 1.0e17) fail($sformatf("%s: no FIRST write in writes.hex", c.name));
+    window_on = 1'b0;
+    window_kind = 0;
+  endtask
+
+  // The writes of writes.hex, each with the input held before its line. A FIRST write waits
+  // until the tiles of first_wait_tiles have left, since the solver may start any tile still in
+  // flight with the new value.
+  task automatic case_writes(bench_case c, longint base, longint done_base, logic [31:0] ctrl_flip);
+    foreach (c.write_line[i]) begin
+      drive_hold_at = base + c.write_line[i];
+      wait_accepted(drive_hold_at, $sformatf("%s before its write %0d", c.name, i));
+      if (c.write_addr[i] == A_FIRST && c.meta_last.exists("first_wait_tiles"))
+        wait_tiles_done(done_base + c.meta_last["first_wait_tiles"] + 1, $sformatf("%s before its FIRST write", c.name));
+      if (c.write_addr[i] == A_FIRST) window_req_time = $realtime;
+      cfg_write(c.write_addr[i], c.write_addr[i] == A_CTRL ? c.write_data[i] ^ ctrl_flip : c.write_data[i]);
+      if (c.write_addr[i] == A_FIRST) begin
+        window_ack_time = cfg_last_ack_time;
+        first_now = c.write_data[i] & FIRST_MASK;
+      end
+    end
+    drive_hold_at = -1;
   endtask
 
   // cycles from a lane's coefficient load to its release, seen by the probes
@@ -233,10 +290,11 @@
     check_rest(2 * c.outs.size() / OUT_BEATS, "noisefree");
   endtask
 
-  // directed cases of the review's solver findings and 64-QAM traffic, each after a core reset
-  // and with both feedback settings
+  // directed cases of the review's solver findings, 64-QAM traffic and the first-slot drop, each
+  // after a core reset and with both feedback settings
   task automatic run_cases();
-    string names [3] = '{"directed", "loadzero", "qam64"};
+    string names [5] = '{"directed", "loadzero", "qam64", "freshmix", "firstwindow"};
+    bench_case z;
     foreach (names[i]) begin
       bench_case c;
       if (i > 0) begin
@@ -247,6 +305,116 @@
       send_case_both(c);
       check_rest(c.outs.size() / OUT_BEATS, names[i]);
     end
+
+    // Every tile of loadzero is without history, since k is 0, and its codes reach 255. A
+    // negative drop raises them to the limit, and its unusable users keep their code of 0.
+    #(2.3);
+    core_reset(RESET_MIN_NS);
+    load_case("loadzero", z);
+    require_clean(z);
+    lower_case(z);
+    setup_case(z);
+    first_write(32'h00001F20);
+    send_case(z);
+    wait_drained(5000, "loadzero with FIRST");
+    check_rest(z.tiles, "loadzero with FIRST");
+  endtask
+
+  // the workload's first two slots, with FIRST at the specification's setting for LOAD 39
+  task automatic run_firstslot();
+    bench_case f;
+    bench_case w;
+    int count;
+    int mismatches;
+    real inverse;
+    int codes;
+    load_case("firstslot", f);
+    load_case("workload", w);
+    require_clean(f);
+    require_clean(w);
+    count = 2 * SLOT_TILES;
+    if (f.tiles < count || w.tiles < count) begin
+      fail($sformatf("firstslot has %0d tiles and workload %0d, fewer than two slots", f.tiles, w.tiles));
+      return;
+    end
+
+    // the workload's stimulus and settings, but for FIRST
+    if (case_load(f) != 39 || case_load(w) != 39)
+      fail($sformatf("firstslot LOAD %0d and workload LOAD %0d, expected 39", case_load(f), case_load(w)));
+    if (case_first(f) !== FIRST_LOAD39)
+      fail($sformatf("firstslot sets FIRST %08h, not %08h as for LOAD 39", case_first(f), FIRST_LOAD39));
+    if (case_first(w) !== FIRST_RESET) fail($sformatf("workload sets FIRST %08h", case_first(w)));
+    if (((case_ctrl(f) ^ case_ctrl(w)) & CTRL_MASK) != 0)
+      fail($sformatf("firstslot CTRL %08h, workload %08h", case_ctrl(f), case_ctrl(w)));
+    mismatches = 0;
+    for (int b = 0; b < TILE_BEATS * count; b++)
+      if (f.beats[b] !== w.beats[b]) mismatches++;
+    for (int t = 0; t < count; t++)
+      if (tile_paired(f, t) != tile_paired(w, t)) mismatches++;
+    if (mismatches != 0) fail($sformatf("firstslot differs from workload in %0d beats and table entries", mismatches));
+    if (f.fresh.size() == 0) fail("firstslot has no fresh.hex");
+    if (f.sents.size() == 0) f.sents = w.sents;
+    if (f.sents.size() < OUT_BEATS * count) begin
+      fail("firstslot has no sent symbols for its first two slots");
+      return;
+    end
+
+    // Each tile is compared with the model's output with FIRST and with release 1.1's: equal after
+    // the first slot, and in the first slot equal but for the codes, dropped by FIRST.
+    setup_case(f);
+    for (int t = 0; t < count; t++) begin
+      exp_tile e;
+      int id;
+      id = next_tile_id++;
+      e = make_exp(f, t, id, 1'b0);
+      if (e.fresh != (t < SLOT_TILES) || (f.fresh.size() > t && f.fresh[t] != e.fresh))
+        fail($sformatf("firstslot tile %0d: the bench finds it %s history, fresh.hex %0d", t, e.fresh ? "without" : "with",
+                       f.fresh.size() > t ? f.fresh[t] : -1));
+      for (int b = 0; b < OUT_BEATS; b++)
+        e.second[b] = e.fresh ? drop_word(w.outs[OUT_BEATS * t + b], FIRST_LOAD39, tile_paired(w, t)) : w.outs[OUT_BEATS * t + b];
+      e.has_second = 1'b1;
+      e.second_what = e.fresh ? "release 1.1 with the FIRST drop" : "release 1.1";
+      e.first_slot = t < SLOT_TILES;
+      exp_q.push_back(e);
+      push_beats(f, t, 0, TILE_BEATS, id);
+    end
+    wait_drained(5000, "firstslot");
+    check_rest(count, "firstslot");
+
+    // reported SINR before the drop, from release 1.1's codes of the same REs
+    inverse = 0.0;
+    codes = 0;
+    for (int i = 0; i < OUT_BEATS * SLOT_TILES; i++)
+      for (int u = 0; u < 2; u++)
+        if (w.sents[i][24 * u +: 24] != 24'd0) begin
+          inverse += $pow(10.0, -(real'(w.outs[i][32 * u + 24 +: 8]) - 80.0) / 40.0);
+          codes++;
+        end
+    report_first_slot(case_ctrl(f)[1], codes == 0 ? 0.0 : 10.0 * $log10(codes / inverse));
+  endtask
+
+  // |reported - measured| of the first slot, the worst over the settings run
+  task automatic report_first_slot(bit fb_en, real undropped);
+    real worst;
+    worst = -1.0;
+    for (int i = 0; i < 2; i++) begin
+      real reported;
+      real measured;
+      if (slot_count[i] == 0) continue;
+      reported = 10.0 * $log10(slot_count[i] / slot_inverse[i]);
+      measured = 10.0 * $log10(slot_signal[i] / slot_error[i]);
+      $display("figure first_slot_sinr_db fb_en %0d: reported %0.2f, measured %0.2f, %0d REs", i == 0 ? fb_en : !fb_en,
+               reported, measured, slot_count[i]);
+      if (reported - measured > worst) worst = reported - measured;
+      if (measured - reported > worst) worst = measured - reported;
+    end
+    if (worst < 0.0) begin
+      fail("first slot: no RE with a sent symbol");
+      return;
+    end
+    note($sformatf("first slot reported %0.2f dB with release 1.1's codes", undropped));
+    $display("FIGURE first_slot_error_db %0.3f", worst);
+    if (worst > 1.0) fail($sformatf("first slot: reported and measured SINR %0.2f dB apart, more than 1 dB", worst));
   endtask
 
   // register map
@@ -290,7 +458,7 @@
   endtask
 
   task automatic check_registers(logic [31:0] ctrl, logic [31:0] status, logic [31:0] errs, logic [31:0] load,
-                                 string what);
+                                 string what, logic [31:0] first = FIRST_RESET);
     cfg_expect(A_ID, ID_VALUE, '1, what);
     cfg_expect(A_CTRL, ctrl, '1, what);
     cfg_expect(A_STATUS, status, '1, what);
@@ -298,6 +466,7 @@
     cfg_expect(A_BIST_CTRL, 32'd0, '1, what);
     cfg_expect(A_BIST_STATUS, 32'd0, '1, what);
     cfg_expect(A_LOAD, load, '1, what);
+    cfg_expect(A_FIRST, first, '1, what);
   endtask
 
   task automatic regs_map();
@@ -319,6 +488,21 @@
     cfg_expect(A_LOAD, 32'h0000FFFF, '1, "LOAD all ones");
     cfg_write(A_LOAD, 32'hA5A50000);
     cfg_expect(A_LOAD, 32'h00000000, '1, "LOAD upper half");
+    cfg_expect(A_FIRST, FIRST_RESET, '1, "FIRST after LOAD writes");
+
+    // both FIRST fields in one write, apart from LOAD
+    cfg_write(A_FIRST, 32'hFFFFFFFF);
+    cfg_expect(A_FIRST, FIRST_MASK, '1, "FIRST all ones");
+    cfg_expect(A_LOAD, 32'h00000000, '1, "LOAD after a FIRST write");
+    cfg_write(A_FIRST, ~FIRST_MASK);
+    cfg_expect(A_FIRST, 32'h00000000, '1, "FIRST bits outside its fields");
+    cfg_write(A_FIRST, 32'h00002A15);
+    cfg_expect(A_FIRST, 32'h00002A15, '1, "FIRST 21 and -22");
+    cfg_write(A_FIRST, 32'h00001520);
+    cfg_expect(A_FIRST, 32'h00001520, '1, "FIRST both fields changed");
+    cfg_write(A_LOAD, 32'h003F0000);
+    cfg_expect(A_LOAD, 32'h00000000, '1, "LOAD with bits 21 to 16 set");
+    cfg_expect(A_FIRST, 32'h00001520, '1, "FIRST after a LOAD write");
     cfg_write(A_CTRL, 32'hFFFFFEFE);
     cfg_expect(A_CTRL, 32'h00000072, '1, "CTRL all ones but enable and hist_clear");
     cfg_write(A_CTRL, 32'h00000100);
@@ -332,13 +516,13 @@
 
     // table contents, and addresses that are not listed written over them
     fill_table(1);
-    unlisted = '{16'h0001, 16'h0002, 16'h0003, 16'h0006, 16'h001C, 16'h0020, 16'h0040, 16'h0100, 16'h0800,
+    unlisted = '{16'h0001, 16'h0002, 16'h0003, 16'h0006, 16'h001E, 16'h0020, 16'h0040, 16'h0100, 16'h0800,
                  16'h0FFC, 16'h1001, 16'h1002, 16'h1348, 16'h13A0, 16'h13FC, 16'h1748, 16'h17FC, 16'h1800,
                  16'h1C00, 16'h2000, 16'h2004, 16'h4004, 16'h8000, 16'h8004, 16'h8018, 16'h9000,
                  16'h9004, 16'hF000, 16'hFFFC, 16'hFFFF};
     foreach (unlisted[i]) cfg_write(unlisted[i], 32'hFFFFFFFF);
     foreach (unlisted[i]) cfg_expect(unlisted[i], 32'd0, '1, "unlisted address");
-    check_registers(32'h00000051, 32'd0, 32'd0, 32'd0, "after unlisted writes");
+    check_registers(32'h00000051, 32'd0, 32'd0, 32'd0, "after unlisted writes", 32'h00001520);
     check_table("pattern 1 after unlisted writes");
 
     // every entry cleared the same way, so a sample will do
@@ -532,6 +716,83 @@
     cfg_expect(A_LOAD, load[0], '1, "LOAD after the loadwindow passes");
   endtask
 
+  // FIRST is read when the solver starts a tile, not at beat 0
+  task automatic regs_first();
+    bench_case c;
+    logic [31:0] values [3] = '{FIRST_LOAD39, 32'h00002A0B, 32'h0000051F};
+    longint base;
+    longint done_base;
+    int split;
+    load_case("loadwindow", c);
+    require_clean(c);
+    lower_case(c);
+    split = c.tiles / 3;
+
+    // input held inside a tile until every tile before it has left, so that the solver starts it
+    // after the write, though its beat 0 came before
+    history_clear();
+    first_write(values[0]);
+    base = beats_accepted;
+    done_base = tiles_done;
+    send_tiles(c, 0, split);
+    first_now = values[1];
+    drive_hold_at = base + TILE_BEATS * split + 5;
+    send_tiles(c, split, c.tiles - split);
+    wait_tiles_done(done_base + split, "FIRST, tiles before the held one");
+    if (beats_accepted != drive_hold_at) fail("FIRST: the input is not held inside the tile");
+    first_write(values[1]);
+    drive_hold_at = -1;
+    wait_drained(5000, "FIRST written with the input held inside a tile");
+
+    // under traffic, the old value or the new one, and never back
+    history_clear();
+    window_on = 1'b1;
+    window_kind = 1;
+    window_switched = 1'b0;
+    window_req_time = 1.0e18;
+    window_ack_time = 1.0e18;
+    window_new_tiles = 0;
+    window_old_tiles = 0;
+    base = beats_accepted;
+    for (int t = 0; t < c.tiles; t++) begin
+      exp_tile e;
+      int id;
+      id = next_tile_id++;
+      e = make_exp(c, t, id, 1'b0);
+      for (int b = 0; b < OUT_BEATS; b++)
+        e.alt[b] = e.fresh ? drop_word(c.outs[OUT_BEATS * t + b], values[2], tile_paired(c, t)) : c.outs[OUT_BEATS * t + b];
+      e.has_alt = 1'b1;
+      e.setting_main = $sformatf("FIRST %08h", values[1]);
+      e.setting_alt = $sformatf("FIRST %08h", values[2]);
+      exp_q.push_back(e);
+      push_beats(c, t, 0, TILE_BEATS, id);
+    end
+    wait_accepted(base + TILE_BEATS * split + 4, "FIRST window, first third");
+    window_req_time = $realtime;
+    first_write(values[2]);
+    window_ack_time = cfg_last_ack_time;
+    if (drive_q.size() == 0) fail("FIRST window ran dry before the write ended");
+    wait_drained(5000, "FIRST window");
+    window_on = 1'b0;
+    window_kind = 0;
+    note($sformatf("FIRST window: %0d tiles with %08h, %0d with %08h", window_old_tiles, values[1], window_new_tiles,
+                   values[2]));
+    if (window_new_tiles == 0 || window_old_tiles == 0) fail("FIRST window: the write was not seen under traffic");
+
+    // every tile started, and held at the symbol port, before the write
+    history_clear();
+    base = beats_accepted;
+    sym_hold = 1'b1;
+    send_tiles(c, 0, split);
+    wait_accepted(base + TILE_BEATS * split, "FIRST with the symbol port held");
+    idle_cycles(150 * split);
+    first_write(values[0]);
+    sym_hold = 1'b0;
+    wait_drained(5000, "FIRST written with the symbol port held");
+    first_write(FIRST_RESET);
+    history_clear();
+  endtask
+
   // a history clear under traffic, seen on later tiles that repeat an index
   task automatic regs_history();
     bench_case s;
@@ -623,13 +884,68 @@
     wait_drained(5000, "histclear after the clear");
   endtask
 
+  // A history clear while a tile is open at the input, with FIRST set. The open tile may lie on
+  // either side of the clear (out.hex after it, out_alt.hex before), and every other tile on its own.
+  task automatic regs_clearfresh();
+    bench_case h;
+    longint base;
+    longint done_base;
+    int split;
+    int open_tile;
+    load_case("clearfresh", h);
+    require_clean(h);
+    if (!h.meta.exists("clear_before_tile") || !h.meta.exists("clear_before_beat") || !h.meta.exists("alt_tiles")
+        || h.alts.size() != h.outs.size()) begin
+      fail("clearfresh: meta.txt lacks clear_before_tile, clear_before_beat or alt_tiles, or out_alt.hex its size");
+      return;
+    end
+    split = h.meta["clear_before_tile"];
+    open_tile = h.meta["alt_tiles"];
+    if (h.meta["clear_before_beat"] <= TILE_BEATS * open_tile || h.meta["clear_before_beat"] >= TILE_BEATS * (open_tile + 1))
+      fail("clearfresh: the clear does not fall inside the open tile");
+    for (int i = 0; i < h.outs.size(); i++)
+      if (i / OUT_BEATS != open_tile && h.outs[i] !== h.alts[i]) begin
+        fail($sformatf("clearfresh: out.hex and out_alt.hex differ at line %0d, outside the open tile", i));
+        break;
+      end
+    #(1.9);
+    core_reset(RESET_MIN_NS);
+    setup_case(h);
+    base = beats_accepted;
+    done_base = tiles_done;
+    window_kind = 2;
+    window_new_tiles = 0;
+    window_old_tiles = 0;
+    drive_hold_at = base + h.meta["clear_before_beat"];
+    for (int t = 0; t < h.tiles; t++) begin
+      exp_tile e;
+      int id;
+      id = next_tile_id++;
+      e = make_exp(h, t, id, 1'b0);
+      e.has_alt = (t == open_tile);
+      exp_q.push_back(e);
+      push_beats(h, t, 0, TILE_BEATS, id);
+    end
+    wait_tiles_done(done_base + split, "clearfresh before the clear");
+    if (beats_accepted != drive_hold_at) fail("clearfresh: the input is not held inside the open tile");
+    history_clear();
+    drive_hold_at = -1;
+    wait_drained(5000, "clearfresh");
+    window_kind = 0;
+    if (window_old_tiles + window_new_tiles == 0) fail("clearfresh: the open tile matched neither file alone");
+    if (window_new_tiles != 0) note("clearfresh: the open tile lies before the clear");
+    else note("clearfresh: the open tile lies after the clear");
+  endtask
+
   task automatic run_regs();
     regs_map();
     regs_errors();
     regs_enable();
     regs_window();
     regs_load();
+    regs_first();
     regs_histclear();
+    regs_clearfresh();
     regs_history();
   endtask
 
@@ -773,7 +1089,8 @@
   endtask
 
   // cfg reset in one clk_cfg cycle of a table write
-  task automatic cfg_reset_in_write(int cycle_index, real length, real offset, logic [31:0] ctrl, logic [31:0] load);
+  task automatic cfg_reset_in_write(int cycle_index, real length, real offset, logic [31:0] ctrl, logic [31:0] load,
+                                    logic [31:0] first);
     int entry;
     logic [4:0] old_value;
     logic [4:0] new_value;
@@ -839,6 +1156,7 @@
                "table entry of the other sector under a cfg reset");
     cfg_expect(A_CTRL, ctrl, '1, "CTRL after a cfg reset in a table write");
     cfg_expect(A_LOAD, load, '1, "LOAD after a cfg reset in a table write");
+    cfg_expect(A_FIRST, first, '1, "FIRST after a cfg reset in a table write");
     cfg_expect(A_ERRORS, 32'd0, '1, "ERRORS after a cfg reset in a table write");
     cfg_expect(A_BIST_STATUS, 32'd0, '1, "BIST_STATUS after a cfg reset in a table write");
   endtask
@@ -925,11 +1243,13 @@
     clear_table_model();
     cfg_write(A_CTRL, 32'h00000052);
     cfg_write(A_LOAD, 32'h00000ABC);
+    cfg_write(A_FIRST, 32'h00002A15);
     for (int length_index = 0; length_index < 2; length_index++) begin
       sweep_kinds = '{0, 0, 0};
       for (int i = 0; i <= transfer_edges + 2; i++)
         cfg_reset_in_write(i, length_index == 0 ? RESET_MIN_NS : 240.0,
-                           4.1 + cycle_fraction(i * 6.7 + length_index * 3.1, 17.0), 32'h00000052, 32'h00000ABC);
+                           4.1 + cycle_fraction(i * 6.7 + length_index * 3.1, 17.0), 32'h00000052, 32'h00000ABC,
+                           32'h00002A15);
       note($sformatf("cfg reset in a table write, %0.0f ns: %0d acknowledged, %0d written, %0d not written",
                      length_index == 0 ? RESET_MIN_NS : 240.0, sweep_kinds[0], sweep_kinds[1], sweep_kinds[2]));
       if (sweep_kinds[0] == 0 || sweep_kinds[2] == 0) fail("the cfg reset sweep missed either end of the transfer");
@@ -973,12 +1293,14 @@
   endtask
 
   // start at beat position p of a tile under traffic
-  task automatic bist_at_position(bench_case c, int position, bit double_start, output longint window);
+  task automatic bist_at_position(bench_case c, int position, bit double_start, logic [31:0] first,
+                                  output longint window);
     longint base;
     int id;
     int lead;
     lead = first_repeat(c) + 1;
     if (lead >= c.tiles) lead = c.tiles - 1;
+    first_write(first);
     history_clear();
     base = beats_accepted;
     send_tiles(c, 0, lead);
@@ -1002,6 +1324,7 @@
       cfg_write(A_BIST_CTRL, 32'd1);
     end
     bist_wait_done($sformatf("BIST start at beat %0d", position));
+    hist_seen.delete();
     bist_watch = 1'b0;
     if (bist_ready_high_time != 0 && bist_ready_high_time < bist_last_busy_poll)
       fail($sformatf("BIST start at beat %0d: smp_ready high at %0.3fns while BIST ran", position,
@@ -1010,7 +1333,7 @@
     if (exp_q.size() != 0) fail($sformatf("BIST start at beat %0d: %0d tiles still expected after BIST", position,
                                           exp_q.size()));
 
-    // history cleared, so each first occurrence again as from a clean state
+    // history cleared, so each first occurrence again as from a clean state, with the FIRST drop
     send_tiles(c, 0, first_repeat(c));
     wait_drained(5000, $sformatf("traffic after BIST start at beat %0d", position));
   endtask
@@ -1024,10 +1347,13 @@
     realtime start_ack;
     realtime low_time;
     int id;
+    logic [31:0] firsts [4] = '{FIRST_RESET, FIRST_LOAD39, 32'h00003A28, 32'h00001F1F};
     load_case("short", c);
     load_case("noisefree", nf);
     require_clean(c);
     if (!case_repeats(c)) fail("short repeats no index, so the history clear by BIST cannot be seen");
+    lower_case(c);
+    lower_case(nf);
     setup_case(c);
 
     // core reset while BIST tests cov6, the eleventh macro; the next BIST must still pass
@@ -1044,7 +1370,7 @@
     // BIST runs from the last tile's output to the return of smp_ready, at least the 10N
     // operations of March C- on each of 14 macros and within 1% of about 36,000 cycles
     for (int p = 0; p < TILE_BEATS; p++) begin
-      bist_at_position(c, p, p == 6, window);
+      bist_at_position(c, p, p == 6, firsts[p % 4], window);
       if (p == 0) note($sformatf("BIST from the last output beat to smp_ready: %0d cycles", window));
       if (window < 14 * 2560 || window > 36360)
         fail($sformatf("BIST start at beat %0d: %0d cycles from the last output beat to smp_ready, not 35840 to 36360",
@@ -1090,12 +1416,14 @@
       fail($sformatf("smp_ready fell %0.1f cycles after the BIST start acknowledge, later than 256",
                      (low_time - start_ack) / core_period));
     bist_wait_done("BIST with a partial tile");
+    hist_seen.delete();
     cfg_expect(A_ERRORS, 32'h00010000, '1, "ERRORS after the timeout drop");
     cfg_write(A_ERRORS, 32'h00800000);
     cfg_expect(A_ERRORS, 32'h00000000, '1, "ERRORS clear of timeout_drops");
 
-    // first slot after BIST, free of noise
+    // first slot after BIST, free of noise, with the FIRST setting of LOAD 78
     setup_case(nf);
+    first_write(32'h00003A08);
     send_case(nf);
     wait_drained(5000, "noisefree after BIST");
 

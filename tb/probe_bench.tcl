@@ -1,11 +1,13 @@
-# Runs braga_irc_tb with the white-box probes of tb/braga_irc_probes.sv bound in, on the RTL of
-# design.json or on a netlist, from the project's root:
-#   tclsh tb/probe_bench.tcl ?-netlist FILE? ?-out DIR? ?-threads N? ?-plusargs ARGS? ?TEST ...?
-# With no test it runs every run of design.json and bistfault. It prints PROBE BENCH PASS only
-# when each run ends with BENCH PASS and shows no error or failed assertion.
+# Runs braga_irc_tb with the white-box probes of braga_irc_probes.sv, beside the bench, bound in,
+# on the RTL of a design description (design.json unless -design names another) or on a netlist,
+# from the project's root:
+#   tclsh tb/probe_bench.tcl ?-design FILE? ?-netlist FILE? ?-out DIR? ?-threads N? ?-plusargs ARGS? ?TEST ...?
+# With no test it runs every run of the design description and bistfault. It prints PROBE BENCH
+# PASS only when each run ends with BENCH PASS and shows no error or failed assertion.
 
 package require json
 
+set design_file design.json
 set netlist ""
 set out build/probe_bench
 set threads 4
@@ -14,6 +16,7 @@ set tests {}
 foreach {option value} [lrange $argv 0 end] {
   if {![string match -* $option]} { break }
   switch -- $option {
+    -design { set design_file $value }
     -netlist { set netlist $value }
     -out { set out $value }
     -threads { set threads $value }
@@ -24,7 +27,7 @@ foreach {option value} [lrange $argv 0 end] {
 }
 set tests $argv
 
-set fd [open design.json]
+set fd [open $design_file]
 set design [json::json2dict [read $fd]]
 close $fd
 set bench [dict get $design bench]
@@ -59,7 +62,8 @@ if {$netlist ne ""} {
 } else {
   set files [concat $files [dict get $design files]]
 }
-set files [concat $files [dict get $bench files] tb/braga_irc_probes.sv]
+set probes [file join [file dirname [lindex [dict get $bench files] 0]] braga_irc_probes.sv]
+set files [concat $files [dict get $bench files] $probes]
 
 set command [list verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
@@ -67,6 +71,17 @@ set command [list verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wn
   -o bench]
 foreach folder [concat [dict get $design inc] [dict get $bench inc]] {
   lappend command -I$folder
+}
+
+# defines of the design and of its bench, as a list or as names with values
+foreach table [list $design $bench] {
+  if {![dict exists $table defines] || [dict get $table defines] eq "null"} { continue }
+  set defines [dict get $table defines]
+  if {[llength $defines] % 2 == 0 && ![string match *=* [lindex $defines 0]]} {
+    dict for {name value} $defines { lappend command -D$name=$value }
+  } else {
+    foreach define $defines { lappend command -D$define }
+  }
 }
 set command [concat $command $files]
 puts "building $out/obj/bench"
