@@ -32,6 +32,7 @@ help:
 	@echo "handoff      GDS, abstract, timing models, netlists, parasitics and constraints in $(BUILD)/handoff, with a manifest"
 	@echo "check-timing-model   the timing models against the block at each port group, mode and corner"
 	@echo "power-corners        sign-off's power and drop at the two corners that the signed configuration leaves out"
+	@echo "power-breakdown      power by unit and group, clock gate enables and gating candidates (SIGNOFF_BUILD=)"
 	@echo "integration-tables   the integration notes' pin, timing model, power and decap tables and drop maps (SIGNOFF_BUILD=)"
 
 .PHONY: synth

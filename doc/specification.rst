@@ -1705,6 +1705,132 @@ cell, and timing repair resizes no start cell. Its own goals are the cells added
 cell moved, the nets rerouted, and the first slot's mean reliability error in
 dB, which the testbench prints from the firstslot run.
 
+Release 1.3 power
+-----------------
+
+Release 1.3 keeps release 1.2's function, bit for bit at the ports, its tile
+interval and its outline, pins, taps, macros and power grid, and takes back at
+least 15% of the peak workload's power at the fast corner, where the power is
+highest. The power is sign-off's over the workload's steady state, from 350 us
+to 800 us of the workload run (about 750 tiles after the first slot's 420 and
+before the drain), so that the register writes at the start, with an idle
+datapath, do not dilute it. The goal is 85% of release 1.2's power in the same
+window, measured on release 1.2's final layout (run 25).
+
+Power at the start
+~~~~~~~~~~~~~~~~~~
+
+Release 1.2 draws 77.35 mW in the window (72.86 mW over the whole run). The
+breakdown below is ``flow/power_breakdown.py`` on that sign-off run (record
+016). The flip-flops' clock pin share is a fit of each flip-flop's internal
+power against its clock and data toggle rates (22.0 fJ a clock edge).
+
+.. list-table:: release 1.2's power in the window by group, fast corner
+   :header-rows: 1
+
+   * - group
+     - mW
+   * - free-running clock tree: trunk, branches, leaves
+     - 0.62, 3.14, 10.19
+   * - clock buffers behind gates: branches, leaves
+     - 1.95, 2.35
+   * - clock gate cells (1,147, of which 485 copies)
+     - 3.16
+   * - flip-flop clock pins, data
+     - 14.96, 12.04
+   * - logic
+     - 25.98
+   * - macros
+     - 2.67
+   * - decap and fill leakage
+     - 0.29
+
+Clocking takes 36.4 mW, almost half. The free-running tree feeds 2,569 sinks:
+1,145 clock gate pins, 1,384 flip-flops and 40 macro clock pins, through 623
+leaf buffers that average 4.1 sinks (229 of them buf_8 or buf_16). The gate
+pins alone take 7.21 mW of its leaf power, about 9 uW for each gate cell with
+its own 2.8 uW. Of the 1,384 flip-flops, 966 change in fewer than 5% of cycles.
+The gates' enabled fractions are low almost everywhere: 505 of the 662 RTL
+gates are enabled in fewer than 1% of cycles, and the eight that are enabled
+in more than 70% (the lanes' operand, the feedback's product and scale and the
+solver's product gates) save more than they cost. The datapath holds between
+tiles, since the lanes' and solver's operand registers sit behind gates that
+follow their busy flags, and the banks' and buffers' read enables are low
+(0.012 and 0.10 of cycles), so little logic toggles on idle data.
+
+Changes
+~~~~~~~
+
+The changes, ranked by the saving that the breakdown predicts, are below.
+Each is judged by sign-off's power on a routed layout and is kept only with its
+measured saving (record 016).
+
+.. list-table:: planned changes, largest expected saving first
+   :header-rows: 1
+   :widths: 6 44 30 20
+
+   * - id
+     - change
+     - breakdown rows that justify it
+     - expected saving
+   * - PW-1
+     - The symbol buffer's four-entry output queue (77 bits an entry), its
+       written-beat counters and the output register's data and tag are
+       clocked through gates: one gate an entry on its push, one a group of
+       eight ring slots on a write or the head's release, and one on the
+       output register's load. ``sym_valid`` stays on the free clock.
+     - 512 flip-flops clocked in every cycle, Q changing in 0.3 to 2.5% of
+       cycles, 3.8 mW at their clock pins and leaves
+     - 3.6 mW
+   * - PW-2
+     - The tree copies a clock gate only where its registers spread beyond
+       the leaf region and the gate is not held in a single region by its
+       sinks' count alone; regions grow from 250 um and 64 sinks to 600 um
+       and 256 sinks, so that a rarely enabled gate keeps one cell and a
+       gated tree of its own.
+     - 485 copies cost 5.11 mW (cells 1.46, free leaves 3.65); 371 of them
+       belong to gates enabled in fewer than 2% of cycles (3.49 mW)
+     - 2.5 to 3.5 mW
+   * - PW-3
+     - The 420 entry gates of the configuration table take their clock from
+       one gate that opens on a table write or during the core reset, as the
+       entry gates do now, so that their clock pins leave the free-running
+       tree.
+     - 420 entry gates, enabled 0.000 of cycles in the window, cost 2.68 mW
+     - 2.6 mW
+   * - PW-4
+     - The other registers clocked in every cycle that change in fewer than
+       5% of cycles load through gates shared by a unit's registers that
+       load on the same event: the input's tag and sequence registers and
+       idle counter, the tile buffer's free mask, the estimator's sample
+       registers, and the solver's small per-tile registers.
+     - 164 such registers, 826 flip-flops, estimated 6.16 mW, of which
+       PW-1 takes 3.3
+     - 1.5 to 2.5 mW
+   * - PW-5
+     - With PW-1 to PW-4 about 1,300 sinks leave the free-running tree; its
+       leaf buffers are then limited to buf_2 and buf_4 where the insertion
+       delay allows.
+     - free leaves of 4.1 sinks on average, 229 of 623 of them buf_8 or
+       buf_16 with 7.2 mW
+     - 1 to 2 mW
+
+Left out: gates enabled in more than 70% of cycles (removing them saves
+0.04 mW), isolation of the lanes' idle operands (at most 0.3 mW, their
+registers already hold), and SRAM read enables, which are already low. The
+sign-off power counts no glitches, so a change aimed at them alone could not
+be judged.
+
+The gates use ``irc_clock_gate``, whose test enable is ``scan_en``, so in scan
+shift every gated register shifts as before and the chains keep their
+flip-flops. In BIST the gates follow the same enables as in functional mode.
+A gate's enable is the register's own load condition, so a register that is
+read in the cycle its gate closes holds the value that it loaded, as its plain
+enable did. Registers with an asynchronous reset keep it, so a core reset
+clears them whether or not their gate is open. The register port reads the
+configuration table through the same multiplexer as before, and a table write
+opens the parent gate and the entry's gate in the same cycle.
+
 Verification
 ------------
 

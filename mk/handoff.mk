@@ -160,12 +160,17 @@ POWER_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 corner_short = $(firstword $(subst _, ,$(1)))
 POWER_RUNS := $(foreach corner,$(filter-out $(POWER_CORNER),$(POWER_CORNERS)),$(call corner_short,$(corner))=build/signoff/power_$(call corner_short,$(corner))) \
 	$(call corner_short,$(POWER_CORNER))=$(SIGNOFF_BUILD)
-.PHONY: power-corners decoupling-table
+.PHONY: power-corners power-breakdown decoupling-table
 power-corners: $(BUILD)/final.def $(BUILD)/final.gds
 	status=0; for corner in $(filter-out $(POWER_CORNER),$(POWER_CORNERS)); do \
 		$(SIGNOFF) run $(SIGNOFF_CONFIG) --only power,ir -D power_corner=$$corner \
 			--out build/signoff/power_$$(echo $$corner | cut -d_ -f1) || status=1; \
 	done; exit $$status
+
+# where the workload's power goes, by unit and group, from a sign-off run with the power check on
+# this layout
+power-breakdown: $(BUILD)/final.v flow/power_breakdown.py
+	python3 flow/power_breakdown.py --signoff $(SIGNOFF_BUILD) --netlist $(BUILD)/final.v --out $(BUILD)/power_breakdown.rst
 
 # decap by fifth, power at each corner and the droop estimate, from the runs above and the signal
 # nets' capacitance at the signed corner

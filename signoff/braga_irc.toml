@@ -97,10 +97,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops and stitched into chains after synthesis"
 
-# five taps a rail on TopMetal2, from the grid's build/flow/taps.txt
+# five taps a rail on TopMetal2, from the grid's build/flow/taps.txt; the power is the workload's
+# steady state, from about 25 us after the first slot's 420 tiles have left (near 325 us) to about
+# 27 us before the last input beat (near 827 us), so that the register writes at the start, with
+# an idle datapath, and the drain at the end are left out
 [power]
 workload = "test=workload"
 corner = "$power_corner"
+from_ns = 350000
+to_ns = 800000
 sources.VDD = [["TopMetal2", 483.215, 575], ["TopMetal2", 1449.65, 575], ["TopMetal2", 2416.08, 575], ["TopMetal2", 3382.51, 575], ["TopMetal2", 4348.945, 575]]
 sources.VSS = [["TopMetal2", 483.215, 625], ["TopMetal2", 1449.65, 625], ["TopMetal2", 2416.08, 625], ["TopMetal2", 3382.51, 625], ["TopMetal2", 4348.945, 625]]
 
@@ -116,3 +121,19 @@ name = "bist_compare_off"
 patch = "tests/cases/bist_compare/never_flags.patch"
 command = "tclsh tb/probe_bench.tcl -threads 4 -out build/probe_fault bistfault"
 says = "BIST_STATUS 00000003, expected 00000011"
+
+# release 1.3's goals: 85% of release 1.2's power in the same window on its own layout (run 25,
+# 77.347 mW), the workload's tile interval of release 1.2, and no longer a measured run; with the
+# window the workload figure is the window's length, and the run's own length (830,126 ns for
+# release 1.2) stands in the power check's note
+[[goal]]
+figure = "power_mw"
+max = 65.74
+
+[[goal]]
+figure = "bench_tile_interval_cycles"
+max = 80
+
+[[goal]]
+figure = "workload_ns"
+max = 450000
