@@ -11,7 +11,9 @@ and the runs that cover it. A third reading, of the arithmetic of the solver
 and the reliabilities, gave DR-23 to DR-29, and the arithmetic was changed for
 them. A fourth reading, of the plan of release 1.2 (the FIRST register, the
 history flag and the ECO on release 1.1's routed database), gave DR-30 to
-DR-42 before the patch was written.
+DR-42 before the patch was written. Two readings of release 1.3's power plan (clock
+gating of quiet registers and a sparser free-running clock tree) gave PR-1 to
+PR-6 and PR-7 to PR-14 before the RTL was changed.
 
 Severity S marks a fault that breaks function or a sign-off target, and minor
 marks one that costs margin or leaves a gap in a budget. Testbench runs are
@@ -519,3 +521,144 @@ commit 2ecc55e.
        clear acts at the next tile's start, and the flag reads the valid
        bit as the start sampled it. Stated in Covariance store.
      - Case clearfresh in ``cases`` (a clear requested mid-tile).
+   * - PR-1
+     - Sign-off's power needs routed and extracted nets, so it cannot judge
+       a change at placement or global route, and the layout tool's power
+       there has no clock tree, which holds 21 of the 77 mW. Clock gating
+       would be judged without what it saves.
+     - S
+     - Each change is judged on a routed layout by sign-off's power check;
+       the layout tool's power at global route only ranks candidates.
+     - Sign-off power run of each kept change, in record 016's
+       before-and-after table.
+   * - PR-2
+     - The whole run includes about 70 us of register writes with an idle
+       datapath, so gating idle units lowers the figure without lowering the
+       peak, and drop and current density would be judged below the peak.
+       The interval prints 80 against a lane limit near 78.8, and the bench
+       clock may run 1% slow.
+     - S
+     - The power is counted from 350 to 800 us of the workload (its steady
+       state), release 1.2 is measured again in the same window as the
+       baseline (77.35 mW), and the goals bound the interval (80) and the
+       window; clk_core stays at 7.518 ns.
+     - Baseline run on run 25's layout (record 016); goals in the
+       configuration.
+   * - PR-3
+     - With the bench locked and its 12 runs fixed, a new enable that
+       survives as a mutant has no better bench test, and the bars leave 2
+       and 4 mutants to spare.
+     - S
+     - The mutant check runs on each kept change; a survivor gets a probe
+       bench assertion; a missed bar stays open with its cause and the
+       bench run that would catch it.
+     - Mutant check of each change (record 016).
+   * - PR-4
+     - Sign-off reads one list of open items, so with both lists present
+       every run stops, and a pending row could hide a failing bench run.
+     - S
+     - Open items stand in the bench's list alone, and a failing bench run
+       is never listed, since a changed output is a fault.
+     - Lock check in CI.
+   * - PR-5
+     - A power goal missed after three attempts would leave release 1.3
+       unsigned while the views and notes at the HEAD describe it as the
+       drop-in replacement.
+     - S
+     - On a miss the hand-off goes on from the best routed database, and
+       the README and the integration notes say that release 1.3 is not
+       signed off and that release 1.2 is the last signed-off release.
+     - README and integration notes at the release.
+   * - PR-6
+     - Release 1.2's skew on sign-off's own slow extraction leaves 2.1 ps
+       (0.1479 ns), not 3.3 ps; the floorplan check in CI fails outside the
+       51 to 53% utilization band, so a listed utilization miss could not
+       land; glitch power is not counted by sign-off.
+     - minor
+     - Figures corrected; utilization is held inside the band; a change
+       aimed at glitches alone is outside what sign-off judges.
+     - Floorplan check in CI; clock tree script on sign-off's extraction.
+   * - PR-7
+     - A gate shared by registers with different load conditions clocks all
+       of them when one loads: with ring slots 0 to 7 of the symbol buffer
+       on one gate, a write to slot 2 would change slot 5's count unless
+       slot 5 keeps its own condition, and its tile would be read early or
+       never. The solver's tile drop must load at step 0 and not with the
+       input set, which can load from step 61 of the tile before.
+     - S
+     - A shared gate's enable is the OR of its registers' load conditions,
+       and each register keeps its own load condition as a plain enable;
+       the drop keeps its own condition. Stated in Release 1.3 power and
+       in Scan and clock gating.
+     - Runs backpressure, bistdrain, firstslot and cases; the lockstep
+       comparison with release 1.2's RTL.
+   * - PR-8
+     - A register cleared synchronously, or one with no load condition
+       (a counter that counts or clears every cycle), gated on its
+       functional load alone keeps a stale value after a core reset or a
+       clear: free slots lost after a reset mid-tile, or an idle count
+       that drops a partial tile early.
+     - S
+     - A gate's enable is true in every cycle in which the next value can
+       differ from the present one, synchronous clears and resets
+       included; the table's gates open during the core reset as before.
+     - Runs resets and bist; the lockstep comparison with random resets.
+   * - PR-9
+     - The plan did not say how release 1.3 is built: edited into release
+       1.1's sources, release 1.2's ECO would no longer rebuild run 25;
+       made as an ECO under release 1.2's frozen table, the clock tree
+       changes would be barred.
+     - S
+     - The main sources carry release 1.2's function; release 1.3 is built
+       from them by the flow at its commit, and release 1.2 rebuilds from
+       its own commit. The outline, pins, taps, macro placement and grid
+       come from scripts the changes leave alone, and the abstract is
+       compared with release 1.2's shape for shape.
+     - Release 1.2's rebuild from a clean worktree and the abstract
+       comparison (record 016).
+   * - PR-10
+     - The planned savings sum to 11.2 to 14.2 mW against 11.6 needed, with
+       PW-4 counted on a base that PW-1 already takes, PW-5 counted on
+       leaves that PW-1 to PW-4 remove, and no new gate's cost; changes
+       measured alone against release 1.2 double count, and the change a
+       new layout alone makes is unknown.
+     - minor
+     - The changes are measured one after another, each on the layout of
+       the one before, and an unchanged rebuild of release 1.2's sources
+       measures the layout's own difference; a reserve is named.
+     - Sign-off power after each step (record 016).
+   * - PR-11
+     - The copy rule read two ways, and larger regions take in the lanes'
+       coefficient gates, whose gated trees set the insertion delay.
+     - minor
+     - One rule for every gate (600 um, 256 registers); the coefficient
+       gates keep copies, as their registers span 2.3 mm. At the tree stage
+       on release 1.2's sources the latency read 1.96 to 2.08 ns with it
+       and 1.98 to 2.09 ns without.
+     - Clock tree script at slow on each layout; sign-off's clock gating
+       checks.
+   * - PR-12
+     - Limiting leaf buffers to buf_2 and buf_4 leaves the balancing stages
+       free to grow them again, and a weak leaf on a long wire slows most
+       at the slow corner's capacitance, with 8 ps of skew margin left.
+     - minor
+     - The size limit was dropped: at the tree stage it raised the latency
+       by 0.15 ns and the free-running buffers from 897 to 1,037. PW-5
+       gathers leaves from 120 um instead, and the macros' clock pins stay
+       on the registers' tree.
+     - Clock tree script at slow on each layout.
+   * - PR-13
+     - The locked bench compares transferred beats and register reads, so
+       it would not see the output data change while ``sym_valid`` is low,
+       and it accepts an interval up to 96 where release 1.3 must keep 80.
+     - minor
+     - A lockstep simulation of release 1.2's RTL and release 1.3's on every
+       case, with random resets and back-pressure, compares every output
+       port in every cycle; the interval goal is 80.
+     - The lockstep script (record 016); the interval goal.
+   * - PR-14
+     - The clk_cfg chain of about 90 flip-flops was called a quarter of a
+       clk_core chain; a clk_core chain holds about 2,240.
+     - minor
+     - Figure corrected in Scan and clock gating.
+     - CI's floorplan and scan check.

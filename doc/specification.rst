@@ -1226,13 +1226,16 @@ The design is fully scanned. The flow replaces every flip-flop with a scan
 flip-flop after the floorplan and stitches the chains by location after a
 first global placement. There are 7 chains on clk_core, balanced within 10%
 of each other, and 1 chain on clk_cfg holding that domain's flip-flops
-(about 90, a quarter of a clk_core chain, which is why it is kept apart). No
+(about 90, under 5% of a clk_core chain of about 2,240, which is why it is
+kept apart). No
 chain ends on the first stage of a synchronizer. Shift runs at 25 MHz with
 ``scan_en`` and ``test_mode`` at 1, and ``scan_en`` gets its own buffer tree.
 
 Every register group of 8 or more flip-flops that loads on an enable is
 clocked through ``irc_clock_gate`` (sg13g2_slgcp_1), whose test enable is
-``scan_en``. Smaller groups use a plain enable.
+``scan_en``. Smaller groups use a plain enable, or share a gate with other
+registers of their unit that load on the same events, each keeping its own
+load condition.
 
 Floorplan
 ---------
@@ -1541,12 +1544,15 @@ its own in the west region. The targets are 150 ps of skew in each domain at
 the slow corner and 2.5 ns of insertion delay, measured by a project script on
 the routed design.
 
-A clock gate whose registers spread wider than 250 um, or that drives more
-than 64 of them, gets a copy for each region of that size, placed at the
+A clock gate whose registers spread wider than 600 um, or that drives more
+than 256 of them, gets a copy for each region of that size, placed at the
 centre of its registers, and every gate stands among its own registers. The
 three lanes' coefficient gates otherwise reach 676 registers each over 2.3 mm,
 and their gated trees set the insertion delay. The copies share the gate's
-enable and test enable, so they change no function.
+enable and test enable, so they change no function. Each copy is a sink of
+the free-running tree, and most gates are open in fewer than 2% of cycles, so
+the regions are large (release 1.2 copied at 250 um and 64 registers, 485
+copies). The tree builder gathers leaf sinks from 120 um.
 
 From the clock tree on, the layout tool's wire estimates follow the extraction
 rules, so that the tree builder balances on the delays that the routed tree
@@ -1783,11 +1789,11 @@ measured saving (record 016).
        cycles, 3.8 mW at their clock pins and leaves
      - 3.6 mW
    * - PW-2
-     - The tree copies a clock gate only where its registers spread beyond
-       the leaf region and the gate is not held in a single region by its
-       sinks' count alone; regions grow from 250 um and 64 sinks to 600 um
-       and 256 sinks, so that a rarely enabled gate keeps one cell and a
-       gated tree of its own.
+     - A clock gate is copied only where its registers spread wider than
+       600 um or number more than 256, in place of 250 um and 64, so that a
+       rarely enabled gate keeps one cell or a few and a gated tree of its
+       own. The rule is the same for every gate; the lanes' coefficient
+       gates keep copies because their registers span 2.3 mm.
      - 485 copies cost 5.11 mW (cells 1.46, free leaves 3.65); 371 of them
        belong to gates enabled in fewer than 2% of cycles (3.49 mW)
      - 2.5 to 3.5 mW
@@ -1808,11 +1814,11 @@ measured saving (record 016).
        PW-1 takes 3.3
      - 1.5 to 2.5 mW
    * - PW-5
-     - With PW-1 to PW-4 about 1,300 sinks leave the free-running tree; its
-       leaf buffers are then limited to buf_2 and buf_4 where the insertion
-       delay allows.
-     - free leaves of 4.1 sinks on average, 229 of 623 of them buf_8 or
-       buf_16 with 7.2 mW
+     - With PW-1 to PW-4 about 1,300 sinks leave the free-running tree and
+       its sinks are sparse; the tree builder gathers leaf sinks from
+       120 um in place of 60 um, so that fewer leaves serve them. The
+       macros' clock pins stay on the same tree as the registers.
+     - free leaves of 4.1 sinks on average, 116 of 623 with a single sink
      - 1 to 2 mW
 
 Left out: gates enabled in more than 70% of cycles (removing them saves
@@ -1824,12 +1830,32 @@ be judged.
 The gates use ``irc_clock_gate``, whose test enable is ``scan_en``, so in scan
 shift every gated register shifts as before and the chains keep their
 flip-flops. In BIST the gates follow the same enables as in functional mode.
-A gate's enable is the register's own load condition, so a register that is
-read in the cycle its gate closes holds the value that it loaded, as its plain
-enable did. Registers with an asynchronous reset keep it, so a core reset
-clears them whether or not their gate is open. The register port reads the
-configuration table through the same multiplexer as before, and a table write
-opens the parent gate and the entry's gate in the same cycle.
+A gate's enable is true in every cycle in which the next value of one of its
+registers can differ from the present one, synchronous clears and resets
+included, which is the OR of its registers' load conditions. Every register
+behind a shared gate keeps its own load condition as a plain enable, so a
+register whose neighbour loads is clocked and holds. A register that is read in
+the cycle its gate closes therefore holds the value that it loaded, as its
+plain enable did. Registers with an asynchronous reset keep it, so a core reset
+clears them whether or not their gate is open; the configuration table's entry
+gates and their parent open during the core reset, as the entry gates did.
+The register port reads the table through the same multiplexer as before, and
+a table write opens the parent gate and the entry's gate in the same cycle.
+
+Release 1.3 is built by the flow from the main sources, which carry release
+1.2's function, so ``make`` at its commit rebuilds it alone; release 1.2
+rebuilds from its own commit, and the outline, pins and their order, the taps,
+the macros' placement and the grid are kept by the floorplan, pin and grid
+scripts, which the changes leave alone. The abstract of release 1.3 is
+compared with release 1.2's, shape for shape. The changes are measured one
+after another, each on the routed layout of the one before (PW-2 and PW-5
+first, on release 1.2's sources, then PW-3, PW-1 and PW-4), and an unchanged
+rebuild of release 1.2's sources measures the difference that a new layout
+alone makes. A lockstep simulation of release 1.2's RTL and release 1.3's, on
+every case and with random resets and back-pressure, compares every output
+port in every cycle. Should the goal be missed, the reserve is the remaining
+registers that change in fewer than 5% of cycles and a parent gate for each
+unit's rarely enabled gates, about 0.8 mW.
 
 Verification
 ------------

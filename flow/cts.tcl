@@ -60,7 +60,9 @@ puts [format "cts: band A %.1f to %.1f um, band B %.1f to %.1f um, bank gaps at 
 set clock_trunk_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_leaf_sinks 8
-set clock_leaf_diameter 60
+# leaves gather sinks from 120 um, so that the free-running tree, whose sinks are sparse once the
+# quiet registers sit behind gates, needs fewer leaf buffers
+set clock_leaf_diameter 120
 
 proc trunk_buffer {name x y input} {
     set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $::clock_trunk_buffer] $name]
@@ -77,11 +79,12 @@ proc centre {iterm} {
     list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# clock gates whose registers spread wider than a leaf region get a copy for each region, so that
-# the gated trees stay shallow; a lane's coefficient gate otherwise reaches registers 2.3 mm apart.
-# Each gate then stands among its registers, so that it joins the trunk tap nearest to them
-set clock_gate_span 250.0
-set clock_gate_sinks 64
+# clock gates whose registers spread wider than 600 um get a copy for each region, so that a lane's
+# coefficient gate does not reach registers 2.3 mm apart. Each copy is a sink of the free-running
+# tree, and most gates are open in under 2% of cycles, so the regions are kept large. Each gate
+# then stands among its registers, so that it joins the trunk tap nearest to them
+set clock_gate_span 600.0
+set clock_gate_sinks 256
 proc sink_regions {sinks} {
     set xs [lmap sink $sinks { lindex $sink 1 }]
     set ys [lmap sink $sinks { lindex $sink 2 }]
