@@ -30,6 +30,7 @@ help:
 	@echo "function     sign-off's lock, design, bench, mutant and coverage checks"
 	@echo "ci           all of the above that CI runs, with a count of passes and failures"
 	@echo "handoff      GDS, abstract, timing models, netlists, parasitics and constraints in $(BUILD)/handoff, with a manifest"
+	@echo "compare-abstract     outline and pins against another release's abstract (REFERENCE_ABSTRACT=)"
 	@echo "check-timing-model   the timing models against the block at each port group, mode and corner"
 	@echo "power-corners        sign-off's power and drop at the two corners that the signed configuration leaves out"
 	@echo "power-breakdown      power by unit and group, clock gate enables and gating candidates (SIGNOFF_BUILD=)"

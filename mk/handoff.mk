@@ -47,6 +47,13 @@ $(HANDOFF)/$(TOP).lef: $(BUILD)/final.lef $(BUILD)/final.def $(BUILD)/taps.txt f
 	python3 flow/abstract_lef.py --lef $(BUILD)/final.lef --def $(BUILD)/final.def --tech $(TECH_LEF) \
 		--taps $(BUILD)/taps.txt --config $(SIGNOFF_CONFIG) --out $@
 
+# the outline, pins, pin order and pin shapes against the abstract of the release that the chip
+# holds, which REFERENCE_ABSTRACT names (release 1.2's from its own worktree's hand-off)
+.PHONY: compare-abstract
+compare-abstract: $(HANDOFF)/$(TOP).lef flow/compare_abstract.py
+	test -n "$(REFERENCE_ABSTRACT)" || { echo "compare-abstract: REFERENCE_ABSTRACT is not set"; exit 1; }
+	python3 flow/compare_abstract.py $(REFERENCE_ABSTRACT) $<
+
 # $(call handoff_run,CORNERS,LOG,VARIABLES): one session of flow/handoff.tcl
 handoff_run = mkdir -p $(HANDOFF) $(BUILD)/logs && $(3) HANDOFF_CORNERS="$(1)" \
 	$(foreach corner,$(1),HANDOFF_LIBS_$(corner)="$(corner_libs.$(corner))" HANDOFF_SPEF_$(corner)=$(HANDOFF)/$(TOP)_$(corner).spef) \
