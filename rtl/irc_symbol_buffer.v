@@ -33,29 +33,45 @@ module irc_symbol_buffer (
     // the input keeps at most 32 tiles in flight, so a tile's ring slot is always free
     assign sb_ready = 1'b1;
 
-    // written beats of each ring slot
-    reg [3:0] written [0:31];
-    reg [4:0] head;
-    reg [2:0] read_re;
-    wire      head_done;
-    wire      pop;
-    integer   ring;
+    // written beats of each ring slot, clocked by groups of eight slots
+    wire [127:0] written;
+    reg  [4:0]   head;
+    reg  [2:0]   read_re;
+    wire         head_done;
+    wire         pop;
 
     wire write = sb_valid;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (ring = 0; ring < 32; ring = ring + 1)
-                written[ring] <= 4'd0;
-        end else begin
-            for (ring = 0; ring < 32; ring = ring + 1) begin
-                if (head_done && head == ring)
-                    written[ring] <= 4'd0;
-                else if (write && sb_seq == ring)
-                    written[ring] <= written[ring] + 4'd1;
+    genvar group;
+    generate
+        for (group = 0; group < 4; group = group + 1) begin : g_written
+            reg  [31:0] beats;
+            wire        beats_clk;
+            integer     slot;
+
+            irc_clock_gate u_gate (
+                .clk(clk),
+                .enable((write & (sb_seq[4:3] == group)) | (head_done & (head[4:3] == group)) | ~rst_n),
+                .test_enable(scan_en),
+                .gated_clk(beats_clk)
+            );
+
+            always @(posedge beats_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    beats <= 32'd0;
+                end else begin
+                    for (slot = 0; slot < 8; slot = slot + 1) begin
+                        if (head_done && head == 8*group + slot)
+                            beats[4*slot +: 4] <= 4'd0;
+                        else if (write && sb_seq == 8*group + slot)
+                            beats[4*slot +: 4] <= beats[4*slot +: 4] + 4'd1;
+                    end
+                end
             end
+
+            assign written[32*group +: 32] = beats;
         end
-    end
+    endgenerate
 
     // tag store
     genvar entry;
@@ -92,7 +108,7 @@ module irc_symbol_buffer (
     reg        last_stage2;
     reg        reading_done;
     wire [2:0] pending_reads = queued + {2'd0, read_stage1} + {2'd0, read_stage2};
-    wire       issue = (written[head] == 4'd8) & ~reading_done & (pending_reads < 3'd4);
+    wire       issue = (written[4*head +: 4] == 4'd8) & ~reading_done & (pending_reads < 3'd4);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -168,25 +184,40 @@ module irc_symbol_buffer (
         end
     end
 
-    // queue of four beats ahead of the output register
-    reg [76:0] queue [0:3];
-    reg [1:0]  queue_head;
-    reg [1:0]  queue_tail;
-    wire       push = read_stage2;
-    wire [76:0] push_value = {last_stage2, tag_of_head, read_word};
-    wire [76:0] queue_front = queue[queue_head];
-    wire       queue_last = queue_front[76];
-    wire       load_output = (queued != 3'd0) & (~sym_valid | sym_ready);
+    // queue of four beats ahead of the output register, one clock gate an entry
+    wire [4*77-1:0] queue;
+    reg  [1:0]      queue_head;
+    reg  [1:0]      queue_tail;
+    wire            push = read_stage2;
+    wire [76:0]     push_value = {last_stage2, tag_of_head, read_word};
+    wire [76:0]     queue_front = queue[77*queue_head +: 77];
+    wire            queue_last = queue_front[76];
+    wire            load_output = (queued != 3'd0) & (~sym_valid | sym_ready);
 
     reg        tile_done_pending;
 
     assign pop = load_output;
     assign head_done = tile_done_pending;
 
-    always @(posedge clk) begin
-        if (push)
-            queue[queue_tail] <= push_value;
-    end
+    generate
+        for (entry = 0; entry < 4; entry = entry + 1) begin : g_queue
+            reg  [76:0] value;
+            wire        value_clk;
+
+            irc_clock_gate u_gate (
+                .clk(clk),
+                .enable(push & (queue_tail == entry)),
+                .test_enable(scan_en),
+                .gated_clk(value_clk)
+            );
+
+            always @(posedge value_clk) begin
+                value <= push_value;
+            end
+
+            assign queue[77*entry +: 77] = value;
+        end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -203,25 +234,38 @@ module irc_symbol_buffer (
     end
 
     // output register and tile completion
-    reg output_last;
+    reg  output_last;
+    wire output_clk;
+
+    irc_clock_gate u_output_gate (
+        .clk(clk),
+        .enable(load_output | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk(output_clk)
+    );
+
+    always @(posedge output_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sym_data <= 64'd0;
+            sym_tag <= 12'd0;
+            output_last <= 1'b0;
+        end else begin
+            sym_data <= queue_front[63:0];
+            sym_tag <= queue_front[75:64];
+            output_last <= queue_last;
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sym_valid <= 1'b0;
-            sym_data <= 64'd0;
-            sym_tag <= 12'd0;
-            output_last <= 1'b0;
             tile_out <= 1'b0;
             tile_done_pending <= 1'b0;
         end else begin
-            if (load_output) begin
+            if (load_output)
                 sym_valid <= 1'b1;
-                sym_data <= queue_front[63:0];
-                sym_tag <= queue_front[75:64];
-                output_last <= queue_last;
-            end else if (sym_ready) begin
+            else if (sym_ready)
                 sym_valid <= 1'b0;
-            end
             tile_out <= sym_valid & sym_ready & output_last;
             tile_done_pending <= read_stage2 & last_stage2;
         end
