@@ -430,6 +430,16 @@ module irc_regs (
     end
 
     // tile configuration table
+    // the entry gates take their clock from one gate that opens on any table write and in reset
+    wire table_clk;
+
+    irc_clock_gate u_table_gate (
+        .clk(clk_core),
+        .enable(table_write | ~rst_core_n),
+        .test_enable(scan_en),
+        .gated_clk(table_clk)
+    );
+
     genvar sector_i;
     genvar tile_i;
     generate
@@ -442,7 +452,7 @@ module irc_regs (
                     wire                   entry_clk;
 
                     irc_clock_gate u_gate (
-                        .clk(clk_core),
+                        .clk(table_clk),
                         .enable((table_write & (access_addr[10] == SECTOR[0]) & (access_addr[9:2] == TILE)) | ~rst_core_n),
                         .test_enable(scan_en),
                         .gated_clk(entry_clk)
