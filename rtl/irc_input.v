@@ -81,17 +81,39 @@ module irc_input (
     end
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             open_count <= 4'd0;
-            open_tag <= 12'd0;
-        end else begin
+        else
             open_count <= open_count_next;
-            if (beat_starts)
-                open_tag <= smp_tag;
-        end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    wire open_clk;
+
+    irc_clock_gate u_open_gate (
+        .clk(clk),
+        .enable(beat_starts | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk(open_clk)
+    );
+
+    always @(posedge open_clk or negedge rst_n) begin
+        if (!rst_n)
+            open_tag <= 12'd0;
+        else
+            open_tag <= smp_tag;
+    end
+
+    // the count only leaves 0 with a BIST request pending, so its gate stays shut otherwise
+    wire idle_clk;
+
+    irc_clock_gate u_idle_gate (
+        .clk(clk),
+        .enable(bist_pending | (idle_count != 9'd0) | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk(idle_clk)
+    );
+
+    always @(posedge idle_clk or negedge rst_n) begin
         if (!rst_n)
             idle_count <= 9'd0;
         else if (accept | ~bist_pending | (open_count == 4'd0))
@@ -130,7 +152,6 @@ module irc_input (
             beat_restart <= 1'b0;
             beat_last <= 1'b0;
             beat_timeout <= 1'b0;
-            beat_tag <= 12'd0;
         end else begin
             beat_valid <= accept;
             beat_position <= beat_starts ? 4'd0 : open_count;
@@ -138,9 +159,23 @@ module irc_input (
             beat_restart <= beat_starts & tag_change;
             beat_last <= beat_ends;
             beat_timeout <= timeout;
-            if (accept)
-                beat_tag <= smp_tag;
         end
+    end
+
+    wire beat_tag_clk;
+
+    irc_clock_gate u_beat_tag_gate (
+        .clk(clk),
+        .enable(accept | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk(beat_tag_clk)
+    );
+
+    always @(posedge beat_tag_clk or negedge rst_n) begin
+        if (!rst_n)
+            beat_tag <= 12'd0;
+        else
+            beat_tag <= smp_tag;
     end
 
     // tile state behind the port
@@ -374,24 +409,36 @@ module irc_input (
     assign pil_desc = hand_set ? desc_set1 : desc_set0;
     assign pil_data = hand_set ? pilots_set1 : pilots_set0;
 
-    // sequence numbers and the symbol buffer's tag store
+    // sequence numbers, the symbol buffer's tag store and the tiles in flight
     always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            tag_write <= 1'b0;
+        else
+            tag_write <= complete;
+    end
+
+    wire tile_clk;
+
+    irc_clock_gate u_tile_gate (
+        .clk(clk),
+        .enable(complete | tile_out | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk(tile_clk)
+    );
+
+    always @(posedge tile_clk or negedge rst_n) begin
         if (!rst_n) begin
             seq_next <= 5'd0;
-            tag_write <= 1'b0;
             tag_seq <= 5'd0;
             tag_value <= 12'd0;
-        end else begin
-            tag_write <= complete;
-            if (complete) begin
-                seq_next <= seq_next + 5'd1;
-                tag_seq <= seq_next;
-                tag_value <= beat_tag;
-            end
+        end else if (complete) begin
+            seq_next <= seq_next + 5'd1;
+            tag_seq <= seq_next;
+            tag_value <= beat_tag;
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge tile_clk or negedge rst_n) begin
         if (!rst_n)
             inflight <= 6'd0;
         else if (complete & ~tile_out)

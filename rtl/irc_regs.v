@@ -91,6 +91,7 @@ module irc_regs (
     reg         timeout_drop_event;
     reg  [4:0]  lookup_entry_q;
     wire        load_clk;
+    wire        first_clk;
     wire        tiles_out_clk;
     wire        tag_drops_clk;
     wire        index_drops_clk;
@@ -326,12 +327,18 @@ module irc_regs (
         end
     end
 
-    // a plain enable on 12 flip-flops, so that the ECO adds no clock gate to the routed layout
-    always @(posedge clk_core or negedge rst_core_n) begin
+    irc_clock_gate u_first_gate (
+        .clk(clk_core),
+        .enable((write_strobe & hit_first) | ~rst_core_n),
+        .test_enable(scan_en),
+        .gated_clk(first_clk)
+    );
+
+    always @(posedge first_clk or negedge rst_core_n) begin
         if (!rst_core_n) begin
             drop_paired_q <= 6'd0;
             drop_unpaired_q <= 6'd0;
-        end else if (write_strobe && hit_first) begin
+        end else begin
             drop_paired_q <= access_wdata[FIRST_PAIRED_LSB +: FIRST_FIELD_WIDTH];
             drop_unpaired_q <= access_wdata[FIRST_UNPAIRED_LSB +: FIRST_FIELD_WIDTH];
         end

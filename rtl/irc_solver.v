@@ -1182,11 +1182,17 @@ module irc_solver #(
 
     reg [5:0] t0;
     reg [5:0] t1;
+    wire      max_clk;
 
-    always @(posedge clk) begin
-        if (max_target) begin
-            row_shift <= row_shift_next;
-        end
+    irc_clock_gate u_max_gate (
+        .clk(clk),
+        .enable(max_target),
+        .test_enable(scan_en),
+        .gated_clk(max_clk)
+    );
+
+    always @(posedge max_clk) begin
+        row_shift <= row_shift_next;
         if (shift_target == TARGET_ROW0_MAX) begin
             t0 <= clamp6(row_t);
         end
@@ -1524,8 +1530,16 @@ module irc_solver #(
 
     reg [5:0] norm_v0;
     reg [5:0] norm_v1;
+    wire      exponent_clk;
 
-    always @(posedge clk) begin
+    irc_clock_gate u_exponent_gate (
+        .clk(clk),
+        .enable((step == 7'd52) | (step == 7'd53) | (step == 7'd56) | (step == 7'd57)),
+        .test_enable(scan_en),
+        .gated_clk(exponent_clk)
+    );
+
+    always @(posedge exponent_clk) begin
         if (step == 7'd52) begin
             norm_v0 <= norm_shift_next;
         end
@@ -1612,10 +1626,9 @@ module irc_solver #(
     wire [5:0] drop_kind = in_desc[DESC_PAIRED_BIT] ? drop_paired : drop_unpaired;
     reg  [5:0] tile_drop;
 
-    always @(posedge clk) begin
-        if (step == 7'd0) begin
-            tile_drop <= in_fresh ? drop_kind : 6'd0;
-        end
+    // loads at step 0 with the descriptor, through the same gate
+    always @(posedge desc_clk) begin
+        tile_drop <= in_fresh ? drop_kind : 6'd0;
     end
 
     // a code of 0 stays 0, and others are held to 0 to 255

@@ -64,7 +64,17 @@ module irc_tile_buffer #(
                 lowest = slot[3:0];
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    // the mask and the slot chosen from it change only on a take or a release
+    wire free_clk;
+
+    irc_clock_gate u_free_gate (
+        .clk(clk),
+        .enable(slot_take | drop_valid | (|free_valid) | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk(free_clk)
+    );
+
+    always @(posedge free_clk or negedge rst_n) begin
         if (!rst_n) begin
             free_mask <= 16'hFFFF;
             slot_available <= 1'b1;
