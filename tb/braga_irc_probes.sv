@@ -130,6 +130,53 @@ endmodule
 
 bind irc_tile_buffer irc_probe_slots u_probe (.clk(clk), .rst_n(rst_n), .free_mask(free_mask));
 
+// The free mask and the slot chosen from it load through a gate that opens only on a take or a
+// release. In every cycle the mask must still take the value that the take and the releases give,
+// and slot_available and slot_next must still follow it.
+module irc_probe_free_list (
+  input wire        clk,
+  input wire        rst_n,
+  input wire [15:0] free_mask,
+  input wire [15:0] free_mask_next,
+  input wire        slot_available,
+  input wire [3:0]  slot_next
+);
+  function automatic [3:0] lowest(input [15:0] mask);
+    lowest = 4'd0;
+    for (int slot = 15; slot >= 0; slot--)
+      if (mask[slot]) lowest = slot[3:0];
+  endfunction
+
+  initial braga_irc_tb_probe::design_probes++;
+
+  assert property (@(posedge clk) disable iff (!rst_n) 1'b1 |=> free_mask == $past(free_mask_next))
+    else $error("tile buffer: free mask %h, expected %h", free_mask, $past(free_mask_next));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   slot_available == |free_mask && slot_next == lowest(free_mask))
+    else $error("tile buffer: slot %0d available %b with free mask %h", slot_next, slot_available, free_mask);
+endmodule
+
+bind irc_tile_buffer irc_probe_free_list u_free_probe (.clk(clk), .rst_n(rst_n), .free_mask(free_mask),
+  .free_mask_next(free_mask_next), .slot_available(slot_available), .slot_next(slot_next));
+
+// The idle counter's gate opens only while a BIST request is pending or the count is not 0, so
+// the count must still return to 0 in the cycle after any cycle without a pending request.
+module irc_probe_idle (
+  input wire       clk,
+  input wire       rst_n,
+  input wire       bist_pending,
+  input wire [8:0] idle_count
+);
+  initial braga_irc_tb_probe::design_probes++;
+
+  assert property (@(posedge clk) disable iff (!rst_n) !bist_pending |=> idle_count == 9'd0)
+    else $error("input: idle count %0d with no BIST request pending", idle_count);
+endmodule
+
+bind irc_input irc_probe_idle u_probe (.clk(clk), .rst_n(rst_n), .bist_pending(bist_pending),
+  .idle_count(idle_count));
+
 // Mutants 28 and 105 set write_q outside RUN. Such a write is harmless while the pattern is 0
 // outside RUN, while LEAD is followed by element 1's first write at word 0 (element 1 then writes
 // every word), and while TAIL comes only after the last read of the last element.
