@@ -36,6 +36,17 @@ proc extract_routed {spef {required 1}} {
     read_spef $spef
 }
 
+# hold at the fast corner is judged on the capacitance that sign-off extracts there, 0.88 times the
+# nominal extraction's, since lighter wires make the data paths faster; the slow corner keeps the
+# nominal extraction and the setup margin below
+set fast_capacitance_factor 0.88
+set scale_spef_script [file join [file dirname [info script]] scale_spef.py]
+proc read_fast_parasitics {spef} {
+    set fast [file rootname $spef]_fast.spef
+    exec python3 $::scale_spef_script $spef $fast --capacitance $::fast_capacitance_factor
+    read_spef -corner fast $fast
+}
+
 # setup slack kept in hand on routed wires, since sign-off's extraction gives the worst paths about
 # 3% more delay than the flow's (0.22 ns on a path of 6.8 ns)
 set routed_setup_margin 0.25

@@ -4,6 +4,9 @@ open_clocked_stage balance
 extract_routed $build/parasitics/eco_before.spef 0
 report_stage "eco before repair"
 tool_hook routed
+write_spef $build/parasitics/eco_routed.spef
+read_fast_parasitics $build/parasitics/eco_routed.spef
+report_stage "eco with the fast corner's capacitance at sign-off's"
 
 # the last misses mended on the routed database; the router then takes up what changed
 if {[worst_slack -max] >= $routed_setup_margin && [worst_slack -min] >= $routed_hold_margin && ![llength [unbuffered_inputs]]} {
