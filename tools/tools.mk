@@ -83,3 +83,9 @@ export EXTRACTION_TOOL_OPTIONS := -allow_connection_faults
 
 # four-state simulation of the final netlist: FILE_LIST, TOP, LOG
 four_state_simulation = $(SIMULATOR) sim -f $(1) --top $(2) -nospecify --threads $(THREADS) > $(3) 2>&1
+
+# lockstep bench of release 1.2's RTL and the RTL under test: FILES, TOP, OBJECT_FOLDER, LOG; it
+# builds OBJECT_FOLDER/bench and exits 0 only when the build succeeds
+lockstep_build = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	-Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+	-j $(THREADS) --Mdir $(3) --top-module $(2) -o bench $(1) > $(4) 2>&1
