@@ -16,6 +16,7 @@ include tools/tools.mk
 include mk/backend.mk
 include mk/handoff.mk
 include mk/model.mk
+include mk/lockstep.mk
 
 .PHONY: help
 help:
@@ -31,6 +32,7 @@ help:
 	@echo "ci           all of the above that CI runs, with a count of passes and failures"
 	@echo "handoff      GDS, abstract, timing models, netlists, parasitics and constraints in $(BUILD)/handoff, with a manifest"
 	@echo "compare-abstract     outline and pins against another release's abstract (REFERENCE_ABSTRACT=)"
+	@echo "lockstep             release 1.2's RTL against LOCKSTEP_RTL (rtl), every output port in every cycle; lockstep-fails shows it failing"
 	@echo "check-timing-model   the timing models against the block at each port group, mode and corner"
 	@echo "power-corners        sign-off's power and drop at the two corners that the signed configuration leaves out"
 	@echo "power-breakdown      power by unit and group, clock gate enables and gating candidates (SIGNOFF_BUILD=)"
