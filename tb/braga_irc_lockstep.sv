@@ -726,6 +726,7 @@ module braga_irc_lockstep;
       if (line == clear_beat && clear_op != '0) begin
         if (line % TILE_BEATS == 0 && clear_wait > 0) wait_out_beats(base_out + clear_wait, 20000);
         cfg_write(clear_op[63:48], clear_op[31:0] ^ ctrl_flip);
+        clears++;
       end
       if (line == window_beat) void'(cfg_push(1'b1, window_op[63:48], window_op[31:0] ^ ctrl_flip));
 
