@@ -114,12 +114,12 @@ function:
 .PHONY: signoff
 signoff: $(BUILD)/final.def $(BUILD)/final.gds
 	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) --record || status=1; \
-	$(MAKE) --no-print-directory check check-backend check-backend-fails check-bist-netlist || status=1; \
+	$(MAKE) --no-print-directory check check-backend check-backend-fails check-bist-netlist lockstep lockstep-fails || status=1; \
 	$(MAKE) --no-print-directory power-corners || status=1; \
 	exit $$status
 
 # CI: every step runs, and the last line counts them
-CI_STEPS := function probe-bench detail equivalence early check check-fails model-check
+CI_STEPS := function probe-bench lockstep lockstep-fails detail equivalence early check check-fails model-check
 .PHONY: ci
 ci:
 	@mkdir -p $(BUILD)/logs; passed=0; failed=0; \
