@@ -163,6 +163,17 @@ module irc_estimator (
     wire [51:0] second_bus;
     wire [55:0] vector_bus;
 
+    // the samples are read only while a tile runs, and the first step's are taken in the cycle
+    // before its start, when the pilots already stand at the port
+    wire sample_clk;
+
+    irc_clock_gate u_sample_gate (
+        .clk(clk),
+        .enable(pil_valid | running),
+        .test_enable(scan_en),
+        .gated_clk(sample_clk)
+    );
+
     genvar part;
     generate
         for (part = 0; part < 4; part = part + 1) begin : component
@@ -175,7 +186,7 @@ module irc_estimator (
             reg  signed [11:0] y8;
             reg  signed [11:0] y11;
 
-            always @(posedge clk) begin
+            always @(posedge sample_clk) begin
                 y0 <= pil_data[24*antenna + 12*IMAGINARY +: 12];
                 y3 <= pil_data[96 + 24*antenna + 12*IMAGINARY +: 12];
                 y8 <= pil_data[192 + 24*antenna + 12*IMAGINARY +: 12];

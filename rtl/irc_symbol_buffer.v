@@ -78,13 +78,23 @@ module irc_symbol_buffer (
     wire [11:0] tag_of_head;
     wire [12*32-1:0] tags;
 
+    // the entry gates take their clock from one gate that opens on a tag write
+    wire tags_clk;
+
+    irc_clock_gate u_tags_gate (
+        .clk(clk),
+        .enable(tag_write),
+        .test_enable(scan_en),
+        .gated_clk(tags_clk)
+    );
+
     generate
         for (entry = 0; entry < 32; entry = entry + 1) begin : g_tag
             reg [11:0] value;
             wire tag_clk;
 
             irc_clock_gate u_gate (
-                .clk(clk),
+                .clk(tags_clk),
                 .enable(tag_write & (tag_seq == entry)),
                 .test_enable(scan_en),
                 .gated_clk(tag_clk)
