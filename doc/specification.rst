@@ -1552,7 +1552,11 @@ and their gated trees set the insertion delay. The copies share the gate's
 enable and test enable, so they change no function. Each copy is a sink of
 the free-running tree, and most gates are open in fewer than 2% of cycles, so
 the regions are large (release 1.2 copied at 250 um and 64 registers, 485
-copies). The tree builder gathers leaf sinks from 120 um.
+copies). Between the ends of the bank rows a region never spans both bands:
+a gate whose registers lie in band A and band B gets a copy in each, so that
+no gated tree crosses a bank gap. Without that rule a copy of an input pilot
+gate was legalized in band B under its band A registers, and its tree made
+the latest sinks 0.3 ns late (run 28).
 
 From the clock tree on, the layout tool's wire estimates follow the extraction
 rules, so that the tree builder balances on the delays that the routed tree
@@ -1820,6 +1824,16 @@ measured saving (record 016).
        macros' clock pins stay on the same tree as the registers.
      - free leaves of 4.1 sinks on average, 116 of 623 with a single sink
      - 1 to 2 mW
+   * - PW-6
+     - The estimator's sample registers (16 of 12 bits) load through one
+       gate open while pilots stand at its port or a tile runs, and the
+       symbol buffer's 32 tag entry gates take their clock from one gate
+       open on a tag write. These were added after run 28, whose breakdown
+       left them as the largest registers and gates on the free-running
+       tree.
+     - estimator clock pins 1.66 mW on 192 flip-flops clocked in every
+       cycle; 32 tag gate pins
+     - 1.0 to 1.4 mW
 
 Left out: gates enabled in more than 70% of cycles (removing them saves
 0.04 mW), isolation of the lanes' idle operands (at most 0.3 mW, their

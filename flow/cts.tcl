@@ -49,6 +49,7 @@ set band_a_middle [expr {($band_a_bottom + $band_a_top) / 2}]
 set band_b_middle [expr {($band_b_bottom + $band_b_top) / 2}]
 set strip_middle [expr {([microns [[lindex $upper_row 0] yMin]] + [microns [[lindex $lower_row 0] yMax]]) / 2}]
 set west_edge [microns [[lindex $upper_row 0] xMin]]
+set east_edge [microns [[lindex $upper_row end] xMax]]
 set gaps {}
 foreach left [lrange $upper_row 0 end-1] right [lrange $upper_row 1 end] {
     lappend gaps [expr {([microns [$left xMax]] + [microns [$right xMin]]) / 2}]
@@ -120,7 +121,21 @@ foreach inst [$block getInsts] {
         }
     }
     if {[llength $sinks] < 2} continue
-    set regions [sink_regions $sinks]
+    # between the bank rows' ends a region never spans both bands: registers of both get a copy in
+    # each band, so that no gated tree crosses a bank gap. The open ends need no split
+    set sides [dict create]
+    foreach sink $sinks {
+        lassign $sink iterm x y
+        if {$x < $west_edge || $x > $east_edge} {
+            dict lappend sides open $sink
+        } else {
+            dict lappend sides [expr {$y > $strip_middle ? "a" : "b"}] $sink
+        }
+    }
+    set regions {}
+    dict for {side members} $sides {
+        lappend regions {*}[sink_regions $members]
+    }
     place_at_centre $inst [lindex $regions 0]
     if {[llength $regions] == 1} continue
     incr copied
