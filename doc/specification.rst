@@ -1568,9 +1568,11 @@ aim's width, each to the size that brings them in most, and routes the resized
 cells' nets again. The window's width is kept well under the target, because
 the ECO that follows moves the arrivals by a further 0.01 to 0.06 ns.
 
-The balancing passes time the nominal extraction, while the target is
-measured at the slow corner with every capacitance 1.12 times, as sign-off
-extracts that corner. There the long trunk wires slow down more than the short
+The first two balancing passes time the nominal extraction, while the target
+is measured at the slow corner with every capacitance 1.12 times, as sign-off
+extracts that corner; the third times the tree with that factor too, since
+the leaves of release 1.3, gathered from 90 um, slow down more there than
+short ones. There the long trunk wires slow down more than the short
 leaf wires, and a few small clock gate copies, each driving three to five
 registers through a large buffer, end up earliest. A last trim stage times the
 tree that way and narrows the spread itself, the earliest sink against the
@@ -1820,7 +1822,7 @@ measured saving (record 016).
    * - PW-5
      - With PW-1 to PW-4 about 1,300 sinks leave the free-running tree and
        its sinks are sparse; the tree builder gathers leaf sinks from
-       120 um in place of 60 um, so that fewer leaves serve them. The
+       90 um in place of 60 um, so that fewer leaves serve them. The
        macros' clock pins stay on the same tree as the registers.
      - free leaves of 4.1 sinks on average, 116 of 623 with a single sink
      - 1 to 2 mW

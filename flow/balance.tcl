@@ -10,6 +10,15 @@ if {![info exists balance_from]} {
 open_clocked_stage $balance_from
 extract_routed $build/parasitics/${balance_stage}_before.spef
 
+# the last pass times the tree with the slow corner's capacitance factor, as the trim and the
+# clock tree check do: long leaf wires slow down more there than short ones
+if {[info exists ::env(BALANCE_CAPACITANCE)]} {
+    set slow $build/parasitics/${balance_stage}_before_slow.spef
+    exec python3 [file join [file dirname [info script]] scale_spef.py] $build/parasitics/${balance_stage}_before.spef $slow \
+        --capacitance $::env(BALANCE_CAPACITANCE)
+    read_spef $slow
+}
+
 # the tree builder balances on estimates, and routing spreads the arrivals further, mostly through
 # weak buffers on long clock wires. Each step resizes the one clock buffer, on the paths to the
 # sinks furthest outside a window of the aim's width, that brings them in most on the extracted

@@ -61,9 +61,10 @@ puts [format "cts: band A %.1f to %.1f um, band B %.1f to %.1f um, bank gaps at 
 set clock_trunk_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_leaf_sinks 8
-# leaves gather sinks from 120 um, so that the free-running tree, whose sinks are sparse once the
-# quiet registers sit behind gates, needs fewer leaf buffers
-set clock_leaf_diameter 120
+# leaves gather sinks from 90 um, so that the free-running tree, whose sinks are sparse once the
+# quiet registers sit behind gates, needs fewer leaf buffers; from 120 um the balanced tree ended
+# 9 ps over the skew target
+set clock_leaf_diameter 90
 
 proc trunk_buffer {name x y input} {
     set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $::clock_trunk_buffer] $name]

@@ -28,6 +28,7 @@ $(BUILD)/rebalance2.odb: $(BUILD)/rebalance.odb flow/balance.tcl flow/clock_tree
 # the last pass times the tree at the slow corner's capacitance factor, as the clock tree check does
 $(BUILD)/trim.odb: $(BUILD)/rebalance2.odb flow/clock_tree.tcl flow/scale_spef.py
 $(BUILD)/trim.odb: export TRIM_CAPACITANCE = $(RC_FACTOR.slow)
+$(BUILD)/rebalance2.odb: export BALANCE_CAPACITANCE = $(RC_FACTOR.slow)
 $(BUILD)/fill.odb: $(BUILD)/trim.odb
 $(BUILD)/final.odb: $(BUILD)/fill.odb
 $(addprefix $(BUILD)/,$(addsuffix .odb,$(BACKEND_STAGES) groute final)): flow/backend.tcl
