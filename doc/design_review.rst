@@ -634,9 +634,11 @@ commit 2ecc55e.
      - One rule for every gate (600 um, 256 registers); the coefficient
        gates keep copies, as their registers span 2.3 mm. At the tree stage
        on release 1.2's sources the latency read 1.96 to 2.08 ns with it
-       and 1.98 to 2.09 ns without.
-     - Clock tree script at slow on each layout; sign-off's clock gating
-       checks.
+       and 1.98 to 2.09 ns without. Run 28 then showed a copy whose region
+       took registers of both bands placed across the bank row (skew 0.457
+       ns), so regions are split at the bank rows.
+     - Clock tree script at slow on each layout (run 36c: 0.1469 ns,
+       2.416 ns); sign-off's clock gating checks.
    * - PR-12
      - Limiting leaf buffers to buf_2 and buf_4 leaves the balancing stages
        free to grow them again, and a weak leaf on a long wire slows most
@@ -644,8 +646,9 @@ commit 2ecc55e.
      - minor
      - The size limit was dropped: at the tree stage it raised the latency
        by 0.15 ns and the free-running buffers from 897 to 1,037. PW-5
-       gathers leaves from 120 um instead, and the macros' clock pins stay
-       on the registers' tree.
+       gathers leaves from 90 um instead, the last balancing pass times the
+       tree at the slow corner's capacitance, and the macros' clock pins
+       stay on the registers' tree.
      - Clock tree script at slow on each layout.
    * - PR-13
      - The locked bench compares transferred beats and register reads, so

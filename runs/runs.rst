@@ -95,9 +95,9 @@ standard-cell area of the netlist named in the stage column, macros aside.
      - -0.018 (sign-off, slow)
      - -0.018
      - met
-     - 
+     -
      - 12 shorts
-     - 
+     -
      - 008_layout_checks.rst
    * - 9
      - scripts before a757518 (run A)
@@ -105,9 +105,9 @@ standard-cell area of the netlist named in the stage column, macros aside.
      - -0.032 (sign-off, slow)
      - -0.049
      - met
-     - 
+     -
      - 0 shorts
-     - 
+     -
      - 009_layout_closure.rst
    * - 10
      - scripts before a757518 (run F1)
@@ -115,9 +115,9 @@ standard-cell area of the netlist named in the stage column, macros aside.
      - -0.221 (sign-off, slow)
      - -1.019
      - met
-     - 
+     -
      - 0 shorts
-     - 
+     -
      - 009_layout_closure.rst
    * - 11
      - a757518 (run G)
@@ -135,7 +135,7 @@ standard-cell area of the netlist named in the stage column, macros aside.
      - +0.043 (sign-off, slow)
      - 0
      - +0.047 (sign-off, fast)
-     - 
+     -
      - 0
      - 116,936 placed
      - 010_whole_signoff.rst
@@ -269,3 +269,153 @@ standard-cell area of the netlist named in the stage column, macros aside.
      - 0 (KLayout main rules)
      - 790 added, 84 removed, 476 decap removed
      - 015_first_slot_eco.rst
+   * - 26
+     - e6a0069
+     - release 1.2's sources with PW-2 and PW-5: power 74.86 mW in the window (sign-off, power, ir, slack and clocks only)
+     - -0.279 (sign-off, slow)
+     -
+     - +0.076 (sign-off, fast)
+     - 540 congested cells (280 in gaps)
+     - 0
+     - 91,678 synthesized
+     - 016_power_recovery.rst
+   * - 27
+     - 05f9294
+     - release 1.2's sources rebuilt by release 1.2's flow, the layout's own difference: 80.74 mW
+     - -0.420 (sign-off, slow)
+     -
+     - +0.070 (sign-off, fast)
+     - 751 (378 in gaps)
+     - 0
+     - 91,678 synthesized
+     - 016_power_recovery.rst
+   * - 28
+     - b749bfc
+     - PW-1, PW-3, PW-4 and hold on sign-off's fast capacitance: whole sign-off 30 passed, record failed (release 1.1's figures); 65.70 mW; clock tree script skew 0.457 ns and insertion 2.655 ns (fail)
+     - +0.139 (sign-off, slow)
+     - 0
+     - +0.076 (sign-off, fast)
+     - 438 (255 in gaps)
+     - 0
+     - 90,082 synthesized
+     - 016_power_recovery.rst
+   * - 29
+     - de0961c's tree rule split everywhere, PW-6
+     - copy regions split at the bank rows everywhere: skew 0.230 ns, insertion 2.558 ns (fail)
+     - +0.032 (flow, slow)
+     - 0
+     - +0.072 (flow, fast)
+     - not read
+     - 0
+     -
+     - 016_power_recovery.rst
+   * - 30
+     - 1729919 with leaves from 60 um
+     - leaves from 60 um; a second routed repair after the ECO's routing was undone (DPL-0002)
+     - -0.306 (flow, slow)
+     - -2.343
+     - +0.088 (flow, fast)
+     - 725 (472 in gaps)
+     - 0
+     -
+     - 016_power_recovery.rst
+   * - 31
+     - 1729919 with leaves from 60 um, regions 400 um and 128
+     - interrupted by a full disk and resumed; insertion 3.03 ns
+     - +0.227 (flow, slow)
+     - 0
+     - +0.092 (flow, fast)
+     - 677 (472 in gaps)
+     - 0
+     -
+     - 016_power_recovery.rst
+   * - 32
+     - 1729919 without the routed area rule
+     - leaves from 120 um: skew 0.159 ns (fail)
+     - -0.144 (flow, slow)
+     - -0.829
+     - not read
+     - 528 (328 in gaps)
+     - 0
+     -
+     - 016_power_recovery.rst
+   * - 33
+     - 250fb1a with leaves from 60 um
+     - run 30 with the routed repair's area rule
+     - -0.036 (flow, slow)
+     - -0.059
+     - +0.088 (flow, fast)
+     - 725 (472 in gaps)
+     - 0
+     -
+     - 016_power_recovery.rst
+   * - 34
+     - run 33 with decap leaving 25% of free sites
+     - 66.39 mW (goal missed); skew 0.147 ns
+     - -0.022 (flow, slow)
+     - -0.022
+     - +0.084 (flow, fast)
+     - 725 (472 in gaps)
+     - 0
+     -
+     - 016_power_recovery.rst
+   * - 35
+     - run 33 with the area rule from the clock tree on
+     - +0.066 ns after the ECO stage
+     - -0.036 (flow, slow)
+     - -0.059
+     - +0.088 (flow, fast)
+     - 726 (456 in gaps)
+     - 0
+     -
+     - 016_power_recovery.rst
+   * - 36
+     - 250fb1a with leaves from 90 um
+     - skew 0.157 ns (fail), insertion 2.425 ns; sign-off slack passes
+     - +0.354 (flow, slow)
+     - 0
+     - +0.076 (flow, fast)
+     - 723 (471 in gaps)
+     - 0
+     -
+     - 016_power_recovery.rst
+   * - 37
+     - 250fb1a with leaves from 60 um, regions 400 um and 128
+     - 311 copies, insertion 3.01 ns (fail)
+     - +0.303 (flow, slow, ECO stage)
+     - 0
+     - not read
+     - 677 (472 in gaps)
+     - 0
+     -
+     - 016_power_recovery.rst
+   * - 38
+     - 250fb1a with leaves from 90 um and a balancing window of 0.08 ns
+     - skew 0.158 ns (fail)
+     - +0.318 (flow, slow)
+     - 0
+     - not read
+     - not read
+     - 0
+     -
+     - 016_power_recovery.rst
+   * - 39
+     - 250fb1a with leaves from 120 um and a balancing window of 0.08 ns
+     - skew 0.136 ns at the trim stage
+     - -0.122 (flow, slow)
+     - -0.574
+     - not read
+     - not read
+     - 0
+     -
+     - 016_power_recovery.rst
+   * - 36c
+     - f958687 (trim limit of 256 sinks)
+     - run 36 with the last balancing pass at the slow corner's capacitance: clock tree script skew 0.1469 ns, insertion 2.416 ns (pass)
+     - +0.337 (flow, slow)
+     - 0
+     - +0.076 (flow, fast)
+     - 723 (471 in gaps)
+     - 0
+     -
+     - 016_power_recovery.rst
