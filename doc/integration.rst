@@ -23,8 +23,8 @@ Release 1.3
 -----------
 
 Release 1.3, the same function at lower power with the same outline, pins, pin order and taps,
-is not signed off: its power goal of 85% of release 1.2's is missed (66.49 mW against 65.74 mW at
-the fast corner in the workload's steady state, on run 36c of the run table), so release 1.2 is
+is not signed off: its power goal of 85% of release 1.2's is missed (66.56 mW against 65.74 mW at
+the fast corner in the workload's steady state, on run 40 of the run table), so release 1.2 is
 the last signed-off release, and the chip should take release 1.2's views, which a worktree of
 commit 64d8611 rebuilds (``make final``, ``make eco-final`` and ``make eco-handoff``). No release
 1.3 view is handed off.

@@ -260,13 +260,19 @@ script repeats within 1 ps) and setup.
      - 179
      - 0.136, 2.396
      - -0.122
-     - not run
+     - 68.06 (goal missed)
    * - 36c
      - 90 um, 600 um and 256, last balancing pass at 1.12
      - 179
      - 0.147, 2.416
      - +0.337
      - 66.49 (goal missed)
+   * - 40
+     - as run 36c with the trim limit of 64, the HEAD (f958687)
+     - 179
+     - 0.134, 2.403
+     - +0.354
+     - 66.56 (goal missed)
    * - 31, 37
      - 60 um, 400 um and 128
      - 311
@@ -283,8 +289,8 @@ single change that narrows it further. Timing the last balancing pass at that ca
 regions (400 um and 128) put 311 copies on the free-running tree and took the insertion delay to
 3.0 ns.
 
-The power does not follow the leaves as planned: run 34 (60 um) drew 66.39 mW and run 36 (90 um)
-66.49 mW. Against run 28 (65.70 mW), run 36's clock network is 0.14 mW lower and its sequential
+The power does not follow the leaves as planned: run 34 (60 um) drew 66.39 mW, run 36 (90 um)
+66.49 mW and run 39 (120 um) 68.06 mW. Against run 28 (65.70 mW), run 36's clock network is 0.14 mW lower and its sequential
 power 0.13 mW higher, so PW-6 and the split copies cancel, and its logic draws 0.80 mW more, from
 the repair and hold cells of a different tree and placement; run 27 showed that a new layout of
 the same sources alone can differ by 3.4 mW.
@@ -293,7 +299,7 @@ Open items
 ----------
 
 No layout of this record meets all of the release's targets at once, so release 1.3 is not
-declared and release 1.2 stays the last signed-off release. The best two are:
+declared and release 1.2 stays the last signed-off release. The best three are:
 
 .. list-table:: the best runs against release 1.3's targets (sign-off, fast corner power)
    :header-rows: 1
@@ -313,11 +319,21 @@ declared and release 1.2 stays the last signed-off release. The best two are:
      - +0.104, +0.065
      - 0.1469, 2.416
      - the power goal by 0.75 mW (14.0% saved against 15%), setup below release 1.2's
+   * - 40 (f958687, the HEAD)
+     - 66.56
+     - +0.188, +0.059
+     - 0.1340, 2.403
+     - the power goal by 0.82 mW (13.9% saved against 15%)
 
-Run 36c saves 10.86 mW (14.0%) against release 1.2 in the same window. The work left is to take
+Run 40, the HEAD's own layout, passes sign-off's slack, clocks and power checks (setup +0.188 ns
+against release 1.2's +0.187 ns, hold +0.059 ns) and the clock tree script (0.134 ns, 2.403 ns),
+and of the figures measured misses only the power goal: it saves 10.79 mW (13.9%) against release
+1.2 in the same window, run 36c 10.86 mW (14.0%). The rest of its sign-off, the project's other
+scripts and the hand-off were not run on it. The work left is to take
 band A's smoothing paths out of the crowded bank gaps, so that setup holds without the routed
-repair's extra area, and to find the last 0.75 mW, of which run 28 against run 36c suggests that
-the repair and hold cells of the tree and placement hold most.
+repair's extra area, and to find the last 0.75 mW. Run 28 against run 36c suggests that the repair cells hold most of
+it: every run measured after run 33 carries the routed repair's area rule, and their logic power
+is 0.80 (run 36c) to 1.25 mW (run 39) above run 28's 25.40 mW; this is a reading of the figures, not a measured split.
 
 Checks of this record
 ---------------------
@@ -335,7 +351,8 @@ floorplan and scan check passed with chains of 2,243 to 2,244 and 81 flip-flops.
 Release 1.2 rebuilds from its commit: a worktree of 64d8611 with an empty ``build`` gave run 20's
 final DEF (``make final``) and run 25's (``make eco-final``) byte for byte, and its ``make
 eco-handoff`` wrote views on which the timing model check passed (largest difference +0.025 ns).
-CI on a clean clone of 05f9294 (release 1.2's function merged) passed 8 of 8 steps (1,303 s of steps).
+CI on a clean clone of 05f9294 (release 1.2's function merged) passed 8 of 8 steps (1,303 s of
+steps), on one of f958687 (the HEAD's code) 10 of 10 (1,505 s) and on one of 43d7494 10 of 10.
 
 Not run: the abstract comparison, the hand-off and the power at the typical and slow corners of
 a release 1.3 layout, since none is declared; release 1.2's power in the window at those corners

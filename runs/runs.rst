@@ -419,3 +419,13 @@ standard-cell area of the netlist named in the stage column, macros aside.
      - 0
      -
      - 016_power_recovery.rst
+   * - 40
+     - f958687
+     - the HEAD's settings as committed: power 66.56 mW (goal missed); clock tree script skew 0.1340 ns, insertion 2.403 ns (pass); sign-off slack, clocks and power pass
+     - +0.188 (sign-off, slow)
+     - 0
+     - +0.059 (sign-off, fast)
+     - not read
+     - 0
+     -
+     - 016_power_recovery.rst
