@@ -329,11 +329,15 @@ Run 40, the HEAD's own layout, passes sign-off's slack, clocks and power checks 
 against release 1.2's +0.187 ns, hold +0.059 ns) and the clock tree script (0.134 ns, 2.403 ns),
 and of the figures measured misses only the power goal: it saves 10.79 mW (13.9%) against release
 1.2 in the same window, run 36c 10.86 mW (14.0%). The rest of its sign-off, the project's other
-scripts and the hand-off were not run on it. The work left is to take
-band A's smoothing paths out of the crowded bank gaps, so that setup holds without the routed
-repair's extra area, and to find the last 0.75 mW. Run 28 against run 36c suggests that the repair cells hold most of
-it: every run measured after run 33 carries the routed repair's area rule, and their logic power
-is 0.80 (run 36c) to 1.25 mW (run 39) above run 28's 25.40 mW; this is a reading of the figures, not a measured split.
+scripts and the hand-off were not run on it.
+
+The work left is to find the last 0.8 mW and to take band A's smoothing paths out of the crowded
+bank gaps, whose setup varies from layout to layout (-0.42 to +0.35 ns on the flow's extraction
+over runs 26 to 40). Against run 28 (25.40 mW of logic), the logic of runs 36c, 40 and 39 draws
+0.80, 0.80 and 1.25 mW more. The routed repair's area rule does not explain it: on run 40 the
+ECO stage resized 22 cells with the rule, and 35 without it in a rerun from the same database,
+both ending at +0.354 ns; the difference lies in the tree and placement that PW-6's netlist and
+the split copies gave, which no run has yet separated.
 
 Checks of this record
 ---------------------

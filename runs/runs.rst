@@ -429,3 +429,13 @@ standard-cell area of the netlist named in the stage column, macros aside.
      - 0
      -
      - 016_power_recovery.rst
+   * - 41
+     - f958687 without the routed repair's area rule, from run 40's balanced database
+     - the ECO stage resized 35 cells (22 with the rule); power not run
+     - +0.354 (flow, slow)
+     - 0
+     - +0.069 (flow, fast)
+     - not read
+     - 0
+     -
+     - 016_power_recovery.rst
