@@ -180,7 +180,7 @@ not depend on ``smp_valid`` in that cycle.
 Once a tile is open, ``smp_ready`` stays high until the tile completes or is
 dropped, so an open tile is never stalled. Apart from a core reset,
 ``smp_ready`` falls only at a tile boundary (a cycle in which no tile is open,
-see Framing), and it is held low there:
+see Framing), and it is held low there only in these cases:
 
 * while ``rst_core_n`` is low (it falls at once, with the reset) and until
   ``CTRL.enable`` has been written 1 after the reset,
@@ -195,7 +195,9 @@ see Framing), and it is held low there:
   testbench run has more than 8, which the testbench asserts in every run
   through its probes. The slot limit is therefore not reached.
 
-The block never discards a complete tile because of back-pressure.
+The block never discards a complete tile because of back-pressure. With
+``sym_ready`` held low from an empty block, the block takes exactly 32 tiles,
+discarded ones not counted, before ``smp_ready`` falls.
 ``STATUS.input_blocked`` shows ``smp_ready`` low for any reason other than the
 reset itself.
 
@@ -405,10 +407,10 @@ synchronizer. clk_core performs the access and returns an acknowledge level
 through a two-flop synchronizer on clk_cfg, and the block then raises
 ``cfg_ack``.
 
-When both clocks run and neither domain is in reset, ``cfg_ack`` is high no
-later than the eighth ``clk_cfg`` cycle after the start (typically the fourth),
-and the next request can start no earlier than the third cycle after the
-acknowledge. ``cfg_rdata`` changes only in an acknowledge cycle and is 0 after
+When both clocks run and neither domain is in reset, ``cfg_ack`` rises no
+later than the eighth ``clk_cfg`` rising edge after the start edge (typically
+the fourth), and the next request can start no earlier than the third cycle
+after the acknowledge. ``cfg_rdata`` changes only in an acknowledge cycle and is 0 after
 ``rst_cfg_n``. The master must read it only while ``cfg_ack`` is high.
 
 The master's rules are these:
@@ -527,8 +529,8 @@ The STATUS reset value is the value read after a reset, in which
    * -
      - [16]
      - 0
-     - ``busy``, a tile is open at the sample port or a tile has completed
-       there and not yet left the symbol port
+     - ``busy``, a tile is open at the sample port or a tile that is not
+       discarded has completed there and not yet left the symbol port
    * -
      - [17]
      - 0
@@ -638,7 +640,7 @@ A start while ``sym_ready`` is held waits with ``bist_active`` at 1, and
 BIST_STATUS at 0, until the consumer has taken every accepted tile. There is
 no time-out on this wait. No soft symbol is lost, repeated or reordered, and
 the time from the transfer of the last beat to the return of ``smp_ready`` is
-that of BIST alone (35,971 cycles in the bench run bistdrain).
+that of BIST alone, 35,971 cycles.
 
 The testbench plants a stuck bit in one macro at a time in simulation, on the
 RTL and on the final netlist, and removes it once ``done`` is read. The
@@ -702,9 +704,9 @@ core's own reset synchronizer needs.
        ``cfg_ack`` low and starts no request. A request that was started and
        not yet acknowledged keeps its level and fields and is carried out
        after the reset. An acknowledge already on its way may still complete
-       in the first two ``clk_cfg`` cycles after the clk_cfg side samples
-       ``rst_core_n`` low, with the data read before the reset. No transfer
-       completes later in the reset.
+       in the two ``clk_cfg`` cycles that follow the first ``clk_cfg`` rising
+       edge at which ``rst_core_n`` is low, with the data read before the
+       reset. No transfer completes later in the reset.
    * - ``rst_cfg_n``
      - Holds ``cfg_ack`` low, sets ``cfg_rdata`` to 0, lowers the request
        level and returns the clk_cfg side to idle. clk_core, its registers and
@@ -747,19 +749,21 @@ resource, or says that their order is free.
        tile that uses it is in flight
      - The tile keeps the values sampled at its beat 0. Every tile whose beat
        0 is accepted before ``cfg_req`` rises uses the old value, and every
-       tile whose beat 0 is accepted after ``cfg_ack`` uses the new one. For a
-       tile in between either is possible, but in input order, once one tile
-       has the new value every later tile has it.
+       tile whose beat 0 is accepted after ``cfg_ack`` rises uses the new one.
+       For a tile in between either is possible, but in input order, once one
+       tile has the new value every later tile has it.
    * - FIRST written while tiles are in flight
      - FIRST is read when the solver starts a tile, not at beat 0. Every
-       tile whose beat 0 is accepted after ``cfg_ack`` uses the new value,
-       and every tile whose first output beat has left before ``cfg_req``
-       rises uses the old one. For a tile in between either is possible, but
+       tile whose beat 0 is accepted after ``cfg_ack`` rises uses the new
+       value, and every tile whose first output beat has left before
+       ``cfg_req`` rises uses the old one. For a tile in between either is possible, but
        in input order, once one tile has the new value every later tile has
        it. Up to five tiles may therefore take an old LOAD with a new
-       FIRST, or the reverse, when both are changed under traffic. To change both for a
-       known tile, write ``CTRL.enable`` 0, wait for ``STATUS.busy`` 0, write
-       LOAD and FIRST, and write ``CTRL.enable`` 1.
+       FIRST, or the reverse, when both are changed under traffic. To change
+       both for a known tile, write ``CTRL.enable`` 0, wait for
+       ``STATUS.busy`` 0, write LOAD and FIRST, and write ``CTRL.enable`` 1.
+       A partial tile keeps ``STATUS.busy`` at 1 until it completes or is
+       discarded, so the source must finish it first.
    * - a CTRL write in the middle of a tile
      - The open tile completes with the ``k`` and ``fb_en`` sampled at its
        beat 0, and an ``enable`` of 0 takes effect at the boundary after it.
@@ -773,8 +777,10 @@ resource, or says that their order is free.
        write is performed. Tiles before it use the history as it was, and
        tiles after it see the history cleared at that point (the first tile of
        each (sector, index) takes R_new alone, and later ones smooth against
-       it). Every tile whose beat 0 is accepted after ``cfg_ack`` lies after
-       the point. Clears requested before one is applied merge into one.
+       it). Every tile whose beat 0 is accepted after ``cfg_ack`` rises lies
+       after the point. Every tile whose first output beat has left before
+       ``cfg_req`` rises lies before it. Clears requested before one is
+       applied merge into one.
        The same point decides which tiles are without history and take the
        FIRST drop.
    * - a BIST start under traffic
@@ -799,8 +805,9 @@ resource, or says that their order is free.
        order is free.
    * - a register access during a core reset
      - A transfer the core had acknowledged before the reset may complete in
-       the first two ``clk_cfg`` cycles after clk_cfg samples ``rst_core_n``
-       low. A read then returns the value read before the reset, and a write
+       the two ``clk_cfg`` cycles that follow the first ``clk_cfg`` rising edge
+       at which ``rst_core_n`` is low. A read then returns the value read
+       before the reset, and a write
        was performed before the reset and is then cleared by it. Any other
        request waits without an acknowledge and is carried out after the
        reset, so its read returns the post-reset value and its write holds.

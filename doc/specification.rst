@@ -805,7 +805,8 @@ the slicer uses the nominal levels.
 Four operands go to the reciprocal square root together: den0, den1, g00 and
 g11, each limited to 1 to 2^48 - 1. For user 0 the row values
 g11 + 16, -Re g01 and -Im g01 are multiplied by ``q0 = y^2`` of den0. With n
-the bit length of the largest of the three products less 15 (at least 0), each
+the bit length of the largest magnitude of the three products less 15 (at
+least 0), each
 mantissa is ``sat(rnd(product, n), 16)`` and the shift is
 ``t0 = 68 - 2k - n``, limited to 0 to 63, with k the exponent of den0. User 1
 uses den1 with g00 + 16, -Re g01 and +Im g01, giving t1. A row scaled this way
@@ -870,7 +871,8 @@ integer, halves up.
      - ``max(-2048, round(64 log2 E))``, with E the mean ``|x - d|^2`` of the
        slicer's decision d on x + n, for the points x of constellation c (0
        QPSK, 1 16-QAM, 2 64-QAM) with unit mean power, equally likely, and
-       complex Gaussian noise n of variance 1 / S, where
+       circular complex Gaussian noise n of variance 1 / S (1 / 2S on each
+       axis), where
        ``S = 10^((i - 20.125) / 10)`` for i = 0 to 63. The levels are the exact
        ones, with thresholds midway, and E sums over both axes
 
