@@ -800,6 +800,11 @@ resource, or says that their order is free.
      - ignored
    * - ERRORS cleared in the cycle in which the same field counts an event
      - The field becomes 1, so the event is not lost.
+   * - a table read performed in the ``clk_core`` cycle after a beat 0 is
+       accepted, when the block reads that tile's entry
+     - The register read is served first, and the tile's entry is read a
+       cycle later. The acknowledge keeps its bound, and the tile takes the
+       same entry, because no write can be performed between the two reads.
    * - a read of STATUS or ERRORS while a field changes
      - The read returns the value either before or after the change. The
        order is free.

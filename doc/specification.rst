@@ -1104,10 +1104,13 @@ Registers and configuration table
 ---------------------------------
 
 The registers, the table of 420 entries of 5 bits (flip-flops) and the error
-counters are in the clk_core domain. The table has one read port. The input's
-lookup, in the cycle after a tile's beat 0, takes it first, and a table read
-from the register port waits for a cycle without a lookup. Only the register port's front end, about
-90 flip-flops, is in the clk_cfg domain. The map, the handshake and the
+counters are in the clk_core domain. Every register access is performed in the
+clk_core cycle after its request is captured. The table has one read port,
+which a table read from the register port takes in that cycle. The input's
+lookup, in the cycle after a tile's beat 0, uses it otherwise. A lookup that
+meets a table read is repeated in the next cycle, so its entry joins the tile's
+descriptor a cycle later, long before the tile is handed on. Only the register
+port's front end, about 90 flip-flops, is in the clk_cfg domain. The map, the handshake and the
 outcome of colliding requests are given in the BRAGA-IRC interface.
 
 Clocks
@@ -1857,8 +1860,7 @@ the cycle its gate closes therefore holds the value that it loaded, as its
 plain enable did. Registers with an asynchronous reset keep it, so a core reset
 clears them whether or not their gate is open; the configuration table's entry
 gates and their parent open during the core reset, as the entry gates did.
-The register port reads the table through the same multiplexer as before, and
-a table write opens the parent gate and the entry's gate in the same cycle.
+A table write opens the parent gate and the entry's gate in the same cycle.
 
 Release 1.3 is built by the flow from the main sources, which carry release
 1.2's function, so ``make`` at its commit rebuilds it alone; release 1.2

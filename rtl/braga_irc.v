@@ -63,6 +63,7 @@ module braga_irc #(
     wire        lookup_sector;
     wire [7:0]  lookup_index;
     wire [4:0]  lookup_entry;
+    wire        lookup_held;
     wire        tile_out;
     wire        ev_tag_drop;
     wire        ev_index_drop;
@@ -100,6 +101,7 @@ module braga_irc #(
         .lookup_sector(lookup_sector),
         .lookup_index(lookup_index),
         .lookup_entry(lookup_entry),
+        .lookup_held(lookup_held),
         .tile_out(tile_out),
         .tag_drop(ev_tag_drop),
         .index_drop(ev_index_drop),
@@ -176,6 +178,7 @@ module braga_irc #(
         .lookup_sector(lookup_sector),
         .lookup_index(lookup_index),
         .lookup_entry(lookup_entry),
+        .lookup_held(lookup_held),
         .ctrl_enable(ctrl_enable),
         .ctrl_fb_en(ctrl_fb_en),
         .ctrl_k(ctrl_k),

@@ -12,6 +12,7 @@ module irc_input (
     output wire         lookup_sector,
     output wire [7:0]   lookup_index,
     input  wire [4:0]   lookup_entry,
+    input  wire         lookup_held,
     input  wire         ctrl_enable,
     input  wire         ctrl_fb_en,
     input  wire [2:0]   ctrl_k,
@@ -197,7 +198,10 @@ module irc_input (
     wire hand_over = pil_valid & pil_ready;
 
     assign slot_take = first_fresh;
-    assign lookup_request = beat_valid & beat_first;
+    // a held lookup is repeated in the next cycle with the open tile's tag
+    reg lookup_again;
+
+    assign lookup_request = (beat_valid & beat_first) | lookup_again;
     assign lookup_sector = beat_tag[8];
     assign lookup_index = beat_tag[7:0];
 
@@ -303,10 +307,12 @@ module irc_input (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            lookup_again <= 1'b0;
             entry_pending <= 1'b0;
             entry_set <= 1'b0;
         end else begin
-            entry_pending <= beat_valid & beat_first;
+            lookup_again <= lookup_held;
+            entry_pending <= lookup_request & ~lookup_held;
             entry_set <= fill_set;
         end
     end

@@ -25,6 +25,7 @@ module irc_regs (
     input  wire        lookup_sector,
     input  wire [7:0]  lookup_index,
     output wire [4:0]  lookup_entry,
+    output wire        lookup_held,
     input  wire        tile_out,
     input  wire        tag_drop,
     input  wire        index_drop,
@@ -60,7 +61,6 @@ module irc_regs (
     wire        req_sync;
     reg         ack_level;
     reg         access_active;
-    wire        access_blocked;
     wire        access_done;
     reg         access_we;
     reg  [15:0] access_addr;
@@ -109,6 +109,7 @@ module irc_regs (
     wire        clear_timeout_drops;
     wire        table_write;
     wire [4:0]  entry_value [0:511];
+    wire        table_read;
     wire [8:0]  table_address;
     wire [4:0]  table_value;
 
@@ -193,17 +194,16 @@ module irc_regs (
         .q(req_sync)
     );
 
-    // a table read waits while the input's lookup holds the table's read port
+    // every access takes exactly the cycle after its capture
     assign capture = req_sync & ~ack_level & ~access_active;
-    assign access_blocked = hit_table & ~access_we & lookup_request;
-    assign access_done = access_active & ~access_blocked;
+    assign access_done = access_active;
 
     always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             ack_level <= 1'b0;
             access_active <= 1'b0;
         end else begin
-            access_active <= capture | (access_active & access_blocked);
+            access_active <= capture;
             if (access_done) begin
                 ack_level <= 1'b1;
             end else if (!req_sync) begin
@@ -481,14 +481,16 @@ module irc_regs (
         end
     endgenerate
 
-    // one read port, the input's lookup first; its entry is registered a cycle after the request
-    assign table_address = lookup_request ? {lookup_sector, lookup_index} : access_addr[10:2];
+    // one read port, the register port first; a lookup that meets a table read follows a cycle later
+    assign table_read = access_active & hit_table & ~access_we;
+    assign table_address = table_read ? access_addr[10:2] : {lookup_sector, lookup_index};
     assign table_value = entry_value[table_address];
+    assign lookup_held = lookup_request & table_read;
 
     always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             lookup_entry_q <= {ENTRY_WIDTH{1'b0}};
-        end else if (lookup_request) begin
+        end else if (lookup_request & ~table_read) begin
             lookup_entry_q <= table_value;
         end
     end
