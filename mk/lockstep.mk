@@ -1,5 +1,6 @@
 # release 1.2's RTL, taken from its commit with every module renamed r12_, against the RTL in
-# LOCKSTEP_RTL, on every case and in random stress; every output port is compared in every cycle
+# LOCKSTEP_RTL, on every case and in random stress; every output port is compared in every cycle,
+# except that a table read which waited for a lookup in release 1.2 may be acknowledged earlier
 LOCKSTEP_BASE ?= 05f9294
 LOCKSTEP_RTL ?= rtl
 LOCKSTEP_OUT ?= build/lockstep

@@ -43,13 +43,19 @@ module braga_irc_lockstep;
   logic [95:0] smp_data;
   logic [11:0] smp_tag;
   logic        sym_ready;
-  logic        cfg_req;
-  logic        cfg_we;
-  logic [15:0] cfg_addr;
-  logic [31:0] cfg_wdata;
   logic        scan_en;
   logic        test_mode;
   logic [7:0]  scan_in;
+
+  // register port, one master per design
+  logic        ref_cfg_req;
+  logic        ref_cfg_we;
+  logic [15:0] ref_cfg_addr;
+  logic [31:0] ref_cfg_wdata;
+  logic        dut_cfg_req;
+  logic        dut_cfg_we;
+  logic [15:0] dut_cfg_addr;
+  logic [31:0] dut_cfg_wdata;
 
   // outputs of release 1.2 (ref) and of the RTL under test (dut)
   wire        ref_smp_ready;
@@ -80,10 +86,10 @@ module braga_irc_lockstep;
     .sym_ready  (sym_ready),
     .sym_data   (ref_sym_data),
     .sym_tag    (ref_sym_tag),
-    .cfg_req    (cfg_req),
-    .cfg_we     (cfg_we),
-    .cfg_addr   (cfg_addr),
-    .cfg_wdata  (cfg_wdata),
+    .cfg_req    (ref_cfg_req),
+    .cfg_we     (ref_cfg_we),
+    .cfg_addr   (ref_cfg_addr),
+    .cfg_wdata  (ref_cfg_wdata),
     .cfg_ack    (ref_cfg_ack),
     .cfg_rdata  (ref_cfg_rdata),
     .scan_en    (scan_en),
@@ -105,10 +111,10 @@ module braga_irc_lockstep;
     .sym_ready  (sym_ready),
     .sym_data   (dut_sym_data),
     .sym_tag    (dut_sym_tag),
-    .cfg_req    (cfg_req),
-    .cfg_we     (cfg_we),
-    .cfg_addr   (cfg_addr),
-    .cfg_wdata  (cfg_wdata),
+    .cfg_req    (dut_cfg_req),
+    .cfg_we     (dut_cfg_we),
+    .cfg_addr   (dut_cfg_addr),
+    .cfg_wdata  (dut_cfg_wdata),
     .cfg_ack    (dut_cfg_ack),
     .cfg_rdata  (dut_cfg_rdata),
     .scan_en    (scan_en),
@@ -170,10 +176,8 @@ module braga_irc_lockstep;
     if (dut_scan_out !== ref_scan_out) mismatch("scan_out", 64'(ref_scan_out), 64'(dut_scan_out));
   end
 
+  // cfg_ack and cfg_rdata are compared by the register port masters
   always @(negedge clk_cfg) begin
-    cfg_compared++;
-    if (dut_cfg_ack !== ref_cfg_ack) mismatch("cfg_ack", 64'(ref_cfg_ack), 64'(dut_cfg_ack));
-    if (dut_cfg_rdata !== ref_cfg_rdata) mismatch("cfg_rdata", 64'(ref_cfg_rdata), 64'(dut_cfg_rdata));
     if (dut_scan_out !== ref_scan_out) mismatch("scan_out", 64'(ref_scan_out), 64'(dut_scan_out));
   end
 
@@ -319,7 +323,7 @@ module braga_irc_lockstep;
     return {addr, 16'd0, data};
   endfunction
 
-  // register port master: one queue of operations, served on clk_cfg as the master's rules give
+  // register port masters: one queue of operations, one master per design, each operation started for both together
 
   typedef struct packed {
     logic        we;
@@ -339,11 +343,41 @@ module braga_irc_lockstep;
   longint      ops_done;
   longint      cfg_retries;
 
-  task automatic scramble_cfg();
-    cfg_we = 1'($urandom);
-    cfg_addr = 16'($urandom);
-    cfg_wdata = $urandom;
+  // per transfer
+  bit          ref_acked;
+  bit          dut_acked;
+  bit          op_blocked;
+  logic [31:0] dut_value;
+  int          early_epoch;
+  bit          early_in_reset;
+  bit          rdata_apart;
+  int          realign_idle;
+
+  longint      blocked_reads;
+  longint      early_acks;
+  longint      early_reset_reads;
+
+  task automatic drive_cfg(bit to_ref, bit to_dut, logic req, logic we, logic [15:0] addr, logic [31:0] data);
+    if (to_ref) {ref_cfg_req, ref_cfg_we, ref_cfg_addr, ref_cfg_wdata} = {req, we, addr, data};
+    if (to_dut) {dut_cfg_req, dut_cfg_we, dut_cfg_addr, dut_cfg_wdata} = {req, we, addr, data};
   endtask
+
+  task automatic scramble_cfg(bit to_ref, bit to_dut);
+    drive_cfg(to_ref, to_dut, 1'b0, 1'($urandom), 16'($urandom), $urandom);
+  endtask
+
+  task automatic start_op();
+    op_now = op_queue.pop_front();
+    drive_cfg(1'b1, 1'b1, 1'b1, op_now.we, op_now.addr, op_now.we ? op_now.data : 32'($urandom));
+    ref_acked = 1'b0;
+    dut_acked = 1'b0;
+    op_blocked = 1'b0;
+    op_state = 1;
+  endtask
+
+  function automatic bit is_table_read(cfg_op_t op);
+    return !op.we && op.addr[15:11] == A_TABLE[15:11] && op.addr[1:0] == 2'b00;
+  endfunction
 
   function automatic int cfg_push(logic we, logic [15:0] addr, logic [31:0] data);
     op_serial++;
@@ -370,50 +404,117 @@ module braga_irc_lockstep;
     while (op_queue.size() != 0 || op_state != 0) @(negedge clk_cfg);
   endtask
 
-  // states: 0 idle, 1 request held, 2 the cycle after the acknowledge
+  // release 1.2's table read waiting for the input's lookup
+  always @(negedge clk_core) begin
+    if (op_state == 1 && u_ref.u_regs.access_active === 1'b1 && u_ref.u_regs.access_blocked === 1'b1) begin
+      if (!op_blocked) blocked_reads++;
+      op_blocked = 1'b1;
+    end
+  end
+
+  function automatic bit ref_idle();
+    return u_ref.u_regs.req_level === 1'b0 && u_ref.u_regs.cfg_ack_q === 1'b0 && u_ref.u_regs.ack_sync === 1'b0 &&
+           u_ref.u_regs.access_active === 1'b0 && u_ref.u_regs.ack_level === 1'b0;
+  endfunction
+
+  // a table read that waited for a lookup in release 1.2 may be acknowledged earlier under test
   always @(negedge clk_cfg) begin
+    bit ref_now;
+    bit dut_now;
+    bit early;
+    cfg_compared++;
+    ref_now = op_state == 1 && !ref_acked && ref_cfg_ack === 1'b1;
+    dut_now = op_state == 1 && !dut_acked && dut_cfg_ack === 1'b1;
+    early = op_state == 1 && (dut_acked || dut_now) && !ref_acked && !(dut_now && ref_now) && rst_cfg_n === 1'b1;
+
+    // comparison
+    if (dut_now && ref_now) rdata_apart = 1'b0;
+    if (early) begin
+      if (dut_now) begin
+        dut_value = dut_cfg_rdata;
+        if (op_blocked && is_table_read(op_now)) begin
+          early_acks++;
+          early_epoch = core_epoch;
+          early_in_reset = rst_core_n !== 1'b1;
+        end else begin
+          mismatch("cfg_ack", 64'(ref_cfg_ack), 64'(dut_cfg_ack));
+        end
+      end else begin
+        if (dut_cfg_ack !== 1'b0) mismatch("cfg_ack", 64'(ref_cfg_ack), 64'(dut_cfg_ack));
+        if (dut_cfg_rdata !== dut_value) mismatch("cfg_rdata held since the early acknowledge", 64'(dut_value),
+                                                  64'(dut_cfg_rdata));
+      end
+      if (ref_now) begin
+        rdata_apart = 1'b0;
+        if (dut_cfg_rdata !== ref_cfg_rdata) begin
+          // core reset between the reads
+          if ((core_epoch != early_epoch || early_in_reset) && ref_cfg_rdata === 32'd0) begin
+            early_reset_reads++;
+            rdata_apart = 1'b1;
+            note($sformatf("table read %0h acknowledged before a core reset with %0h, in release 1.2 after it with 0",
+                           op_now.addr, dut_cfg_rdata));
+          end else begin
+            mismatch("cfg_rdata", 64'(ref_cfg_rdata), 64'(dut_cfg_rdata));
+          end
+        end
+      end
+    end else begin
+      if (dut_cfg_ack !== ref_cfg_ack) mismatch("cfg_ack", 64'(ref_cfg_ack), 64'(dut_cfg_ack));
+      if (!rdata_apart && dut_cfg_rdata !== ref_cfg_rdata) mismatch("cfg_rdata", 64'(ref_cfg_rdata), 64'(dut_cfg_rdata));
+    end
+
+    // states: 0 idle, 1 request held, 2 the cycle after a joint acknowledge, 3 waiting for both
+    // designs to be idle after acknowledges apart
     if (rst_cfg_n !== 1'b1) begin
       if (op_state == 1) begin
         op_queue.push_front(op_now);
         cfg_retries++;
+        op_state = is_table_read(op_now) ? 3 : 0;
+      end else if (op_state != 3) begin
+        op_state = 0;
       end
-      op_state = 0;
-      cfg_req = 1'b0;
-      scramble_cfg();
+      rdata_apart = 1'b0;
+      realign_idle = 0;
+      scramble_cfg(1'b1, 1'b1);
     end else begin
       case (op_state)
         0: begin
           if (op_idle_left > 0) op_idle_left--;
           if (op_idle_left == 0 && op_queue.size() != 0) begin
-            op_now = op_queue.pop_front();
-            cfg_req = 1'b1;
-            cfg_we = op_now.we;
-            cfg_addr = op_now.addr;
-            cfg_wdata = op_now.we ? op_now.data : 32'($urandom);
-            op_state = 1;
+            start_op();
           end else begin
-            scramble_cfg();
+            scramble_cfg(1'b1, 1'b1);
           end
         end
         1: begin
-          if (ref_cfg_ack === 1'b1) begin
+          if (ref_acked) scramble_cfg(1'b1, 1'b0);
+          if (dut_acked) scramble_cfg(1'b0, 1'b1);
+          if (ref_now) begin
+            ref_acked = 1'b1;
             op_rdata[int'(op_now.serial)] = ref_cfg_rdata;
+          end
+          if (dut_now) dut_acked = 1'b1;
+          if (ref_acked && dut_acked) begin
             op_done_serial = int'(op_now.serial);
             ops_done++;
-            op_state = 2;
+            op_state = ref_now && dut_now ? 2 : 3;
+            realign_idle = 0;
+          end
+        end
+        2: begin
+          if (op_queue.size() != 0 && chance(op_back_to_back)) begin
+            start_op();
+          end else begin
+            scramble_cfg(1'b1, 1'b1);
+            op_idle_left = chance(300) ? $urandom_range(1, 6) : 0;
+            op_state = 0;
           end
         end
         default: begin
-          if (op_queue.size() != 0 && chance(op_back_to_back)) begin
-            op_now = op_queue.pop_front();
-            cfg_we = op_now.we;
-            cfg_addr = op_now.addr;
-            cfg_wdata = op_now.we ? op_now.data : 32'($urandom);
-            op_state = 1;
-          end else begin
-            cfg_req = 1'b0;
-            scramble_cfg();
-            op_idle_left = chance(300) ? $urandom_range(1, 6) : 0;
+          scramble_cfg(1'b1, 1'b1);
+          realign_idle = ref_idle() ? realign_idle + 1 : 0;
+          if (realign_idle >= 3) begin
+            op_idle_left = 0;
             op_state = 0;
           end
         end
@@ -525,6 +626,7 @@ module braga_irc_lockstep;
   longint bist_starts;
   longint clears;
   longint reads;
+  longint tag_streams;
   bit     disturb_on;
   logic [31:0] ctrl_now;
 
@@ -857,16 +959,47 @@ module braga_irc_lockstep;
         void'(cfg_push(1'b1, A_CTRL, ctrl_now));
       end else if (pick < 80) begin
         void'(cfg_push(1'b1, 16'($urandom), $urandom));
-      end else begin
+      end else if (pick < 90) begin
         repeat ($urandom_range(1, 6)) begin
           void'(cfg_push(1'b0, random_address(), 32'd0));
           reads++;
         end
+      end else begin
+        table_reads($urandom_range(2, 8));
       end
       if (pick < 34 && chance(500)) void'(cfg_push(1'b0, random_address(), 32'd0));
       if (chance(150)) stall_per_mille = $urandom_range(0, 600);
       if (chance(100)) gap_per_mille = $urandom_range(0, 500);
     end
+  endtask
+
+  task automatic table_reads(int count);
+    repeat (count) begin
+      void'(cfg_push(1'b0, A_TABLE + 16'(4 * $urandom_range(0, 511)), 32'd0));
+      reads++;
+    end
+  endtask
+
+  // a new tag on every beat, so that every beat looks up the table
+  task automatic tag_stream(int length);
+    int saved_gap;
+    int epoch;
+    logic [11:0] tag;
+    bit taken;
+    saved_gap = gap_per_mille;
+    gap_per_mille = chance(500) ? 0 : $urandom_range(1, 300);
+    epoch = core_epoch;
+    tag = 12'($urandom);
+    tag_streams++;
+    note($sformatf("tag-change stream of %0d beats", length));
+    for (int i = 0; i < length && core_epoch == epoch; i++) begin
+      if (i % 16 == 0 && op_queue.size() < 4) table_reads($urandom_range(1, 3));
+      tag = tag + 12'($urandom_range(1, 4095));
+      offer_beat({tag, $urandom, $urandom, $urandom}, taken);
+      if (!taken) break;
+    end
+    smp_valid = 1'b0;
+    gap_per_mille = saved_gap;
   endtask
 
   task automatic run_stress(longint budget);
@@ -875,6 +1008,7 @@ module braga_irc_lockstep;
     string name;
     bit ok;
     int flip;
+    int epoch;
     disturb_on = 1'b1;
     fork
       disturb();
@@ -886,6 +1020,11 @@ module braga_irc_lockstep;
       flip = chance(500) ? 32'h2 : 32'd0;
       note($sformatf("stress pass over %s", name));
       setup_case(flip);
+      if (chance(400)) begin
+        epoch = core_epoch;
+        tag_stream($urandom_range(20, 300));
+        if (core_epoch != epoch) setup_case(flip);
+      end
       send_pass(flip, 1'b1);
     end
     disturb_on = 1'b0;
@@ -924,8 +1063,7 @@ module braga_irc_lockstep;
     smp_valid = 1'b0;
     scramble_sample();
     sym_ready = 1'b1;
-    cfg_req = 1'b0;
-    scramble_cfg();
+    scramble_cfg(1'b1, 1'b1);
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = 8'($urandom);
@@ -934,6 +1072,12 @@ module braga_irc_lockstep;
     op_done_serial = 0;
     op_idle_left = 0;
     op_back_to_back = 500;
+    op_blocked = 1'b0;
+    rdata_apart = 1'b0;
+    blocked_reads = 0;
+    early_acks = 0;
+    early_reset_reads = 0;
+    tag_streams = 0;
     core_epoch = 0;
     gap_per_mille = 250;
     withdraw_per_mille = 20;
@@ -970,9 +1114,10 @@ module braga_irc_lockstep;
 
   task automatic finish_run();
     string what;
-    what = $sformatf("%s %s seed %0d: %0d clk_core and %0d clk_cfg cycles compared, %0d beats in, %0d beats out, %0d register transfers (%0d retried), %0d core, %0d cfg and %0d joint resets, %0d BIST starts, %0d history clears, %0d stalls",
+    what = $sformatf("%s %s seed %0d: %0d clk_core and %0d clk_cfg cycles compared, %0d beats in, %0d beats out, %0d register transfers (%0d retried), %0d core, %0d cfg and %0d joint resets, %0d BIST starts, %0d history clears, %0d stalls, %0d tag-change streams, %0d table reads waited in release 1.2, %0d earlier acknowledges allowed (%0d across a core reset)",
                      run_kind, run_name, seed, core_compared, cfg_compared, beats_taken, ref_beats_out, ops_done,
-                     cfg_retries, core_resets, cfg_resets, both_resets, bist_starts, clears, stuck_events);
+                     cfg_retries, core_resets, cfg_resets, both_resets, bist_starts, clears, stuck_events, tag_streams,
+                     blocked_reads, early_acks, early_reset_reads);
     if (ref_beats_out != dut_beats_out) fail($sformatf("%0d beats out of release 1.2, %0d under test", ref_beats_out, dut_beats_out));
     if (core_compared == 0 || cfg_compared == 0 || beats_taken == 0 || ref_beats_out == 0)
       fail("nothing was compared or transferred");

@@ -141,6 +141,11 @@ proc run_all {bench dir threads seed stress cycles partial cases} {
   set failed 0
   set core 0
   set cfg 0
+  set waited 0
+  set early 0
+  set early_reset 0
+  set mismatches 0
+  set streams 0
   set interval ""
   foreach run $runs {
     set name [lindex $run 0]
@@ -151,6 +156,16 @@ proc run_all {bench dir threads seed stress cycles partial cases} {
     if {[regexp {(\d+) clk_core and (\d+) clk_cfg cycles compared} $line -> run_core run_cfg]} {
       incr core $run_core
       incr cfg $run_cfg
+    }
+    if {[regexp {(\d+) tag-change streams, (\d+) table reads waited in release 1.2, (\d+) earlier acknowledges allowed \((\d+) across a core reset\)} \
+           $line -> run_streams run_waited run_early run_early_reset]} {
+      incr streams $run_streams
+      incr waited $run_waited
+      incr early $run_early
+      incr early_reset $run_early_reset
+    }
+    if {[regexp {(\d+) mismatches, \d+ errors$} $line -> run_mismatches]} {
+      incr mismatches $run_mismatches
     }
     if {[dict get $::status $name] == 0 && [string match "LOCKSTEP RUN PASS *" $line] &&
         ![regexp -line {LOCKSTEP MISMATCH|LOCKSTEP ERROR|%Error} $text]} {
@@ -168,13 +183,18 @@ proc run_all {bench dir threads seed stress cycles partial cases} {
     say "FAIL: the workload run gave no tile interval"
   }
   if {$interval ne ""} { say $interval }
+  if {$stress > 0 && $waited == 0} {
+    incr failed
+    say "FAIL: no stress run met a table read waiting for a lookup in release 1.2"
+  }
   if {$core == 0 || $cfg == 0} {
     fail "no cycle was compared"
   }
+  set acknowledges "$early transfers with the allowed earlier acknowledge ($early_reset across a core reset) of $waited table reads that waited in release 1.2, $streams tag-change streams"
   if {$failed} {
-    fail "$failed of [llength $runs] runs, $core clk_core and $cfg clk_cfg cycles compared"
+    fail "$failed of [llength $runs] runs, $core clk_core and $cfg clk_cfg cycles compared, $acknowledges, $mismatches mismatches"
   }
-  say "LOCKSTEP PASS: [llength $runs] runs ([llength $cases] cases, $stress stress), $core clk_core and $cfg clk_cfg cycles compared with no difference at any output port, seed $seed"
+  say "LOCKSTEP PASS: [llength $runs] runs ([llength $cases] cases, $stress stress), $core clk_core and $cfg clk_cfg cycles compared, $acknowledges, no other difference at any output port, seed $seed"
 }
 
 proc finished {pipe log name start} {
