@@ -316,3 +316,75 @@ endmodule
 
 bind irc_lane irc_probe_lane #(.LANE(INDEX)) u_probe (.clk(clk), .rst_n(rst_n), .coef_load(coef_load),
                                                       .lane_free(lane_free));
+
+// Every register access is performed in the cycle after its capture, and the table's read port
+// serves a table read first. A lookup that meets one is held, and every lookup that is not held
+// must take the table's entry at the looked-up address in the next cycle. Held lookups are
+// counted for the run tableread.
+module irc_probe_regs (
+  input wire       clk,
+  input wire       rst_n,
+  input wire       capture,
+  input wire       access_active,
+  input wire       access_done,
+  input wire       ack_level,
+  input wire       lookup_request,
+  input wire       lookup_held,
+  input wire [4:0] looked_up,
+  input wire [4:0] lookup_entry
+);
+  initial braga_irc_tb_probe::design_probes++;
+
+  always @(posedge clk) if (rst_n && lookup_held) braga_irc_tb_probe::lookups_held++;
+
+  assert property (@(posedge clk) disable iff (!rst_n) capture |=> access_done)
+    else $error("regs: access not performed in the cycle after its capture");
+
+  assert property (@(posedge clk) disable iff (!rst_n) access_done |=> !access_active && ack_level)
+    else $error("regs: access longer than one cycle, or not acknowledged");
+
+  assert property (@(posedge clk) disable iff (!rst_n) access_active |-> $past(capture))
+    else $error("regs: access without a capture in the cycle before");
+
+  assert property (@(posedge clk) disable iff (!rst_n) lookup_request && !lookup_held |=> lookup_entry == $past(looked_up))
+    else $error("regs: lookup took entry %02h, the table holds %02h", lookup_entry, $past(looked_up));
+endmodule
+
+bind irc_regs irc_probe_regs u_probe (.clk(clk_core), .rst_n(rst_core_n), .capture(capture),
+  .access_active(access_active), .access_done(access_done), .ack_level(ack_level),
+  .lookup_request(lookup_request), .lookup_held(lookup_held),
+  .looked_up(entry_value[{lookup_sector, lookup_index}]), .lookup_entry(lookup_entry));
+
+// A held lookup is repeated in the next cycle, and the entry that the table returns joins the
+// descriptor of the set being filled a cycle later, unless a new tile's beat 0 takes that set.
+// Descriptor bits 20 to 16 hold the paired bit and both constellations in the entry's order.
+module irc_probe_lookup (
+  input wire       clk,
+  input wire       rst_n,
+  input wire       lookup_request,
+  input wire       lookup_held,
+  input wire       entry_pending,
+  input wire       entry_set,
+  input wire       first_set,
+  input wire [4:0] lookup_entry,
+  input wire [4:0] desc_entry0,
+  input wire [4:0] desc_entry1
+);
+  initial braga_irc_tb_probe::design_probes++;
+
+  assert property (@(posedge clk) disable iff (!rst_n) lookup_held |=> lookup_request && !lookup_held)
+    else $error("input: held lookup not repeated in the next cycle");
+
+  assert property (@(posedge clk) disable iff (!rst_n) $past(lookup_held, 2) |-> entry_pending)
+    else $error("input: no entry pending two cycles after a held lookup");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   entry_pending && !first_set |=> (($past(entry_set) ? desc_entry1 : desc_entry0) == $past(lookup_entry)))
+    else $error("input: descriptor of set %0d holds entry %02h, the lookup gave %02h", $past(entry_set),
+                $past(entry_set) ? desc_entry1 : desc_entry0, $past(lookup_entry));
+endmodule
+
+bind irc_input irc_probe_lookup u_lookup_probe (.clk(clk), .rst_n(rst_n), .lookup_request(lookup_request),
+  .lookup_held(lookup_held), .entry_pending(entry_pending), .entry_set(entry_set),
+  .first_set(first_set0 | first_set1), .lookup_entry(lookup_entry), .desc_entry0(desc_set0[20:16]),
+  .desc_entry1(desc_set1[20:16]));

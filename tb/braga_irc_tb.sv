@@ -21,6 +21,7 @@ package braga_irc_tb_probe;
   longint lane_hold_sum [3] = '{0, 0, 0};
   int lane_hold_min [3] = '{0, 0, 0};
   int lane_hold_max [3] = '{0, 0, 0};
+  int lookups_held = 0;
 endpackage
 
 module braga_irc_tb;
@@ -187,7 +188,7 @@ module braga_irc_tb;
     bench_init();
     case (test_name)
       "workload", "latency", "mixed", "backpressure", "regs", "resets", "bist", "errors", "noisefree",
-      "bistdrain", "bistfault", "cases", "firstslot":
+      "bistdrain", "bistfault", "cases", "firstslot", "tableread", "readabandon":
         -> run_start;
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
@@ -296,6 +297,22 @@ module braga_irc_tb;
     @(run_start);
     if (test_name == "bistfault") begin
       run_bistfault();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "tableread") begin
+      run_tableread();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "readabandon") begin
+      run_readabandon();
       finish_run();
     end
   end

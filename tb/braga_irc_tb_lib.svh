@@ -171,6 +171,8 @@
       "bistfault": return 400000;
       "cases": return 200000;
       "firstslot": return 300000;
+      "tableread": return 60000;
+      "readabandon": return 20000;
       default: return 10000;
     endcase
   endfunction

@@ -947,6 +947,9 @@
     regs_histclear();
     regs_clearfresh();
     regs_history();
+
+    // also a run of its own
+    run_tableread();
   endtask
 
   // resets
@@ -1257,6 +1260,9 @@
 
     // a stray write anywhere in the sweeps is still there
     check_table("after the cfg reset sweeps");
+
+    // also a run of its own
+    run_readabandon();
   endtask
 
   // bist
@@ -1546,4 +1552,243 @@
                  $sformatf("%s: BIST_STATUS after the traffic", faults[i].what));
     end
     check_rest(c.tiles + faults.size() * lead, "bistfault");
+  endtask
+
+  // table reads against the input's lookup
+
+  // a beat of its own tile: the pass bit toggles, the sector and index are random
+  function automatic logic [11:0] stream_tag(int n, bit absent);
+    logic [7:0] index;
+    index = absent ? 8'($urandom_range(255, 210)) : 8'($urandom_range(209, 0));
+    return {2'b00, n[0], 1'($urandom_range(1)), index};
+  endfunction
+
+  // a transfer by hand, raised a CFG_DRIVE after a clk_cfg edge, so the block starts it at the next
+  task automatic raise_by_hand(logic we, logic [15:0] addr, logic [31:0] data);
+    wait (!cfg_busy);
+    cfg_busy = 1'b1;
+    cfg_step();
+    cfg_req = 1'b1;
+    cfg_we = we;
+    cfg_addr = addr;
+    cfg_wdata = data;
+  endtask
+
+  // clk_cfg edges from the start edge to the acknowledge, held up to limit; cfg_req falls a cycle later
+  task automatic ack_by_hand(int limit, output int edges, output logic [31:0] rdata);
+    edges = -1;
+    rdata = 'x;
+    do begin
+      cfg_step();
+      edges++;
+    end while (cfg_ack !== 1'b1 && edges < limit);
+    if (cfg_ack === 1'b1) rdata = cfg_rdata;
+    cfg_step();
+    cfg_req = 1'b0;
+    cfg_busy = 1'b0;
+  endtask
+
+  // a table read held under a stream of tag changes, every beat a new tile
+  task automatic read_in_stream(bit absent, logic [15:0] addr, logic [31:0] expected, string what);
+    longint base;
+    int edges;
+    int left;
+    logic [31:0] rdata;
+    base = beats_accepted;
+    for (int n = 0; n < 2000; n++) push_made_beat(stream_tag(n, absent), n);
+    wait_accepted(base + 20, what);
+    raise_by_hand(1'b0, addr, 32'd0);
+    ack_by_hand(1000, edges, rdata);
+    left = drive_q.size();
+    note($sformatf("%s: cfg_ack at clk_cfg edge %0d after the start, %0d beats of the stream left", what, edges, left));
+    if (edges > 8) fail($sformatf("%s: cfg_ack at clk_cfg edge %0d after the start, later than 8", what, edges));
+    if (left == 0) fail($sformatf("%s: the stream ended before the acknowledge", what));
+    if (rdata !== expected) fail($sformatf("%s: %04h reads %08h, expected %08h", what, addr, rdata, expected));
+    wait_accepted(base + 2000, what);
+    idle_cycles(4);
+    cfg_expect(A_ERRORS, absent ? 32'h0000FFFF : 32'h000000FF, '1, {what, ", drops"});
+    cfg_write(A_ERRORS, 32'h00010101);
+  endtask
+
+  // A table read whose clk_core access may land in the cycle of a tile's lookup: the read takes
+  // the entry of the tile's other sector, and the tile must still come out with its own.
+  task automatic read_at_lookup(bench_case c, int t, int delay);
+    logic [8:0] other;
+    logic [31:0] expected;
+    int edges;
+    logic [31:0] rdata;
+    bit sent;
+    other = tile_key(c, t) ^ 9'h100;
+    expected = c.entries.exists(other) ? 32'(c.entries[other]) : 32'd0;
+    sent = 1'b0;
+    raise_by_hand(1'b0, table_addr(other[8], other[7:0]), 32'd0);
+    fork
+      begin
+        repeat (delay) @(posedge clk_core);
+        send_tiles(c, t, 1);
+        sent = 1'b1;
+      end
+    join_none
+    ack_by_hand(40, edges, rdata);
+    wait (sent);
+    if (edges > 8) fail($sformatf("table read beside tile %0d: cfg_ack at clk_cfg edge %0d after the start", t, edges));
+    if (rdata !== expected)
+      fail($sformatf("table read beside tile %0d: %03h reads %08h, expected %08h", t, other, rdata, expected));
+    wait_drained(3000, $sformatf("tile %0d sent %0d clk_core cycles after a table read", t, delay));
+  endtask
+
+  task automatic run_tableread();
+    bench_case c;
+    int paired [$];
+    #(2.9);
+    both_reset(RESET_MIN_NS, 10.0);
+    load_case("short", c);
+    require_clean(c);
+    if (!c.entries.exists(9'h111) || c.entries[9'h111] == 5'd0) fail("short writes no entry for sector 1 tile 17");
+    setup_case(c);
+    cfg_write(table_addr(1, 230), 32'h0000001F);
+
+    // sector 1 tile 17 under tiles below 210, then an absent entry under tiles 210 to 255
+    read_in_stream(1'b0, table_addr(1, 17), 32'(c.entries[9'h111]), "table read under tag changes");
+    read_in_stream(1'b1, table_addr(1, 230), 32'd0, "absent entry read under tag changes of tiles 210 to 255");
+
+    // paired tiles, each from a cleared history, their beat 0 swept twice over the read's access
+    #(1.3);
+    core_reset(RESET_MIN_NS);
+    braga_irc_tb_probe::lookups_held = 0;
+    setup_case(c);
+    for (int t = 0; t < first_repeat(c); t++) if (tile_paired(c, t)) paired.push_back(t);
+    if (paired.size() == 0) fail("short has no paired tile before its first repeat");
+    for (int n = 0; n < 24 && paired.size() != 0; n++) begin
+      history_clear();
+      read_at_lookup(c, paired[n % paired.size()], n % 12);
+    end
+
+    // a tile keeps the entry of its beat 0 when the entry is written and a table read follows inside it
+    if (paired.size() != 0) begin
+      longint base;
+      logic [8:0] key;
+      logic [8:0] other;
+      key = tile_key(c, paired[0]);
+      other = key ^ 9'h100;
+      history_clear();
+      base = beats_accepted;
+      drive_hold_at = base + 6;
+      send_tiles(c, paired[0], 1);
+      wait_accepted(base + 6, "tile held before its entry is written");
+      cfg_write(table_addr(key[8], key[7:0]), 32'(c.entries[other]));
+      cfg_expect(table_addr(other[8], other[7:0]), 32'(c.entries[other]), '1, "table read inside a tile");
+      drive_hold_at = -1;
+      wait_drained(3000, "tile whose entry was written inside it");
+      cfg_write(table_addr(key[8], key[7:0]), 32'(c.entries[key]));
+    end
+    check_rest(25, "tableread");
+    if (braga_irc_tb_probe::design_probes == 0)
+      note("held lookups not counted, since the probes are not bound in");
+    else if (braga_irc_tb_probe::lookups_held == 0)
+      fail("no table read met a tile's lookup");
+    else
+      note($sformatf("%0d lookups met a table read", braga_irc_tb_probe::lookups_held));
+  endtask
+
+  // A table read given up under rst_cfg_n at one clk_cfg edge after its start, or at give_up
+  // only while still unacknowledged; a LOAD write follows from the first cycle after the release.
+  int abandon_kinds [2];
+
+  task automatic abandon_step(int give_up, bit only_unacked, logic [4:0] entry, logic [31:0] value);
+    int edges;
+    int read_edges;
+    bit acked;
+    bit reset;
+    logic [31:0] rdata;
+    string what;
+    string outcome;
+    what = $sformatf("table read given up at clk_cfg edge %0d", give_up);
+    acked = 1'b0;
+    reset = 1'b0;
+    raise_by_hand(1'b0, table_addr(1, 17), 32'd0);
+    edges = -1;
+    while (edges < give_up) begin
+      cfg_step();
+      edges++;
+      if (acked) begin
+        cfg_req = 1'b0;
+      end else if (cfg_ack === 1'b1) begin
+        acked = 1'b1;
+        read_edges = edges;
+        rdata = cfg_rdata;
+      end
+    end
+    if (!only_unacked || !acked) begin
+      cfg_reset(RESET_MIN_NS);
+      reset = 1'b1;
+    end else if (cfg_req) begin
+      cfg_step();
+      cfg_req = 1'b0;
+    end
+    abandon_kinds[acked]++;
+    if (acked && read_edges > 8) fail($sformatf("%s: cfg_ack at clk_cfg edge %0d after the start", what, read_edges));
+    if (acked && rdata !== 32'(entry)) fail($sformatf("%s: read %08h, expected %08h", what, rdata, entry));
+    if (!acked && only_unacked) fail($sformatf("%s: no cfg_ack by then", what));
+
+    // The write is held from the release. The clk_cfg side leaves reset at edge 2 and sees the
+    // core out of reset through its two-flop synchronizer at edge 4, so the write starts by edge 5.
+    if (reset) begin
+      cfg_req = 1'b1;
+      cfg_we = 1'b1;
+      cfg_addr = A_LOAD;
+      cfg_wdata = value;
+      edges = 0;
+      do begin
+        cfg_step();
+        edges++;
+      end while (cfg_ack !== 1'b1 && edges < 1000);
+      rdata = cfg_rdata;
+      outcome = "no LOAD write acknowledge";
+      if (cfg_ack === 1'b1)
+        outcome = $sformatf("LOAD write acknowledged at clk_cfg edge %0d after the release with cfg_rdata %08h", edges,
+                            rdata);
+      if (cfg_ack !== 1'b1)
+        fail($sformatf("%s: no cfg_ack for the LOAD write that follows", what));
+      else if (edges > 13)
+        fail($sformatf("%s: the LOAD write that follows is acknowledged at clk_cfg edge %0d after the release, later than 13",
+                       what, edges));
+      if (cfg_ack === 1'b1 && rdata !== 32'd0)
+        fail($sformatf("%s: the LOAD write that follows returned cfg_rdata %08h", what, rdata));
+      cfg_step();
+      cfg_req = 1'b0;
+      cfg_busy = 1'b0;
+    end else begin
+      cfg_busy = 1'b0;
+      cfg_write(A_LOAD, value);
+      outcome = "no reset, LOAD written";
+    end
+    note($sformatf("%s: %s, %s", what, acked ? $sformatf("read acknowledged at edge %0d", read_edges) : "no read acknowledge",
+                   outcome));
+    cfg_expect(A_LOAD, value, '1, {what, ", LOAD written after it"});
+  endtask
+
+  task automatic run_readabandon();
+    bench_case c;
+    logic [4:0] entry;
+    int errors_before;
+    #(2.9);
+    both_reset(RESET_MIN_NS, 10.0);
+    errors_before = errors;
+    load_case("short", c);
+    require_clean(c);
+    entry = c.entries.exists(9'h111) ? c.entries[9'h111] : 5'd0;
+    if (entry == 5'd0) fail("short writes no entry for sector 1 tile 17");
+    setup_case(c);
+    for (int n = 0; n < 3000; n++) push_made_beat(stream_tag(n, 1'b0), n);
+    wait_accepted(beats_accepted + 20, "stream of tag changes");
+
+    // a master that gives up at edge 10 without an acknowledge, then a reset at each edge up to the 8th
+    abandon_kinds = '{0, 0};
+    abandon_step(10, 1'b1, entry, 32'h00001234);
+    for (int i = 0; i <= 8 && errors == errors_before; i++) abandon_step(i, 1'b0, entry, 32'h0000A5A0 + i);
+    if (drive_q.size() == 0) fail("the stream of tag changes ended before the last reset");
+    wait_drained(5000, "stream of tag changes");
+    note($sformatf("table reads given up: %0d before cfg_ack, %0d after", abandon_kinds[0], abandon_kinds[1]));
+    if (abandon_kinds[0] == 0) fail("no table read was given up before its acknowledge");
   endtask

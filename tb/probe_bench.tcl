@@ -108,7 +108,7 @@ foreach test $tests {
     incr failed
     puts "PROBE FAIL $test ($seconds s): [lindex $bad 0]"
   }
-  foreach line [regexp -all -line -inline {^(?:figure|FIGURE|note [a-z]+ t=\S+: (?:BIST|probes)).*$} $text] {
+  foreach line [regexp -all -line -inline {^(?:figure|FIGURE|note [a-z]+ t=\S+: (?:BIST|probes|\d+ lookups)).*$} $text] {
     puts "  $line"
   }
 }
