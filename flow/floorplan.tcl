@@ -179,28 +179,22 @@ mouths $north_row south
 mouths $upper_row north
 mouths $lower_row south
 
-# pins by edge: samples north in the sample gap, symbols south in the symbol gap, the rest west
-proc port_names {patterns} {
-    lmap port [get_ports $patterns] { get_name $port }
+# Pins stand where the chip has wired them since release 1.0: samples north in the sample gap,
+# symbols south in the symbol gap clear of the TopMetal1 straps' via stacks, the rest west. The
+# table is release 1.2's, so that a new netlist keeps the abstract, which the pin placer would
+# otherwise rearrange.
+set pin_table [open [file join [file dirname [info script]] pins.tsv]]
+set placed_pins 0
+foreach line [split [read $pin_table] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign [split $line \t] name layer x y width height
+    place_pin -pin_name $name -layer $layer -location "$x $y" -pin_size "$width $height"
+    incr placed_pins
 }
-set middle [expr {($sample_left + $sample_right) / 2}]
-place_pin -pin_name clk_core -layer $pin_layer_north_south -location "[expr {$middle - 2.4}] $core_height" -force_to_die_boundary
-place_pin -pin_name rst_core_n -layer $pin_layer_north_south -location "[expr {$middle + 2.4}] $core_height" -force_to_die_boundary
-set_io_pin_constraint -pin_names [port_names {smp_*}] \
-    -region top:[expr {$sample_left + $halo}]-[expr {$sample_right - $halo}]
-set_io_pin_constraint -pin_names [port_names {sym_*}] \
-    -region bottom:[expr {$symbol_left + $halo}]-[expr {$symbol_right - $halo}]
-set_io_pin_constraint -pin_names [port_names {cfg_* scan_* test_mode clk_cfg rst_cfg_n}] -region left:*
-
-# the grid's via stacks from the cell rails to each TopMetal1 strap reach Metal4 in the edge rows,
-# so north and south pins keep clear of every strap
-set exclusions {}
-for {set x $strap_offset} {$x < $core_width} {set x [expr {$x + $topmetal1_pitch / 2}]} {
-    set begin [expr {$x - $topmetal1_width / 2 - $pin_strap_clearance}]
-    set end [expr {$x + $topmetal1_width / 2 + $pin_strap_clearance}]
-    lappend exclusions -exclude top:$begin-$end -exclude bottom:$begin-$end
+close $pin_table
+if {$placed_pins != [llength [get_ports *]]} {
+    error "floorplan: the pin table places $placed_pins of [llength [get_ports *]] ports"
 }
-place_pins -hor_layers $pin_layer_west -ver_layers $pin_layer_north_south {*}$exclusions
 
 report_design_area
 save_stage floorplan

@@ -24,9 +24,6 @@ set band_a 150.0
 set back_to_back 20.0
 set halo 20.0
 set mouth_depth 30.0
-set pin_layer_north_south Metal4
-set pin_layer_west Metal3
-set pin_strap_clearance 2.0
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 
