@@ -9,25 +9,29 @@ test it. What is seen at the ports and registers is specified in the BRAGA-IRC
 interface, and the block's own floorplan, grid and clock tree in the
 BRAGA-IRC specification.
 
-Every figure here comes from the layout of run 20 in the run table, built
-with the scripts of commit a86187a, which is release 1.1. Sign-off passed it in
-full, with --record and with --release (SIGNOFF PASS). The views and the
-figures drawn from them were made by ``make handoff`` and the targets named
-beside each figure on that layout, in a clean clone of commit eaed61f, which
-the manifest names (the hand-off scripts are those of a86187a). Sign-off's timing, power, drop and bench figures come from run
-20's sign-off with --record, which runs the power and drop analysis at the fast
-corner, and from the runs of ``make power-corners`` at the slow and typical
-corners.
+The generated tables here (pins, timing model, power at each corner, drop and decap) come from
+the layout of run 43 in the run table, which is release 1.3, from its sign-off with --record,
+which runs the power and drop analysis at the fast corner, and from ``make power-corners`` at the
+slow and typical corners. The running text of the later sections gives release 1.1's figures (run
+20, commit a86187a, signed off in full with --record and --release) where it names no other run.
 
 Release 1.3
 -----------
 
-Release 1.3, the same function at lower power with the same outline, pins, pin order and taps,
-is not signed off: its power goal of 85% of release 1.2's is missed (66.56 mW against 65.74 mW at
-the fast corner in the workload's steady state, on run 40 of the run table), so release 1.2 is
-the last signed-off release, and the chip should take release 1.2's views, which a worktree of
-commit 64d8611 rebuilds (``make final``, ``make eco-final`` and ``make eco-handoff``). No release
-1.3 view is handed off.
+Release 1.3 is the layout of run 43 in the run table, which ``make final`` builds at the commit
+that the README names, and its views come from ``make handoff`` there. It replaces release 1.2 in
+place: the outline, the position, layer and order of every pin, the taps and the grid are
+release 1.2's (``make compare-abstract`` against release 1.2's abstract passes). Two things
+change at the ports. A register access is no longer held up by the sample port, so ``cfg_ack``
+keeps its bound in every case, and a read given up under ``rst_cfg_n`` never completes as a later
+transfer (BRAGA-IRC interface, Concurrent requests). The workload's power at the fast corner falls
+from 77.35 mW to 69.12 mW in its steady state (350 to 800 us).
+
+Release 1.3 is not signed off. Sign-off gives SIGNOFF OPEN on the power goal (65.74 mW, 85% of
+release 1.2's), and clk_core's skew reads 0.184 ns at the slow corner against the specification's
+0.150 ns; every other check and target is met, setup at +0.108 ns and hold at +0.072 ns. The
+chip should still take release 1.3's views, because release 1.2's register port can leave a
+table read unanswered for as long as a tile opens in every cycle.
 
 Release 1.2 at the soft output
 ------------------------------
@@ -612,92 +616,92 @@ check-timing-model-fails``, which shows it failing on a model without
      - fast
    * - ``smp_*``
      - setup
-     - 1.895 / 1.891
-     - 1.154 / 1.154
-     - 0.725 / 0.724
+     - 1.554 / 1.552
+     - 0.944 / 0.945
+     - 0.714 / 0.713
    * - ``smp_*``
      - hold
-     - 1.356 / 1.359
-     - 0.941 / 0.943
-     - 0.699 / 0.701
+     - 1.586 / 1.587
+     - 1.082 / 1.084
+     - 0.783 / 0.784
    * - ``sym_ready``
      - setup
-     - 0.992 / 0.989
-     - 0.579 / 0.577
-     - 0.347 / 0.345
+     - 0.694 / 0.694
+     - 0.395 / 0.395
+     - 0.242 / 0.241
    * - ``sym_ready``
      - hold
-     - 1.289 / 1.292
-     - 0.921 / 0.924
-     - 0.697 / 0.699
+     - 1.645 / 1.645
+     - 1.089 / 1.090
+     - 0.776 / 0.777
    * - ``cfg_*``
      - setup
-     - 0.846 / 0.843
-     - 0.570 / 0.567
-     - 0.428 / 0.425
+     - 1.484 / 1.477
+     - 0.930 / 0.924
+     - 0.621 / 0.615
    * - ``cfg_*``
      - hold
-     - 0.578 / 0.582
-     - 0.388 / 0.391
-     - 0.279 / 0.282
+     - 0.692 / 0.700
+     - 0.456 / 0.463
+     - 0.322 / 0.328
    * - ``scan_in*``
      - setup
-     - 1.325 / 1.349
-     - 0.761 / 0.782
-     - 0.446 / 0.464
+     - 0.784 / 0.800
+     - 0.415 / 0.428
+     - 0.213 / 0.224
    * - ``scan_in*``
      - hold
-     - 1.238 / 1.240
-     - 0.909 / 0.912
-     - 0.706 / 0.708
+     - 1.541 / 1.543
+     - 1.093 / 1.094
+     - 0.811 / 0.812
    * - resets
      - setup
-     - 4.369 / 2.496
-     - 2.654 / 1.438
-     - 1.721 / 0.868
+     - 5.060 / 2.974
+     - 3.054 / 1.692
+     - 1.956 / 1.005
    * - ``sym_*``
      - output max
-     - 3.607 / 3.611
-     - 2.269 / 2.272
-     - 1.512 / 1.515
+     - 4.125 / 4.127
+     - 2.563 / 2.564
+     - 1.669 / 1.671
    * - ``sym_*``
      - output min
-     - 2.594 / 2.597
-     - 1.681 / 1.683
-     - 1.162 / 1.163
+     - 2.690 / 2.692
+     - 1.752 / 1.754
+     - 1.218 / 1.219
    * - ``smp_ready``
      - output max
-     - 4.565 / 4.568
-     - 2.809 / 2.811
-     - 1.830 / 1.832
+     - 4.843 / 4.847
+     - 3.002 / 3.005
+     - 1.962 / 1.963
    * - ``smp_ready``
      - output min
-     - 4.071 / 4.074
-     - 2.498 / 2.499
-     - 1.633 / 1.634
+     - 4.159 / 4.159
+     - 2.563 / 2.562
+     - 1.704 / 1.703
    * - ``cfg_*``
      - output max
-     - 1.730 / 1.734
-     - 1.076 / 1.080
-     - 0.700 / 0.703
+     - 2.261 / 2.270
+     - 1.381 / 1.389
+     - 0.880 / 0.887
    * - ``cfg_*``
      - output min
-     - 1.315 / 1.318
-     - 0.827 / 0.830
-     - 0.548 / 0.550
+     - 1.476 / 1.483
+     - 0.928 / 0.934
+     - 0.614 / 0.620
    * - ``scan_out*``
      - output max
-     - 4.907 / 4.910
-     - 3.067 / 3.071
-     - 2.036 / 2.038
+     - 5.676 / 5.683
+     - 3.473 / 3.477
+     - 2.313 / 2.313
    * - ``scan_out*``
      - output min
-     - 1.385 / 1.389
-     - 0.863 / 0.866
-     - 0.567 / 0.570
+     - 1.526 / 1.532
+     - 0.950 / 0.956
+     - 0.623 / 0.628
 
-Largest difference in func mode: -1.872 ns for a bound in place of a check (resets setup at slow),
-and +0.025 ns for a clocked check (``scan_in*`` setup at slow).
+Largest difference in func mode: -2.086 ns for a bound in place of a check (resets setup at slow),
+and +0.016 ns for a clocked check (``scan_in*`` setup at slow).
 
 .. list-table:: bist mode, block / model in ns
    :header-rows: 1
@@ -709,92 +713,92 @@ and +0.025 ns for a clocked check (``scan_in*`` setup at slow).
      - fast
    * - ``smp_*``
      - setup
-     - 1.895 / 1.891
-     - 1.154 / 1.154
-     - 0.725 / 0.724
+     - 1.554 / 1.552
+     - 0.944 / 0.945
+     - 0.714 / 0.713
    * - ``smp_*``
      - hold
-     - 1.356 / 1.359
-     - 0.941 / 0.943
-     - 0.699 / 0.701
+     - 1.586 / 1.587
+     - 1.082 / 1.084
+     - 0.783 / 0.784
    * - ``sym_ready``
      - setup
-     - 0.992 / 0.989
-     - 0.579 / 0.577
-     - 0.347 / 0.345
+     - 0.694 / 0.694
+     - 0.395 / 0.395
+     - 0.242 / 0.241
    * - ``sym_ready``
      - hold
-     - 1.289 / 1.292
-     - 0.921 / 0.924
-     - 0.697 / 0.699
+     - 1.645 / 1.645
+     - 1.089 / 1.090
+     - 0.776 / 0.777
    * - ``cfg_*``
      - setup
-     - 0.846 / 0.843
-     - 0.570 / 0.567
-     - 0.428 / 0.425
+     - 1.484 / 1.477
+     - 0.930 / 0.924
+     - 0.621 / 0.615
    * - ``cfg_*``
      - hold
-     - 0.578 / 0.582
-     - 0.388 / 0.391
-     - 0.279 / 0.282
+     - 0.692 / 0.700
+     - 0.456 / 0.463
+     - 0.322 / 0.328
    * - ``scan_in*``
      - setup
-     - 1.325 / 1.349
-     - 0.761 / 0.782
-     - 0.446 / 0.464
+     - 0.784 / 0.800
+     - 0.415 / 0.428
+     - 0.213 / 0.224
    * - ``scan_in*``
      - hold
-     - 1.238 / 1.240
-     - 0.909 / 0.912
-     - 0.706 / 0.708
+     - 1.541 / 1.543
+     - 1.093 / 1.094
+     - 0.811 / 0.812
    * - resets
      - setup
-     - 4.369 / 2.496
-     - 2.654 / 1.438
-     - 1.721 / 0.868
+     - 5.060 / 2.974
+     - 3.054 / 1.692
+     - 1.956 / 1.005
    * - ``sym_*``
      - output max
-     - 3.607 / 3.611
-     - 2.269 / 2.272
-     - 1.512 / 1.515
+     - 4.125 / 4.127
+     - 2.563 / 2.564
+     - 1.669 / 1.671
    * - ``sym_*``
      - output min
-     - 2.594 / 2.597
-     - 1.681 / 1.683
-     - 1.162 / 1.163
+     - 2.690 / 2.692
+     - 1.752 / 1.754
+     - 1.218 / 1.219
    * - ``smp_ready``
      - output max
-     - 4.565 / 4.568
-     - 2.809 / 2.811
-     - 1.830 / 1.832
+     - 4.843 / 4.847
+     - 3.002 / 3.005
+     - 1.962 / 1.963
    * - ``smp_ready``
      - output min
-     - 4.071 / 4.074
-     - 2.498 / 2.499
-     - 1.633 / 1.634
+     - 4.159 / 4.159
+     - 2.563 / 2.562
+     - 1.704 / 1.703
    * - ``cfg_*``
      - output max
-     - 1.730 / 1.734
-     - 1.076 / 1.080
-     - 0.700 / 0.703
+     - 2.261 / 2.270
+     - 1.381 / 1.389
+     - 0.880 / 0.887
    * - ``cfg_*``
      - output min
-     - 1.315 / 1.318
-     - 0.827 / 0.830
-     - 0.548 / 0.550
+     - 1.476 / 1.483
+     - 0.928 / 0.934
+     - 0.614 / 0.620
    * - ``scan_out*``
      - output max
-     - 4.907 / 4.910
-     - 3.067 / 3.071
-     - 2.036 / 2.038
+     - 5.676 / 5.683
+     - 3.473 / 3.477
+     - 2.313 / 2.313
    * - ``scan_out*``
      - output min
-     - 1.385 / 1.389
-     - 0.863 / 0.866
-     - 0.567 / 0.570
+     - 1.526 / 1.532
+     - 0.950 / 0.956
+     - 0.623 / 0.628
 
-Largest difference in bist mode: -1.872 ns for a bound in place of a check (resets setup at slow),
-and +0.025 ns for a clocked check (``scan_in*`` setup at slow).
+Largest difference in bist mode: -2.086 ns for a bound in place of a check (resets setup at slow),
+and +0.016 ns for a clocked check (``scan_in*`` setup at slow).
 
 .. list-table:: shift mode, block / model in ns
    :header-rows: 1
@@ -806,92 +810,92 @@ and +0.025 ns for a clocked check (``scan_in*`` setup at slow).
      - fast
    * - ``smp_*``
      - setup
-     - 1.895 / 1.891
-     - 1.154 / 1.154
-     - 0.725 / 0.724
+     - 1.554 / 1.552
+     - 0.944 / 0.945
+     - 0.714 / 0.713
    * - ``smp_*``
      - hold
-     - 1.356 / 1.359
-     - 0.941 / 0.943
-     - 0.699 / 0.701
+     - 1.586 / 1.587
+     - 1.082 / 1.084
+     - 0.783 / 0.784
    * - ``sym_ready``
      - setup
-     - 0.992 / 0.989
-     - 0.579 / 0.577
-     - 0.347 / 0.345
+     - 0.694 / 0.694
+     - 0.395 / 0.395
+     - 0.242 / 0.241
    * - ``sym_ready``
      - hold
-     - 1.289 / 1.292
-     - 0.921 / 0.924
-     - 0.697 / 0.699
+     - 1.645 / 1.645
+     - 1.089 / 1.090
+     - 0.776 / 0.777
    * - ``cfg_*``
      - setup
-     - 0.846 / 0.843
-     - 0.570 / 0.567
-     - 0.428 / 0.425
+     - 1.484 / 1.477
+     - 0.930 / 0.924
+     - 0.621 / 0.615
    * - ``cfg_*``
      - hold
-     - 0.578 / 0.582
-     - 0.388 / 0.391
-     - 0.279 / 0.282
+     - 0.692 / 0.700
+     - 0.456 / 0.463
+     - 0.322 / 0.328
    * - ``scan_in*``
      - setup
-     - 1.325 / 1.349
-     - 0.761 / 0.782
-     - 0.446 / 0.464
+     - 0.784 / 0.800
+     - 0.415 / 0.428
+     - 0.213 / 0.224
    * - ``scan_in*``
      - hold
-     - 1.238 / 1.240
-     - 0.909 / 0.912
-     - 0.706 / 0.708
+     - 1.541 / 1.543
+     - 1.093 / 1.094
+     - 0.811 / 0.812
    * - resets
      - setup
-     - 10.324 / 8.395
-     - 6.327 / 5.085
-     - 4.159 / 3.307
+     - 10.390 / 8.313
+     - 6.321 / 4.994
+     - 4.070 / 3.164
    * - ``sym_*``
      - output max
-     - 3.607 / 3.611
-     - 2.269 / 2.272
-     - 1.512 / 1.515
+     - 4.125 / 4.127
+     - 2.562 / 2.564
+     - 1.670 / 1.671
    * - ``sym_*``
      - output min
-     - 2.594 / 2.597
-     - 1.681 / 1.683
-     - 1.162 / 1.163
+     - 2.690 / 2.692
+     - 1.752 / 1.754
+     - 1.218 / 1.219
    * - ``smp_ready``
      - output max
-     - 4.565 / 4.568
-     - 2.809 / 2.811
-     - 1.830 / 1.832
+     - 4.843 / 4.847
+     - 3.002 / 3.005
+     - 1.962 / 1.963
    * - ``smp_ready``
      - output min
-     - 4.071 / 4.074
-     - 2.498 / 2.499
-     - 1.633 / 1.634
+     - 4.159 / 4.159
+     - 2.563 / 2.562
+     - 1.704 / 1.703
    * - ``cfg_*``
      - output max
-     - 1.729 / 1.734
-     - 1.076 / 1.080
-     - 0.700 / 0.703
+     - 2.261 / 2.270
+     - 1.381 / 1.389
+     - 0.880 / 0.887
    * - ``cfg_*``
      - output min
-     - 1.315 / 1.318
-     - 0.827 / 0.830
-     - 0.548 / 0.550
+     - 1.476 / 1.483
+     - 0.928 / 0.934
+     - 0.614 / 0.620
    * - ``scan_out*``
      - output max
-     - 4.907 / 4.910
-     - 3.067 / 3.071
-     - 2.036 / 2.038
+     - 5.676 / 5.683
+     - 3.472 / 3.477
+     - 2.313 / 2.313
    * - ``scan_out*``
      - output min
-     - 1.385 / 1.389
-     - 0.863 / 0.866
-     - 0.567 / 0.570
+     - 1.526 / 1.532
+     - 0.950 / 0.956
+     - 0.623 / 0.628
 
-Largest difference in shift mode: -1.929 ns for a bound in place of a check (resets setup at slow),
-and +0.025 ns for a clocked check (``scan_in*`` setup at slow).
+Largest difference in shift mode: -2.076 ns for a bound in place of a check (resets setup at slow),
+and +0.016 ns for a clocked check (``scan_in*`` setup at slow).
 
 .. end of generated timing-model
 
@@ -972,67 +976,67 @@ figures are the analysed ones multiplied by 1.25.
 
    * - rail
      - tap, um
-     - mA at 72.67 mW
+     - mA at 69.12 mW
      - mA at 1.25 times
    * - VDD
      - TopMetal2 (483.215, 575.000)
-     - 8.59
-     - 10.73
+     - 6.46
+     - 8.08
    * - VDD
      - TopMetal2 (1449.650, 575.000)
-     - 8.97
-     - 11.22
+     - 7.45
+     - 9.31
    * - VDD
      - TopMetal2 (2416.080, 575.000)
-     - 10.41
-     - 13.01
+     - 10.02
+     - 12.52
    * - VDD
      - TopMetal2 (3382.510, 575.000)
-     - 12.37
-     - 15.46
+     - 12.70
+     - 15.88
    * - VDD
      - TopMetal2 (4348.945, 575.000)
-     - 14.49
-     - 18.12
+     - 15.51
+     - 19.38
    * - VSS
      - TopMetal2 (483.215, 625.000)
-     - 8.37
-     - 10.46
+     - 6.35
+     - 7.94
    * - VSS
      - TopMetal2 (1449.650, 625.000)
-     - 9.21
-     - 11.51
+     - 7.76
+     - 9.70
    * - VSS
      - TopMetal2 (2416.080, 625.000)
-     - 10.65
-     - 13.31
+     - 10.20
+     - 12.75
    * - VSS
      - TopMetal2 (3382.510, 625.000)
-     - 11.72
-     - 14.65
+     - 12.00
+     - 15.01
    * - VSS
      - TopMetal2 (4348.945, 625.000)
-     - 14.88
-     - 18.60
+     - 15.82
+     - 19.78
 
 .. list-table:: worst static drop
    :header-rows: 1
 
    * - rail
-     - at 72.67 mW
+     - at 69.12 mW
      - at 1.25 times
      - pin
      - place, um
    * - VDD
-     - 4.13 mV, 0.313%
-     - 5.17 mV, 0.391%
-     - ``remap45937``
-     - (4134.48, 1191.08)
+     - 4.46 mV, 0.338%
+     - 5.58 mV, 0.423%
+     - ``rebuffer22352``
+     - (4093.47, 86.77)
    * - VSS
-     - 4.42 mV, 0.335%
-     - 5.53 mV, 0.419%
-     - ``clkbuf_leaf_5_clock_gate_copy_27_net``
-     - (3864.18, 1179.05)
+     - 4.63 mV, 0.351%
+     - 5.79 mV, 0.439%
+     - ``clkbuf_0__001454_``
+     - (4181.52, 196.95)
 
 .. end of generated power
 

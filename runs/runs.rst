@@ -439,3 +439,23 @@ standard-cell area of the netlist named in the stage column, macros aside.
      - 0
      -
      - 016_power_recovery.rst
+   * - 42
+     - 5d1dd2a (the register port's mend, the flow of fe57dc6)
+     - GDS, sign-off with --record: SIGNOFF OPEN on the power goal (68.02 mW); 253 pins moved by the pin placer; clock tree script skew 0.1518 ns, insertion 2.5124 ns (fail)
+     - +0.120 (sign-off, slow)
+     - 0
+     - +0.076 (sign-off, fast)
+     - not read
+     - 0
+     - 90,581 synthesized
+     - 017_register_port.rst
+   * - 43
+     - 722b521 (pins from release 1.2's table)
+     - GDS, sign-off with --record: SIGNOFF OPEN on the power goal (69.12 mW); abstract equal to release 1.2's; clock tree script skew 0.1839 ns (fail), insertion 2.4665 ns; release 1.3
+     - +0.108 (sign-off, slow)
+     - 0
+     - +0.072 (sign-off, fast)
+     - not read
+     - 0
+     - 90,581 synthesized
+     - 017_register_port.rst
