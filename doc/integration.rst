@@ -940,31 +940,31 @@ figures are the analysed ones multiplied by 1.25.
      - macros
      - sign-off run
    * - slow_1p08V_125C
-     - 49.41
-     - 30.69
-     - 18.56
-     - 0.154
-     - 0.0193
-     - 13.66
-     - 1.63
+     - 47.37
+     - 28.19
+     - 19.02
+     - 0.159
+     - 0.0201
+     - 9.82
+     - 1.79
      - ``build/signoff/power_slow``
    * - typ_1p20V_25C
-     - 59.38
-     - 36.89
-     - 22.39
-     - 0.106
-     - 0.0773
-     - 17.15
-     - 1.76
+     - 56.42
+     - 33.42
+     - 22.90
+     - 0.110
+     - 0.0806
+     - 12.23
+     - 1.95
      - ``build/signoff/power_typ``
    * - fast_1p32V_m40C
-     - 72.67
-     - 45.70
-     - 26.61
-     - 0.351
-     - 0.2868
-     - 20.98
-     - 2.41
+     - 69.12
+     - 41.61
+     - 27.15
+     - 0.364
+     - 0.2992
+     - 15.01
+     - 2.67
      - signed configuration
 
 .. end of generated power-corners
@@ -1165,40 +1165,40 @@ current.
      - pF at fast
    * - 0 to 966
      - 483.2
-     - 12078
-     - 10836
-     - 623
-     - 647
+     - 12448
+     - 11676
+     - 651
+     - 676
    * - 966 to 1933
      - 1449.6
-     - 10742
-     - 9080
-     - 544
-     - 565
+     - 10550
+     - 9241
+     - 540
+     - 561
    * - 1933 to 2899
      - 2416.1
-     - 10964
-     - 11019
-     - 586
-     - 609
+     - 11452
+     - 10877
+     - 601
+     - 625
    * - 2899 to 3866
      - 3382.5
-     - 11820
-     - 10973
-     - 616
-     - 640
+     - 13197
+     - 10853
+     - 663
+     - 689
    * - 3866 to 4832
      - 4348.9
-     - 22284
-     - 17622
-     - 1106
-     - 1150
+     - 24479
+     - 16856
+     - 1170
+     - 1216
    * - block
      - all ten
-     - 67888
-     - 59530
-     - 3475
-     - 3611
+     - 72126
+     - 59503
+     - 3625
+     - 3767
 
 .. list-table:: supply droop estimate
    :header-rows: 1
@@ -1206,19 +1206,19 @@ current.
    * - quantity
      - value
    * - charge a clk_core cycle at fast_1p32V_m40C
-     - 414 pC (72.67 mW, 1.32 V, 7.518 ns)
+     - 394 pC (69.12 mW, 1.32 V, 7.518 ns)
    * - decap
-     - 3611 pF
+     - 3767 pF
    * - signal nets, wires and pins
-     - 1954 pF
+     - 2053 pF
    * - less the charge over the supply
-     - 314 pF
+     - 298 pF
    * - cells' own, estimated
-     - 1641 pF
+     - 1755 pF
    * - droop with the decap
-     - 79 mV (6.0%)
+     - 71 mV (5.4%)
    * - droop without it
-     - 252 mV (19.1%)
+     - 224 mV (17.0%)
 
 .. end of generated decoupling
 

@@ -101,6 +101,10 @@ The clock tree script fails on clk_core's skew at the slow corner::
    skew       clk_core  0.1839  0.15  fail  15743 sinks, u_solver.part0_high[23]$_DFF_P_/CLK to u_solver.sum_re_reg[37]$_DFF_P_/CLK
    insertion  clk_core  2.4665  2.5   pass  at u_solver.sum_re_reg[37]$_DFF_P_/CLK
 
+``make power-corners`` gave 56.42 mW at the typical corner and 47.37 mW at the slow one, with
+static drops of 0.348% and 0.359%. A clean clone of 182c3da rebuilt run 43's final DEF byte for
+byte with ``make final`` (4 threads, about 12 minutes of stages).
+
 Run 43 draws 1.1 mW more than run 42 from the same RTL: its combinational logic takes 27.93 mW
 against 26.24, while its clock network (15.01 against 15.52 mW) and flip-flops (23.51 against
 23.58) take less.
