@@ -1391,9 +1391,12 @@ From release 1.2 the covariance link has a 49th bit (see Covariance store),
 which leaves 2 of the 99 tracks.
 clk_core and rst_core_n enter in the middle of the sample pin gap, not at the
 centre of the north edge, which lies over tbuf1. The north gap holds 112
-pins (with clk_core and rst_core_n), the south gap 78 and the west edge 103. The first and second runs judge
-the plan at global placement and global route, and the floorplan is redrawn
-if a channel overflows. Signals use Metal1 to Metal5.
+pins (with clk_core and rst_core_n), the south gap 78 and the west edge 103.
+Every pin stands where release 1.2's abstract has it, read from a table of
+that release's pins (``flow/pins.tsv``), because the pin placer moves pins
+with each new netlist and the chip's wiring must stay. The first and second
+runs judge the plan at global placement and global route, and the floorplan
+is redrawn if a channel overflows. Signals use Metal1 to Metal5.
 
 Power grid
 ----------
@@ -1864,9 +1867,9 @@ A table write opens the parent gate and the entry's gate in the same cycle.
 
 Release 1.3 is built by the flow from the main sources, which carry release
 1.2's function, so ``make`` at its commit rebuilds it alone; release 1.2
-rebuilds from its own commit, and the outline, pins and their order, the taps,
-the macros' placement and the grid are kept by the floorplan, pin and grid
-scripts, which the changes leave alone. The abstract of release 1.3 is
+rebuilds from its own commit, and the outline, the pins, the taps, the
+macros' placement and the grid are kept by the floorplan script, its pin
+table and the grid script. The abstract of release 1.3 is
 compared with release 1.2's, shape for shape. The changes are measured one
 after another, each on the routed layout of the one before (PW-2 and PW-5
 first, on release 1.2's sources, then PW-3, PW-1 and PW-4), and an unchanged
