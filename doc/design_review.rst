@@ -13,7 +13,9 @@ them. A fourth reading, of the plan of release 1.2 (the FIRST register, the
 history flag and the ECO on release 1.1's routed database), gave DR-30 to
 DR-42 before the patch was written. Two readings of release 1.3's power plan (clock
 gating of quiet registers and a sparser free-running clock tree) gave PR-1 to
-PR-6 and PR-7 to PR-14 before the RTL was changed.
+PR-6 and PR-7 to PR-14 before the RTL was changed. RP-1 records the register
+port's change of release 1.3, found at the ports after release 1.2, and RP-2 a
+reading of that change against the interface.
 
 Severity S marks a fault that breaks function or a sign-off target, and minor
 marks one that costs margin or leaves a gap in a budget. Testbench runs are
@@ -665,3 +667,24 @@ commit 2ecc55e.
      - minor
      - Figure corrected in Scan and clock gating.
      - CI's floorplan and scan check.
+   * - RP-1
+     - A table read waited while the input's lookup held the table's one read
+       port. A source that changes the tag on every beat raises a lookup in
+       every cycle, so the read was acknowledged only when the stream ended
+       (clk_cfg edge 597 against 8), and after ``rst_cfg_n`` the waiting read
+       completed as the next transfer, whose own write was lost.
+     - S
+     - Every access is performed in the cycle after its capture, and the read
+       port serves a table read first while the lookup is repeated a cycle
+       later (specification, Registers and configuration table).
+     - ``tableread`` and ``readabandon``, within ``regs`` and ``resets``;
+       ``make lockstep``; the probe bench.
+   * - RP-2
+     - The interface gave 3 ``clk_core`` cycles for the acknowledge level to
+       fall after ``rst_cfg_n``. With ``rst_cfg_n`` 1 ns after a read's start
+       edge, once a core edge has caught the request, the access is performed
+       and the level falls at the fourth edge, the fifth with a synchronizer
+       that settles late.
+     - minor
+     - Figure corrected to at most 5 cycles, which 100 ns still covers.
+     - ``resets`` and ``readabandon``.

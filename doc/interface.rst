@@ -683,7 +683,7 @@ or together with the other. That is long enough for the assertion of
 ``rst_core_n`` to pass the two-flop synchronizer that shows it to the clk_cfg
 domain, which then clears its acknowledge synchronizer, and long enough for
 clk_core to see the request level fall after ``rst_cfg_n`` and drop its
-acknowledge level (3 ``clk_core`` cycles) before the clk_cfg side can start
+acknowledge level (at most 5 ``clk_core`` cycles) before the clk_cfg side can start
 again. 100 ns is also 13 ``clk_core`` cycles, well beyond the two that the
 core's own reset synchronizer needs.
 

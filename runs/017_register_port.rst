@@ -54,6 +54,17 @@ table read that waited for a lookup in release 1.2 and compares everything else 
 It fails on a STATUS read acknowledged a cycle late (6 mismatches), on a table read that returns
 the lookup's entry (266) and on its planted symbol buffer fault.
 
+A reading of the change against the interface by a reviewer who had no part in it found no
+fault. Its own simulation of the register port and the input (three seeds, about 18,400 tiles,
+45,000 reads and 8,700 held lookups each, 1,600 of them followed by a restart) found no
+descriptor or read mismatch and no acknowledge later than the fifth edge, and it found 650
+descriptor mismatches with the repeat removed. It also found the interface's figure of 3
+``clk_core`` cycles for the acknowledge level to fall after ``rst_cfg_n`` too low: with the reset
+1 ns after a read's start edge the level falls at the fourth edge, the fifth with a late
+synchronizer. The figure now reads at most 5 (design review RP-2). Dropping ``~lookup_held`` from
+``entry_pending`` changes nothing at the ports, because the stale entry is overwritten a cycle
+later, so a mutant drawn there would survive as an equivalent one.
+
 Run 42
 ------
 
