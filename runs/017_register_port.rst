@@ -159,6 +159,9 @@ Before and after
      - 40
      - 293
 
+CI on a clean clone of b39c6d7 passed 10 of 10 steps in 1,841 s of steps, the function step
+(lock, design, bench, mutants and coverage) taking 935 s and the probe bench 630 s.
+
 Open items
 ----------
 
