@@ -74,9 +74,13 @@ $(BUILD)/lanes_%/$(TOP).v: tools/synth.tcl $(RTL_FILES) $(SDC_func) constraints/
 	$(SYNTHESIS) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 
 # options of the layout tool that the back-end scripts take from the environment: a skew bound
-# for the tree builder (unbounded it spends skew on timing), and extraction that goes on past
-# connection faults so that sign-off's own checks can report them
-export CTS_TOOL_OPTIONS := -max_skew 0.05
+# for the tree builder (unbounded it spends skew on timing) and a tree built without looking at the
+# data paths, which took 328 clock buffers and 1.85 mW off the same placement; setup repair before
+# detailed routing that changes the cells of failing paths alone, where by default it resized
+# 12,428 cells (9,322 up) for 106 failing endpoints; and extraction that goes on past connection faults so that
+# sign-off's own checks can report them
+export CTS_TOOL_OPTIONS := -max_skew 0.05 -no_timing
+export SETUP_REPAIR_TOOL_OPTIONS := -few_cells
 export LAYOUT_HOOKS ?= tools/hooks
 LAYOUT_HOOK_FILES := $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 export EXTRACTION_TOOL_OPTIONS := -allow_connection_faults
