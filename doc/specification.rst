@@ -1568,26 +1568,44 @@ the latest sinks 0.3 ns late (run 28).
 
 From the clock tree on, the layout tool's wire estimates follow the extraction
 rules, so that the tree builder balances on the delays that the routed tree
-will have. The builder still leaves about 0.12 ns, and routing moves single
-branches by up to 0.06 ns, mostly where a weak buffer drives a long wire. A
-balancing stage on the routed and extracted design then resizes, one at a time,
-the clock buffers on the paths to the sinks furthest outside a window of the
-aim's width, each to the size that brings them in most, and routes the resized
-cells' nets again. The window's width is kept well under the target, because
-the ECO that follows moves the arrivals by a further 0.01 to 0.06 ns.
+will have. The builder builds the tree without looking at the data paths: on
+run 43's placement the tree that it shaped for timing had 328 more clock
+buffers and drew 1.85 mW more at the workload (runs 44 and 45). It still leaves
+about 0.12 ns, and routing moves whole trees below the trunk's taps against
+each other. On run 43 the 2,700 sinks behind the middle bank gap's branch
+arrived 0.07 ns after the rest, because the routed trunk wires into that
+branch took 0.1 ns more than the builder's estimate.
 
-The first two balancing passes time the nominal extraction, while the target
-is measured at the slow corner with every capacitance 1.12 times, as sign-off
-extracts that corner; the third times the tree with that factor too, since
-the leaves of release 1.3, gathered from 90 um, slow down more there than
-short ones. There the long trunk wires slow down more than the short
-leaf wires, and a few small clock gate copies, each driving three to five
-registers through a large buffer, end up earliest. A last trim stage times the
-tree that way and narrows the spread itself, the earliest sink against the
-latest: it resizes a cell with at most 64 sinks below it, or adds a buffer
-after one on the paths to the earliest sinks, where every size of the cells
-there would make them earlier still. Only short nets are routed again, so the
-trunks keep their wires.
+Three balancing passes on the routed and extracted design follow, the first
+before the ECO stage and two after it, since the ECO's routing moves the
+arrivals by a further 0.01 to 0.06 ns. Each times the tree at the slow corner
+with every capacitance 1.12 times, as sign-off extracts that corner and as the
+target is measured, and each works against a window 0.10 ns wide that ends no
+later than 2.45 ns, so that the latest sinks are pulled in under the insertion
+target. A pass first takes coarse steps: each resizes by one size the buffer
+with at least 500 sinks below it, but not all of them, that leaves the least
+squared distance of the sinks outside the window, with the window placed anew
+for each trial, so that whole trees move against each other. A coarse step
+must take off at least 2% of that distance and must not make the latest sink
+later. Fine steps then resize, one at a time, the clock buffers on the paths
+to the sinks furthest outside the window, each to the size that brings them
+in most. A cell above every sink is never resized, since it moves all sinks
+alike. No step may take the setup slack at that corner below the slack at the
+start of the pass or 0.05 ns, whichever is lower, since a change that delays
+a tree's launching registers or hastens its capturing ones can cost a path
+more than it gains. After each pass the resized cells' nets are routed again.
+
+The ECO stage repairs setup with the slow corner at sign-off's capacitance
+too, to 0.10 ns: at the nominal extraction the flow read the band A smoothing
+paths 0.15 ns better than sign-off, and at 1.12 times 0.08 ns worse (run 49).
+
+A last trim stage times the tree the same way and narrows the spread itself,
+the earliest sink against the latest: it resizes a cell with at most 64 sinks
+below it, or adds a buffer after one on the paths to the earliest sinks, where
+every size of the cells there would make them earlier still (a few small
+clock gate copies, each driving three to five registers through a large
+buffer, end up earliest). It keeps the same setup floor. Only short nets are
+routed again, so the trunks keep their wires.
 
 Release 1.2 ECO
 ---------------
@@ -1864,6 +1882,16 @@ plain enable did. Registers with an asynchronous reset keep it, so a core reset
 clears them whether or not their gate is open; the configuration table's entry
 gates and their parent open during the core reset, as the entry gates did.
 A table write opens the parent gate and the entry's gate in the same cycle.
+
+Three settings of the layout flow bear on the power as well (record 018). The
+clock tree is built without looking at the data paths, which on run 43's
+placement took 328 clock buffers and 1.85 mW off the tree. The setup repairs
+before detailed routing change the cells of failing paths alone, where the
+repair otherwise sized all cells together (12,428 of them on run 43, for 106
+failing endpoints). After the setup repair, the cells of paths with more than
+0.5 ns of slack are sized down for power (0.18 mW). Together with the
+balancing of the Clock tree section they took release 1.3 from run 43's
+69.12 mW to 66.55 mW (run 53).
 
 Release 1.3 is built by the flow from the main sources, which carry release
 1.2's function, so ``make`` at its commit rebuilds it alone; release 1.2

@@ -47,9 +47,22 @@ proc read_fast_parasitics {spef} {
     read_spef -corner fast $fast
 }
 
+# the slow corner judged on the capacitance that sign-off extracts there, 1.12 times the nominal
+# extraction's, where the clock tree's last passes and the ECO's own repair time it
+set slow_capacitance_factor 1.12
+proc read_slow_parasitics {spef} {
+    set slow [file rootname $spef]_slow.spef
+    exec python3 $::scale_spef_script $spef $slow --capacitance $::slow_capacitance_factor
+    read_spef -corner slow $slow
+}
+
 # setup slack kept in hand on routed wires, since sign-off's extraction gives the worst paths about
-# 3% more delay than the flow's (0.22 ns on a path of 6.8 ns)
+# 3% more delay than the flow's nominal one (0.22 ns on a path of 6.8 ns)
 set routed_setup_margin 0.25
+
+# setup slack kept in hand at the slow corner with sign-off's capacitance: there the flow reads the
+# band A smoothing paths about 0.08 ns worse than sign-off (run 49: -0.148 against -0.071 ns)
+set signoff_setup_margin 0.10
 
 # hold slack kept in hand on routed wires, since the clock tree is balanced once more after the ECO
 # and sign-off found only 0.028 ns at the fast corner without a margin

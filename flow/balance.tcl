@@ -49,25 +49,159 @@ proc excess_of {pins} {
     return $sum
 }
 
-# the window of the aim's width that leaves the fewest sinks outside it
+# The window of the aim's width that leaves the fewest sinks outside it, and that ends no later
+# than balance_latest_aim, so that sinks above that count as outside and the passes pull the latest
+# sinks in: the specification's insertion delay of 2.5 ns is measured where these passes time the
+# tree, and run 43's routed tree began the first pass at 2.498 ns
+set balance_latest_aim 2.45
 proc place_window {width} {
     set times [lsort -real [dict values $::arrivals]]
     set count [llength $times]
-    set best_outside $count
+    set limit [expr {$::balance_latest_aim - $width}]
+    set best_outside -1
     set high_index 0
     for {set low_index 0} {$low_index < $count} {incr low_index} {
         set low [lindex $times $low_index]
+        if {$low > $limit} break
         while {$high_index < $count && [lindex $times $high_index] <= $low + $width} {
             incr high_index
         }
         set outside [expr {$low_index + $count - $high_index}]
-        if {$outside < $best_outside} {
+        if {$best_outside < 0 || $outside < $best_outside} {
             set best_outside $outside
             set ::window_low $low
         }
     }
+    # the window that ends at the aim itself, where the earliest sinks lie close to it
+    set below 0
+    set above 0
+    foreach time $times {
+        if {$time < $limit} {
+            incr below
+        } elseif {$time > $::balance_latest_aim} {
+            incr above
+        }
+    }
+    if {$best_outside < 0 || $below + $above < $best_outside} {
+        set best_outside [expr {$below + $above}]
+        set ::window_low $limit
+    }
     set ::window_high [expr {$::window_low + $width}]
     return $best_outside
+}
+
+# the squared distances outside the best window, that window placed anew, so that moving a whole tree
+# later gains nothing
+proc window_excess {} {
+    place_window $::balance_aim
+    set sum 0.0
+    dict for {pin arrival} $::arrivals {
+        set sum [expr {$sum + [excess $arrival]}]
+    }
+    return $sum
+}
+
+# the number of sinks below each cell of the tree
+proc count_sinks {inst} {
+    if {[dict exists $::sink_count $inst]} {
+        return [dict get $::sink_count $inst]
+    }
+    set count [expr {[dict exists $::tree_sinks $inst] ? [llength [dict get $::tree_sinks $inst]] : 0}]
+    if {[dict exists $::tree_loads $inst]} {
+        foreach load [dict get $::tree_loads $inst] {
+            incr count [count_sinks $load]
+        }
+    }
+    dict set ::sink_count $inst $count
+    return $count
+}
+
+# the largest slew at the loads of a cell's output
+proc output_slew {inst} {
+    set slew 0.0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                set slew [expr {max($slew, [get_property [get_pins [$load getName]] slew_max])}]
+            }
+        }
+    }
+    return $slew
+}
+
+# Routing moves whole trees below the trunk's taps against each other (run 43: the 2,700 sinks
+# behind the middle gap's branch arrived 0.07 ns after the rest), which no change near the sinks
+# mends. Coarse steps come first: each resizes by one size the one buffer with at least
+# balance_coarse_sinks sinks below it, but not all, that leaves the least excess outside the best
+# window. A step must take off at least balance_coarse_gain of that excess, must not make the
+# latest sink later, since that is the insertion delay, and must keep the slew at the cell's
+# loads within the tree's limit or no worse than before
+set balance_coarse_sinks 500
+set balance_coarse_steps 30
+set balance_coarse_gain 0.02
+proc coarse_steps {name} {
+    set ::sink_count [dict create]
+    set candidates {}
+    set all [llength $::sink_pins]
+    foreach inst [dict keys $::tree_driver] {
+        if {[lsearch -exact $::sizes [$inst getMaster]] < 0 || [$inst isDoNotTouch]} continue
+        set count [count_sinks $inst]
+        if {$count >= $::balance_coarse_sinks && $count < $all} {
+            lappend candidates $inst
+        }
+    }
+    set current [window_excess]
+    set changed {}
+    for {set step 1} {$step <= $::balance_coarse_steps} {incr step} {
+        set best ""
+        set best_excess [expr {$current * (1 - $::balance_coarse_gain)}]
+        set latest [lindex [extremes] 3]
+        foreach inst $candidates {
+            set master [$inst getMaster]
+            set index [lsearch -exact $::sizes $master]
+            set driver [dict get $::tree_driver $inst]
+            set touched [sinks_below [expr {$driver eq "" ? $inst : $driver}]]
+            set saved [dict create]
+            foreach pin $touched {
+                dict set saved $pin [dict get $::arrivals $pin]
+            }
+            set slew_limit [expr {max($::tree_slew_limit, [output_slew $inst])}]
+            foreach other [list [expr {$index - 1}] [expr {$index + 1}]] {
+                if {$other < 0 || $other >= [llength $::sizes]} continue
+                set size [lindex $::sizes $other]
+                $inst swapMaster $size
+                update_arrivals $touched
+                set value [window_excess]
+                if {$value < $best_excess && [lindex [extremes] 3] <= $latest && [output_slew $inst] <= $slew_limit \
+                        && [slew_within $touched]} {
+                    set best [list $inst $size]
+                    set best_excess $value
+                }
+            }
+            $inst swapMaster $master
+            set ::arrivals [dict merge $::arrivals $saved]
+        }
+        if {$best eq ""} break
+        lassign $best inst size
+        set driver [dict get $::tree_driver $inst]
+        set master [$inst getMaster]
+        $inst swapMaster $size
+        if {![keeps_setup]} {
+            $inst swapMaster $master
+            set candidates [lsearch -all -inline -not -exact $candidates $inst]
+            puts [format "%s: %s coarse step %d, %s to %s refused: setup %.4f ns" $::balance_stage $name $step \
+                [$inst getName] [$size getName] [worst_slack -max]]
+            continue
+        }
+        update_arrivals [sinks_below [expr {$driver eq "" ? $inst : $driver}]]
+        set current [window_excess]
+        lappend changed $inst
+        lassign [extremes] early early_time late late_time
+        puts [format "%s: %s coarse step %d, %s to %s, spread %.4f ns, window %.4f to %.4f ns" $::balance_stage $name $step \
+            [$inst getName] [$size getName] [expr {$late_time - $early_time}] $::window_low $::window_high]
+    }
+    return $changed
 }
 
 set changed {}
@@ -89,6 +223,11 @@ foreach clock [all_clocks] {
     puts [format "%s: %s %d sinks from %.4f to %.4f ns, spread %.4f ns, %d outside %.4f to %.4f ns" $balance_stage $name \
         [llength $::sink_pins] $early_time $late_time [expr {$late_time - $early_time}] $outside $::window_low $::window_high]
 
+    set_setup_floor
+    set refused [dict create]
+    lappend changed {*}[coarse_steps $name]
+    set outside [place_window $balance_aim]
+
     for {set step 1} {$step <= $balance_steps && $outside > 0} {incr step} {
         # cells on the paths to the sinks furthest outside the window
         set worst [lrange [lsort -real -decreasing -index 1 [lmap pin $::sink_pins { list $pin [excess [dict get $::arrivals $pin]] }]] 0 [expr {$balance_paths - 1}]]
@@ -103,6 +242,8 @@ foreach clock [all_clocks] {
         foreach inst [lsort -unique $candidates] {
             set master [$inst getMaster]
             if {[lsearch -exact $sizes $master] < 0 || [$inst isDoNotTouch]} continue
+            # a cell above every sink moves them all alike, which changes the insertion delay alone
+            if {[count_sinks $inst] == [llength $::sink_pins] || [dict exists $refused $inst]} continue
             # a cell's size changes its driver's load, so the driver's whole tree is timed again
             set driver [dict get $::tree_driver $inst]
             set touched [sinks_below [expr {$driver eq "" ? $inst : $driver}]]
@@ -127,7 +268,15 @@ foreach clock [all_clocks] {
         if {$best eq ""} break
         lassign $best inst size
         set driver [dict get $::tree_driver $inst]
+        set master [$inst getMaster]
         $inst swapMaster $size
+        if {![keeps_setup]} {
+            $inst swapMaster $master
+            dict set refused $inst 1
+            puts [format "%s: %s step %d, %s to %s refused: setup %.4f ns" $balance_stage $name $step [$inst getName] \
+                [$size getName] [worst_slack -max]]
+            continue
+        }
         update_arrivals [sinks_below [expr {$driver eq "" ? $inst : $driver}]]
         lappend changed $inst
         set outside [llength [lsearch -all -not -exact [lmap pin $::sink_pins { expr {[excess [dict get $::arrivals $pin]] > 0} }] 0]]

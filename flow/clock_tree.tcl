@@ -167,3 +167,15 @@ proc report_tree_spread {label} {
             [llength $::sink_pins] $early_time $late_time [expr {$late_time - $early_time}]]
     }
 }
+
+# A clock change may not take setup slack below the floor set at the start of a pass: the slack
+# then, or the margin kept at sign-off's capacitance, whichever is lower. The passes time every
+# corner with the slow corner's capacitance factor, as sign-off times setup; a change that delays a
+# tree's launching registers or hastens its capturing ones can cost a path more than it gains
+proc set_setup_floor {} {
+    set ::setup_floor [expr {min([worst_slack -max], $::signoff_setup_margin)}]
+}
+
+proc keeps_setup {} {
+    expr {[worst_slack -max] >= $::setup_floor}
+}

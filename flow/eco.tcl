@@ -6,10 +6,12 @@ report_stage "eco before repair"
 tool_hook routed
 write_spef $build/parasitics/eco_routed.spef
 read_fast_parasitics $build/parasitics/eco_routed.spef
-report_stage "eco with the fast corner's capacitance at sign-off's"
+read_slow_parasitics $build/parasitics/eco_routed.spef
+report_stage "eco with both corners' capacitance at sign-off's"
 
-# the last misses mended on the routed database; the router then takes up what changed
-if {[worst_slack -max] >= $routed_setup_margin && [worst_slack -min] >= $routed_hold_margin && ![llength [unbuffered_inputs]]} {
+# the last misses mended on the routed database, with the slow corner at sign-off's capacitance; the
+# router then takes up what changed
+if {[worst_slack -max] >= $signoff_setup_margin && [worst_slack -min] >= $routed_hold_margin && ![llength [unbuffered_inputs]]} {
     foreach kind {odb def v} {
         file copy -force $build/balance.$kind $build/eco.$kind
         file mtime $build/eco.$kind [clock seconds]
@@ -18,7 +20,7 @@ if {[worst_slack -max] >= $routed_setup_margin && [worst_slack -min] >= $routed_
 } else {
     global_route -start_incremental
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-    repair_timing -setup -setup_margin $routed_setup_margin
+    repair_timing -setup -setup_margin $signoff_setup_margin
     repair_timing -hold -hold_margin $routed_hold_margin
     buffer_inputs
     detailed_placement

@@ -59,7 +59,7 @@ estimate_parasitics -global_routing
 report_stage "groute before repair"
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $routed_setup_margin
+repair_timing -setup -setup_margin $routed_setup_margin {*}[tool_options SETUP_REPAIR_TOOL_OPTIONS]
 repair_timing -hold
 buffer_inputs
 detailed_placement

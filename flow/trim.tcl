@@ -143,6 +143,8 @@ proc remove_inserted {buffer} {
 # them earlier still (the small gate copies that a large buffer loads heavily)
 proc trim_clock {name port} {
     set changed {}
+    set refused [dict create]
+    set_setup_floor
     set sorted [sorted_sinks]
     lassign [outer_arrivals $sorted {}] low high
     for {set step 1} {$step <= $::trim_steps && $high - $low > $::trim_aim} {incr step} {
@@ -160,7 +162,7 @@ proc trim_clock {name port} {
         set best_spread [expr {$high - $low - $::trim_gain}]
         foreach inst [local_cells [concat $early $late]] {
             set master [$inst getMaster]
-            if {[lsearch -exact $::sizes $master] < 0 || [$inst isDoNotTouch]} continue
+            if {[lsearch -exact $::sizes $master] < 0 || [$inst isDoNotTouch] || [dict exists $refused $inst]} continue
             # a cell's size changes its driver's load, so the driver's whole tree is timed again
             set driver [dict get $::tree_driver $inst]
             set touched [sinks_below [expr {$driver eq "" ? $inst : $driver}]]
@@ -177,7 +179,7 @@ proc trim_clock {name port} {
             $inst swapMaster $master
         }
         foreach inst [local_cells $early] {
-            if {[$inst isDoNotTouch]} continue
+            if {[$inst isDoNotTouch] || [dict exists $refused $inst]} continue
             set touched [sinks_below $inst]
             lassign [rest_arrivals $sorted $touched] rest_low rest_high
             foreach size $::insert_sizes {
@@ -193,12 +195,28 @@ proc trim_clock {name port} {
         if {$best eq ""} break
         lassign $best kind inst size
         if {$kind eq "resize"} {
+            set master [$inst getMaster]
             $inst swapMaster $size
+            if {![keeps_setup]} {
+                $inst swapMaster $master
+                dict set refused $inst 1
+                puts [format "%s: %s step %d, %s to %s refused: setup %.4f ns" $::trim_stage $name $step \
+                    [$inst getName] [$size getName] [worst_slack -max]]
+                continue
+            }
             lappend changed $inst
             set what "[$inst getName] to [$size getName]"
         } else {
             incr ::trim_inserted
             set buffer [insert_after $inst $size clkbuf_trim_$::trim_inserted]
+            if {![keeps_setup]} {
+                remove_inserted $buffer
+                dict set refused $inst 1
+                puts [format "%s: %s step %d, %s after %s refused: setup %.4f ns" $::trim_stage $name $step \
+                    [$size getName] [$inst getName] [worst_slack -max]]
+                load_tree $port
+                continue
+            }
             lappend changed $buffer
             set what "[$size getName] [$buffer getName] after [$inst getName]"
         }

@@ -25,13 +25,16 @@ $(BUILD)/eco.odb: $(BUILD)/balance.odb
 $(BUILD)/balance.odb: flow/clock_tree.tcl
 $(BUILD)/rebalance.odb: $(BUILD)/eco.odb flow/balance.tcl flow/clock_tree.tcl
 $(BUILD)/rebalance2.odb: $(BUILD)/rebalance.odb flow/balance.tcl flow/clock_tree.tcl
-# the last pass times the tree at the slow corner's capacitance factor, as the clock tree check does
+# the balancing passes and the trim time the tree at the slow corner's capacitance factor, as the
+# clock tree check does
 $(BUILD)/trim.odb: $(BUILD)/rebalance2.odb flow/clock_tree.tcl flow/scale_spef.py
 $(BUILD)/trim.odb: export TRIM_CAPACITANCE = $(RC_FACTOR.slow)
-$(BUILD)/rebalance2.odb: export BALANCE_CAPACITANCE = $(RC_FACTOR.slow)
+$(BUILD)/balance.odb $(BUILD)/rebalance.odb $(BUILD)/rebalance2.odb: export BALANCE_CAPACITANCE = $(RC_FACTOR.slow)
 $(BUILD)/fill.odb: $(BUILD)/trim.odb
 $(BUILD)/final.odb: $(BUILD)/fill.odb
 $(addprefix $(BUILD)/,$(addsuffix .odb,$(BACKEND_STAGES) groute final)): flow/backend.tcl
+# the tree builder's and the setup repair's options come from the tools' make include
+$(BUILD)/cts.odb $(BUILD)/repair.odb $(BUILD)/groute.odb: tools/tools.mk
 
 # hand-off: database, DEF, netlist, abstract and parasitics, then a timing view for each corner,
 # each in a session of its own, and the GDS with the kit's cells and SRAMs
