@@ -10,7 +10,7 @@ interface, and the block's own floorplan, grid and clock tree in the
 BRAGA-IRC specification.
 
 The generated tables here (pins, timing model, power at each corner, drop and decap) come from
-the layout of run 43 in the run table, which is release 1.3, from its sign-off with --record,
+the layout of run 53 in the run table, which is release 1.3, from its sign-off with --record,
 which runs the power and drop analysis at the fast corner, and from ``make power-corners`` at the
 slow and typical corners. The running text of the later sections gives release 1.1's figures (run
 20, commit a86187a, signed off in full with --record and --release) where it names no other run.
@@ -18,20 +18,21 @@ slow and typical corners. The running text of the later sections gives release 1
 Release 1.3
 -----------
 
-Release 1.3 is the layout of run 43 in the run table, which ``make final`` builds at the commit
+Release 1.3 is the layout of run 53 in the run table, which ``make final`` builds at the commit
 that the README names, and its views come from ``make handoff`` there. It replaces release 1.2 in
 place: the outline, the position, layer and order of every pin, the taps and the grid are
 release 1.2's (``make compare-abstract`` against release 1.2's abstract passes). Two things
 change at the ports. A register access is no longer held up by the sample port, so ``cfg_ack``
 keeps its bound in every case, and a read given up under ``rst_cfg_n`` never completes as a later
 transfer (BRAGA-IRC interface, Concurrent requests). The workload's power at the fast corner falls
-from 77.35 mW to 69.12 mW in its steady state (350 to 800 us).
+from 77.35 mW to 66.55 mW in its steady state (350 to 800 us).
 
 Release 1.3 is not signed off. Sign-off gives SIGNOFF OPEN on the power goal (65.74 mW, 85% of
-release 1.2's), and clk_core's skew reads 0.184 ns at the slow corner against the specification's
-0.150 ns; every other check and target is met, setup at +0.108 ns and hold at +0.072 ns. The
-chip should still take release 1.3's views, because release 1.2's register port can leave a
-table read unanswered for as long as a tile opens in every cycle.
+release 1.2's); every other check and target is met: setup at +0.113 ns and hold at +0.070 ns,
+clk_core's skew at 0.131 ns at the slow corner against the specification's 0.150 ns, and its
+insertion delay at 2.280 ns against 2.5 ns. The chip should take release 1.3's views, because
+release 1.2's register port can leave a table read unanswered for as long as a tile opens in
+every cycle. The earlier layout of the same RTL, run 43, missed the skew; its views are replaced.
 
 Release 1.2 at the soft output
 ------------------------------
@@ -616,92 +617,92 @@ check-timing-model-fails``, which shows it failing on a model without
      - fast
    * - ``smp_*``
      - setup
-     - 1.554 / 1.552
-     - 0.944 / 0.945
-     - 0.714 / 0.713
+     - 1.950 / 1.949
+     - 1.206 / 1.203
+     - 0.788 / 0.787
    * - ``smp_*``
      - hold
-     - 1.586 / 1.587
-     - 1.082 / 1.084
-     - 0.783 / 0.784
+     - 1.492 / 1.496
+     - 1.006 / 1.009
+     - 0.728 / 0.731
    * - ``sym_ready``
      - setup
-     - 0.694 / 0.694
-     - 0.395 / 0.395
-     - 0.242 / 0.241
+     - 0.740 / 0.737
+     - 0.432 / 0.430
+     - 0.281 / 0.278
    * - ``sym_ready``
      - hold
-     - 1.645 / 1.645
-     - 1.089 / 1.090
-     - 0.776 / 0.777
+     - 1.382 / 1.385
+     - 0.926 / 0.928
+     - 0.664 / 0.666
    * - ``cfg_*``
      - setup
-     - 1.484 / 1.477
-     - 0.930 / 0.924
-     - 0.621 / 0.615
+     - 1.566 / 1.561
+     - 0.979 / 0.974
+     - 0.648 / 0.643
    * - ``cfg_*``
      - hold
-     - 0.692 / 0.700
-     - 0.456 / 0.463
-     - 0.322 / 0.328
+     - 0.649 / 0.656
+     - 0.437 / 0.443
+     - 0.309 / 0.315
    * - ``scan_in*``
      - setup
-     - 0.784 / 0.800
-     - 0.415 / 0.428
-     - 0.213 / 0.224
+     - 0.886 / 0.890
+     - 0.502 / 0.502
+     - 0.293 / 0.290
    * - ``scan_in*``
      - hold
-     - 1.541 / 1.543
-     - 1.093 / 1.094
-     - 0.811 / 0.812
+     - 1.340 / 1.343
+     - 0.945 / 0.948
+     - 0.707 / 0.709
    * - resets
      - setup
-     - 5.060 / 2.974
-     - 3.054 / 1.692
-     - 1.956 / 1.005
+     - 4.427 / 2.477
+     - 2.666 / 1.421
+     - 1.700 / 0.855
    * - ``sym_*``
      - output max
-     - 4.125 / 4.127
-     - 2.563 / 2.564
-     - 1.669 / 1.671
+     - 3.691 / 3.695
+     - 2.281 / 2.284
+     - 1.487 / 1.490
    * - ``sym_*``
      - output min
-     - 2.690 / 2.692
-     - 1.752 / 1.754
-     - 1.218 / 1.219
+     - 2.698 / 2.701
+     - 1.726 / 1.729
+     - 1.172 / 1.174
    * - ``smp_ready``
      - output max
-     - 4.843 / 4.847
-     - 3.002 / 3.005
-     - 1.962 / 1.963
+     - 4.142 / 4.146
+     - 2.561 / 2.565
+     - 1.667 / 1.670
    * - ``smp_ready``
      - output min
-     - 4.159 / 4.159
-     - 2.563 / 2.562
-     - 1.704 / 1.703
+     - 3.603 / 3.604
+     - 2.216 / 2.219
+     - 1.463 / 1.464
    * - ``cfg_*``
      - output max
-     - 2.261 / 2.270
-     - 1.381 / 1.389
-     - 0.880 / 0.887
+     - 2.279 / 2.287
+     - 1.391 / 1.398
+     - 0.886 / 0.892
    * - ``cfg_*``
      - output min
-     - 1.476 / 1.483
-     - 0.928 / 0.934
-     - 0.614 / 0.620
+     - 1.461 / 1.467
+     - 0.918 / 0.924
+     - 0.609 / 0.614
    * - ``scan_out*``
      - output max
-     - 5.676 / 5.683
-     - 3.473 / 3.477
-     - 2.313 / 2.313
+     - 5.824 / 5.836
+     - 3.611 / 3.615
+     - 2.351 / 2.354
    * - ``scan_out*``
      - output min
-     - 1.526 / 1.532
-     - 0.950 / 0.956
-     - 0.623 / 0.628
+     - 1.507 / 1.513
+     - 0.935 / 0.940
+     - 0.613 / 0.618
 
-Largest difference in func mode: -2.086 ns for a bound in place of a check (resets setup at slow),
-and +0.016 ns for a clocked check (``scan_in*`` setup at slow).
+Largest difference in func mode: -1.950 ns for a bound in place of a check (resets setup at slow),
+and +0.012 ns for a clocked check (``scan_out*`` output max at slow).
 
 .. list-table:: bist mode, block / model in ns
    :header-rows: 1
@@ -713,92 +714,92 @@ and +0.016 ns for a clocked check (``scan_in*`` setup at slow).
      - fast
    * - ``smp_*``
      - setup
-     - 1.554 / 1.552
-     - 0.944 / 0.945
-     - 0.714 / 0.713
+     - 1.950 / 1.949
+     - 1.206 / 1.203
+     - 0.788 / 0.787
    * - ``smp_*``
      - hold
-     - 1.586 / 1.587
-     - 1.082 / 1.084
-     - 0.783 / 0.784
+     - 1.492 / 1.496
+     - 1.006 / 1.009
+     - 0.728 / 0.731
    * - ``sym_ready``
      - setup
-     - 0.694 / 0.694
-     - 0.395 / 0.395
-     - 0.242 / 0.241
+     - 0.740 / 0.737
+     - 0.432 / 0.430
+     - 0.281 / 0.278
    * - ``sym_ready``
      - hold
-     - 1.645 / 1.645
-     - 1.089 / 1.090
-     - 0.776 / 0.777
+     - 1.382 / 1.385
+     - 0.926 / 0.928
+     - 0.664 / 0.666
    * - ``cfg_*``
      - setup
-     - 1.484 / 1.477
-     - 0.930 / 0.924
-     - 0.621 / 0.615
+     - 1.566 / 1.561
+     - 0.979 / 0.974
+     - 0.648 / 0.643
    * - ``cfg_*``
      - hold
-     - 0.692 / 0.700
-     - 0.456 / 0.463
-     - 0.322 / 0.328
+     - 0.649 / 0.656
+     - 0.437 / 0.443
+     - 0.309 / 0.315
    * - ``scan_in*``
      - setup
-     - 0.784 / 0.800
-     - 0.415 / 0.428
-     - 0.213 / 0.224
+     - 0.886 / 0.890
+     - 0.502 / 0.502
+     - 0.293 / 0.290
    * - ``scan_in*``
      - hold
-     - 1.541 / 1.543
-     - 1.093 / 1.094
-     - 0.811 / 0.812
+     - 1.340 / 1.343
+     - 0.945 / 0.948
+     - 0.707 / 0.709
    * - resets
      - setup
-     - 5.060 / 2.974
-     - 3.054 / 1.692
-     - 1.956 / 1.005
+     - 4.427 / 2.477
+     - 2.666 / 1.421
+     - 1.700 / 0.855
    * - ``sym_*``
      - output max
-     - 4.125 / 4.127
-     - 2.563 / 2.564
-     - 1.669 / 1.671
+     - 3.691 / 3.695
+     - 2.281 / 2.284
+     - 1.487 / 1.490
    * - ``sym_*``
      - output min
-     - 2.690 / 2.692
-     - 1.752 / 1.754
-     - 1.218 / 1.219
+     - 2.698 / 2.701
+     - 1.726 / 1.729
+     - 1.172 / 1.174
    * - ``smp_ready``
      - output max
-     - 4.843 / 4.847
-     - 3.002 / 3.005
-     - 1.962 / 1.963
+     - 4.142 / 4.146
+     - 2.561 / 2.565
+     - 1.667 / 1.670
    * - ``smp_ready``
      - output min
-     - 4.159 / 4.159
-     - 2.563 / 2.562
-     - 1.704 / 1.703
+     - 3.603 / 3.604
+     - 2.216 / 2.219
+     - 1.463 / 1.464
    * - ``cfg_*``
      - output max
-     - 2.261 / 2.270
-     - 1.381 / 1.389
-     - 0.880 / 0.887
+     - 2.279 / 2.287
+     - 1.391 / 1.398
+     - 0.886 / 0.892
    * - ``cfg_*``
      - output min
-     - 1.476 / 1.483
-     - 0.928 / 0.934
-     - 0.614 / 0.620
+     - 1.461 / 1.467
+     - 0.918 / 0.924
+     - 0.609 / 0.614
    * - ``scan_out*``
      - output max
-     - 5.676 / 5.683
-     - 3.473 / 3.477
-     - 2.313 / 2.313
+     - 5.824 / 5.836
+     - 3.611 / 3.615
+     - 2.351 / 2.354
    * - ``scan_out*``
      - output min
-     - 1.526 / 1.532
-     - 0.950 / 0.956
-     - 0.623 / 0.628
+     - 1.507 / 1.513
+     - 0.935 / 0.940
+     - 0.613 / 0.618
 
-Largest difference in bist mode: -2.086 ns for a bound in place of a check (resets setup at slow),
-and +0.016 ns for a clocked check (``scan_in*`` setup at slow).
+Largest difference in bist mode: -1.950 ns for a bound in place of a check (resets setup at slow),
+and +0.012 ns for a clocked check (``scan_out*`` output max at slow).
 
 .. list-table:: shift mode, block / model in ns
    :header-rows: 1
@@ -810,92 +811,92 @@ and +0.016 ns for a clocked check (``scan_in*`` setup at slow).
      - fast
    * - ``smp_*``
      - setup
-     - 1.554 / 1.552
-     - 0.944 / 0.945
-     - 0.714 / 0.713
+     - 1.950 / 1.949
+     - 1.206 / 1.203
+     - 0.788 / 0.787
    * - ``smp_*``
      - hold
-     - 1.586 / 1.587
-     - 1.082 / 1.084
-     - 0.783 / 0.784
+     - 1.492 / 1.496
+     - 1.006 / 1.009
+     - 0.728 / 0.731
    * - ``sym_ready``
      - setup
-     - 0.694 / 0.694
-     - 0.395 / 0.395
-     - 0.242 / 0.241
+     - 0.740 / 0.737
+     - 0.432 / 0.430
+     - 0.281 / 0.278
    * - ``sym_ready``
      - hold
-     - 1.645 / 1.645
-     - 1.089 / 1.090
-     - 0.776 / 0.777
+     - 1.382 / 1.385
+     - 0.926 / 0.928
+     - 0.664 / 0.666
    * - ``cfg_*``
      - setup
-     - 1.484 / 1.477
-     - 0.930 / 0.924
-     - 0.621 / 0.615
+     - 1.566 / 1.561
+     - 0.979 / 0.974
+     - 0.648 / 0.643
    * - ``cfg_*``
      - hold
-     - 0.692 / 0.700
-     - 0.456 / 0.463
-     - 0.322 / 0.328
+     - 0.649 / 0.656
+     - 0.437 / 0.443
+     - 0.309 / 0.315
    * - ``scan_in*``
      - setup
-     - 0.784 / 0.800
-     - 0.415 / 0.428
-     - 0.213 / 0.224
+     - 0.886 / 0.890
+     - 0.502 / 0.502
+     - 0.293 / 0.290
    * - ``scan_in*``
      - hold
-     - 1.541 / 1.543
-     - 1.093 / 1.094
-     - 0.811 / 0.812
+     - 1.340 / 1.343
+     - 0.945 / 0.948
+     - 0.707 / 0.709
    * - resets
      - setup
-     - 10.390 / 8.313
-     - 6.321 / 4.994
-     - 4.070 / 3.164
+     - 10.079 / 8.139
+     - 6.190 / 4.948
+     - 4.005 / 3.163
    * - ``sym_*``
      - output max
-     - 4.125 / 4.127
-     - 2.562 / 2.564
-     - 1.670 / 1.671
+     - 3.691 / 3.695
+     - 2.281 / 2.284
+     - 1.487 / 1.490
    * - ``sym_*``
      - output min
-     - 2.690 / 2.692
-     - 1.752 / 1.754
-     - 1.218 / 1.219
+     - 2.698 / 2.701
+     - 1.726 / 1.729
+     - 1.172 / 1.174
    * - ``smp_ready``
      - output max
-     - 4.843 / 4.847
-     - 3.002 / 3.005
-     - 1.962 / 1.963
+     - 4.142 / 4.146
+     - 2.561 / 2.565
+     - 1.667 / 1.670
    * - ``smp_ready``
      - output min
-     - 4.159 / 4.159
-     - 2.563 / 2.562
-     - 1.704 / 1.703
+     - 3.603 / 3.604
+     - 2.216 / 2.219
+     - 1.463 / 1.465
    * - ``cfg_*``
      - output max
-     - 2.261 / 2.270
-     - 1.381 / 1.389
-     - 0.880 / 0.887
+     - 2.279 / 2.287
+     - 1.391 / 1.398
+     - 0.886 / 0.892
    * - ``cfg_*``
      - output min
-     - 1.476 / 1.483
-     - 0.928 / 0.934
-     - 0.614 / 0.620
+     - 1.461 / 1.467
+     - 0.918 / 0.923
+     - 0.609 / 0.614
    * - ``scan_out*``
      - output max
-     - 5.676 / 5.683
-     - 3.472 / 3.477
-     - 2.313 / 2.313
+     - 5.824 / 5.836
+     - 3.611 / 3.614
+     - 2.351 / 2.354
    * - ``scan_out*``
      - output min
-     - 1.526 / 1.532
-     - 0.950 / 0.956
-     - 0.623 / 0.628
+     - 1.507 / 1.513
+     - 0.935 / 0.940
+     - 0.613 / 0.618
 
-Largest difference in shift mode: -2.076 ns for a bound in place of a check (resets setup at slow),
-and +0.016 ns for a clocked check (``scan_in*`` setup at slow).
+Largest difference in shift mode: -1.940 ns for a bound in place of a check (resets setup at slow),
+and +0.012 ns for a clocked check (``scan_out*`` output max at slow).
 
 .. end of generated timing-model
 
@@ -940,30 +941,30 @@ figures are the analysed ones multiplied by 1.25.
      - macros
      - sign-off run
    * - slow_1p08V_125C
-     - 47.37
-     - 28.19
-     - 19.02
-     - 0.159
-     - 0.0201
-     - 9.82
+     - 45.78
+     - 27.10
+     - 18.52
+     - 0.155
+     - 0.0200
+     - 8.81
      - 1.79
      - ``build/signoff/power_slow``
    * - typ_1p20V_25C
-     - 56.42
-     - 33.42
-     - 22.90
-     - 0.110
-     - 0.0806
-     - 12.23
-     - 1.95
+     - 54.47
+     - 32.16
+     - 22.20
+     - 0.109
+     - 0.0802
+     - 10.91
+     - 1.96
      - ``build/signoff/power_typ``
    * - fast_1p32V_m40C
-     - 69.12
-     - 41.61
-     - 27.15
-     - 0.364
-     - 0.2992
-     - 15.01
+     - 66.55
+     - 39.97
+     - 26.21
+     - 0.361
+     - 0.2976
+     - 13.30
      - 2.67
      - signed configuration
 
@@ -976,82 +977,82 @@ figures are the analysed ones multiplied by 1.25.
 
    * - rail
      - tap, um
-     - mA at 69.12 mW
+     - mA at 66.55 mW
      - mA at 1.25 times
    * - VDD
      - TopMetal2 (483.215, 575.000)
-     - 6.46
-     - 8.08
+     - 6.24
+     - 7.80
    * - VDD
      - TopMetal2 (1449.650, 575.000)
-     - 7.45
-     - 9.31
+     - 7.14
+     - 8.93
    * - VDD
      - TopMetal2 (2416.080, 575.000)
-     - 10.02
-     - 12.52
+     - 9.61
+     - 12.02
    * - VDD
      - TopMetal2 (3382.510, 575.000)
-     - 12.70
-     - 15.88
+     - 12.24
+     - 15.30
    * - VDD
      - TopMetal2 (4348.945, 575.000)
-     - 15.51
-     - 19.38
+     - 14.95
+     - 18.69
    * - VSS
      - TopMetal2 (483.215, 625.000)
-     - 6.35
-     - 7.94
+     - 6.14
+     - 7.67
    * - VSS
      - TopMetal2 (1449.650, 625.000)
-     - 7.76
-     - 9.70
+     - 7.44
+     - 9.30
    * - VSS
      - TopMetal2 (2416.080, 625.000)
-     - 10.20
-     - 12.75
+     - 9.80
+     - 12.25
    * - VSS
      - TopMetal2 (3382.510, 625.000)
-     - 12.00
-     - 15.01
+     - 11.56
+     - 14.45
    * - VSS
      - TopMetal2 (4348.945, 625.000)
-     - 15.82
-     - 19.78
+     - 15.25
+     - 19.06
 
 .. list-table:: worst static drop
    :header-rows: 1
 
    * - rail
-     - at 69.12 mW
+     - at 66.55 mW
      - at 1.25 times
      - pin
      - place, um
    * - VDD
-     - 4.46 mV, 0.338%
-     - 5.58 mV, 0.423%
-     - ``rebuffer22352``
-     - (4093.47, 86.77)
+     - 4.34 mV, 0.329%
+     - 5.43 mV, 0.411%
+     - ``_080892_``
+     - (4330.67, 109.95)
    * - VSS
-     - 4.63 mV, 0.351%
-     - 5.79 mV, 0.439%
-     - ``clkbuf_0__001454_``
-     - (4181.52, 196.95)
+     - 4.50 mV, 0.341%
+     - 5.63 mV, 0.426%
+     - ``clkbuf_leaf_26_clk_core_tap_a2_net``
+     - (3839.22, 937.13)
 
 .. end of generated power
 
 .. figure:: drop_VDD.png
    :alt: static drop of VDD over the block, darkest at the east end
 
-   VDD static drop at 72.67 mW (fast corner), white for none to dark red for
-   4.13 mV, grey where no cell pin lies (the SRAMs), taps in black; the bar
+   VDD static drop at 66.55 mW (fast corner), white for none to dark red for
+   4.34 mV, grey where no cell pin lies (the SRAMs), taps in black; the bar
    below runs over the same scale. ``make drop-map`` from the drop analysis of
-   run 20's sign-off with --record.
+   run 53's sign-off with --record.
 
 .. figure:: drop_VSS.png
    :alt: static drop of VSS over the block, darkest at the east end
 
-   VSS static drop at 72.67 mW, white for none to dark red for 4.42 mV, drawn
+   VSS static drop at 66.55 mW, white for none to dark red for 4.50 mV, drawn
    as for VDD from the same run.
 
 The other corners' runs (``make power-corners``) gave the following worst
@@ -1165,40 +1166,40 @@ current.
      - pF at fast
    * - 0 to 966
      - 483.2
-     - 12448
-     - 11676
-     - 651
-     - 676
+     - 11684
+     - 12668
+     - 641
+     - 667
    * - 966 to 1933
      - 1449.6
-     - 10550
-     - 9241
-     - 540
-     - 561
+     - 10220
+     - 10232
+     - 546
+     - 567
    * - 1933 to 2899
      - 2416.1
-     - 11452
-     - 10877
-     - 601
-     - 625
+     - 10777
+     - 12121
+     - 599
+     - 623
    * - 2899 to 3866
      - 3382.5
-     - 13197
-     - 10853
-     - 663
-     - 689
+     - 12584
+     - 12344
+     - 668
+     - 694
    * - 3866 to 4832
      - 4348.9
-     - 24479
-     - 16856
-     - 1170
-     - 1216
+     - 22207
+     - 20302
+     - 1151
+     - 1197
    * - block
      - all ten
-     - 72126
-     - 59503
-     - 3625
-     - 3767
+     - 67472
+     - 67667
+     - 3606
+     - 3748
 
 .. list-table:: supply droop estimate
    :header-rows: 1
@@ -1206,19 +1207,19 @@ current.
    * - quantity
      - value
    * - charge a clk_core cycle at fast_1p32V_m40C
-     - 394 pC (69.12 mW, 1.32 V, 7.518 ns)
+     - 379 pC (66.55 mW, 1.32 V, 7.518 ns)
    * - decap
-     - 3767 pF
+     - 3748 pF
    * - signal nets, wires and pins
-     - 2053 pF
+     - 2032 pF
    * - less the charge over the supply
-     - 298 pF
+     - 287 pF
    * - cells' own, estimated
-     - 1755 pF
+     - 1745 pF
    * - droop with the decap
-     - 71 mV (5.4%)
+     - 69 mV (5.2%)
    * - droop without it
-     - 224 mV (17.0%)
+     - 217 mV (16.5%)
 
 .. end of generated decoupling
 

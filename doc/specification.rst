@@ -1574,7 +1574,8 @@ buffers and drew 1.85 mW more at the workload (runs 44 and 45). It still leaves
 about 0.12 ns, and routing moves whole trees below the trunk's taps against
 each other. On run 43 the 2,700 sinks behind the middle bank gap's branch
 arrived 0.07 ns after the rest, because the routed trunk wires into that
-branch took 0.1 ns more than the builder's estimate.
+branch took 0.09 to 0.14 ns more than the builder's estimate, against 0.03 to
+0.06 ns into the others.
 
 Three balancing passes on the routed and extracted design follow, the first
 before the ECO stage and two after it, since the ECO's routing moves the

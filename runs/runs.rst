@@ -459,3 +459,133 @@ standard-cell area of the netlist named in the stage column, macros aside.
      - 0
      - 90,581 synthesized
      - 017_register_port.rst
+   * - 44
+     - 7f0bf13 with the setup repairs of failing paths only, from run 43's tree
+     - power 68.75 mW; skew 0.2065 ns (trim stage), latest sink 2.476 ns
+     - +0.112 (flow, slow)
+     - 0
+     - +0.084 (flow, fast)
+     - not read
+     - not read
+     - 90,581 synthesized
+     - 018_layout_recovery.rst
+   * - 45
+     - 44 with the tree built without the data paths, from run 43's placement
+     - power 66.80 mW; 4,620 clock buffers against 4,948; skew 0.1521 ns (trim stage)
+     - +0.191 (flow, slow)
+     - 0
+     - +0.076 (flow, fast)
+     - not read
+     - not read
+     - 90,581 synthesized
+     - 018_layout_recovery.rst
+   * - 46
+     - 7f0bf13 with slack given for area and power at every step
+     - final layout; power not run
+     - -0.085 (flow, slow)
+     - -0.875
+     - not read
+     - not read
+     - not read
+     - 90,581 synthesized
+     - 018_layout_recovery.rst
+   * - 47
+     - 46 with the setup repairs of 44
+     - power 68.36 mW; skew 0.1135 ns (trim stage)
+     - 0.000 (flow, slow)
+     - 0
+     - +0.078 (flow, fast)
+     - not read
+     - not read
+     - 90,581 synthesized
+     - 018_layout_recovery.rst
+   * - 48
+     - run 43's routed database, balancing with coarse steps and a window ending by 2.45 ns
+     - skew 0.1359 ns, latest sink 2.4805 ns (trim stage); without the window's end 0.1373 and 2.5646 ns
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 90,581 synthesized
+     - 018_layout_recovery.rst
+   * - 49
+     - 45 with 48's balancing
+     - power 66.72 mW; clock tree script skew 0.1378 ns, insertion 2.293 ns (pass); sign-off setup fails on 12 endpoints
+     - -0.071 (sign-off, slow)
+     - -0.374
+     - not read
+     - not read
+     - not read
+     - 90,581 synthesized
+     - 018_layout_recovery.rst
+   * - 50
+     - 44 with 48's balancing
+     - skew 0.1608 ns, latest sink 2.5073 ns (trim stage, fail)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 90,581 synthesized
+     - 018_layout_recovery.rst
+   * - 51
+     - 49 with power recovery after the setup repair
+     - power 66.54 mW; skew 0.1204 ns (trim stage)
+     - +0.215 (flow, slow)
+     - 0
+     - not read
+     - not read
+     - not read
+     - 90,581 synthesized
+     - 018_layout_recovery.rst
+   * - 52
+     - 49 with the clock passes' setup floor and the ECO's repair at sign-off's capacitance to 0.05 ns
+     - power 66.81 mW; skew 0.1319 ns (trim stage)
+     - +0.042 (sign-off, slow)
+     - 0
+     - +0.066 (sign-off, fast)
+     - not read
+     - not read
+     - 90,581 synthesized
+     - 018_layout_recovery.rst
+   * - 53
+     - 9da47bc (52 with 51's power recovery and the ECO's margin at 0.10 ns)
+     - GDS, sign-off with --record: SIGNOFF OPEN on the power goal (66.55 mW); clock tree script skew 0.1308 ns, insertion 2.280 ns (pass); abstract equal to release 1.2's; release 1.3
+     - +0.113 (sign-off, slow)
+     - 0
+     - +0.070 (sign-off, fast)
+     - not read
+     - 0
+     - 90,581 synthesized
+     - 018_layout_recovery.rst
+   * - 54
+     - 53 with the placement's 17,838 buffers taken out before the repair
+     - stopped after the repair stage
+     - -2.050 (flow, slow)
+     - -420.6
+     - +0.034 (flow, fast)
+     - not read
+     - not read
+     - 90,581 synthesized
+     - 018_layout_recovery.rst
+   * - 55
+     - 53 with the tree builder's skew bound at 0.15 ns
+     - the same tree as 53; stopped
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 90,581 synthesized
+     - 018_layout_recovery.rst
+   * - 56
+     - 53 with power recovery after the repair on global routes too
+     - power 66.60 mW; skew 0.1333 ns (trim stage); not kept
+     - +0.118 (sign-off, slow)
+     - 0
+     - +0.069 (sign-off, fast)
+     - not read
+     - not read
+     - 90,581 synthesized
+     - 018_layout_recovery.rst

@@ -2,19 +2,19 @@ name,figure,value
 braga_irc,bench_first_slot_error_db,0.222
 braga_irc,bench_latency_cycles,360
 braga_irc,bench_tile_interval_cycles,80
-braga_irc,cell_area_um2,1.99819e+06
+braga_irc,cell_area_um2,1.97786e+06
 braga_irc,core_area_um2,5.84498e+06
 braga_irc,die_area_um2,5.84498e+06
 braga_irc,excepted_endpoints,8642
 braga_irc,exceptions,13
-braga_irc,hold_slack_ns,0.071786
+braga_irc,hold_slack_ns,0.069554
 braga_irc,max_delays_ns,47.518
 braga_irc,period_ns,7.518
-braga_irc,power_mw,69.121
-braga_irc,setup_slack_ns,0.107579
+braga_irc,power_mw,66.5474
+braga_irc,setup_slack_ns,0.113049
 braga_irc,synth_cells,90581
 braga_irc,timed_endpoints,113650
-braga_irc,wire_length_um,7.85128e+06
+braga_irc,wire_length_um,8.07128e+06
 braga_irc_eco,bench_first_slot_error_db,0.222
 braga_irc_eco,bench_latency_cycles,360
 braga_irc_eco,bench_tile_interval_cycles,80
