@@ -32,7 +32,7 @@ release 1.2's); every other check and target is met: setup at +0.113 ns and hold
 clk_core's skew at 0.131 ns at the slow corner against the specification's 0.150 ns, and its
 insertion delay at 2.280 ns against 2.5 ns. The chip should take release 1.3's views, because
 release 1.2's register port can leave a table read unanswered for as long as a tile opens in
-every cycle. The earlier layout of the same RTL, run 43, missed the skew; its views are replaced.
+every cycle. Its views replace those of run 43, an earlier layout of the same RTL.
 
 Release 1.2 at the soft output
 ------------------------------

@@ -1890,9 +1890,8 @@ placement took 328 clock buffers and 1.85 mW off the tree. The setup repairs
 before detailed routing change the cells of failing paths alone, where the
 repair otherwise sized all cells together (12,428 of them on run 43, for 106
 failing endpoints). After the setup repair, the cells of paths with more than
-0.5 ns of slack are sized down for power (0.18 mW). Together with the
-balancing of the Clock tree section they took release 1.3 from run 43's
-69.12 mW to 66.55 mW (run 53).
+0.5 ns of slack are sized down for power (0.18 mW). Release 1.3 draws
+66.55 mW with them and the balancing of the Clock tree section (run 53).
 
 Release 1.3 is built by the flow from the main sources, which carry release
 1.2's function, so ``make`` at its commit rebuilds it alone; release 1.2
