@@ -19,12 +19,12 @@ pin table was made instead.
 Causes
 ------
 
-Power. Sign-off's per-instance power of runs 42 and 43, the same RTL, differs mostly in the
-logic that the repairs shaped: run 43's synthesized and rebuilt cells draw 21.80 mW against 20.81,
-its repair buffers 5.17 against 4.38. The setup repair before detailed routing sizes all cells
-together (the layout tool's RSZ-9969): on run 43 it resized 12,428 cells, 9,322 of them up, for
-106 failing endpoints, and rebuilt 24,954 cones of logic. The tree builder, which looks at the data
-paths unless told not to, built 4,948 clock buffers (13.24 mW).
+Power. Sign-off's per-instance power of runs 42 and 43, the same RTL, differs mostly in the logic
+that the repairs shaped: run 43's synthesized and rebuilt cells draw 21.80 mW against 20.81, its
+repair buffers 5.17 against 4.38. The setup repair before detailed routing sizes all cells
+together: on run 43 it resized 12,428 cells, 9,322 of them up, for 106 failing endpoints, and
+rebuilt 24,954 cones of logic. The tree builder, which looks at the data paths unless told not to,
+built 4,948 clock buffers (13.24 mW).
 
 Skew. The tree builder balances on estimated wires, and routing moves whole trees below the
 trunk's taps against each other. On run 43 the trunk buffers' outputs, timed at the slow corner
