@@ -189,7 +189,8 @@ case, and the clock tree script::
    insertion  clk_core  2.2801  2.5   pass  at g_lane[1].u_lane.recip_y[18]$_DFF_P_/CLK
 
 ``make power-corners`` gave 54.47 mW at the typical corner and 45.78 mW at the slow one; the
-worst static drop at the fast corner is 0.341% (VSS).
+worst static drop at the fast corner is 0.341% (VSS). CI on a clean clone of 3200e92 passed 10 of
+10 steps in 1,857 s of steps.
 
 .. list-table:: run 43 against run 53, the same RTL and pins (sign-off, fast corner power)
    :header-rows: 1
