@@ -1592,9 +1592,9 @@ later. Fine steps then resize, one at a time, the clock buffers on the paths
 to the sinks furthest outside the window, each to the size that brings them
 in most. A cell above every sink is never resized, since it moves all sinks
 alike. No step may take the setup slack at that corner below the slack at the
-start of the pass or 0.05 ns, whichever is lower, since a change that delays
-a tree's launching registers or hastens its capturing ones can cost a path
-more than it gains. After each pass the resized cells' nets are routed again.
+start of the pass or the ECO stage's margin of 0.10 ns, whichever is lower,
+since a change that delays a tree's launching registers or hastens its
+capturing ones can cost a path more than it gains. After each pass the resized cells' nets are routed again.
 
 The ECO stage repairs setup with the slow corner at sign-off's capacitance
 too, to 0.10 ns: at the nominal extraction the flow read the band A smoothing
@@ -1884,9 +1884,8 @@ clears them whether or not their gate is open; the configuration table's entry
 gates and their parent open during the core reset, as the entry gates did.
 A table write opens the parent gate and the entry's gate in the same cycle.
 
-Three settings of the layout flow bear on the power as well (record 018). The
-clock tree is built without looking at the data paths, which on run 43's
-placement took 328 clock buffers and 1.85 mW off the tree. The setup repairs
+Three settings of the layout flow bear on the power as well. The clock tree
+is built without looking at the data paths (see Clock tree). The setup repairs
 before detailed routing change the cells of failing paths alone, where the
 repair otherwise sized all cells together (12,428 of them on run 43, for 106
 failing endpoints). After the setup repair, the cells of paths with more than
